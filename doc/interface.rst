@@ -134,6 +134,9 @@ Address Name           Type Fields
 0x013   NODE_TESTS     RO   node-pair tests, all lanes
 0x014   TRI_TESTS      RO   triangle-pair tests, all lanes
 0x015   CYCLES         RO   cycles since reset
+0x016   FETCH_RT_MAX   RO   5:0 longest environment fetch round trip reported by any
+                            lane since reset or since the last write to this address,
+                            in cycles; a write clears it
 0x0FF   ID             RO   0x46430001
 ======= ============== ==== ===========================================================
 
@@ -224,6 +227,10 @@ cfg_env_root           in    10     ENV_ROOT
 cfg_link_present       in    8      LINK_PRESENT
 stat_node_test         out   1      one node-pair test this cycle
 stat_tri_test          out   1      one triangle-pair test ended this cycle
+stat_fetch_rt_valid    out   1      an environment fetch returned
+stat_fetch_rt          out   6      its round trip, from the cycle of its request at the
+                                    lane port to the cycle of its data in the lane's
+                                    input register
 ====================== ===== ====== ===================================================
 
 A lane issues no request without a credit. It has 8 environment and 4 library

@@ -459,8 +459,10 @@ pool_t_req, pool_t_a, pool_t_b         1,17M  tester      operands, always accep
 pool_x_req, pool_x_a, pool_x_b         1,17M  transform   operands, accepted when pool_x_grant
 pool_x_grant                           1      pool        pool_x_req and not pool_t_req
 pool_t_valid, pool_x_valid, pool_p     1,1,34M pool       products, two cycles after acceptance
-xf_start                               1      query unit  start a transform: rotation, translation,
-                                                          link, half
+walk_half                              1      query unit  half of the posed macros that the walk uses
+xf_start                               1      query unit  start a transform
+xf_rotation, xf_translation            144,48 query unit  the query's pose, held while xf_busy
+xf_link, xf_half                       3, 1   query unit  link number, half to write
 xf_busy, xf_out_of_range               1, 1   transform   running; some posed vertex out of range
 pnode_wr_en, pnode_wr_row, _data       1,6,256 transform  posed node write request
 pnode_wr_grant                         1      lane        the walk does not read the node macro
