@@ -521,3 +521,409 @@ SRAM contents are kept across a reset.
 Every flip-flop is scanned. Each lane has 4 chains and the top 4 of its own,
 so the top has 20 chains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 ``cdu_clock_gate``, with their test enable on ``scan_en``.
+
+7 Floorplan
+===========
+
+7.1 Strip
+---------
+
+The strip is 780 um wide and 195 um high, in the 4:1 ratio of its slot between
+the planner CPU cluster (south) and the NoC and memory-controller row (north).
+Every partition spans the full height. The partitions are placed west to east as
+listed below, with x in um from the west edge. The widths are derived in section
+8.1 and remain estimates until RTL freeze, when the outline is fixed from the
+lane area measured at first synthesis.
+
+============== ====== ====== ===== =========== =====================================
+Partition      x from x to   Width Orientation Contents
+============== ====== ====== ===== =========== =====================================
+port column    0      10     10                registers of the west-edge pins
+u_lane0        10     85     75    R0          lane
+channel        85     95     10                repeaters and clock buffers
+u_lane1        95     170    75    R0          lane
+channel        170    180    10                repeaters and clock buffers
+central region 180    610    430               banks, crossbar, dispatch, merge,
+                                               mesh load, register block
+channel        610    620    10                repeaters and clock buffers
+u_lane2        620    695    75    MY          lane
+channel        695    705    10                repeaters and clock buffers
+u_lane3        705    780    75    MY          lane
+============== ====== ====== ===== =========== =====================================
+
+Lanes 2 and 3 are mirrored about their vertical axis, so that the fetch edge of
+every lane faces the banks and one set of lane port budgets serves all four
+placements. The channels hold only repeaters and clock buffers.
+
+7.2 Central region
+------------------
+
+The central region is divided into three bands and two macro rows. Its rows are
+listed below, with y in um from the south edge.
+
+=========== ====== ====== ===========================================================
+Row         y from y to   Contents
+=========== ====== ====== ===========================================================
+south band  0      12     dispatch, result merge, query and result port registers
+south row   12     96     node banks 0 to 3, library bank 0
+middle band 96     101    request stations, match, grant registers
+north row   101    185    triangle banks 0 to 3, library bank 1
+north band  185    195    mesh load path, load port registers
+=========== ====== ====== ===========================================================
+
+The ten 256x256 macros stand in five columns at the centre of the region. Each
+macro has all its pins on its west edge, with the read data in the lower 37 um
+and the address and control pins in the top 5 um. Neighbouring columns are
+therefore turned to face each other across a 20 um pin channel, which holds the
+bank wrappers, their read registers and the return select. The north row is
+flipped about the horizontal axis, so that the address pins of both rows face
+the middle band. The columns are listed below.
+
+=========== ====== ====== ============== ================ =========== =========
+Column      x from x to   South row      North row        Orientation Pins face
+=========== ====== ====== ============== ================ =========== =========
+A           272    305    node bank 0    triangle bank 0  MY, R180    east
+channel AB  305    325    pin channel    pin channel
+B           325    358    node bank 1    triangle bank 1  R0, MX      west
+channel C   368    388    pin channel    pin channel
+C           388    421    library bank 0 library bank 1   R0, MX      west
+D           431    464    node bank 2    triangle bank 2  MY, R180    east
+channel DE  464    484    pin channel    pin channel
+E           484    517    node bank 3    triangle bank 3  R0, MX      west
+=========== ====== ====== ============== ================ =========== =========
+
+The four environment request stations, the four library request stations and
+the match sit together in channel C and the middle band next to it, within
+100 um of every grant register. They are placed together because the match needs the
+waiting requests of all four lanes in fetch cycle 2. With stations at both ends
+of the cluster, cycle 2 would cross the cluster twice and miss at SS (section
+8.3).
+
+Each lane has one return bus, which runs east-west along the cluster on M6. The
+read register of every environment bank joins each of the four buses through
+AND-OR gates in its pin channel, so a column boundary carries the four lane
+buses and not the output of each bank. The two library banks drive one bus
+each from channel C, broadcast west to lanes 0 and 1 and east to lanes 2 and 3.
+
+The register block is placed west of the cluster (x 180 to 272), near the
+west-edge pins. The reset registers of lanes 0 and 1 are placed west of the
+cluster and those of lanes 2 and 3 east of it, each near its lane.
+
+7.3 Lane
+--------
+
+Each lane is 75 um by 195 um. Its three macros stand along its outer edge (west
+in R0), mirrored so that their pins face inward. From south to north they are
+the posed link node macro, the posed link triangle macro and the pair stack
+spill macro, 135.6 um in all. The fetch, configuration, status, clock, reset
+and scan ports are on the edge that faces the banks. The query and result ports
+are on the south edge, nearest to dispatch and merge.
+
+7.4 Top pins
+------------
+
+Each interface has its pins on one edge, as listed below. The pins of a bus are
+placed in bit order over the unit that they feed, with each pin register next
+to its pin.
+
+===================== ============================================ ======
+Interface             Pins                                         Edge
+===================== ============================================ ======
+query in              ``query_valid``, ``query_ready``,            south
+                      ``query_data``
+result out            ``result_valid``, ``result_ready``,          south
+                      ``result_data``
+mesh load             ``load_valid``, ``load_ready``,              north
+                      ``load_data``
+register port         ``reg_*``                                    west
+clock, reset, scan    ``clk``, ``rst_n``, ``scan_en``,             west
+                      ``scan_in``, ``scan_out``
+===================== ============================================ ======
+
+7.5 Layers and power grid
+-------------------------
+
+The lanes route on M1 to M5 and the top on M1 to M7, over the lanes as well.
+The top grid has M8 and M9 straps across the whole strip, joined by via stacks
+to the lane supply straps on M5 and to the macro supply pins on M4. The static
+IR-drop limit of 3% per rail is shared out between the levels, because their
+drops add. The layers and shares are listed below.
+
+====== ============== ================ ============
+Level  Signal layers  Supply pins      IR drop
+====== ============== ================ ============
+lane   M1 to M5       M5               1%
+top    M1 to M7       M8, M9 straps    2%
+====== ============== ================ ============
+
+For IR-drop analysis each macro draws its full-load power: 10 mW
+(fakeram7_256x256), 4 mW (fakeram7_64x256) and 1.5 mW (fakeram7_256x32).
+
+8 Sizing and budgets
+====================
+
+8.1 Outline
+-----------
+
+The lane width follows from a starting utilization of 53%, counted as cell and
+macro area over the lane outline. The lane is estimated at 26,000 cells with an
+average area of 0.165 um². That average is the mean Liberty area (ASAP7 RVT) of
+the cell mix below. The flip-flop share comes from the lane's registers, about
+5,150 in all: 1,150 at the ports, 1,850 for the held query and the posed
+vertices of the transform, 950 in the walk and 1,200 in the multiplier pool and
+the triangle tester. The other shares are an estimate for arithmetic and
+compare logic. Cells of the xp sizes are left out, because the platform
+configuration keeps them out of synthesis.
+
+================= ===================== ========== =======
+Class             Representative cell   Area (um²) Share
+================= ===================== ========== =======
+scan flip-flop    SDFHx1_ASAP7_75t_R    0.3645     20%
+XOR, XNOR         XNOR2x2_ASAP7_75t_R   0.1604     20%
+AND-OR, OR-AND    AO22x1_ASAP7_75t_R    0.1312     20%
+majority          MAJx2_ASAP7_75t_R     0.1312     8%
+two-input gate    NAND2x1_ASAP7_75t_R   0.0875     22%
+inverter          INVx1_ASAP7_75t_R     0.0437     10%
+weighted mean                           0.1653     100%
+================= ===================== ========== =======
+
+The lane area and width then come out as follows.
+
+.. code-block:: text
+
+   cells      26,000 x 0.165                      =  4,290 um²
+   macros     2 x 33.25 x 46.8 + 8.36 x 42         =  3,463 um²
+   outline    (4,290 + 3,463) / 0.53               = 14,629 um²
+   width      14,629 / 195                         =   75.0 um
+
+The strip height is set by the two macro rows and the three bands of section
+7.2 (2 x 84 + 12 + 5 + 10 = 195 um). It is larger than the 186 um that the
+track budget of section 8.2 needs. The 4:1 ratio then gives a width of 780 um,
+and the central region takes what the port column, the lanes and the channels
+leave (780 - 10 - 4 x 75 - 4 x 10 = 430 um). The central region holds
+27,930 um² of macros and about 3,940 um² of cells (section 8.6), which is 38%
+of its 83,850 um².
+
+An error of 20% in the average cell area moves the lane width by about 8 um.
+The outline is therefore fixed only at RTL freeze.
+
+8.2 Track budget
+----------------
+
+Only east-west wiring crosses a column boundary of the bank cluster. The
+macros block M1 to M4, so M6 is the only east-west layer over them, and M4 and
+M2 are added in the three bands (27 um in all). The usable tracks at one
+boundary are listed below, from the pitches of the ASAP7 technology LEF. M6 is
+counted at 75%, because the via stacks from the M8 and M9 straps to the supply
+pins below take the rest. M4 is counted at 50% and M2 at 20% of the bands,
+because the cells of the bands use the rest.
+
+===== ============================ ========= ====== ===== ======
+Layer Pitch (um)                   Span (um) Tracks Share Usable
+===== ============================ ========= ====== ===== ======
+M6    0.064                        195       3,047  75%   2,285
+M4    0.048                        27        562    50%   281
+M2    0.036, 6 signal tracks a row 27        600    20%   120
+total                                                     2,686
+===== ============================ ========= ====== ===== ======
+
+The demand is largest at the boundaries on either side of column C, where the
+requests and results of two lanes cross beside the four lane buses. The other
+boundaries carry the same buses or fewer. The demand is listed below.
+
+================================== =================================== ====== ============
+Bus                                Signals                             Tracks Layer
+================================== =================================== ====== ============
+lane return buses                  4 x (256 data, 4 tag, 1 valid)      1,044  M6
+library return buses               2 x (256 data, 6 offset, 4 valid)   532    M6
+mesh load write                    256 data, 8 row, 8 write enables    272    M6
+query broadcast                    256 data, 4 valid, 4 ready          264    M6
+lane results                       2 x (64 data, valid, ready)         132    south band
+environment requests               2 x 17 lane to station, 4 x 16      110    middle band,
+                                   station to bank, 4 x 3 bank selects        M6
+library requests                   2 x 11                              22     north band
+configuration, status, reset, scan 18 + 2 x 9 + 2 + 2 x 8              54     north band
+total                                                                  2,430
+================================== =================================== ====== ============
+
+The middle band takes 74 of the request lines, and the other 36 go on M6. M6
+then carries 2,148 tracks (94% of its usable share) and the bands 282 (70%).
+The total of 2,430 is 90% of the 2,686 usable tracks. The least height at which
+the budget fits follows from
+
+.. code-block:: text
+
+   11.72 H + 14.86 (H - 168) = 2,430        H = 186 um
+
+where 11.72 is the usable M6 tracks per um of height and 14.86 the usable M4
+and M2 tracks per um of band. The budget counts full 256-bit buses. Only 213
+bits of an environment entry and 48 bits of a library entry can be non-zero
+(section 3), which leaves room if the first global route of the top overflows.
+
+8.3 Environment fetch timing
+----------------------------
+
+Each cycle of the fetch pipeline of section 5.1 is estimated at SS (0.63 V,
+100 C) for its farthest case. A cycle fits when 1.05 x (clock to output + logic
++ wire) + setup is at most 908 ps (938 ps less 30 ps uncertainty). The delays
+used are listed below, from the platform's NLDM Liberty (RVT) and its layer RC.
+
+====================== ================ ==========================================
+Item                   Value            Basis
+====================== ================ ==========================================
+clock to output        105 ps           SDFHx1_ASAP7_75t_R, 40 ps clock slew, 2.9 fF
+setup                  37 ps            SDFHx1_ASAP7_75t_R, 40 ps slews
+gate level             45 ps            NAND2x1, NOR2x1, AOI21x1 at 40 ps, 4 fF
+SRAM access            240 ps           fakeram7_256x256, 218 ps plus 10% derate
+SRAM setup             55 ps            fakeram7_256x256, 50 ps plus 10% derate
+M6 route, buffered     62 ps per 100 um BUFx6f_ASAP7_75t_R every 140 um
+M4 route, buffered     76 ps per 100 um BUFx6f_ASAP7_75t_R every 115 um
+====================== ================ ==========================================
+
+The route figures add the Liberty delay of the repeater at its load to the
+Elmore delay of its segment, with repeaters spaced for an output slew under
+80 ps. No repeater can be placed over a lane, so there the segment is one lane
+and one channel (85 um), which is shorter than the best spacing.
+
+The five cycles are listed below, in ps. Launch is the clock to output of the
+launching register, or the SRAM access in cycle 4, and the total includes the
+OCV factor.
+
+===== ============================================= ====== ===== ==== ===== ===== =====
+Cycle Farthest path                                 Launch Logic Wire Setup Total Slack
+===== ============================================= ====== ===== ==== ===== ===== =====
+1     u_lane3 request register to its station,      105    90    205  37    457   451
+      330 um
+2     station through the match to the grant        105    585   62   37    827   81
+      register of bank 3, 100 um
+3     grant register to SRAM inputs                 105    90    6    55    266   642
+4     SRAM access to the bank read register         240    0     6    37    295   613
+5     read register of bank 3 through the return    105    135   285  37    588   320
+      select to the u_lane0 input register, 460 um
+===== ============================================= ====== ===== ==== ===== ===== =====
+
+Cycle 2 holds 13 gate levels: 1 for the per-bank request vectors, 7 for the
+match (each lane picks one bank, then each bank picks one lane), 3 for the
+selection of the granted entry and 2 for the lane select at the grant register.
+It is the tightest cycle of the fetch and the first candidate for SLVT cells.
+With the stations of lanes 0 and 1 west of the cluster and those of lanes 2 and
+3 east of it, the request vectors and the grants would each travel about 145 um
+to the match and back, and the address about 225 um to bank 3, which brings the
+cycle to about 1,100 ps. Cycle 3 holds only the hold buffers in front of the
+SRAM inputs. Cycle 5 carries the return select and the longest wire and still
+leaves 320 ps, so the round trip of 5 cycles holds with one pipeline station.
+
+These figures leave out clock skew. The clock tree balances the bank and lane
+registers, and flat timing with extracted parasitics replaces the estimates.
+Cycles 3 and 4 rest on the typical-only SRAM model.
+
+8.4 Lane port budgets
+---------------------
+
+Each lane port path gets 30% of the period inside the lane (281 ps) and 70%
+outside it (657 ps). The lane is constrained with 657 ps input and output
+delays on every signal port, so its part of a path must meet 281 ps less the 30 ps
+uncertainty (251 ps). The top's part of a path is held to 657 ps, with OCV and
+the setup of a top register included. The budgets are written before lane
+placement and hold in all four placements, because lanes 2 and 3 are mirrored
+and the outer lanes set the longest distances. The worst estimated use of each
+budget is listed below, in ps.
+
+=============== ===== ========== ============= ============== ==========================
+Lane ports      Dir   Worst lane Inside (251)  Outside (657)  Outside path
+=============== ===== ========== ============= ============== ==========================
+env_req_*       out   u_lane3    161           347            330 um to the station
+env_rsp_*       in    u_lane0    90            551            bank 3 read register,
+                                                              select, 460 um
+lib_req_*       out   u_lane3    161           347            330 um to the station
+lib_rsp_*       in    u_lane0    90            358            library bank 1, 380 um
+query_*         in    u_lane0    90            382            dispatch, 345 um
+result_*        out   u_lane0    161           356            345 um, merge select
+=============== ===== ========== ============= ============== ==========================
+
+Inside the lane every port is one register away from its pin. An output takes
+the clock to output, one buffer and a short route (161 ps with OCV), and an
+input one buffer, a short route and the setup (90 ps). The configuration and
+status ports are registered at both ends and use little of either budget.
+
+8.5 Reset length
+----------------
+
+The minimum reset length of 16 cycles is made up as listed below. It is long
+enough for any fetch that a lane issued before the reset reached it to come
+back while that lane is still in reset. The bound holds whether the stages of
+the top are cleared by the reset or emptied by the pipeline.
+
+========================================================== ======
+Contribution                                               Cycles
+========================================================== ======
+reset pipeline from the pin to the lane's logic            4
+fetch from the lane request register to the station        1
+wait at one bank behind the three other lanes              3
+grant register, SRAM, read register and return to the lane 4
+margin                                                     4
+total                                                      16
+========================================================== ======
+
+The wait of 3 cycles assumes that the match serves in turn the lanes waiting
+for one bank.
+
+8.6 Cell estimate
+-----------------
+
+The lane cells are estimated by unit as listed below. The multiplier pool is
+scaled from 16-bit operands by (17/16)^2 for its 17-bit operands.
+
+=================================== ========
+Lane unit                           Cells
+=================================== ========
+walk engine and pair stack          6,500
+multiplier pool, 6 multipliers      7,900
+triangle tester                     5,000
+transform engine                    4,500
+query and result                    2,000
+SRAM wrappers and clock gates       300
+lane total                          26,200
+=================================== ========
+
+The outline of section 8.1 uses 26,000 cells. The difference moves the lane
+width by 0.3 um. ``MULTIPLIERS`` is set at first synthesis, within 4 to 8, to
+the value whose lane comes nearest 26,000 cells, and the workload figure must
+hold at that value.
+
+The top cells are estimated as listed below. The 2,560 bank read registers are
+counted once, in the bank wrappers, and the repeaters once, as a separate line.
+
+=================================== ========
+Top unit                            Cells
+=================================== ========
+crossbar                            7,000
+bank wrappers with read registers   5,500
+dispatch and merge                  2,000
+port registers                      2,000
+mesh load                           800
+register block                      1,500
+reset pipeline                      50
+synthesized total                   18,850
+repeaters added at placement        5,000
+placed total                        23,850
+=================================== ========
+
+The strip then holds 4 x 26,200 + 23,850 = 128,650 placed cells and 22 macros.
+
+8.7 Estimates
+-------------
+
+Every size and delay in sections 7 and 8 is an estimate. Each is replaced by a
+measurement as listed below.
+
+================================= ============================================
+Figure                            Replaced by
+================================= ============================================
+average cell area, cell counts    first synthesis of each level
+lane width, strip outline         lane area at RTL freeze
+top repeaters                     top placement
+track budget                      congestion map of the top global route
+fetch delays, port budget use     flat timing with extracted parasitics
+SRAM timing                       none, the platform has a typical view alone
+================================= ============================================
