@@ -82,8 +82,8 @@ Bits       Field
 63:50      zero
 ========== ======================================================
 
-A query with a missing link is answered free with status bit 18 and is not
-walked. An out-of-range query is answered collide with bit 17, the hit fields
+A query with a missing link is answered free with status bit 18, the hit
+fields 0 and 0 node-pair tests, and is not walked. An out-of-range query is answered collide with bit 17, the hit fields
 0 and 0 node-pair tests. A query that collides reports the first hit that its
 lane found. Any pair that the reference model counts as a hit may be reported.
 For a free answer the node-pair count is exact. For a collide answer it

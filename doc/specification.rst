@@ -122,7 +122,10 @@ treated as touching, so that no colliding pair is answered free.
 
 Two boxes overlap when, on each axis, ``a.min <= b.max`` and
 ``b.min <= a.max``. Touching boxes overlap. An empty box (every min 32767,
-every max -32768) overlaps nothing.
+every max -32768) overlaps nothing, with one exception. A padded leaf has the
+empty box and child index 0, and against a link box that spans -32768 to 32767
+on every axis the test passes. The pair with triangle 0 is then tested, which
+can only turn a free answer into collide.
 
 2.6 Triangle test
 -----------------
@@ -388,6 +391,12 @@ tester, which has at most one fetch outstanding. Tags are freed only when their
 data returns. At a hit, the tags still outstanding are marked to be discarded,
 and the stack, the triangle queue and the tester are flushed. The transform is
 not.
+
+The triangle tester has at most one environment fetch outstanding, so it
+starts at most one triangle pair every 6 cycles, whatever ``MULTIPLIERS`` is.
+A node pair pushed by a box test can be issued at the earliest three cycles
+after its parent's data reaches the lane's input register, so a child is
+fetched at the earliest 8 cycles after its parent.
 
 4.3 Stack depth
 ---------------
@@ -927,3 +936,46 @@ track budget                      congestion map of the top global route
 fetch delays, port budget use     flat timing with extracted parasitics
 SRAM timing                       none, the platform has a typical view alone
 ================================= ============================================
+
+9 Reference model
+=================
+
+The reference model (``model/``) is a bit-exact Python description of
+sections 2 and 3. It builds the environment hierarchy and the library image,
+poses each query's link, walks every reachable pair and gives the result word
+of each query. The mesh builder refuses zero-area triangles, more than 1024
+triangles and a hierarchy deeper than 10 levels. ``python3 -m model.cases``
+writes the test cases, and ``python3 -m model.selfcheck`` checks the model.
+
+9.1 Case files
+--------------
+
+Each case in ``tests/cases/NAME`` holds the files listed below. Every file
+begins with a line that names its generator.
+
+=============== ==========================================================
+File            Contents
+=============== ==========================================================
+config.hex      node entries, triangle entries, library entries, ENV_ROOT,
+                LINK_PRESENT, query count
+env_nodes.hex   node-pair entries from entry 0
+env_tris.hex    triangle entries from entry 0
+library.hex     library entries from entry 0
+queries.hex     query words
+expect.hex      result words, with the hit fields and the node-pair count
+                0 for a collide answer
+hits.hex        every pair that the model counts as a hit, as query index
+                (31:16), environment triangle (14:5) and link triangle (4:0),
+                in query order, ended by FFFFFFFF
+=============== ==========================================================
+
+A reported hit is accepted when it is listed in ``hits.hex`` for its query.
+
+9.2 Self-check
+--------------
+
+Every free answer of every case is confirmed with exact integer arithmetic on
+the same posed triangles, and so are 24,000 random and 25 constructed pairs.
+No free answer disagrees. The check also fails, as it must, on a swapped
+permutation row, a sign test without its margin, a walk that drops a push and
+a corrupted expected result.
