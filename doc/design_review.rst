@@ -118,7 +118,7 @@ S4  Reloading the mesh while a query runs    serious  A write to LOAD_CMD is ref
 2 Changes to the architecture
 =============================
 
-Three later changes alter the reviewed architecture. They are listed below with
+Four later changes alter the reviewed architecture, and the last is not built yet. They are listed below with
 the reason for each and the test or run that covers it.
 
 == ============================================ ============================================ ==========================
@@ -141,4 +141,11 @@ C3 A FETCH_RT_MAX register and the lane status  The bound of 5 cycles is an exit
    port stat_fetch_rt report the environment    measured by the testbench, and the cycles of runs
    fetch round trip (IS 5, 8).                  a lane request and its return cannot be seen
                                                 at the top ports.
+C4 Planned, not built. The top sends each       The reference model predicts 1.61            model.predict with the
+   return's tag one cycle ahead of its data,    node-pair tests per cycle on the workload    change (2.55 at 6
+   the walk tests, pushes and issues the next   (1.50 with the walk as built), against 2.5.  multipliers); workload
+   child in the cycle of the data, and an       A child leaves the lane 9 cycles after its   run figure
+   8-entry cache of returned entries with a     parent, and in 53% of lane cycles the stack
+   2-entry local queue serves repeated entries  is empty while fetches are outstanding
+   (DS 9.3). Stack bound 117 entries.           (DS 9.3). Severity serious.
 == ============================================ ============================================ ==========================

@@ -395,8 +395,8 @@ not.
 The triangle tester has at most one environment fetch outstanding, so it
 starts at most one triangle pair every 6 cycles, whatever ``MULTIPLIERS`` is.
 A node pair pushed by a box test can be issued at the earliest three cycles
-after its parent's data reaches the lane's input register, so a child is
-fetched at the earliest 8 cycles after its parent.
+after its parent's data reaches the lane's input register, so a child leaves
+the lane's request register at the earliest 9 cycles after its parent.
 
 4.3 Stack depth
 ---------------
@@ -447,37 +447,37 @@ posed macros through the signals below (``cdu_lane`` joins them). ``M`` is
 ``MULTIPLIERS``. Operands are packed, multiplier ``i`` in bits
 ``17*i +: 17`` and its product in ``34*i +: 34``.
 
-====================================== ====== =========== ===========================================
-Signal                                 Width  From        Function
-====================================== ====== =========== ===========================================
-tq_valid, tq_ready                     1      walk/tester triangle pair offered, taken
-tq_env_tri, tq_link_tri                10, 5  walk        the pair
-tf_valid, tf_ready                     1      tester/walk triangle fetch request, accepted
-tf_entry                               10     tester      environment triangle
-tf_rsp_valid, tf_rsp_data              1, 256 walk        its data, one cycle after the lane's input
-                                                          register
-tester_idle                            1      tester      no pair held, no fetch outstanding
-hit_valid                              1      tester      the pair hits (one-cycle pulse)
-hit_env_tri, hit_link_tri              10, 5  tester      the pair
-tri_done                               1      tester      one pair finished (stat_tri_test)
-flush                                  1      walk        drop the held pair; a fetch in flight is
-                                                          discarded on return
-ptri_rd_en, ptri_rd_row                1, 6   tester      posed triangle read, data next cycle
-ptri_rd_data                           256    macro       read data
-pool_t_req, pool_t_a, pool_t_b         1,17M  tester      operands, always accepted
-pool_x_req, pool_x_a, pool_x_b         1,17M  transform   operands, accepted when pool_x_grant
-pool_x_grant                           1      pool        pool_x_req and not pool_t_req
-pool_t_valid, pool_x_valid, pool_p     1,1,34M pool       products, two cycles after acceptance
-walk_half                              1      query unit  half of the posed macros that the walk uses
-xf_start                               1      query unit  start a transform
-xf_rotation, xf_translation            144,48 query unit  the query's pose, held while xf_busy
-xf_link, xf_half                       3, 1   query unit  link number, half to write
-xf_busy, xf_out_of_range               1, 1   transform   running; some posed vertex out of range
-pnode_wr_en, pnode_wr_row, _data       1,6,256 transform  posed node write request
-pnode_wr_grant                         1      lane        the walk does not read the node macro
-ptri_wr_en, ptri_wr_row, _data         1,6,256 transform  posed triangle write request
-ptri_wr_grant                          1      lane        the tester does not read the triangle macro
-====================================== ====== =========== ===========================================
+====================================== ======= =========== ===========================================
+Signal                                 Width   From        Function
+====================================== ======= =========== ===========================================
+tq_valid, tq_ready                     1       walk/tester triangle pair offered, taken
+tq_env_tri, tq_link_tri                10, 5   walk        the pair
+tf_valid, tf_ready                     1       tester/walk triangle fetch request, accepted
+tf_entry                               10      tester      environment triangle
+tf_rsp_valid, tf_rsp_data              1, 256  walk        its data, one cycle after the lane's input
+                                                           register
+tester_idle                            1       tester      no pair held, no fetch outstanding
+hit_valid                              1       tester      the pair hits (one-cycle pulse)
+hit_env_tri, hit_link_tri              10, 5   tester      the pair
+tri_done                               1       tester      one pair finished (stat_tri_test)
+flush                                  1       walk        drop the held pair; a fetch in flight is
+                                                           discarded on return
+ptri_rd_en, ptri_rd_row                1, 6    tester      posed triangle read, data next cycle
+ptri_rd_data                           256     macro       read data
+pool_t_req, pool_t_a, pool_t_b         1,17M   tester      operands, always accepted
+pool_x_req, pool_x_a, pool_x_b         1,17M   transform   operands, accepted when pool_x_grant
+pool_x_grant                           1       pool        pool_x_req and not pool_t_req
+pool_t_valid, pool_x_valid, pool_p     1,1,34M pool        products, two cycles after acceptance
+walk_half                              1       query unit  half of the posed macros that the walk uses
+xf_start                               1       query unit  start a transform
+xf_rotation, xf_translation            144,48  query unit  the query's pose, held while xf_busy
+xf_link, xf_half                       3, 1    query unit  link number, half to write
+xf_busy, xf_out_of_range               1, 1    transform   running; some posed vertex out of range
+pnode_wr_en, pnode_wr_row, _data       1,6,256 transform   posed node write request
+pnode_wr_grant                         1       lane        the walk does not read the node macro
+ptri_wr_en, ptri_wr_row, _data         1,6,256 transform   posed triangle write request
+ptri_wr_grant                          1       lane        the tester does not read the triangle macro
+====================================== ======= =========== ===========================================
 
 5 Top level
 ===========
@@ -979,3 +979,46 @@ the same posed triangles, and so are 24,000 random and 25 constructed pairs.
 No free answer disagrees. The check also fails, as it must, on a swapped
 permutation row, a sign test without its margin, a walk that drops a push and
 a corrupted expected result.
+
+9.3 Workload prediction
+-----------------------
+
+``python3 -m model.predict`` runs a cycle-approximate model of four lanes and
+the crossbar on the workload case. The workload is the forearm of a
+yaw-pitch-pitch arm checked every 3 degrees along a planner route through nine
+task poses in an 810-triangle workcell (``model/cases.py``). The predicted
+figures are listed below for the walk as specified in section 4.2, with two
+lane cycles from a return to the next request, and for the walk with three.
+
+=========================== ============= ============ =====================
+Walk                        MULTIPLIERS   Cycles       Node-pair tests/cycle
+=========================== ============= ============ =====================
+2 lane cycles               4             19,508       1.59
+2 lane cycles               6             19,113       1.61
+2 lane cycles               8             19,388       1.61
+3 lane cycles               6             20,841       1.50
+=========================== ============= ============ =====================
+
+The prediction is below the specification's 2.5. In 53% of lane cycles the
+stack is empty while node fetches are outstanding, because a child is fetched
+long after its parent and the workload's walks hold few independent pairs.
+Each node test costs about 1.95 lane cycles against the 1.6 that 2.5 needs, so
+no mean walk length reaches the target with this walk. The transform (about
+135 cycles a query in the model) would limit only walks shorter than 82 node
+tests.
+
+The change that the model finds sufficient is listed as C4 in the review
+table. The top sends each return's tag one cycle ahead of its data, so the
+lane reads the posed link node in that cycle, and the box tests, the pushes
+and the issue of the last overlapping child are made in the cycle in which the
+environment data is in the input register. The lane also holds the 8
+environment entries that returned last. A popped node pair whose entry is held
+or being fetched waits in a 2-entry local queue and is tested from the held
+copy. The stack bound of section 4.3 then becomes 15*3 + 17*4 + 4 = 117
+entries. The model gives 2.30, 2.46, 2.55 and 2.56 node-pair tests per cycle
+at ``MULTIPLIERS`` 4, 5, 6 and 8 with this change (``python3 -m
+model.predict --multipliers 4 5 6 8 --push-delay 0 --entry-cache 8
+--merge-in-flight``). The change is not built in this version of the RTL.
+Options that did not reach 2.5 alone are two walks per lane (2.08 with a
+third posed half, which needs two more macros per lane), a cache without the
+shorter loop (1.69) and the shorter loop without a cache (2.22).

@@ -168,12 +168,55 @@ def link_triangles(images, link):
 # Lane
 # ------------------------------------------------------------------
 
+class Options:
+    """Architecture variants; the defaults are the specified lane."""
+
+    def __init__(self, contexts=1, halves=2, entry_cache=0, local_depth=2, merge=False,
+                 pop_order="lifo", fifo_limit=None, push_order="forward"):
+        self.contexts = contexts
+        self.halves = halves
+        self.entry_cache = entry_cache
+        self.local_depth = min(local_depth, entry_cache)
+        self.merge = merge
+        self.pop_order = pop_order
+        self.fifo_limit = fifo_limit
+        self.push_order = push_order
+
+
+class Context:
+    """Walk state of one query."""
+
+    def __init__(self, index):
+        self.index = index
+        self.walking = None
+        self.walk_end = None
+        self.hit = False
+        self.stack = []
+        self.fetches = {}
+        self.triangle_queue = deque()
+
+    def begin(self, query_index, work, cycle, root, half):
+        self.walking = query_index
+        self.work = work
+        self.half = half
+        self.stack = [(walk.NODE, root, 0)]
+        self.stack_ready = [cycle]
+        self.triangle_queue = deque()
+        self.fetches = {}
+        self.walk_start = cycle
+        self.walk_tests = 0
+        self.walk_pairs = 0
+        self.walk_end = None
+        self.hit = False
+
+
 class Lane:
-    def __init__(self, index, images, multipliers, tester_fetches):
+    def __init__(self, index, images, multipliers, tester_fetches, options):
         self.index = index
         self.images = images
         self.multipliers = multipliers
         self.tester_fetches = tester_fetches
+        self.options = options
 
         self.env_credits = ENV_CREDITS
         self.lib_credits = LIB_CREDITS
@@ -181,37 +224,66 @@ class Lane:
         self.credit_events = []
         self.lib_credit_events = []
 
-        self.walking = None
+        self.contexts = [Context(k) for k in range(options.contexts)]
         self.transform = None
         self.transform_query = None
-        self.walk_end = None
+        self.ready = deque()
+        self.halves_free = list(range(options.halves))
         self.pool_until = -1
         self.fetch_serial = 0
+        self.fetched = {}
         self.node_tests = 0
         self.reason = {"busy": 0, "latency": 0, "issue": 0, "tester": 0, "transform": 0}
         self.queries = []
 
-    # Walk state for one query
-    def begin_walk(self, query_index, work, cycle):
-        self.walking = query_index
-        self.work = work
-        self.stack = [(walk.NODE, self.images.env_root, 0)]
-        self.stack_ready = [cycle]
-        self.triangle_queue = deque()
-        self.fetches = {}
-        self.tester_waiting = deque()
+        # Shared triangle tester
         self.tester_ready = deque()
         self.compute_until = -1
         self.compute_pair = None
-        self.walk_start = cycle
-        self.walk_tests = 0
-        self.walk_pairs = 0
-        self.hit = False
+        self.compute_context = None
 
-    def walk_idle(self):
-        return (not self.stack and not self.triangle_queue and not self.tester_waiting and
-                not self.tester_ready and self.compute_pair is None and
-                not any(not discard for _, discard in self.fetches.values()))
+        # Returned environment entries, least recently used first
+        self.cache = {}
+        self.local = deque()
+        self.local_hits = 0
+        self.max_stack = 0
+        self.max_stack_sum = 0
+        self.kinds = [0, 0, 0, 0]
+        self.outstanding_sum = 0
+        self.outstanding_cycles = 0
+        self.outstanding_max = 0
+
+    def walk_idle(self, context):
+        return (not context.stack and not context.triangle_queue and
+                not any(c is context for c, _, _ in self.tester_ready) and
+                self.compute_context is not context and
+                not any(c is context for c, _, _ in self.local) and
+                not any(not discard for _, discard in context.fetches.values()))
+
+    def node_fetches(self):
+        return sum(1 for context in self.contexts
+                   for p, d in context.fetches.values() if p[0] == walk.NODE)
+
+    def touch(self, entry):
+        self.cache[entry] = self.cache.pop(entry)
+
+    def fill(self, entry):
+        if not self.options.entry_cache:
+            return
+        if entry in self.cache:
+            self.touch(entry)
+            return
+        if len(self.cache) >= self.options.entry_cache:
+            pinned = {pair[1] for _, pair, _ in self.local}
+            victim = next((e for e in self.cache if e not in pinned), None)
+            if victim is None:
+                return
+            del self.cache[victim]
+        self.cache[entry] = True
+
+    def in_flight(self, entry):
+        return any(p[0] == walk.NODE and p[1] == entry
+                   for context in self.contexts for p, _ in context.fetches.values())
 
 
 # ------------------------------------------------------------------
@@ -222,19 +294,34 @@ class Result:
     pass
 
 
+def node_arrival(lane, context, pair, cycle, push_delay, node_macro_busy):
+    node_macro_busy[lane.index] = True
+    lane.node_tests += 1
+    context.walk_tests += 1
+    entry, node = pair[1], pair[2]
+    lane.kinds[2 * lane.images.node(entry)["leaf"] + (node >= walk.LAST_LEVEL)] += 1
+    pushes = context.work.expand(pair)
+    if lane.options.push_order == "reverse":
+        pushes = pushes[::-1]
+    visible = cycle + push_delay
+    for push in pushes:
+        context.stack.append(push)
+        context.stack_ready.append(visible)
+
+
 def simulate(case, multipliers, lanes=4, tester_fetches=1, push_delay=DATA_TO_TEST + TEST_TO_POP,
-             limit=2_000_000):
+             limit=2_000_000, options=None):
+    options = options or Options()
     images = case.images()
     query_words = case.query_words()
     works = [QueryWork(images, w) for w in query_words]
     triangles_of = {}
 
-    units = [Lane(i, images, multipliers, tester_fetches) for i in range(lanes)]
+    units = [Lane(i, images, multipliers, tester_fetches, options) for i in range(lanes)]
     env_stations = [Station() for _ in range(lanes)]
     lib_stations = [Station() for _ in range(lanes)]
     in_flight = []            # (data cycle, lane, token)
     lib_in_flight = []
-    next_query = 0
     answered = 0
     round_trips = []
     cycle = 0
@@ -247,6 +334,7 @@ def simulate(case, multipliers, lanes=4, tester_fetches=1, push_delay=DATA_TO_TE
         work = works[index]
         start = cycle + DISPATCH_TO_START
         lane.transform_query = index
+        lane.transform_half = lane.halves_free.pop(0)
         if work.missing:
             lane.transform = None
             lane.transform_done = start
@@ -294,122 +382,172 @@ def simulate(case, multipliers, lanes=4, tester_fetches=1, push_delay=DATA_TO_TE
         node_macro_busy = [False] * lanes
         triangle_macro_busy = [False] * lanes
         pool_busy = [False] * lanes
+        returned = [False] * lanes
 
         for _, lane_index, token in arrivals:
             lane = units[lane_index]
-            kind, tag, issued = token
+            kind, tag, issued, context = token
+            returned[lane_index] = True
             lane.free_tags += 1
             round_trips.append(cycle - issued)
-            entry = lane.fetches.pop(tag, None) if lane.walking is not None else None
+            entry = context.fetches.pop(tag, None)
+            if context.walking is None:
+                entry = None
+            if kind == "node":
+                lane.fill(lane.fetched.pop(tag))
             if entry is None or entry[1]:
                 continue
             pair = entry[0]
             if kind == "node":
-                node_macro_busy[lane_index] = True
-                lane.node_tests += 1
-                lane.walk_tests += 1
-                pushes = lane.work.expand(pair)
-                visible = cycle + push_delay
-                for push in pushes:
-                    lane.stack.append(push)
-                    lane.stack_ready.append(visible)
+                node_arrival(lane, context, pair, cycle, push_delay, node_macro_busy)
             else:
-                lane.tester_ready.append((pair, cycle + 1))
+                lane.tester_ready.append((context, pair, cycle + 1))
+
+        # Pairs whose entry is held in the lane use the box-test stage when
+        # no return does
+        for lane in units:
+            if returned[lane.index]:
+                continue
+            for position, (context, pair, ready) in enumerate(lane.local):
+                if ready <= cycle and pair[1] in lane.cache:
+                    del lane.local[position]
+                    lane.touch(pair[1])
+                    lane.local_hits += 1
+                    node_arrival(lane, context, pair, cycle, push_delay, node_macro_busy)
+                    break
 
         for lane in units:
             index = lane.index
+            contexts = lane.contexts
 
             # Tester: compute, then fetch
-            if lane.walking is not None and not lane.hit:
-                if lane.compute_pair is not None and cycle >= lane.compute_until:
-                    hit = lane.work.test(lane.compute_pair)[0]
-                    lane.compute_pair = None
-                    if hit:
-                        lane.hit = True
-                        hit_outstanding.append(len(lane.fetches))
-                        for tag, (pair, _) in lane.fetches.items():
-                            lane.fetches[tag] = (pair, True)
-                        lane.stack.clear()
-                        lane.stack_ready.clear()
-                        lane.triangle_queue.clear()
-                        lane.tester_waiting.clear()
-                        lane.tester_ready.clear()
-                if (not lane.hit and lane.compute_pair is None and lane.tester_ready and
-                        lane.tester_ready[0][1] <= cycle):
-                    pair, _ = lane.tester_ready.popleft()
-                    products = lane.work.test(pair)[1]
-                    length = math.ceil(products / lane.multipliers)
-                    lane.compute_pair = pair
-                    lane.compute_until = cycle + length + POOL_LATENCY
-                    lane.pool_until = cycle + length
-                    lane.walk_pairs += 1
-                    triangle_macro_busy[index] = True
+            if lane.compute_pair is not None and cycle >= lane.compute_until:
+                context = lane.compute_context
+                hit = context.work.test(lane.compute_pair)[0]
+                lane.compute_pair = None
+                lane.compute_context = None
+                if hit:
+                    context.hit = True
+                    hit_outstanding.append(len(context.fetches))
+                    for tag, (pair, _) in context.fetches.items():
+                        context.fetches[tag] = (pair, True)
+                    context.stack.clear()
+                    context.stack_ready.clear()
+                    context.triangle_queue.clear()
+                    lane.tester_ready = deque(t for t in lane.tester_ready if t[0] is not context)
+                    lane.local = deque(t for t in lane.local if t[0] is not context)
+            if (lane.compute_pair is None and lane.tester_ready and
+                    lane.tester_ready[0][2] <= cycle):
+                context, pair, _ = lane.tester_ready.popleft()
+                products = context.work.test(pair)[1]
+                length = math.ceil(products / lane.multipliers)
+                lane.compute_pair = pair
+                lane.compute_context = context
+                lane.compute_until = cycle + length + POOL_LATENCY
+                lane.pool_until = cycle + length
+                context.walk_pairs += 1
+                triangle_macro_busy[index] = True
             if lane.pool_until > cycle:
                 pool_busy[index] = True
 
-            # Walk end and swap
-            if lane.walking is not None and (lane.hit or lane.walk_idle()) and lane.walk_end is None:
-                lane.walk_end = cycle
-                lane.queries.append((lane.walking, lane.walk_start, cycle,
-                                     lane.walk_tests, lane.walk_pairs))
-                answered += 1
-            if lane.walking is not None and lane.walk_end is not None:
-                if not any(not d for _, d in lane.fetches.values()):
-                    lane.walking = None
-            if (lane.walking is None and lane.transform_query is not None and
-                    lane.transform_done is not None and lane.transform_done <= cycle):
-                work = works[lane.transform_query]
-                query_index = lane.transform_query
+            # Walk end, then a free context takes the next posed half
+            for context in contexts:
+                if (context.walking is not None and context.walk_end is None and
+                        (context.hit or lane.walk_idle(context))):
+                    context.walk_end = cycle
+                    lane.queries.append((context.walking, context.walk_start, cycle,
+                                         context.walk_tests, context.walk_pairs))
+                    answered += 1
+                if context.walking is not None and context.walk_end is not None:
+                    if not any(not d for _, d in context.fetches.values()):
+                        context.walking = None
+                        lane.halves_free.append(context.half)
+            if (lane.transform_query is not None and lane.transform_done is not None and
+                    lane.transform_done <= cycle and
+                    (options.contexts > 1 or contexts[0].walking is None)):
+                lane.ready.append((lane.transform_query, lane.transform_half))
                 lane.transform_query = None
                 lane.transform = None
-                lane.walk_end = None
-                if work.missing or work.out_of_range:
-                    lane.queries.append((query_index, cycle, cycle, 0, 0))
-                    answered += 1
-                else:
-                    lane.begin_walk(query_index, work, cycle + 1)
-                if pending_dispatch:
-                    take_query(lane, cycle)
+            for context in contexts:
+                while context.walking is None and lane.ready:
+                    query_index, half = lane.ready.popleft()
+                    work = works[query_index]
+                    context.walk_end = None
+                    if work.missing or work.out_of_range:
+                        lane.queries.append((query_index, cycle, cycle, 0, 0))
+                        answered += 1
+                        lane.halves_free.append(half)
+                    else:
+                        context.begin(query_index, work, cycle + 1, images.env_root, half)
+            if pending_dispatch and lane.transform_query is None and lane.halves_free:
+                take_query(lane, cycle)
 
             # Environment port: tester fetch first, then one pop
+            active = [c for c in contexts if c.walking is not None and not c.hit]
+            order = active[cycle % len(active):] + active[:cycle % len(active)] if active else []
             issued = False
-            if lane.walking is not None and not lane.hit:
-                outstanding = sum(1 for p, d in lane.fetches.values()
+            if active:
+                outstanding = sum(1 for c in contexts for p, d in c.fetches.values()
                                   if not d and p[0] == walk.TRIANGLE)
                 held = outstanding + len(lane.tester_ready)
-                if (lane.triangle_queue and outstanding < lane.tester_fetches and
+                waiting = next((c for c in order if c.triangle_queue), None)
+                if (waiting is not None and outstanding < lane.tester_fetches and
                         held < lane.tester_fetches + 1 and
                         lane.free_tags > 0 and lane.env_credits > 0):
-                    pair = lane.triangle_queue.popleft()
-                    issue_fetch(lane, env_stations, pair, cycle, "triangle")
+                    pair = waiting.triangle_queue.popleft()
+                    issue_fetch(lane, env_stations, pair, cycle, "triangle", waiting)
                     issued = True
 
-                node_fetches = sum(1 for p, d in lane.fetches.values() if p[0] == walk.NODE)
-                if lane.stack and lane.stack_ready[-1] <= cycle:
-                    top = lane.stack[-1]
+                node_fetches = lane.node_fetches()
+                blocked = None
+                for context in order:
+                    position = pop_position(context, options)
+                    if not context.stack or context.stack_ready[position] > cycle:
+                        continue
+                    top = context.stack[position]
                     if top[0] == walk.TRIANGLE:
-                        if len(lane.triangle_queue) < TRIANGLE_QUEUE:
-                            lane.triangle_queue.append(lane.stack.pop())
-                            lane.stack_ready.pop()
-                            lane.reason["busy"] += 1
-                        else:
-                            lane.reason["tester"] += 1
-                    elif (not issued and lane.free_tags > lane.tester_fetches and
-                          lane.env_credits > lane.tester_fetches and
-                          node_fetches < ENV_TAGS - lane.tester_fetches):
-                        issue_fetch(lane, env_stations, lane.stack.pop(), cycle, "node")
-                        lane.stack_ready.pop()
-                        lane.reason["busy"] += 1
-                    else:
-                        lane.reason["issue"] += 1
-                elif lane.stack or node_fetches:
+                        if len(context.triangle_queue) < TRIANGLE_QUEUE:
+                            context.triangle_queue.append(context.stack.pop(position))
+                            context.stack_ready.pop(position)
+                            blocked = "busy"
+                            break
+                        blocked = blocked or "tester"
+                        continue
+                    held_local = (options.entry_cache and len(lane.local) < options.local_depth and
+                                  (top[1] in lane.cache or
+                                   (options.merge and lane.in_flight(top[1]))))
+                    if held_local:
+                        lane.local.append((context, context.stack.pop(position), cycle + 1))
+                        context.stack_ready.pop(position)
+                        blocked = "busy"
+                        break
+                    if (not issued and lane.free_tags > lane.tester_fetches and
+                            lane.env_credits > lane.tester_fetches and
+                            node_fetches < ENV_TAGS - lane.tester_fetches):
+                        issue_fetch(lane, env_stations, context.stack.pop(position), cycle,
+                                    "node", context)
+                        context.stack_ready.pop(position)
+                        blocked = "busy"
+                        break
+                    blocked = blocked or "issue"
+                if blocked:
+                    lane.reason[blocked] += 1
+                elif any(c.stack for c in active) or node_fetches or lane.local:
                     lane.reason["latency"] += 1
                 else:
                     lane.reason["tester"] += 1
-            elif lane.walking is None:
+            elif all(c.walking is None for c in contexts):
                 lane.reason["transform"] += 1
             else:
                 lane.reason["latency"] += 1
+
+            if active:
+                lane.outstanding_sum += node_fetches
+                lane.outstanding_cycles += 1
+                lane.outstanding_max = max(lane.outstanding_max, node_fetches)
+            sizes = [len(c.stack) for c in contexts]
+            lane.max_stack = max(lane.max_stack, max(sizes))
+            lane.max_stack_sum = max(lane.max_stack_sum, sum(sizes))
 
         # Transforms use what the walk and the tester leave
         for lane in units:
@@ -451,21 +589,37 @@ def simulate(case, multipliers, lanes=4, tester_fetches=1, push_delay=DATA_TO_TE
     result.hit_outstanding = hit_outstanding
     lengths = [t.length for t in transform_spans if hasattr(t, "length")]
     result.transform_mean = sum(lengths) / len(lengths)
+    result.local_hits = sum(lane.local_hits for lane in units)
+    result.max_stack = max(lane.max_stack for lane in units)
+    result.max_stack_sum = max(lane.max_stack_sum for lane in units)
+    result.kinds = [sum(lane.kinds[k] for lane in units) for k in range(4)]
+    result.outstanding_mean = (sum(lane.outstanding_sum for lane in units) /
+                               max(1, sum(lane.outstanding_cycles for lane in units)))
+    result.outstanding_max = max(lane.outstanding_max for lane in units)
     return result
 
 
-def issue_fetch(lane, stations, pair, cycle, kind):
+def pop_position(context, options):
+    if options.pop_order == "fifo" and (options.fifo_limit is None or
+                                        len(context.stack) <= options.fifo_limit):
+        return 0
+    return -1
+
+
+def issue_fetch(lane, stations, pair, cycle, kind, context):
     # Tags are numbered by a running count, because only the count of free
     # tags limits issue
     lane.fetch_serial += 1
     tag = lane.fetch_serial
     lane.free_tags -= 1
     lane.env_credits -= 1
-    lane.fetches[tag] = (pair, False)
+    context.fetches[tag] = (pair, False)
     entry = pair[1]
+    if kind == "node":
+        lane.fetched[tag] = entry
     bank = (kind, entry & 3)
     port_cycle = cycle + 1
-    stations[lane.index].add(bank, port_cycle + PORT_TO_STATION, (kind, tag, port_cycle))
+    stations[lane.index].add(bank, port_cycle + PORT_TO_STATION, (kind, tag, port_cycle, context))
 
 
 # ------------------------------------------------------------------
@@ -522,7 +676,30 @@ def main(argv=None):
     parser.add_argument("--push-delay", type=int, default=DATA_TO_TEST + TEST_TO_POP,
                         help="cycles from node data in the lane to the pop of its pushes")
     parser.add_argument("--target", type=float, default=2.5)
+
+    # Architecture variants
+    parser.add_argument("--contexts", type=int, default=1,
+                        help="queries walked at once in a lane")
+    parser.add_argument("--halves", type=int, default=2,
+                        help="halves of the posed macros")
+    parser.add_argument("--entry-cache", type=int, default=0,
+                        help="returned environment entries held in the lane")
+    parser.add_argument("--local-depth", type=int, default=2,
+                        help="popped pairs waiting for a held entry")
+    parser.add_argument("--merge-in-flight", action="store_true",
+                        help="a pair whose entry is being fetched waits for it")
+    parser.add_argument("--pop-order", choices=("lifo", "fifo"), default="lifo")
+    parser.add_argument("--fifo-limit", type=int, default=None,
+                        help="pop the oldest pair only while the stack holds at most this many")
+    parser.add_argument("--push-order", choices=("forward", "reverse"), default="forward",
+                        help="reverse pops child pair (0,0) first")
+    parser.add_argument("--detail", action="store_true",
+                        help="print stack depth, held-entry tests and pair kinds")
     args = parser.parse_args(argv)
+    if args.contexts > args.halves:
+        parser.error("every walked query needs a half of its own")
+    options = Options(args.contexts, args.halves, args.entry_cache, args.local_depth,
+                      args.merge_in_flight, args.pop_order, args.fifo_limit, args.push_order)
 
     case = cases.CASES[args.case]()
     print(f"case {args.case}, {len(case.queries)} queries, {args.lanes} lanes, "
@@ -532,7 +709,8 @@ def main(argv=None):
           f"{'xform':>5} {'xf len':>6} {'cost':>5} {'walk needed':>11}")
     below = False
     for multipliers in args.multipliers:
-        result = simulate(case, multipliers, args.lanes, args.tester_fetches, args.push_delay)
+        result = simulate(case, multipliers, args.lanes, args.tester_fetches, args.push_delay,
+                          options=options)
         total = sum(result.reason.values())
         share = {k: 100.0 * v / total for k, v in result.reason.items()}
         needed, _, slope = needed_walk(result, args.lanes, args.target)
@@ -543,6 +721,13 @@ def main(argv=None):
               f"{share['busy']:3.0f}% {share['latency']:3.0f}% {share['issue']:4.0f}% "
               f"{share['tester']:5.0f}% {share['transform']:4.0f}% {result.transform_mean:6.1f} "
               f"{slope:5.2f} {needed_text:>11}")
+        if args.detail:
+            kinds = ", ".join(f"{name} {100.0 * n / result.node_tests:.0f}%" for name, n in
+                              zip(("neither", "link leaf", "env leaf", "both"), result.kinds))
+            print(f"   stack max {result.max_stack} a walk, {result.max_stack_sum} a lane, "
+                  f"held-entry tests {result.local_hits}, pairs by leaf: {kinds}")
+            print(f"   node fetches outstanding while walking: mean "
+                  f"{result.outstanding_mean:.1f}, max {result.outstanding_max}")
     walked = [q for q in result.queries if q[3]]
     per_lane = args.target / args.lanes
     print(f"transform of {result.transform_mean:.0f} cycles a query caps the lanes below "
