@@ -1,0 +1,208 @@
+// ==================================================================
+// cdu_pair_stack.sv  Pair stack with register cache and spill SRAM
+// ==================================================================
+
+module cdu_pair_stack (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        clear,
+    input  logic [2:0]  push_count,
+    input  logic [63:0] push_data,
+    input  logic        pop,
+    input  logic [6:0]  reserved_slots,
+    output logic        top_valid,
+    output logic [15:0] top_data,
+    output logic [6:0]  free_slots,
+    output logic        empty
+);
+
+    // Push entry s is push_data[16*s +: 16]; the highest one ends on top.
+
+    // Slot arithmetic below assumes 48 entries
+    localparam int ENTRIES       = 48;
+    localparam int SPILL_ENTRIES = 256;
+    localparam int SPILL_MARK    = 16;
+    localparam int FILL_MARK     = 8;
+
+    // ------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------
+
+    logic [15:0] cache [ENTRIES];
+    logic [5:0]  top;
+    logic [5:0]  top_index;
+    logic [5:0]  bottom;
+    logic [6:0]  count;
+    logic [8:0]  spill_count;
+    logic        fill_pending;
+
+    logic        spill;
+    logic        fill_issue;
+    logic        fill_write;
+    logic [5:0]  fill_slot;
+    logic [15:0] spill_word;
+    // Stack entries use the low half of the spill word
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] memory_rdata;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [7:0]  memory_addr;
+
+    // Cache slot arithmetic, offsets -1 to 4
+    function automatic logic [5:0] slot_add(input logic [5:0] base, input logic signed [3:0] offset);
+        logic signed [7:0] sum;
+        sum = $signed({2'b00, base}) + $signed({{4{offset[3]}}, offset});
+        if (sum >= 8'sd48) begin
+            sum = sum - 8'sd48;
+        end
+        if (sum < 8'sd0) begin
+            sum = sum + 8'sd48;
+        end
+        return sum[5:0];
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Capacity
+    // ------------------------------------------------------------------
+
+    assign top_valid  = (count != 7'd0);
+    assign top_data   = cache[top_index];
+    assign free_slots = 7'(ENTRIES) - count - {6'd0, fill_pending};
+    assign empty      = (count == 7'd0) && (spill_count == 9'd0) && !fill_pending;
+
+    // ------------------------------------------------------------------
+    // Spill and fill
+    // ------------------------------------------------------------------
+
+    // Spill and fill never meet, because fills stop below FILL_MARK
+    // and spills start above SPILL_MARK, and both move one entry a cycle.
+    assign spill = !clear
+                && (count > 7'(SPILL_MARK))
+                && (spill_count < 9'(SPILL_ENTRIES))
+                && !fill_pending;
+
+    // A fill takes only a slot that no outstanding fetch has reserved
+    assign fill_issue = !clear
+                     && !spill
+                     && ((count + {6'd0, fill_pending}) < 7'(FILL_MARK))
+                     && (spill_count != 9'd0)
+                     && (free_slots > reserved_slots);
+
+    assign fill_write = fill_pending && !clear;
+    assign fill_slot  = slot_add(bottom, -4'sd1);
+    assign spill_word = cache[bottom];
+
+    always_comb begin
+        if (spill) begin
+            memory_addr = spill_count[7:0];
+        end
+        else begin
+            memory_addr = spill_count[7:0] - 8'd1;
+        end
+    end
+
+    cdu_sram_256x32 u_spill_memory (
+        .clk   (clk),
+        .ce    (spill || fill_issue),
+        .we    (spill),
+        .addr  (memory_addr),
+        .wdata ({16'd0, spill_word}),
+        .rdata (memory_rdata)
+    );
+
+    // ------------------------------------------------------------------
+    // Cache writes
+    // ------------------------------------------------------------------
+
+    // A pop and pushes in one cycle reuse the popped slot for the first push
+    logic [5:0]  push_slot [4];
+    logic        entry_write [ENTRIES];
+    logic [15:0] entry_data [ENTRIES];
+
+    always_comb begin
+        for (int s = 0; s < 4; s++) begin
+            if (pop) begin
+                push_slot[s] = slot_add(top, 4'(s - 1));
+            end
+            else begin
+                push_slot[s] = slot_add(top, 4'(s));
+            end
+        end
+    end
+
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            entry_write[i] = 1'b0;
+            entry_data[i]  = memory_rdata[15:0];
+            if (fill_write && (fill_slot == 6'(i))) begin
+                entry_write[i] = 1'b1;
+            end
+            for (int s = 0; s < 4; s++) begin
+                if ((push_count > 3'(s)) && (push_slot[s] == 6'(i))) begin
+                    entry_write[i] = 1'b1;
+                    entry_data[i]  = push_data[16*s +: 16];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            if (entry_write[i]) begin
+                cache[i] <= entry_data[i];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Pointers and counts
+    // ------------------------------------------------------------------
+
+    logic signed [3:0] top_step;
+
+    assign top_step = $signed({1'b0, push_count}) - $signed({3'b000, pop});
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || clear) begin
+            top          <= 6'd0;
+            top_index    <= 6'(ENTRIES - 1);
+            bottom       <= 6'd0;
+            count        <= 7'd0;
+            spill_count  <= 9'd0;
+            fill_pending <= 1'b0;
+        end
+        else begin
+            top       <= slot_add(top, top_step);
+            top_index <= slot_add(top_index, top_step);
+            if (spill) begin
+                bottom <= slot_add(bottom, 4'sd1);
+            end
+            else if (fill_write) begin
+                bottom <= fill_slot;
+            end
+            count        <= count + 7'(push_count) - 7'(pop) - 7'(spill) + 7'(fill_write);
+            spill_count  <= spill_count + 9'(spill) - 9'(fill_issue);
+            fill_pending <= fill_issue;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------
+
+    logic [7:0] count_next;
+
+    assign count_next = 8'(count) + 8'(push_count) - 8'(pop) - 8'(spill) + 8'(fill_write);
+
+    cache_overflow : assert property (@(posedge clk) disable iff (!rst_n || clear)
+        count_next <= 8'(ENTRIES));
+
+    spill_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+        spill_count <= 9'(SPILL_ENTRIES));
+
+    pop_when_empty : assert property (@(posedge clk) disable iff (!rst_n || clear)
+        !pop || top_valid);
+
+    push_too_many : assert property (@(posedge clk) disable iff (!rst_n || clear)
+        push_count <= 3'd4);
+
+endmodule

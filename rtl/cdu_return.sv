@@ -1,0 +1,26 @@
+// ==================================================================
+// cdu_return.sv  Environment return select for one lane
+// ==================================================================
+
+module cdu_return (
+    input  logic [7:0]    bank_select,
+    input  logic [31:0]   bank_tag,
+    input  logic [2047:0] bank_data,
+    output logic          env_rsp_valid,
+    output logic [3:0]    env_rsp_tag,
+    output logic [255:0]  env_rsp_data
+);
+
+    // At most one bank selects a lane in a cycle, so an OR of the
+    // selected read registers is the whole multiplexer.
+    always_comb begin
+        env_rsp_valid = |bank_select;
+        env_rsp_tag   = '0;
+        env_rsp_data  = '0;
+        for (int bank = 0; bank < 8; bank++) begin
+            env_rsp_tag  = env_rsp_tag | (bank_tag[4*bank +: 4] & {4{bank_select[bank]}});
+            env_rsp_data = env_rsp_data | (bank_data[256*bank +: 256] & {256{bank_select[bank]}});
+        end
+    end
+
+endmodule
