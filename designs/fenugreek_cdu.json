@@ -66,6 +66,7 @@
   "spec": "doc/specification.rst",
   "model": "model/walk.py",
   "macros": [
+    "cdu_lane",
     "fakeram7_256x256",
     "fakeram7_64x256",
     "fakeram7_256x32"

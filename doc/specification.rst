@@ -434,9 +434,14 @@ Work                              Products        Cycles at 6
 pose 24 vertices                  216             36
 planes of 32 triangles            192             32
 triangle pair, general            36              6
-triangle pair, early exit         9 or 18         2 or 3
+triangle pair, early exit         18              3
 triangle pair, coplanar           36 more         6 more
 ================================= =============== ==============
+
+The tester issues the products of steps 1 and 2 together, so a pair that
+exits early holds the pool for ceil(18/M) cycles. It takes the next pair and
+issues its fetch while it tests the current one, and it still has at most
+one fetch outstanding. A flush drops both pairs.
 
 4.6 Unit interfaces
 -------------------
@@ -456,7 +461,7 @@ tf_valid, tf_ready                     1       tester/walk triangle fetch reques
 tf_entry                               10      tester      environment triangle
 tf_rsp_valid, tf_rsp_data              1, 256  walk        its data, one cycle after the lane's input
                                                            register
-tester_idle                            1       tester      no pair held, no fetch outstanding
+tester_idle                            1       tester      no pair held or queued, no fetch outstanding
 hit_valid                              1       tester      the pair hits (one-cycle pulse)
 hit_env_tri, hit_link_tri              10, 5   tester      the pair
 tri_done                               1       tester      one pair finished (stat_tri_test)

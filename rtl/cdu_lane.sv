@@ -3,7 +3,7 @@
 // ==================================================================
 
 module cdu_lane #(
-    parameter int MULTIPLIERS = 6
+    parameter int MULTIPLIERS = 4
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -305,7 +305,7 @@ module cdu_lane #(
         lib_tag1     <= lib_rsp_tag1;
     end
 
-    // The library buses are shared by all lanes, so the landing registers
+    // The library buses reach all four lanes, so the landing registers
     // are clocked only while this lane has library reads outstanding.
     cdu_clock_gate u_library_gate (
         .clk         (clk),

@@ -56,12 +56,19 @@ module cdu_transform #(
         POSE,
         SELECT,
         PLANE,
-        WRITE,
-        REFIT,
-        NODE_WRITE
+        HOLD,
+        DRAIN
     } state_t;
 
-    state_t state;
+    typedef enum logic [1:0] {
+        WRITE_IDLE,
+        WRITE_TRIANGLE,
+        WRITE_REFIT,
+        WRITE_NODE
+    } write_state_t;
+
+    state_t       state;
+    write_state_t write_state;
     logic   start;
 
     // A start while busy is ignored
@@ -415,14 +422,38 @@ module cdu_transform #(
     // ------------------------------------------------------------------
 
     // Write data is taken from registers that hold still until the grant
-    assign ptri_wr_row   = {xf_half, triangle};
-    assign ptri_wr_data  = {60'd0, plane_exact, plane, corner[2], corner[1], corner[0]};
+    logic [4:0]   write_triangle;
+    logic [195:0] write_word;
+    logic         handoff;
+
+    assign ptri_wr_row   = {xf_half, write_triangle};
+    assign ptri_wr_data  = {60'd0, write_word};
     assign pnode_wr_row  = {xf_half, parent};
     assign pnode_wr_data = {64'd0, refit_box, pending[refit_level]};
 
     // ------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------
+
+    // The next plane is computed while the previous triangle and its
+    // nodes are written, so a triangle waits in HOLD only when the writes
+    // are slower than the pool.
+    assign handoff = ((state == PLANE && normal_valid) || state == HOLD) && (write_state == WRITE_IDLE);
+
+    always_ff @(posedge clk) begin
+        if (handoff) begin
+            write_triangle <= triangle;
+            if (state == PLANE) begin
+                write_word <= {normal_exact, normal, corner[2], corner[1], corner[0]};
+            end else begin
+                write_word <= {plane_exact, plane, corner[2], corner[1], corner[0]};
+            end
+        end
+        if (state == PLANE && normal_valid) begin
+            plane       <= normal;
+            plane_exact <= normal_exact;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -433,10 +464,6 @@ module cdu_transform #(
             plane_issued <= 1'b0;
             round_valid  <= 1'b0;
             triangle     <= 5'd0;
-            pnode_wr_en  <= 1'b0;
-            ptri_wr_en   <= 1'b0;
-            refit_node   <= 6'd0;
-            refit_level  <= 3'd0;
         end else begin
             round_valid <= 1'b0;
 
@@ -492,46 +519,84 @@ module cdu_transform #(
                     if (last_return) begin
                         round_valid <= 1'b1;
                     end
-                    if (normal_valid) begin
-                        state       <= WRITE;
-                        ptri_wr_en  <= 1'b1;
-                        plane       <= normal;
-                        plane_exact <= normal_exact;
+                    if (normal_valid && !handoff) begin
+                        state <= HOLD;
                     end
                 end
 
-                WRITE: begin
-                    if (ptri_wr_grant) begin
-                        ptri_wr_en  <= 1'b0;
-                        state       <= REFIT;
+                HOLD: begin
+                    state <= HOLD;
+                end
+
+                DRAIN: begin
+                    if (write_state == WRITE_IDLE) begin
+                        state   <= IDLE;
+                        xf_busy <= 1'b0;
+                    end
+                end
+
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+
+            if (handoff) begin
+                triangle <= triangle + 5'd1;
+                if (triangle == 5'(TRIANGLES - 1)) begin
+                    state <= DRAIN;
+                end else begin
+                    state <= SELECT;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Triangle and node writes
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_state <= WRITE_IDLE;
+            pnode_wr_en <= 1'b0;
+            ptri_wr_en  <= 1'b0;
+            refit_node  <= 6'd0;
+            refit_level <= 3'd0;
+        end else begin
+            case (write_state)
+                WRITE_IDLE: begin
+                    if (handoff) begin
+                        write_state <= WRITE_TRIANGLE;
+                        ptri_wr_en  <= 1'b1;
                         refit_box   <= leaf_box;
                         refit_node  <= 6'd31 + 6'(triangle);
                         refit_level <= 3'd5;
                     end
                 end
 
-                REFIT: begin
-                    if (refit_node[0]) begin
-                        pending[refit_level] <= refit_box;
-                    end else if (refit_node != 6'd0) begin
-                        state       <= NODE_WRITE;
-                        pnode_wr_en <= 1'b1;
-                    end
-                    if (refit_node[0] || refit_node == 6'd0) begin
-                        triangle <= triangle + 5'd1;
-                        if (triangle == 5'(TRIANGLES - 1)) begin
-                            state   <= IDLE;
-                            xf_busy <= 1'b0;
-                        end else begin
-                            state <= SELECT;
-                        end
+                WRITE_TRIANGLE: begin
+                    if (ptri_wr_grant) begin
+                        ptri_wr_en  <= 1'b0;
+                        write_state <= WRITE_REFIT;
                     end
                 end
 
-                NODE_WRITE: begin
+                WRITE_REFIT: begin
+                    if (refit_node[0]) begin
+                        pending[refit_level] <= refit_box;
+                        write_state          <= WRITE_IDLE;
+                    end else if (refit_node != 6'd0) begin
+                        write_state <= WRITE_NODE;
+                        pnode_wr_en <= 1'b1;
+                    end else begin
+                        write_state <= WRITE_IDLE;
+                    end
+                end
+
+                WRITE_NODE: begin
                     if (pnode_wr_grant) begin
                         pnode_wr_en <= 1'b0;
-                        state       <= REFIT;
+                        write_state <= WRITE_REFIT;
                         refit_box   <= union_box;
                         refit_node  <= {1'b0, parent};
                         refit_level <= refit_level - 3'd1;
@@ -539,7 +604,7 @@ module cdu_transform #(
                 end
 
                 default: begin
-                    state <= IDLE;
+                    write_state <= WRITE_IDLE;
                 end
             endcase
         end

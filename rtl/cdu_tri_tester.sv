@@ -17,12 +17,15 @@ module cdu_tri_tester #(
     input  logic                      tf_ready,
     output logic [9:0]                tf_entry,
     input  logic                      tf_rsp_valid,
+    // Bits 255:196 of a triangle entry are zero and are never read
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [255:0]              tf_rsp_data,
 
     input  logic                      walk_half,
     output logic                      ptri_rd_en,
     output logic [5:0]                ptri_rd_row,
     input  logic [255:0]              ptri_rd_data,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output logic                      pool_t_req,
     output logic [17*MULTIPLIERS-1:0] pool_t_a,
@@ -39,40 +42,36 @@ module cdu_tri_tester #(
 );
 
     localparam int M          = MULTIPLIERS;
-    localparam int PRODUCTS   = 36;
+    localparam int PRODUCTS   = 18;
     localparam int MAX_CHUNKS = (PRODUCTS + M - 1) / M;
     localparam logic signed [35:0] THRESHOLD = 36'sd196608;
 
-    typedef enum logic [3:0] {
+    typedef enum logic [1:0] {
+        SLOT_EMPTY,
+        SLOT_WAIT,
+        SLOT_FULL,
+        SLOT_DISCARD
+    } slot_t;
+
+    typedef enum logic [1:0] {
         IDLE,
-        FETCH,
-        WAIT,
         ISSUE,
-        COLLECT,
-        SUM,
-        DECIDE,
-        ROUND,
-        DISCARD
+        BUSY
     } state_t;
 
     typedef enum logic [2:0] {
-        SIDE_LINK,
-        SIDE_ENV,
+        SIDES,
         CROSS,
         DOT,
-        COPLANAR
+        COPLANAR_P,
+        COPLANAR_Q
     } phase_t;
-
-    state_t state;
-    phase_t phase;
 
     function automatic int phase_products(input phase_t p);
         case (p)
-            SIDE_LINK: return 9;
-            SIDE_ENV:  return 9;
-            CROSS:     return 12;
-            DOT:       return 6;
-            default:   return 36;
+            CROSS:   return 12;
+            DOT:     return 6;
+            default: return 18;
         endcase
     endfunction
 
@@ -80,62 +79,154 @@ module cdu_tri_tester #(
         return 4'((phase_products(p) + M - 1) / M - 1);
     endfunction
 
+    slot_t  slot;
+    state_t state;
+    logic   finish;
+    logic   finish_hit;
+    logic   promote;
+
     // ------------------------------------------------------------------
-    // Pair and fetch
+    // Queued pair and its fetch
     // ------------------------------------------------------------------
 
-    logic accept;
-    logic link_capture;
+    logic         accept;
+    logic         fetch;
+    logic         arrive;
+    logic         queue_valid;
+    logic [9:0]   queue_env_tri;
+    logic [4:0]   queue_link_tri;
+    logic         queue_half;
+    logic         link_capture;
+    logic         link_ready;
+    logic [9:0]   slot_env_tri;
+    logic [4:0]   slot_link_tri;
+    logic [195:0] slot_env;
+    logic [195:0] slot_link;
 
-    assign tester_idle = (state == IDLE);
-    assign tq_ready    = (state == IDLE) && !flush;
+    assign tester_idle = (state == IDLE) && (slot == SLOT_EMPTY) && !queue_valid;
+    assign tq_ready    = !queue_valid && !flush;
     assign accept      = tq_valid && tq_ready;
-    assign tf_valid    = (state == FETCH);
-    assign tf_entry    = hit_env_tri;
+    assign tf_valid    = queue_valid && (slot == SLOT_EMPTY);
+    assign tf_entry    = queue_env_tri;
+    assign fetch       = tf_valid && tf_ready;
+    assign arrive      = (slot == SLOT_WAIT) && tf_rsp_valid;
 
     always_ff @(posedge clk) begin
         if (accept) begin
-            hit_env_tri  <= tq_env_tri;
-            hit_link_tri <= tq_link_tri;
-            ptri_rd_row  <= {walk_half, tq_link_tri};
+            queue_env_tri  <= tq_env_tri;
+            queue_link_tri <= tq_link_tri;
+            queue_half     <= walk_half;
+        end
+        if (fetch) begin
+            slot_env_tri  <= queue_env_tri;
+            slot_link_tri <= queue_link_tri;
+            ptri_rd_row   <= {queue_half, queue_link_tri};
+        end
+        if (arrive) begin
+            slot_env <= tf_rsp_data[195:0];
+        end
+        if (link_capture) begin
+            slot_link <= ptri_rd_data[195:0];
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            queue_valid  <= 1'b0;
+            slot         <= SLOT_EMPTY;
             ptri_rd_en   <= 1'b0;
             link_capture <= 1'b0;
+            link_ready   <= 1'b0;
         end else begin
-            ptri_rd_en   <= accept;
+            ptri_rd_en   <= fetch && !flush;
             link_capture <= ptri_rd_en;
+
+            if (flush || fetch) begin
+                queue_valid <= 1'b0;
+            end else if (accept) begin
+                queue_valid <= 1'b1;
+            end
+
+            if (fetch) begin
+                link_ready <= 1'b0;
+            end else if (link_capture) begin
+                link_ready <= 1'b1;
+            end
+
+            // A fetch in flight at a flush still returns, so its slot waits for it
+            if (flush) begin
+                if ((slot == SLOT_WAIT || slot == SLOT_DISCARD) && !tf_rsp_valid) begin
+                    slot <= SLOT_DISCARD;
+                end else begin
+                    slot <= SLOT_EMPTY;
+                end
+            end else begin
+                case (slot)
+                    SLOT_EMPTY: begin
+                        if (fetch) begin
+                            slot <= SLOT_WAIT;
+                        end
+                    end
+
+                    SLOT_WAIT: begin
+                        if (promote) begin
+                            slot <= SLOT_EMPTY;
+                        end else if (tf_rsp_valid) begin
+                            slot <= SLOT_FULL;
+                        end
+                    end
+
+                    SLOT_FULL: begin
+                        if (promote) begin
+                            slot <= SLOT_EMPTY;
+                        end
+                    end
+
+                    SLOT_DISCARD: begin
+                        if (tf_rsp_valid) begin
+                            slot <= SLOT_EMPTY;
+                        end
+                    end
+
+                    default: begin
+                        slot <= SLOT_EMPTY;
+                    end
+                endcase
+            end
         end
     end
 
+    // A returning triangle goes straight to the test when the tester is free
+    assign promote = ((slot == SLOT_FULL) || arrive) && link_ready && !flush && (state == IDLE || finish);
+
     // ------------------------------------------------------------------
-    // Triangle registers
+    // Pair under test
     // ------------------------------------------------------------------
 
-    logic [47:0] env_vertex [3];
-    logic [47:0] link_vertex [3];
-    logic [50:0] env_normal;
-    logic [50:0] link_normal;
-    logic        env_exact;
-    logic        link_exact;
+    logic [9:0]   pair_env_tri;
+    logic [4:0]   pair_link_tri;
+    logic [195:0] promote_env;
+    logic [47:0]  env_vertex [3];
+    logic [47:0]  link_vertex [3];
+    logic [50:0]  env_normal;
+    logic [50:0]  link_normal;
+    logic         env_exact;
+    logic         link_exact;
+
+    assign promote_env = (slot == SLOT_FULL) ? slot_env : tf_rsp_data[195:0];
 
     always_ff @(posedge clk) begin
-        if (state == WAIT && tf_rsp_valid) begin
+        if (promote) begin
+            pair_env_tri  <= slot_env_tri;
+            pair_link_tri <= slot_link_tri;
             for (int v = 0; v < 3; v++) begin
-                env_vertex[v] <= tf_rsp_data[48*v +: 48];
+                env_vertex[v]  <= promote_env[48*v +: 48];
+                link_vertex[v] <= slot_link[48*v +: 48];
             end
-            env_normal <= tf_rsp_data[194:144];
-            env_exact  <= tf_rsp_data[195];
-        end
-        if (link_capture) begin
-            for (int v = 0; v < 3; v++) begin
-                link_vertex[v] <= ptri_rd_data[48*v +: 48];
-            end
-            link_normal <= ptri_rd_data[194:144];
-            link_exact  <= ptri_rd_data[195];
+            env_normal  <= promote_env[194:144];
+            env_exact   <= promote_env[195];
+            link_normal <= slot_link[194:144];
+            link_exact  <= slot_link[195];
         end
     end
 
@@ -150,14 +241,12 @@ module cdu_tri_tester #(
     end
 
     always_ff @(posedge clk) begin
-        if (state == SUM) begin
-            if (normal_magnitude[0] >= normal_magnitude[1] && normal_magnitude[0] >= normal_magnitude[2]) begin
-                drop_axis <= 2'd0;
-            end else if (normal_magnitude[1] >= normal_magnitude[2]) begin
-                drop_axis <= 2'd1;
-            end else begin
-                drop_axis <= 2'd2;
-            end
+        if (normal_magnitude[0] >= normal_magnitude[1] && normal_magnitude[0] >= normal_magnitude[2]) begin
+            drop_axis <= 2'd0;
+        end else if (normal_magnitude[1] >= normal_magnitude[2]) begin
+            drop_axis <= 2'd1;
+        end else begin
+            drop_axis <= 2'd2;
         end
     end
 
@@ -228,19 +317,22 @@ module cdu_tri_tester #(
         logic [47:0] point;
         logic [1:0]  u;
         logic [1:0]  v;
+        int          c;
         t = '0;
         u = axis_u(drop_axis);
         v = axis_v(drop_axis);
+        c = (p == COPLANAR_Q) ? g + 18 : g;
         case (p)
-            SIDE_LINK: begin
-                t.a_plus  = coordinate(link_vertex[g / 3], 2'(g % 3));
-                t.a_minus = coordinate(env_vertex[0], 2'(g % 3));
-                t.b_plus  = env_normal[17*(g % 3) +: 17];
-            end
-            SIDE_ENV: begin
-                t.a_plus  = coordinate(env_vertex[g / 3], 2'(g % 3));
-                t.a_minus = coordinate(link_vertex[0], 2'(g % 3));
-                t.b_plus  = link_normal[17*(g % 3) +: 17];
+            SIDES: begin
+                if (g < 9) begin
+                    t.a_plus  = coordinate(link_vertex[g / 3], 2'(g % 3));
+                    t.a_minus = coordinate(env_vertex[0], 2'(g % 3));
+                    t.b_plus  = env_normal[17*(g % 3) +: 17];
+                end else begin
+                    t.a_plus  = coordinate(env_vertex[(g - 9) / 3], 2'(g % 3));
+                    t.a_minus = coordinate(link_vertex[0], 2'(g % 3));
+                    t.b_plus  = link_normal[17*(g % 3) +: 17];
+                end
             end
             CROSS: begin
                 t.a_plus  = coordinate(link_vertex[order_link[0]], 2'(CROSS_U[g % 6]));
@@ -265,13 +357,13 @@ module cdu_tri_tester #(
             end
             default: begin
                 for (int k = 0; k < 3; k++) begin
-                    first[k]  = (g < 18) ? env_vertex[k] : link_vertex[k];
-                    second[k] = (g < 18) ? link_vertex[k] : env_vertex[k];
+                    first[k]  = (c < 18) ? env_vertex[k] : link_vertex[k];
+                    second[k] = (c < 18) ? link_vertex[k] : env_vertex[k];
                 end
-                edge_from = first[((g / 2) % 9) / 3];
-                edge_to   = first[(((g / 2) % 9) / 3 + 1) % 3];
-                point     = second[(g / 2) % 3];
-                if (g % 2 == 0) begin
+                edge_from = first[((c / 2) % 9) / 3];
+                edge_to   = first[(((c / 2) % 9) / 3 + 1) % 3];
+                point     = second[(c / 2) % 3];
+                if (c % 2 == 0) begin
                     t.a_plus  = coordinate(edge_to, u);
                     t.a_minus = coordinate(edge_from, u);
                     t.b_plus  = coordinate(point, v);
@@ -287,25 +379,21 @@ module cdu_tri_tester #(
         return t;
     endfunction
 
+    phase_t     issue_phase;
     logic [3:0] issue_chunk;
+    logic       issue_last;
     terms_t     terms [M];
+
+    assign issue_last = (issue_chunk == phase_last_chunk(issue_phase));
 
     always_comb begin
         for (int i = 0; i < M; i++) begin
             terms[i] = '0;
             for (int c = 0; c < MAX_CHUNKS; c++) begin
-                if (issue_chunk == 4'(c) && c * M + i < phase_products(phase)) begin
-                    terms[i] = product_terms(phase, c * M + i);
+                if (issue_chunk == 4'(c) && c * M + i < phase_products(issue_phase)) begin
+                    terms[i] = product_terms(issue_phase, c * M + i);
                 end
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            pool_t_req <= 1'b0;
-        end else begin
-            pool_t_req <= (state == ISSUE);
         end
     end
 
@@ -317,55 +405,125 @@ module cdu_tri_tester #(
     end
 
     // ------------------------------------------------------------------
+    // Request tags
+    // ------------------------------------------------------------------
+
+    // Each chunk carries its phase and index through the pool, so that
+    // issue can run ahead of the returns.
+    typedef struct packed {
+        phase_t     phase;
+        logic [3:0] chunk;
+        logic       last;
+    } tag_t;
+
+    tag_t issue_tag;
+    tag_t tag_stage [3];
+    logic tag_valid [2];
+    logic return_valid;
+
+    assign issue_tag = '{phase: issue_phase, chunk: issue_chunk, last: issue_last};
+
+    always_ff @(posedge clk) begin
+        tag_stage[0] <= issue_tag;
+        tag_stage[1] <= tag_stage[0];
+        tag_stage[2] <= tag_stage[1];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pool_t_req   <= 1'b0;
+            tag_valid[0] <= 1'b0;
+            tag_valid[1] <= 1'b0;
+        end else begin
+            pool_t_req   <= (state == ISSUE) && !flush;
+            tag_valid[0] <= pool_t_req && !flush;
+            tag_valid[1] <= tag_valid[0] && !flush;
+        end
+    end
+
+    assign return_valid = pool_t_valid && tag_valid[1];
+
+    // ------------------------------------------------------------------
     // Products
     // ------------------------------------------------------------------
 
-    logic [3:0]  return_chunk;
-    logic        last_return;
+    // The chunk that is returning is read from the pool output, so every
+    // decision starts in the cycle of the last return.
     logic [33:0] product [PRODUCTS];
+    logic [33:0] product_now [PRODUCTS];
+    logic        complete;
+    phase_t      complete_phase;
 
-    assign last_return = pool_t_valid && (return_chunk == phase_last_chunk(phase));
-
-    always_ff @(posedge clk) begin
+    always_comb begin
         for (int g = 0; g < PRODUCTS; g++) begin
-            if (pool_t_valid && return_chunk == 4'(g / M)) begin
-                product[g] <= pool_p[34*(g % M) +: 34];
+            if (return_valid && tag_stage[2].chunk == 4'(g / M)) begin
+                product_now[g] = pool_p[34*(g % M) +: 34];
+            end else begin
+                product_now[g] = product[g];
             end
         end
     end
 
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < PRODUCTS; g++) begin
+            product[g] <= product_now[g];
+        end
+    end
+
+    assign complete       = return_valid && tag_stage[2].last && !flush;
+    assign complete_phase = tag_stage[2].phase;
+
+    logic   decide_valid;
+    phase_t decide_phase;
+
+    always_ff @(posedge clk) begin
+        decide_phase <= complete_phase;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            decide_valid <= 1'b0;
+        end else begin
+            decide_valid <= complete && (complete_phase == SIDES || complete_phase == DOT || complete_phase == COPLANAR_Q);
+        end
+    end
+
     // Dot sums and orientation signs
-    logic signed [35:0] dot_sum [3];
+    logic signed [35:0] dot_sum [6];
     logic               orient_positive [18];
     logic               orient_negative [18];
 
     always_ff @(posedge clk) begin
-        for (int v = 0; v < 3; v++) begin
-            dot_sum[v] <= 36'($signed(product[3*v])) + 36'($signed(product[3*v+1])) + 36'($signed(product[3*v+2]));
+        if (complete) begin
+            for (int v = 0; v < 6; v++) begin
+                dot_sum[v] <= 36'($signed(product_now[3*v])) + 36'($signed(product_now[3*v+1])) + 36'($signed(product_now[3*v+2]));
+            end
         end
-        for (int r = 0; r < 18; r++) begin
-            orient_positive[r] <= $signed(product[2*r]) > $signed(product[2*r+1]);
-            orient_negative[r] <= $signed(product[2*r]) < $signed(product[2*r+1]);
+        if (complete && (complete_phase == COPLANAR_P || complete_phase == COPLANAR_Q)) begin
+            for (int r = 0; r < 9; r++) begin
+                orient_positive[(complete_phase == COPLANAR_Q) ? 9 + r : r] <= $signed(product_now[2*r]) > $signed(product_now[2*r+1]);
+                orient_negative[(complete_phase == COPLANAR_Q) ? 9 + r : r] <= $signed(product_now[2*r]) < $signed(product_now[2*r+1]);
+            end
         end
     end
 
     // Sign tests
-    logic sign_positive [3];
-    logic sign_negative [3];
-    logic sum_exact [3];
+    logic sign_positive [6];
+    logic sign_negative [6];
+    logic sum_exact [6];
 
     always_comb begin
-        for (int v = 0; v < 3; v++) begin
-            case (phase)
-                SIDE_LINK: sum_exact[v] = env_exact;
-                SIDE_ENV:  sum_exact[v] = link_exact;
-                default:   sum_exact[v] = (v == 0) ? cross_exact[0] : cross_exact[1];
-            endcase
+        for (int v = 0; v < 6; v++) begin
+            if (decide_phase == DOT) begin
+                sum_exact[v] = (v == 0) ? cross_exact[0] : cross_exact[1];
+            end else begin
+                sum_exact[v] = (v < 3) ? env_exact : link_exact;
+            end
         end
     end
 
     always_comb begin
-        for (int v = 0; v < 3; v++) begin
+        for (int v = 0; v < 6; v++) begin
             if (sum_exact[v]) begin
                 sign_positive[v] = dot_sum[v] > 36'sd0;
                 sign_negative[v] = dot_sum[v] < 36'sd0;
@@ -415,25 +573,30 @@ module cdu_tri_tester #(
     // Side decisions
     // ------------------------------------------------------------------
 
-    logic [2:0] link_positive;
-    logic [2:0] link_negative;
-    logic [2:0] side_positive;
-    logic [2:0] side_negative;
-    logic       side_miss;
-    logic       side_zero;
-    logic [2:0] second_positive;
+    logic [2:0]  link_positive;
+    logic [2:0]  link_negative;
+    logic [2:0]  env_positive;
+    logic [2:0]  env_negative;
+    logic        side_miss;
+    logic        side_zero;
+    logic        side_flat;
+    logic [2:0]  second_positive;
     logic [11:0] outer;
     logic [11:0] inner;
-    logic [1:0] first_pick [3];
-    logic [1:0] second_pick [3];
+    logic [1:0]  first_pick [3];
+    logic [1:0]  second_pick [3];
 
-    assign side_positive = {sign_positive[0], sign_positive[1], sign_positive[2]};
-    assign side_negative = {sign_negative[0], sign_negative[1], sign_negative[2]};
-    assign side_miss     = (side_positive == 3'b111) || (side_negative == 3'b111);
-    assign side_zero     = ((side_positive | side_negative) != 3'b111) || ((link_positive | link_negative) != 3'b111);
+    assign link_positive = {sign_positive[0], sign_positive[1], sign_positive[2]};
+    assign link_negative = {sign_negative[0], sign_negative[1], sign_negative[2]};
+    assign env_positive  = {sign_positive[3], sign_positive[4], sign_positive[5]};
+    assign env_negative  = {sign_negative[3], sign_negative[4], sign_negative[5]};
+    assign side_miss     = (link_positive == 3'b111) || (link_negative == 3'b111)
+                           || (env_positive == 3'b111) || (env_negative == 3'b111);
+    assign side_zero     = ((env_positive | env_negative) != 3'b111) || ((link_positive | link_negative) != 3'b111);
+    assign side_flat     = (env_positive | env_negative | link_positive | link_negative) == 3'b000;
 
     always_comb begin
-        outer = outer_order(side_positive);
+        outer = outer_order(env_positive);
         for (int k = 0; k < 3; k++) begin
             first_pick[k]  = outer[11 - 2*k -: 2];
             second_pick[k] = outer[5 - 2*k -: 2];
@@ -444,21 +607,64 @@ module cdu_tri_tester #(
         inner = inner_order(second_positive);
     end
 
+    always_comb begin
+        finish     = 1'b0;
+        finish_hit = 1'b0;
+        if (state == BUSY && decide_valid && !flush) begin
+            case (decide_phase)
+                SIDES: begin
+                    if (side_miss) begin
+                        finish = 1'b1;
+                    end else if (side_zero && !side_flat) begin
+                        finish     = 1'b1;
+                        finish_hit = 1'b1;
+                    end
+                end
+
+                DOT: begin
+                    finish     = 1'b1;
+                    finish_hit = !sign_positive[0] && !sign_positive[1];
+                end
+
+                COPLANAR_Q: begin
+                    finish     = 1'b1;
+                    finish_hit = coplanar_hit;
+                end
+
+                default: begin
+                    finish = 1'b0;
+                end
+            endcase
+        end
+    end
+
     // ------------------------------------------------------------------
     // Rounding of the two cross products
     // ------------------------------------------------------------------
 
     logic         round_valid;
+    logic         round_second;
     logic [203:0] round_products;
+    logic [2:0]   second_stage;
     logic         normal_valid;
     logic [50:0]  normal;
     logic         normal_exact;
-    logic         round_second;
-    logic         normal_second;
+
+    assign round_valid = (complete && complete_phase == CROSS) || round_second;
 
     always_comb begin
         for (int k = 0; k < 6; k++) begin
-            round_products[34*k +: 34] = round_second ? product[6 + k] : product[k];
+            round_products[34*k +: 34] = round_second ? product[6 + k] : product_now[k];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            round_second <= 1'b0;
+            second_stage <= 3'd0;
+        end else begin
+            round_second <= complete && complete_phase == CROSS;
+            second_stage <= {second_stage[1:0], round_second};
         end
     end
 
@@ -474,8 +680,8 @@ module cdu_tri_tester #(
 
     always_ff @(posedge clk) begin
         if (normal_valid) begin
-            cross_normal[normal_second] <= normal;
-            cross_exact[normal_second]  <= normal_exact;
+            cross_normal[second_stage[2]] <= normal;
+            cross_exact[second_stage[2]]  <= normal_exact;
         end
     end
 
@@ -484,143 +690,58 @@ module cdu_tri_tester #(
     // ------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
+        if (finish) begin
+            hit_env_tri  <= pair_env_tri;
+            hit_link_tri <= pair_link_tri;
+        end
+        if (state == BUSY && decide_valid && decide_phase == SIDES) begin
+            for (int k = 0; k < 3; k++) begin
+                order_env[k]  <= first_pick[inner[11 - 2*k -: 2]];
+                order_link[k] <= second_pick[inner[5 - 2*k -: 2]];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
-            state         <= IDLE;
-            phase         <= SIDE_LINK;
-            issue_chunk   <= 4'd0;
-            return_chunk  <= 4'd0;
-            round_valid   <= 1'b0;
-            round_second  <= 1'b0;
-            normal_second <= 1'b0;
-            hit_valid     <= 1'b0;
-            tri_done      <= 1'b0;
-        end else begin
+            state       <= IDLE;
+            issue_phase <= SIDES;
+            issue_chunk <= 4'd0;
             hit_valid   <= 1'b0;
             tri_done    <= 1'b0;
-            round_valid <= 1'b0;
+        end else begin
+            hit_valid <= finish_hit;
+            tri_done  <= finish;
 
-            if (pool_t_valid) begin
-                return_chunk <= last_return ? 4'd0 : return_chunk + 4'd1;
-            end
-
-            if (normal_valid) begin
-                normal_second <= !normal_second;
-            end
-
-            if (flush && state != IDLE) begin
-                state <= ((state == WAIT || state == DISCARD) && !tf_rsp_valid) ? DISCARD : IDLE;
+            if (flush) begin
+                state <= IDLE;
+            end else if (promote) begin
+                state       <= ISSUE;
+                issue_phase <= SIDES;
+                issue_chunk <= 4'd0;
             end else begin
                 case (state)
-                    IDLE: begin
-                        if (accept) begin
-                            state <= FETCH;
-                        end
-                    end
-
-                    FETCH: begin
-                        if (tf_ready) begin
-                            state <= WAIT;
-                        end
-                    end
-
-                    WAIT: begin
-                        if (tf_rsp_valid) begin
-                            state        <= ISSUE;
-                            phase        <= SIDE_LINK;
-                            issue_chunk  <= 4'd0;
-                            return_chunk <= 4'd0;
-                        end
-                    end
-
                     ISSUE: begin
                         issue_chunk <= issue_chunk + 4'd1;
-                        if (issue_chunk == phase_last_chunk(phase)) begin
-                            state <= COLLECT;
-                        end
-                    end
-
-                    COLLECT: begin
-                        if (last_return) begin
-                            state <= SUM;
-                        end
-                    end
-
-                    SUM: begin
-                        if (phase == CROSS) begin
-                            state         <= ROUND;
-                            round_valid   <= 1'b1;
-                            round_second  <= 1'b0;
-                            normal_second <= 1'b0;
-                        end else begin
-                            state <= DECIDE;
-                        end
-                    end
-
-                    ROUND: begin
-                        if (!round_second) begin
-                            round_valid  <= 1'b1;
-                            round_second <= 1'b1;
-                        end
-                        if (normal_valid && normal_second) begin
-                            state       <= ISSUE;
-                            phase       <= DOT;
+                        if (issue_last) begin
                             issue_chunk <= 4'd0;
+                            if (issue_phase == COPLANAR_P) begin
+                                issue_phase <= COPLANAR_Q;
+                            end else begin
+                                state <= BUSY;
+                            end
                         end
                     end
 
-                    DECIDE: begin
-                        issue_chunk <= 4'd0;
-                        case (phase)
-                            SIDE_LINK: begin
-                                link_positive <= side_positive;
-                                link_negative <= side_negative;
-                                if (side_miss) begin
-                                    state    <= IDLE;
-                                    tri_done <= 1'b1;
-                                end else begin
-                                    state <= ISSUE;
-                                    phase <= SIDE_ENV;
-                                end
-                            end
-
-                            SIDE_ENV: begin
-                                if (side_miss) begin
-                                    state    <= IDLE;
-                                    tri_done <= 1'b1;
-                                end else if ((side_positive | side_negative | link_positive | link_negative) == 3'b000) begin
-                                    state <= ISSUE;
-                                    phase <= COPLANAR;
-                                end else if (side_zero) begin
-                                    state     <= IDLE;
-                                    tri_done  <= 1'b1;
-                                    hit_valid <= 1'b1;
-                                end else begin
-                                    state <= ISSUE;
-                                    phase <= CROSS;
-                                    for (int k = 0; k < 3; k++) begin
-                                        order_env[k]  <= first_pick[inner[11 - 2*k -: 2]];
-                                        order_link[k] <= second_pick[inner[5 - 2*k -: 2]];
-                                    end
-                                end
-                            end
-
-                            DOT: begin
-                                state     <= IDLE;
-                                tri_done  <= 1'b1;
-                                hit_valid <= !sign_positive[0] && !sign_positive[1];
-                            end
-
-                            default: begin
-                                state     <= IDLE;
-                                tri_done  <= 1'b1;
-                                hit_valid <= coplanar_hit;
-                            end
-                        endcase
-                    end
-
-                    DISCARD: begin
-                        if (tf_rsp_valid) begin
+                    BUSY: begin
+                        if (finish) begin
                             state <= IDLE;
+                        end else if (decide_valid && decide_phase == SIDES) begin
+                            state       <= ISSUE;
+                            issue_phase <= side_flat ? COPLANAR_P : CROSS;
+                        end else if (normal_valid && second_stage[2]) begin
+                            state       <= ISSUE;
+                            issue_phase <= DOT;
                         end
                     end
 

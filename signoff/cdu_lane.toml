@@ -45,6 +45,10 @@ model = ["sim/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 
+# Bank macro of the top, simulated when the lane is tested in place
+[[macro]]
+name = "fakeram7_256x256"
+
 # Scan, inserted by the flow
 [[inserted]]
 hold   = { scan_en = 0 }

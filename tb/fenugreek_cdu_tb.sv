@@ -1,0 +1,1670 @@
+// ==================================================================
+// fenugreek_cdu_tb.sv  Self-checking top-level testbench
+// ==================================================================
+
+`timescale 1ns/1ps
+
+module fenugreek_cdu_tb;
+
+  // ----------------------------------------------------------------
+  // Constants
+  // ----------------------------------------------------------------
+
+  localparam logic [9:0]  REG_CTRL         = 10'h000;
+  localparam logic [9:0]  REG_STATUS       = 10'h001;
+  localparam logic [9:0]  REG_LOAD_CMD     = 10'h002;
+  localparam logic [9:0]  REG_ENV_ROOT     = 10'h003;
+  localparam logic [9:0]  REG_LINK_PRESENT = 10'h004;
+  localparam logic [9:0]  REG_QUERIES      = 10'h010;
+  localparam logic [9:0]  REG_RESULTS      = 10'h011;
+  localparam logic [9:0]  REG_COLLISIONS   = 10'h012;
+  localparam logic [9:0]  REG_NODE_TESTS   = 10'h013;
+  localparam logic [9:0]  REG_TRI_TESTS    = 10'h014;
+  localparam logic [9:0]  REG_CYCLES       = 10'h015;
+  localparam logic [9:0]  REG_FETCH_RT_MAX = 10'h016;
+  localparam logic [9:0]  REG_ID           = 10'h0FF;
+
+  localparam logic [31:0] ID_VALUE         = 32'h4643_0001;
+
+  localparam int          MEM_NODES        = 0;
+  localparam int          MEM_TRIS         = 1;
+  localparam int          MEM_LIBRARY      = 2;
+  localparam int          MEM_NONE         = 3;
+
+  localparam int          SOURCE_NODES     = 0;
+  localparam int          SOURCE_TRIS      = 1;
+  localparam int          SOURCE_LIBRARY   = 2;
+  localparam int          SOURCE_RANDOM    = 3;
+
+  localparam int          READY_ALWAYS     = 0;
+  localparam int          READY_RANDOM     = 1;
+  localparam int          READY_STALLS     = 2;
+  localparam int          READY_NEVER      = 3;
+
+  localparam int          RESET_CYCLES     = 16;
+  localparam int          RESET_REACH      = 4;
+  localparam int          RESET_SETTLE     = 5;
+  localparam int          ROUND_TRIP_LIMIT = 5;
+
+  localparam int          MAX_QUERIES      = 16384;
+  localparam int          MAX_CASE_QUERIES = 15360;
+  localparam int          MAX_HITS         = 1 << 20;
+  localparam logic [31:0] HIT_END          = 32'hFFFF_FFFF;
+
+  localparam int          REG_TIMEOUT      = 64;
+
+  localparam logic [63:0] ANSWER_OUT_OF_RANGE = 64'h0000_0000_0003_0000;
+  localparam logic [63:0] ANSWER_MISSING_LINK = 64'h0000_0000_0004_0000;
+
+  // ----------------------------------------------------------------
+  // Design under test
+  // ----------------------------------------------------------------
+
+  logic         clk          = 1'b0;
+  logic         rst_n        = 1'b0;
+  logic         scan_en      = 1'b0;
+  logic [19:0]  scan_in      = '0;
+  logic [19:0]  scan_out;
+  logic         query_valid  = 1'b0;
+  logic         query_ready;
+  logic [255:0] query_data   = '0;
+  logic         result_valid;
+  logic         result_ready = 1'b0;
+  logic [63:0]  result_data;
+  logic         load_valid   = 1'b0;
+  logic         load_ready;
+  logic [255:0] load_data    = '0;
+  logic         reg_req      = 1'b0;
+  logic         reg_we       = 1'b0;
+  logic [9:0]   reg_addr     = '0;
+  logic [31:0]  reg_wdata    = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  fenugreek_cdu dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .query_valid  (query_valid),
+    .query_ready  (query_ready),
+    .query_data   (query_data),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .result_data  (result_data),
+    .load_valid   (load_valid),
+    .load_ready   (load_ready),
+    .load_data    (load_data),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata)
+  );
+
+  // ----------------------------------------------------------------
+  // Clock
+  // ----------------------------------------------------------------
+
+  real period_ns = 0.938;
+
+  initial begin : clock
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.938;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ----------------------------------------------------------------
+  // Case data
+  // ----------------------------------------------------------------
+
+  logic [255:0] env_nodes    [0:1023];
+  logic [255:0] env_tris     [0:1023];
+  logic [255:0] link_library [0:511];
+  logic [31:0]  case_config  [0:5];
+  logic [255:0] query_words  [0:MAX_QUERIES-1];
+  logic [63:0]  answers      [0:MAX_QUERIES-1];
+  logic [31:0]  hit_list     [0:MAX_HITS-1];
+  int           hit_first    [0:MAX_QUERIES-1];
+  int           hit_total    [0:MAX_QUERIES-1];
+
+  string        case_dir = "tests/cases";
+  string        case_name = "";
+  int           node_entries;
+  int           tri_entries;
+  int           library_entries;
+  int           query_count;
+  int           synthetic_count;
+  logic [9:0]   case_root;
+  logic [7:0]   case_links;
+
+  // ----------------------------------------------------------------
+  // Bench state
+  // ----------------------------------------------------------------
+
+  string        test_name = "smoke";
+  int           seed = 1;
+  int           cycle_limit = 400000;
+  int           hang_cycles = 20000;
+  bit           failed = 1'b0;
+  bit           verbose = 1'b0;
+
+  int           cycle = 0;
+  int           low_run = 0;
+  int           high_run = 0;
+  int           last_low_run = 0;
+  int           release_cycle = 0;
+  int           reset_count = 0;
+  bit           armed = 1'b0;
+  bit           bench_reset = 1'b0;
+  bit           cut_allowed = 1'b0;
+  bit           quiet = 1'b0;
+  bit           settling = 1'b1;
+
+  bit           drivers_enabled = 1'b1;
+  bit           probe_queries = 1'b0;
+  bit           probe_loads = 1'b0;
+
+  // Loop lengths are kept in variables and not in constants, because the
+  // simulator unrolls a constant loop with every register access inside.
+  int           status_polls = 16;
+  int           round_trip_rounds = 12;
+  int           lane_count = 4;
+  int           register_sweep = 16;
+  int           load_sweep = 28;
+  int           address_bits = 10;
+  int           unmapped_probes = 12;
+  int           flush_passes = 8;
+  int           result_sweep = 8;
+
+  // query stream
+  int           send_list [$];
+  bit           query_flush = 1'b0;
+  bit           query_taken = 1'b0;
+  int           query_gap_percent = 0;
+  int           offer_index = -1;
+  logic [15:0]  offer_id = '0;
+  int           send_sequence = 0;
+  logic [15:0]  id_salt = '0;
+
+  // scoreboard
+  int           pending_index [0:65535];
+  bit           query_allowed = 1'b0;
+  int           outstanding = 0;
+  int           accepted_count = 0;
+  int           delivered_count = 0;
+  int           collide_count = 0;
+  int           walked_collides = 0;
+  longint       free_node_sum = 0;
+  bit           free_saturated = 1'b0;
+  int           first_accept_cycle = -1;
+  int           last_result_cycle = 0;
+  int           last_progress_cycle = 0;
+  int           run_queries = 0;
+  int           run_collides = 0;
+
+  // result port
+  int           ready_mode = READY_ALWAYS;
+  int           ready_percent = 100;
+  int           stall_left = 0;
+  bit           held_result_valid = 1'b0;
+  logic [63:0]  held_result_data = '0;
+
+  // load stream
+  int           dma_source = SOURCE_RANDOM;
+  int           dma_index = 0;
+  int           dma_left = 0;
+  int           dma_junk_first = 0;
+  bit           dma_stop = 1'b0;
+  bit           load_taken = 1'b0;
+  int           load_gap_percent = 0;
+  int           load_credit = 0;
+  int           beats_taken = 0;
+
+  // register port
+  int           access_posted = 0;
+  int           access_served = 0;
+  bit           access_write = 1'b0;
+  logic [9:0]   access_address = '0;
+  logic [31:0]  access_data = '0;
+  int           access_hold = 0;
+  logic [31:0]  access_read_data = '0;
+  bit           access_checked = 1'b0;
+  bit           access_compare = 1'b0;
+  logic [31:0]  access_expected = '0;
+  int           request_mode = 0;
+  bit           access_completed = 1'b0;
+  int           ack_cycle = 0;
+  int           reg_hold_max = 2;
+  bit           previous_ack = 1'b0;
+  logic [31:0]  previous_rdata = '0;
+
+  // ----------------------------------------------------------------
+  // Helpers
+  // ----------------------------------------------------------------
+
+  function automatic void bench_fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+    end
+    $finish;
+  endfunction
+
+  function automatic logic [255:0] random_word();
+    logic [255:0] word;
+    for (int i = 0; i < 8; i++)
+      word[32*i +: 32] = $urandom;
+    return word;
+  endfunction
+
+  function automatic logic [15:0] query_id(input int number);
+    return 16'(number * 40503) ^ id_salt;
+  endfunction
+
+  function automatic bit is_mapped(input logic [9:0] address);
+    return address inside {REG_CTRL, REG_STATUS, REG_LOAD_CMD, REG_ENV_ROOT, REG_LINK_PRESENT,
+                           REG_QUERIES, REG_RESULTS, REG_COLLISIONS, REG_NODE_TESTS,
+                           REG_TRI_TESTS, REG_CYCLES, REG_FETCH_RT_MAX, REG_ID};
+  endfunction
+
+  function automatic bit hit_listed(input int index, input logic [9:0] env_tri, input logic [4:0] link_tri);
+    for (int k = hit_first[index]; k < hit_first[index] + hit_total[index]; k++)
+      if (hit_list[k][14:5] == env_tri && hit_list[k][4:0] == link_tri)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string check_answer(input int index, input logic [15:0] id, input logic [63:0] got);
+    logic [63:0] want;
+    want = answers[index];
+    want[15:0] = id;
+    if (!want[16])
+      return (got == want) ? "" : "free answer differs";
+    if (got[63:50] != '0)
+      return "bits 63:50 not zero";
+    if (got[18:0] != want[18:0])
+      return "status bits differ";
+    if (want[17])
+      return (got[49:19] == '0) ? "" : "out-of-range answer carries a hit or node-pair tests";
+    if (got[49:34] == '0)
+      return "collide answer counts no node-pair test";
+    if (!hit_listed(index, got[28:19], got[33:29]))
+      return "reported hit pair is not a hit of the reference model";
+    return "";
+  endfunction
+
+  function automatic int add_synthetic(input logic [255:0] word, input logic [63:0] answer);
+    int index;
+    index = query_count + synthetic_count;
+    if (index >= MAX_QUERIES)
+      bench_fail("too many synthetic queries");
+    query_words[index] = word;
+    answers[index] = answer;
+    hit_first[index] = 0;
+    hit_total[index] = 0;
+    synthetic_count++;
+    return index;
+  endfunction
+
+  function automatic void clear_scoreboard();
+    for (int i = 0; i < 65536; i++)
+      pending_index[i] = -1;
+    outstanding = 0;
+    accepted_count = 0;
+    delivered_count = 0;
+    collide_count = 0;
+    walked_collides = 0;
+    free_node_sum = 0;
+    free_saturated = 1'b0;
+    load_credit = 0;
+    query_allowed = 1'b0;
+    held_result_valid = 1'b0;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Case files
+  // ----------------------------------------------------------------
+
+  task automatic read_case(input string name);
+    string path;
+    int    previous;
+    int    index;
+    int    k;
+
+    path = {case_dir, "/", name, "/"};
+    case_name = name;
+    synthetic_count = 0;
+
+    foreach (case_config[i])
+      case_config[i] = '1;
+    foreach (env_nodes[i])
+      env_nodes[i] = '1;
+    foreach (env_tris[i])
+      env_tris[i] = '1;
+    foreach (link_library[i])
+      link_library[i] = '1;
+    for (int i = 0; i < MAX_QUERIES; i++) begin
+      query_words[i] = '1;
+      answers[i] = '1;
+      hit_first[i] = 0;
+      hit_total[i] = 0;
+    end
+    for (int i = 0; i < MAX_HITS; i++)
+      hit_list[i] = '0;
+
+    $readmemh({path, "config.hex"}, case_config);
+    foreach (case_config[i])
+      if (case_config[i] == '1)
+        bench_fail({"cannot read ", path, "config.hex"});
+    node_entries    = int'(case_config[0]);
+    tri_entries     = int'(case_config[1]);
+    library_entries = int'(case_config[2]);
+    case_root       = case_config[3][9:0];
+    case_links      = case_config[4][7:0];
+    query_count     = int'(case_config[5]);
+    if (node_entries > 1024 || tri_entries > 1024 || library_entries > 512)
+      bench_fail({"entry counts out of range in ", path, "config.hex"});
+    if (query_count < 1 || query_count > MAX_CASE_QUERIES)
+      bench_fail({"query count out of range in ", path, "config.hex"});
+
+    if (node_entries > 0)
+      $readmemh({path, "env_nodes.hex"}, env_nodes);
+    if (tri_entries > 0)
+      $readmemh({path, "env_tris.hex"}, env_tris);
+    if (library_entries > 0)
+      $readmemh({path, "library.hex"}, link_library);
+    $readmemh({path, "queries.hex"}, query_words);
+    $readmemh({path, "expect.hex"}, answers);
+    $readmemh({path, "hits.hex"}, hit_list);
+
+    // unread lines keep the all-ones fill, which no valid entry has
+    for (int i = 0; i < node_entries; i++)
+      if (env_nodes[i][255])
+        bench_fail({"short or unreadable ", path, "env_nodes.hex"});
+    for (int i = 0; i < tri_entries; i++)
+      if (env_tris[i][255])
+        bench_fail({"short or unreadable ", path, "env_tris.hex"});
+    for (int i = 0; i < library_entries; i++)
+      if (link_library[i][255])
+        bench_fail({"short or unreadable ", path, "library.hex"});
+    for (int i = 0; i < query_count; i++) begin
+      if (query_words[i][255] || answers[i][63])
+        bench_fail({"short or unreadable ", path, "queries.hex or expect.hex"});
+      if (answers[i][15:0] != query_words[i][215:200])
+        bench_fail($sformatf("%sexpect.hex line %0d has another ID than its query", path, i));
+    end
+
+    // hit index
+    previous = 0;
+    k = 0;
+    while (k < MAX_HITS && hit_list[k] != HIT_END) begin
+      index = int'(hit_list[k][31:16]);
+      if (index >= query_count || index < previous)
+        bench_fail($sformatf("%shits.hex line %0d out of order or range", path, k));
+      if (hit_total[index] == 0)
+        hit_first[index] = k;
+      hit_total[index]++;
+      previous = index;
+      k++;
+    end
+    if (k == MAX_HITS)
+      bench_fail({"no end marker in ", path, "hits.hex"});
+    for (int i = 0; i < query_count; i++)
+      if (answers[i][16] && !answers[i][17] && hit_total[i] == 0)
+        bench_fail($sformatf("%s: collide query %0d has no hit listed", path, i));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Port sampling and checks
+  // ----------------------------------------------------------------
+
+  always @(posedge clk) begin : sample
+    int          index;
+    logic [15:0] id;
+    string       reason;
+
+    cycle++;
+
+    // reset phase
+    if (!rst_n) begin
+      low_run++;
+      high_run = 0;
+      if (low_run == 1)
+        reset_count++;
+    end else begin
+      if (low_run > 0)
+        last_low_run = low_run;
+      low_run = 0;
+      high_run++;
+    end
+    if (!rst_n && low_run == RESET_REACH + 1 && bench_reset) begin
+      armed = 1'b1;
+      clear_scoreboard();
+    end
+    if (rst_n && high_run == 1)
+      release_cycle = cycle;
+    quiet    = armed && ((!rst_n && low_run > RESET_REACH) ||
+                         (rst_n && high_run <= RESET_SETTLE && last_low_run > RESET_REACH));
+    settling = !armed || !rst_n || high_run <= RESET_SETTLE;
+
+    if (cycle > cycle_limit)
+      bench_fail($sformatf("watchdog, run longer than %0d cycles", cycle_limit));
+    if ((outstanding > 0 || send_list.size() > 0) && cycle - last_progress_cycle > hang_cycles)
+      bench_fail($sformatf("hang, no query taken or answered for %0d cycles with %0d in flight",
+                           hang_cycles, outstanding));
+
+    if (armed) begin
+      if (quiet && (query_ready || load_ready || reg_ack || result_valid))
+        bench_fail($sformatf("output high during reset (query_ready %b load_ready %b reg_ack %b result_valid %b)",
+                             query_ready, load_ready, reg_ack, result_valid));
+
+      // query taken, where a probe may still be taken before the reset
+      // reaches the block and is then dropped by it
+      if (query_valid && query_ready && offer_index < 0) begin
+        if (rst_n || low_run > RESET_REACH)
+          bench_fail("query taken while ENV_VALID is clear after reset");
+        query_taken = 1'b1;
+      end else if (query_valid && query_ready) begin
+        if (!query_allowed)
+          bench_fail("query taken while ENV_VALID is clear");
+        if (pending_index[offer_id] >= 0)
+          bench_fail("query ID reused while in flight");
+        pending_index[offer_id] = offer_index;
+        outstanding++;
+        accepted_count++;
+        run_queries++;
+        if (first_accept_cycle < 0)
+          first_accept_cycle = cycle;
+        last_progress_cycle = cycle;
+        query_taken = 1'b1;
+      end
+
+      // result taken
+      if (result_valid && result_ready) begin
+        id = result_data[15:0];
+        index = pending_index[id];
+        if (index < 0)
+          bench_fail($sformatf("result %016h matches no query in flight", result_data));
+        else begin
+          if (verbose)
+            $display("result %016h for query %0d of %s at cycle %0d", result_data, index, case_name, cycle);
+          reason = check_answer(index, id, result_data);
+          if (reason != "")
+            bench_fail($sformatf("case %s query %0d: %s, expected %016h got %016h",
+                                 case_name, index, reason,
+                                 {answers[index][63:16], id}, result_data));
+          pending_index[id] = -1;
+          outstanding--;
+          delivered_count++;
+          last_result_cycle = cycle;
+          last_progress_cycle = cycle;
+          if (result_data[16]) begin
+            collide_count++;
+            run_collides++;
+            if (!result_data[17])
+              walked_collides++;
+          end else begin
+            free_node_sum += longint'(result_data[49:34]);
+            if (result_data[49:34] == 16'hFFFF)
+              free_saturated = 1'b1;
+          end
+        end
+      end
+
+      // load beat taken
+      if (load_valid && load_ready) begin
+        if (load_credit <= 0)
+          bench_fail("load beat taken with no load beats remaining");
+        load_credit--;
+        beats_taken++;
+        load_taken = 1'b1;
+      end
+
+      // result and register handshakes
+      if (!settling) begin
+        if (held_result_valid && (!result_valid || result_data != held_result_data))
+          bench_fail("result dropped or changed before it was taken");
+        if (reg_ack && !previous_ack && !reg_req)
+          bench_fail("reg_ack rose with no request");
+        if (!reg_ack && previous_ack && reg_req)
+          bench_fail("reg_ack fell while reg_req was high");
+        if (reg_ack && previous_ack && !access_write && reg_rdata != previous_rdata)
+          bench_fail("reg_rdata changed while reg_ack was high");
+      end
+      held_result_valid = !settling && result_valid && !result_ready;
+      held_result_data  = result_data;
+    end
+
+    previous_ack   = reg_ack;
+    previous_rdata = reg_rdata;
+  end
+
+  // ----------------------------------------------------------------
+  // Stimulus drivers
+  // ----------------------------------------------------------------
+
+  always @(negedge clk) begin : drive_queries
+    if (drivers_enabled) begin
+      if (query_flush) begin
+        send_list.delete();
+        query_valid = 1'b0;
+        query_taken = 1'b0;
+        query_flush = 1'b0;
+        offer_index = -1;
+      end
+      if (query_taken) begin
+        query_valid = 1'b0;
+        query_taken = 1'b0;
+      end
+      if (query_valid && offer_index < 0 && !probe_queries)
+        query_valid = 1'b0;
+
+      if (!query_valid && send_list.size() > 0 && $urandom_range(99) >= query_gap_percent) begin
+        offer_index = send_list.pop_front();
+        offer_id = query_id(send_sequence);
+        send_sequence++;
+        query_data = query_words[offer_index];
+        query_data[215:200] = offer_id;
+        query_valid = 1'b1;
+      end else if (!query_valid && probe_queries) begin
+        offer_index = -1;
+        offer_id = query_id(send_sequence);
+        send_sequence++;
+        query_data = query_words[0];
+        query_data[215:200] = offer_id;
+        query_valid = 1'b1;
+      end
+    end
+  end
+
+  always @(negedge clk) begin : drive_results
+    if (drivers_enabled) begin
+      case (ready_mode)
+        READY_ALWAYS: result_ready = 1'b1;
+        READY_NEVER:  result_ready = 1'b0;
+        READY_RANDOM: result_ready = $urandom_range(99) < ready_percent;
+        default: begin
+          if (stall_left > 0) begin
+            stall_left--;
+            result_ready = 1'b0;
+          end else if ($urandom_range(999) < 6) begin
+            stall_left = $urandom_range(400, 40);
+            result_ready = 1'b0;
+          end else
+            result_ready = $urandom_range(99) < ready_percent;
+        end
+      endcase
+    end
+  end
+
+  always @(negedge clk) begin : drive_load
+    int position;
+    if (drivers_enabled) begin
+      if (dma_stop) begin
+        dma_left = 0;
+        load_valid = 1'b0;
+        load_taken = 1'b0;
+        dma_stop = 1'b0;
+      end
+      if (load_taken) begin
+        load_valid = 1'b0;
+        load_taken = 1'b0;
+        dma_index++;
+        dma_left--;
+      end
+      if (load_valid && dma_left == 0 && !probe_loads)
+        load_valid = 1'b0;
+
+      if (!load_valid && dma_left > 0 && $urandom_range(99) >= load_gap_percent) begin
+        position = dma_index - dma_junk_first;
+        case (position < 0 ? SOURCE_RANDOM : dma_source)
+          SOURCE_NODES:   load_data = env_nodes[position % 1024];
+          SOURCE_TRIS:    load_data = env_tris[position % 1024];
+          SOURCE_LIBRARY: load_data = link_library[position % 512];
+          default:        load_data = random_word();
+        endcase
+        load_valid = 1'b1;
+      end else if (!load_valid && dma_left == 0 && probe_loads) begin
+        load_data = random_word();
+        load_valid = 1'b1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Register port
+  // ----------------------------------------------------------------
+
+  // One process drives the port, so that each access in the runs is a
+  // short wait and not another copy of the handshake.
+  initial begin : register_agent
+    int waited;
+    forever begin
+      wait (access_served != access_posted);
+      access_completed = 1'b0;
+      access_read_data = '0;
+
+      waited = 0;
+      while (reg_ack) begin
+        @(posedge clk);
+        if (++waited > REG_TIMEOUT)
+          bench_fail("reg_ack stuck high before a request");
+      end
+
+      @(negedge clk);
+      if (rst_n) begin
+        reg_we    = access_write;
+        reg_addr  = access_address;
+        reg_wdata = access_data;
+        reg_req   = 1'b1;
+        serve_access();
+      end
+      check_access();
+      access_served++;
+    end
+  end
+
+  task automatic serve_access();
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      if (!rst_n) begin
+        @(negedge clk);
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack)
+        break;
+      if (++waited > REG_TIMEOUT)
+        bench_fail($sformatf("no reg_ack for %s of address %03h", access_write ? "write" : "read",
+                             access_address));
+    end
+    access_read_data = reg_rdata;
+    ack_cycle = cycle;
+
+    repeat (access_hold) begin
+      @(posedge clk);
+      if (!rst_n)
+        break;
+    end
+    @(negedge clk);
+    reg_req   = 1'b0;
+    reg_we    = 1'($urandom);
+    reg_addr  = 10'($urandom);
+    reg_wdata = $urandom;
+    if (!rst_n)
+      return;
+
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      if (!rst_n)
+        return;
+      if (!reg_ack)
+        break;
+      if (++waited > REG_TIMEOUT)
+        bench_fail("reg_ack did not fall after reg_req fell");
+    end
+    access_completed = 1'b1;
+  endtask
+
+  function automatic void check_access();
+    if (!access_completed && access_checked && !cut_allowed)
+      bench_fail($sformatf("register %s of address %03h cut by reset", access_write ? "write" : "read",
+                           access_address));
+    if (access_completed && !access_write && access_address == REG_STATUS && access_read_data[2])
+      bench_fail("STATUS bit 2 read as 1");
+    if (access_completed && access_compare && access_read_data != access_expected)
+      bench_fail($sformatf("register %03h read %08h, expected %08h", access_address, access_read_data,
+                           access_expected));
+  endfunction
+
+  task automatic post_access(input logic write, input logic [9:0] address, input logic [31:0] data,
+                             input int hold, input bit checked, input bit compare);
+    access_write    = write;
+    access_address  = address;
+    access_data     = data;
+    access_hold     = hold;
+    access_checked  = checked;
+    access_compare  = compare;
+    access_expected = data;
+    access_posted++;
+    wait (access_served == access_posted);
+  endtask
+
+  // Returns with completed clear when a reset cuts the access, after
+  // dropping reg_req as a requester in reset would.
+  task automatic register_access(input logic write, input logic [9:0] address, input logic [31:0] data,
+                                 input int hold, output logic [31:0] read_data, output bit completed);
+    post_access(write, address, data, hold, 1'b0, 1'b0);
+    read_data = access_read_data;
+    completed = access_completed;
+  endtask
+
+  task automatic reg_write(input logic [9:0] address, input logic [31:0] data);
+    post_access(1'b1, address, data, $urandom_range(reg_hold_max), 1'b1, 1'b0);
+  endtask
+
+  task automatic reg_read(input logic [9:0] address, output logic [31:0] data);
+    post_access(1'b0, address, '0, $urandom_range(reg_hold_max), 1'b1, 1'b0);
+    data = access_read_data;
+  endtask
+
+  task automatic reg_expect(input logic [9:0] address, input logic [31:0] value);
+    post_access(1'b0, address, value, $urandom_range(reg_hold_max), 1'b1, 1'b1);
+  endtask
+
+  task automatic check_reset_values();
+    logic [9:0]  cleared [$];
+    logic [31:0] data;
+    int          elapsed;
+    cleared = '{REG_CTRL, REG_STATUS, REG_LOAD_CMD, REG_ENV_ROOT, REG_LINK_PRESENT, REG_QUERIES,
+                REG_RESULTS, REG_COLLISIONS, REG_NODE_TESTS, REG_TRI_TESTS, REG_FETCH_RT_MAX};
+    foreach (cleared[i])
+      reg_expect(cleared[i], '0);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_read(REG_CYCLES, data);
+    elapsed = cycle - release_cycle + 2;
+    if (data == 0 || data > 32'(elapsed))
+      bench_fail($sformatf("CYCLES read %0d, %0d cycles after reset", data, elapsed));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Reset
+  // ----------------------------------------------------------------
+
+  // scan_en stays low, because a scanned netlist would shift in place of
+  // the reset while it is high
+  task automatic randomize_inputs();
+    scan_in      = 20'($urandom);
+    query_valid  = 1'($urandom);
+    query_data   = random_word();
+    result_ready = 1'($urandom);
+    load_valid   = 1'($urandom);
+    load_data    = random_word();
+    reg_req      = 1'($urandom);
+    reg_we       = 1'($urandom);
+    reg_addr     = 10'($urandom);
+    reg_wdata    = $urandom;
+  endtask
+
+  task automatic idle_inputs();
+    scan_en      = 1'b0;
+    scan_in      = '0;
+    query_valid  = 1'b0;
+    result_ready = 1'b0;
+    load_valid   = 1'b0;
+    reg_req      = 1'b0;
+    dma_left     = 0;
+    load_taken   = 1'b0;
+    query_taken  = 1'b0;
+    offer_index  = -1;
+    send_list.delete();
+  endtask
+
+  // Holds rst_n low for exactly length edges and returns after the
+  // fifth edge that sees it high, so the next negedge drives the first
+  // cycle in which the block may accept a transfer.
+  task automatic pulse_reset(input int length, input bit random_inputs);
+    @(negedge clk);
+    probe_queries = 1'b1;
+    probe_loads   = 1'b1;
+    rst_n = 1'b0;
+    bench_reset = 1'b1;
+    if (random_inputs)
+      drivers_enabled = 1'b0;
+    repeat (length) begin
+      if (random_inputs)
+        randomize_inputs();
+      @(negedge clk);
+    end
+    if (random_inputs) begin
+      idle_inputs();
+      drivers_enabled = 1'b1;
+    end
+
+    // A read is held across every third reset, and another is raised
+    // inside the pipeline after every third reset
+    request_mode = reset_count % 3;
+    if (access_served != access_posted)
+      request_mode = 0;
+    if (request_mode == 1) begin
+      reg_we   = 1'b0;
+      reg_addr = REG_ID;
+      reg_req  = 1'b1;
+    end
+    rst_n = 1'b1;
+    @(posedge clk);
+    if (request_mode == 2) begin
+      @(negedge clk);
+      reg_we   = 1'b0;
+      reg_addr = REG_ID;
+      reg_req  = 1'b1;
+    end
+    repeat (RESET_SETTLE - 1) @(posedge clk);
+  endtask
+
+  // A request held across a reset belongs to the dropped transfer, so no
+  // acknowledge may follow it until it falls. One raised inside the
+  // pipeline may be answered once the pipeline is over, or ignored.
+  task automatic finish_held_request();
+    int waited;
+    waited = 0;
+    while (!reg_ack && waited < REG_TIMEOUT / 4) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (reg_ack && request_mode == 1)
+      bench_fail("reg_ack for a request held across reset");
+    if (reg_ack && reg_rdata != ID_VALUE)
+      bench_fail($sformatf("read raised during the reset pipeline returned %08h", reg_rdata));
+    @(negedge clk);
+    reg_req = 1'b0;
+    while (reg_ack)
+      @(posedge clk);
+    request_mode = 0;
+  endtask
+
+  task automatic random_start();
+    drivers_enabled = 1'b0;
+    repeat (40) begin
+      @(negedge clk);
+      randomize_inputs();
+      rst_n = 1'($urandom);
+    end
+    pulse_reset(RESET_CYCLES, 1'b1);
+  endtask
+
+  // Access in the first cycle after reset, then the reset values with
+  // a query and a load beat still offered.
+  task automatic after_reset(input int variant);
+    logic [31:0] data;
+    logic [31:0] root;
+    bit          completed;
+    if (request_mode != 0)
+      finish_held_request();
+    if (variant % 2 == 0) begin
+      register_access(1'b0, REG_ID, '0, 0, data, completed);
+      if (!completed || data != ID_VALUE)
+        bench_fail($sformatf("first read after reset returned %08h", data));
+    end else begin
+      root = 32'($urandom_range(1023, 1));
+      register_access(1'b1, REG_ENV_ROOT, root, 0, data, completed);
+      if (!completed)
+        bench_fail("first write after reset not completed");
+      reg_expect(REG_ENV_ROOT, root);
+      reg_write(REG_ENV_ROOT, '0);
+    end
+    check_reset_values();
+    probe_queries = 1'b0;
+    probe_loads   = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Mesh load
+  // ----------------------------------------------------------------
+
+  task automatic start_dma(input int source, input int count, input int junk_first);
+    dma_source     = source;
+    dma_junk_first = junk_first;
+    dma_index      = 0;
+    dma_left       = count;
+  endtask
+
+  task automatic stop_dma();
+    dma_stop = 1'b1;
+    @(negedge clk);
+    @(posedge clk);
+  endtask
+
+  function automatic logic [31:0] load_command(input int memory, input int base, input int count);
+    return {9'b0, 11'(count), 10'(base), 2'(memory)};
+  endfunction
+
+  task automatic wait_load(input int resets);
+    int waited;
+    logic [31:0] status;
+    waited = 0;
+    while (dma_left > 0) begin
+      @(posedge clk);
+      if (reset_count != resets)
+        return;
+      if (++waited > 8 * 1024 + 2000)
+        bench_fail($sformatf("load stalled with %0d beats left", dma_left));
+    end
+    for (int poll = 0; poll < status_polls; poll++) begin
+      reg_read(REG_STATUS, status);
+      if (reset_count != resets)
+        return;
+      if (status[3])
+        bench_fail("load command refused");
+      if (!status[0])
+        return;
+    end
+    bench_fail("STATUS load active stuck after the last beat");
+  endtask
+
+  task automatic load_memory(input int memory, input int base, input int count, input int source,
+                             input int junk_first);
+    int resets;
+    resets = reset_count;
+    load_credit = count;
+    reg_write(REG_LOAD_CMD, load_command(memory, base, count));
+    if (reset_count != resets)
+      return;
+    start_dma(source, count, junk_first);
+    wait_load(resets);
+  endtask
+
+  // Loads the three images of the case, each ending on its last entry.
+  // With wrapped set, each load starts a few entries before the end of
+  // its memory and sends junk beats until the base wraps to entry 0. It
+  // stops at a reset that lands in the middle.
+  task automatic load_images(input bit wrapped);
+    int resets;
+    int count;
+    int size;
+    int junk;
+    resets = reset_count;
+    for (int memory = MEM_NODES; memory <= MEM_LIBRARY; memory++) begin
+      count = memory == MEM_NODES ? node_entries : memory == MEM_TRIS ? tri_entries : library_entries;
+      size  = memory == MEM_LIBRARY ? 512 : 1024;
+      junk  = wrapped ? 3 - memory : 0;
+      if (count + junk > size)
+        junk = 0;
+      if (count > 0 && reset_count == resets)
+        load_memory(memory, (size - junk) % size, count + junk, memory, junk);
+    end
+  endtask
+
+  task automatic load_mesh();
+    load_images(1'b0);
+    reg_write(REG_ENV_ROOT, 32'(case_root));
+    reg_write(REG_LINK_PRESENT, 32'(case_links));
+    enable_queries();
+  endtask
+
+  task automatic enable_queries();
+    query_allowed = 1'b1;
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic disable_queries();
+    reg_write(REG_CTRL, '0);
+    repeat (4) @(posedge clk);
+    query_allowed = 1'b0;
+  endtask
+
+  task automatic restore_registers();
+    reg_write(REG_ENV_ROOT, 32'(case_root));
+    reg_write(REG_LINK_PRESENT, 32'(case_links));
+    enable_queries();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Query stream
+  // ----------------------------------------------------------------
+
+  task automatic send_range(input int first, input int count);
+    for (int i = first; i < first + count; i++)
+      send_list.push_back(i);
+  endtask
+
+  task automatic flush_queries();
+    query_flush = 1'b1;
+    @(negedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic wait_idle();
+    while (send_list.size() > 0 || query_valid || outstanding > 0)
+      @(posedge clk);
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    reg_expect(REG_QUERIES, 32'(accepted_count));
+    reg_expect(REG_RESULTS, 32'(delivered_count));
+    reg_expect(REG_COLLISIONS, 32'(collide_count));
+    reg_read(REG_NODE_TESTS, data);
+    if (longint'(data) < free_node_sum + longint'(walked_collides))
+      bench_fail($sformatf("NODE_TESTS %0d below the %0d tests reported by answers", data,
+                           free_node_sum + longint'(walked_collides)));
+    if (walked_collides == 0 && !free_saturated && longint'(data) != free_node_sum)
+      bench_fail($sformatf("NODE_TESTS %0d differs from the %0d tests of free answers", data, free_node_sum));
+    reg_read(REG_TRI_TESTS, data);
+    if (data < 32'(walked_collides))
+      bench_fail($sformatf("TRI_TESTS %0d below the %0d walked collide answers", data, walked_collides));
+    reg_expect(REG_STATUS, '0);
+  endtask
+
+  task automatic run_case(input string name, input int mode, input int percent, input int gap);
+    read_case(name);
+    load_mesh();
+    ready_mode = mode;
+    ready_percent = percent;
+    query_gap_percent = gap;
+    send_range(0, query_count);
+    wait_idle();
+    ready_mode = READY_ALWAYS;
+    query_gap_percent = 0;
+  endtask
+
+  // Identity pose pushed out of range on the first non-zero axis of
+  // the walker's link, so the lane transforms but never walks.
+  function automatic logic [255:0] out_of_range_query(input int walker);
+    logic [255:0]       word;
+    logic [2:0]         link;
+    logic signed [15:0] coordinate;
+    word = '0;
+    link = query_words[walker][194:192];
+    word[15:0]    = 16'h4000;
+    word[79:64]   = 16'h4000;
+    word[143:128] = 16'h4000;
+    word[194:192] = link;
+    for (int vertex = 0; vertex < 24; vertex++)
+      for (int axis = 0; axis < 3; axis++) begin
+        coordinate = link_library[64 * int'(link) + vertex][16 * axis +: 16];
+        if (coordinate != 0) begin
+          word[144 + 16 * axis +: 16] = (coordinate > 0) ? 16'h7FFF : 16'h8000;
+          return word;
+        end
+      end
+    return '1;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------
+
+  // Runs each case in turn, clearing ENV_VALID and reloading between them
+  task automatic run_case_list(input string names [$], input int mode, input int percent, input int gap);
+    foreach (names[i]) begin
+      if (i > 0) begin
+        disable_queries();
+        wait_idle();
+      end
+      run_case(names[i], mode, percent, gap);
+    end
+    check_counters();
+  endtask
+
+  // A hit with fetches in flight, followed on the same lane by a query
+  // with another answer. Which lane takes a query is not visible, so the
+  // collide and free queries are sent in several orders and groupings.
+  task automatic run_hit_flush();
+    int collides [$];
+    int frees [$];
+    int order [$];
+    read_case("hit_flush");
+    load_mesh();
+    for (int i = 0; i < query_count; i++)
+      if (answers[i][16])
+        collides.push_back(i);
+      else
+        frees.push_back(i);
+    if (collides.size() == 0 || frees.size() == 0)
+      bench_fail("hit_flush case needs both collide and free queries");
+
+    for (int pass = 0; pass < flush_passes; pass++) begin
+      order.delete();
+      case (pass % 4)
+        0: for (int i = 0; i < query_count; i++)
+             order.push_back(i);
+        1: for (int i = 0; i < 4 * lane_count; i++)
+             order.push_back((i / lane_count) % 2 == 0 ? collides[i % collides.size()] : frees[i % frees.size()]);
+        2: begin
+          for (int i = 0; i < query_count; i++)
+            order.push_back(i);
+          order.shuffle();
+        end
+        default: for (int i = 0; i < 2 * lane_count; i++)
+                   order.push_back(i < lane_count ? collides[i % collides.size()] : frees[i % frees.size()]);
+      endcase
+      foreach (order[i])
+        send_list.push_back(order[i]);
+      wait_idle();
+    end
+    check_counters();
+  endtask
+
+  task automatic run_workload();
+    logic [31:0] tests_start;
+    logic [31:0] tests_end;
+    int          window;
+    real         rate;
+    read_case("workload");
+    load_mesh();
+    reg_read(REG_NODE_TESTS, tests_start);
+    first_accept_cycle = -1;
+    send_range(0, query_count);
+    wait_idle();
+    reg_read(REG_NODE_TESTS, tests_end);
+    window = last_result_cycle - first_accept_cycle;
+    if (window <= 0)
+      bench_fail("empty measurement window");
+    rate = real'(tests_end - tests_start) / real'(window);
+    $display("workload: %0d node-pair tests in %0d cycles", tests_end - tests_start, window);
+    $display("FIGURE node_tests_per_cycle %.3f", rate);
+    check_counters();
+  endtask
+
+  task automatic run_round_trip();
+    int          walkers [$];
+    int          walker;
+    int          blocker;
+    int          worst;
+    logic [31:0] data;
+    logic [255:0] word;
+    read_case("smoke");
+    load_mesh();
+    for (int i = 0; i < query_count; i++)
+      if (answers[i][18:17] == 2'b00 && case_links[query_words[i][194:192]])
+        walkers.push_back(i);
+    if (walkers.size() == 0)
+      bench_fail("smoke case has no query that walks");
+
+    worst = 0;
+    for (int round = 0; round < round_trip_rounds; round++) begin
+      walker = walkers[round % walkers.size()];
+      word = out_of_range_query(walker);
+      if (word == '1)
+        bench_fail("walker link has no non-zero vertex coordinate");
+      synthetic_count = 0;
+      blocker = add_synthetic(word, ANSWER_OUT_OF_RANGE);
+      reg_write(REG_FETCH_RT_MAX, '0);
+      for (int slot = 0; slot < lane_count; slot++)
+        send_list.push_back(slot == round % 4 ? walker : blocker);
+      wait_idle();
+      reg_read(REG_FETCH_RT_MAX, data);
+      if (data[31:6] != '0 || data == 0)
+        bench_fail($sformatf("FETCH_RT_MAX read %08h after a walk", data));
+      if (int'(data) > worst)
+        worst = int'(data);
+    end
+    reg_write(REG_FETCH_RT_MAX, 32'h3F);
+    reg_expect(REG_FETCH_RT_MAX, '0);
+    $display("FIGURE fetch_round_trip_cycles %0d", worst);
+    if (worst > ROUND_TRIP_LIMIT)
+      bench_fail($sformatf("uncontended fetch round trip %0d cycles, over %0d", worst, ROUND_TRIP_LIMIT));
+    check_counters();
+  endtask
+
+  task automatic run_reset();
+    logic [31:0] data;
+    bit          completed;
+    int          variant;
+    int          offsets [$];
+    int          beats;
+    int          waited;
+
+    // traffic after the random start
+    read_case("smoke");
+    load_mesh();
+    send_range(0, query_count);
+    wait_idle();
+    check_counters();
+    variant = 1;
+
+    // register access cut at every cycle
+    cut_allowed = 1'b1;
+    for (int offset = 0; offset < register_sweep; offset++) begin
+      fork
+        register_access(offset % 2 == 0, offset % 2 == 0 ? REG_LINK_PRESENT : REG_ID, 32'h5A, 1,
+                        data, completed);
+        begin
+          repeat (offset) @(negedge clk);
+          pulse_reset(RESET_CYCLES, 1'b0);
+        end
+      join
+      after_reset(variant++);
+    end
+
+    // query handshake and query life cut at chosen cycles
+    offsets = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 16, 24, 40, 64, 100, 160};
+    foreach (offsets[i]) begin
+      restore_registers();
+      fork
+        send_list.push_back(i % query_count);
+        begin
+          repeat (offsets[i]) @(negedge clk);
+          pulse_reset(RESET_CYCLES, 1'b0);
+        end
+      join
+      after_reset(variant++);
+      flush_queries();
+      restore_registers();
+      send_range(i % query_count, 1);
+      wait_idle();
+    end
+
+    // results pending at reset
+    restore_registers();
+    ready_mode = READY_NEVER;
+    send_range(0, query_count < 8 ? query_count : 8);
+    waited = 0;
+    while (!result_valid) begin
+      @(posedge clk);
+      if (++waited > hang_cycles / 2)
+        bench_fail("no result offered before the mid-traffic reset");
+    end
+    repeat (8) @(posedge clk);
+    pulse_reset(RESET_CYCLES, 1'b0);
+    ready_mode = READY_ALWAYS;
+    after_reset(variant++);
+    flush_queries();
+
+    // result handshake swept across the reset assertion
+    for (int offset = 0; offset < result_sweep; offset++) begin
+      restore_registers();
+      ready_mode = READY_NEVER;
+      send_range(offset % query_count, 1);
+      waited = 0;
+      while (!result_valid) begin
+        @(posedge clk);
+        if (++waited > hang_cycles / 2)
+          bench_fail("no result offered before the reset");
+      end
+      fork
+        begin
+          repeat (offset) @(posedge clk);
+          ready_mode = READY_ALWAYS;
+        end
+        pulse_reset(RESET_CYCLES, 1'b0);
+      join
+      after_reset(variant++);
+      flush_queries();
+    end
+
+    // load command and beats cut at every cycle, rewriting the same entries
+    beats = node_entries < 8 ? node_entries : 8;
+    for (int offset = 0; offset < load_sweep; offset++) begin
+      fork
+        begin
+          load_credit = beats;
+          start_dma(SOURCE_NODES, beats, 0);
+          register_access(1'b1, REG_LOAD_CMD, load_command(MEM_NODES, 0, beats), 0, data, completed);
+          if (completed)
+            wait_load(reset_count);
+        end
+        begin
+          repeat (offset) @(negedge clk);
+          pulse_reset(RESET_CYCLES, 1'b0);
+        end
+      join
+      after_reset(variant++);
+      stop_dma();
+    end
+    cut_allowed = 1'b0;
+    restore_registers();
+    send_range(0, query_count);
+    wait_idle();
+    check_counters();
+
+    // mid-traffic reset with results held, then reload
+    ready_mode = READY_STALLS;
+    ready_percent = 70;
+    send_range(0, query_count);
+    send_range(0, query_count);
+    while (delivered_count < query_count / 2 + 1)
+      @(posedge clk);
+    ready_mode = READY_NEVER;
+    waited = 0;
+    while (!result_valid && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    pulse_reset(RESET_CYCLES, 1'b0);
+    ready_mode = READY_ALWAYS;
+    flush_queries();
+    after_reset(variant++);
+    load_mesh();
+    send_range(0, query_count);
+    wait_idle();
+    check_counters();
+    $display("reset: %0d resets of %0d cycles", reset_count, RESET_CYCLES);
+  endtask
+
+  task automatic run_backpressure();
+    read_case("smoke");
+    load_mesh();
+    ready_mode = READY_STALLS;
+    ready_percent = 40;
+    query_gap_percent = 30;
+    for (int pass = 0; pass < 3; pass++)
+      send_range(0, query_count);
+    wait_idle();
+    ready_mode = READY_RANDOM;
+    ready_percent = 15;
+    query_gap_percent = 0;
+    send_range(0, query_count);
+    wait_idle();
+    ready_mode = READY_ALWAYS;
+    check_counters();
+  endtask
+
+  task automatic run_registers();
+    logic [9:0]  mapped [$];
+    logic [9:0]  alias_address;
+    logic [31:0] data;
+    logic [31:0] first_cycles;
+    logic [31:0] second_cycles;
+    logic [31:0] command;
+    int          first_edge;
+    int          second_edge;
+    int          taken;
+    int          walker;
+    int          index;
+    bit          completed;
+    logic [2:0]  dropped_link;
+
+    mapped = '{REG_CTRL, REG_STATUS, REG_LOAD_CMD, REG_ENV_ROOT, REG_LINK_PRESENT, REG_QUERIES,
+               REG_RESULTS, REG_COLLISIONS, REG_NODE_TESTS, REG_TRI_TESTS, REG_CYCLES,
+               REG_FETCH_RT_MAX, REG_ID};
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, '0);
+    reg_expect(REG_ID, ID_VALUE);
+    for (int i = 5; i < 10; i++) begin
+      reg_write(mapped[i], '1);
+      reg_expect(mapped[i], '0);
+    end
+    reg_write(REG_STATUS, 32'hFFFF_FFF7);
+    reg_expect(REG_STATUS, '0);
+    reg_read(REG_CYCLES, first_cycles);
+    first_edge = ack_cycle;
+    reg_write(REG_CYCLES, '0);
+    reg_read(REG_CYCLES, second_cycles);
+    second_edge = ack_cycle;
+    if (second_cycles <= first_cycles ||
+        (second_cycles - first_cycles) > 32'(second_edge - first_edge + 2) ||
+        (second_cycles - first_cycles) + 2 < 32'(second_edge - first_edge))
+      bench_fail($sformatf("CYCLES went from %0d to %0d in %0d cycles", first_cycles, second_cycles,
+                           second_edge - first_edge));
+
+    // read-write fields
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, '0);
+    enable_queries();
+    reg_expect(REG_CTRL, 32'h1);
+    disable_queries();
+    reg_expect(REG_CTRL, '0);
+    for (int pattern = 0; pattern < 5; pattern++) begin
+      case (pattern)
+        0: data = 32'h0000_03FF;
+        1: data = 32'h0000_0155;
+        2: data = 32'h0000_02AA;
+        3: data = 32'hFFFF_FFFF;
+        default: data = 32'hFFFF_FC00;
+      endcase
+      reg_write(REG_ENV_ROOT, data);
+      reg_expect(REG_ENV_ROOT, data & 32'h3FF);
+      reg_write(REG_LINK_PRESENT, ~data);
+      reg_expect(REG_LINK_PRESENT, ~data & 32'hFF);
+    end
+
+    // LOAD_CMD fields, each write starting a load into no memory
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      case (pattern)
+        0: command = load_command(MEM_NONE, 10'h2AA, 5);
+        1: command = load_command(MEM_NONE, 10'h155, 1);
+        default: command = load_command(MEM_NONE, 10'h3FF, 1024);
+      endcase
+      load_credit = int'(command[22:12]);
+      reg_write(REG_LOAD_CMD, command | 32'hFF80_0000);
+      reg_expect(REG_LOAD_CMD, command);
+      reg_expect(REG_STATUS, 32'h1);
+      start_dma(SOURCE_RANDOM, int'(command[22:12]) + 3, 0);
+      while (load_credit > 0)
+        @(posedge clk);
+      repeat (24) @(posedge clk);
+      if (dma_left != 3)
+        bench_fail("load took more beats than its count");
+      stop_dma();
+      reg_expect(REG_STATUS, '0);
+    end
+
+    // ENV_VALID set in mid-load holds the beats back
+    load_credit = 8;
+    reg_write(REG_LOAD_CMD, load_command(MEM_NONE, 0, 8));
+    start_dma(SOURCE_RANDOM, 3, 0);
+    while (dma_left > 0)
+      @(posedge clk);
+    enable_queries();
+    taken = beats_taken;
+    start_dma(SOURCE_RANDOM, 5, 0);
+    repeat (24) @(posedge clk);
+    if (beats_taken != taken)
+      bench_fail("load beat taken while ENV_VALID was set");
+    reg_expect(REG_STATUS, 32'h1);
+    disable_queries();
+    wait_load(reset_count);
+
+    // unmapped addresses, including every one-bit alias of a register
+    reg_write(REG_ENV_ROOT, 32'h155);
+    reg_write(REG_LINK_PRESENT, 32'h5A);
+    foreach (mapped[i]) begin
+      for (int bit_index = 0; bit_index < address_bits; bit_index++) begin
+        alias_address = mapped[i] ^ (10'h1 << bit_index);
+        if (!is_mapped(alias_address)) begin
+          reg_write(alias_address, '1);
+          reg_expect(alias_address, '0);
+        end
+      end
+    end
+    for (int i = 0; i < unmapped_probes; i++) begin
+      alias_address = (i < 4) ? 10'(32'h005 + i) : 10'($urandom_range(1023, 23));
+      if (!is_mapped(alias_address)) begin
+        reg_write(alias_address, '1);
+        reg_expect(alias_address, '0);
+      end
+    end
+    reg_expect(REG_CTRL, '0);
+    reg_expect(REG_STATUS, '0);
+    reg_expect(REG_LOAD_CMD, load_command(MEM_NONE, 0, 8));
+    reg_expect(REG_ENV_ROOT, 32'h155);
+    reg_expect(REG_LINK_PRESENT, 32'h5A);
+    for (int i = 5; i < 10; i++)
+      reg_expect(mapped[i], '0);
+
+    // acknowledge held until the request falls
+    register_access(1'b0, REG_ID, '0, 30, data, completed);
+    if (data != ID_VALUE)
+      bench_fail("long read returned the wrong ID");
+    load_credit = 2;
+    register_access(1'b1, REG_LOAD_CMD, load_command(MEM_NONE, 7, 2), 30, data, completed);
+    reg_expect(REG_STATUS, 32'h1);
+    start_dma(SOURCE_RANDOM, 2, 0);
+    wait_load(reset_count);
+
+    // mesh loaded with wrapping base entries
+    read_case("smoke");
+    load_images(1'b1);
+    reg_write(REG_ENV_ROOT, 32'(case_root));
+    reg_write(REG_LINK_PRESENT, 32'(case_links));
+    enable_queries();
+    send_range(0, query_count);
+    wait_idle();
+
+    // junk load into no memory leaves the mesh intact
+    disable_queries();
+    load_gap_percent = 20;
+    load_memory(MEM_NONE, 0, 64, SOURCE_RANDOM, 0);
+    load_gap_percent = 0;
+    enable_queries();
+    send_range(0, query_count);
+    wait_idle();
+
+    // LOAD_CMD refused while ENV_VALID is set
+    load_credit = 0;
+    start_dma(SOURCE_RANDOM, 4, 0);
+    reg_write(REG_LOAD_CMD, load_command(MEM_NODES, 0, 4));
+    reg_expect(REG_STATUS, 32'h8);
+    repeat (20) @(posedge clk);
+    reg_write(REG_STATUS, 32'h7);
+    reg_expect(REG_STATUS, 32'h8);
+    reg_write(REG_STATUS, 32'h8);
+    reg_expect(REG_STATUS, '0);
+    stop_dma();
+
+    // LOAD_CMD refused while a query is unanswered
+    walker = -1;
+    for (int i = 0; i < query_count; i++)
+      if (answers[i][18:17] == 2'b00 && case_links[query_words[i][194:192]])
+        if (walker < 0 || answers[i][49:34] > answers[walker][49:34])
+          walker = i;
+    if (walker < 0)
+      bench_fail("smoke case has no query that walks");
+    taken = accepted_count;
+    for (int i = 0; i < 2 * lane_count; i++)
+      send_list.push_back(walker);
+    while (accepted_count < taken + lane_count)
+      @(posedge clk);
+    reg_write(REG_CTRL, '0);
+    flush_queries();
+    load_credit = 0;
+    start_dma(SOURCE_RANDOM, 4, 0);
+    reg_write(REG_LOAD_CMD, load_command(MEM_NODES, 0, 4));
+    reg_read(REG_STATUS, data);
+    if (outstanding == 0)
+      bench_fail("queries answered before the refused LOAD_CMD could be checked");
+    if (data[3:0] != 4'b1010)
+      bench_fail($sformatf("STATUS %08h with a query in flight after LOAD_CMD, expected 0000000a", data));
+    query_allowed = 1'b0;
+    wait_idle();
+    repeat (20) @(posedge clk);
+    stop_dma();
+    reg_expect(REG_STATUS, 32'h8);
+    reg_write(REG_STATUS, 32'h8);
+    reg_expect(REG_STATUS, '0);
+
+    // missing link status
+    enable_queries();
+    synthetic_count = 0;
+    reg_write(REG_LINK_PRESENT, '0);
+    for (int i = 0; i < query_count; i++)
+      send_list.push_back(add_synthetic(query_words[i], ANSWER_MISSING_LINK));
+    wait_idle();
+    dropped_link = query_words[walker][194:192];
+    reg_write(REG_LINK_PRESENT, 32'(case_links & ~(8'h1 << dropped_link)));
+    synthetic_count = 0;
+    for (int i = 0; i < query_count; i++) begin
+      index = i;
+      if (query_words[i][194:192] == dropped_link)
+        index = add_synthetic(query_words[i], ANSWER_MISSING_LINK);
+      send_list.push_back(index);
+    end
+    wait_idle();
+    reg_write(REG_LINK_PRESENT, 32'(case_links));
+
+    // fetch round trip register
+    reg_read(REG_FETCH_RT_MAX, data);
+    if (data == 0 || data[31:6] != '0)
+      bench_fail($sformatf("FETCH_RT_MAX read %08h after walks", data));
+    reg_write(REG_FETCH_RT_MAX, '0);
+    reg_expect(REG_FETCH_RT_MAX, '0);
+    check_counters();
+  endtask
+
+  task automatic run_reset_load();
+    int target;
+    int total;
+    int resets;
+    bit cut;
+    read_case("workload");
+    total = node_entries + tri_entries + library_entries;
+    target = total / 2;
+    if (target < 1)
+      bench_fail("workload case has no mesh to load");
+    if (target == node_entries || target == node_entries + tri_entries)
+      target++;
+    beats_taken = 0;
+    resets = reset_count;
+    cut = 1'b0;
+    cut_allowed = 1'b1;
+
+    // reset near the middle of the stream while the source keeps offering
+    fork
+      begin
+        load_images(1'b0);
+      end
+      begin
+        while (beats_taken < target)
+          @(posedge clk);
+        cut = 1'b1;
+        pulse_reset(RESET_CYCLES, 1'b0);
+      end
+    join
+    cut_allowed = 1'b0;
+    if (!cut || dma_left == 0)
+      bench_fail("reset did not land inside the load");
+    after_reset(1);
+    repeat (200) @(posedge clk);
+    stop_dma();
+
+    // reload and query
+    load_mesh();
+    send_range(0, query_count < 96 ? query_count : 96);
+    wait_idle();
+    check_counters();
+    $display("reset_load: reset after %0d of %0d beats", target, total);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Main sequence
+  // ----------------------------------------------------------------
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("max_cycles=%d", cycle_limit));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    id_salt = 16'($urandom);
+    load_gap_percent = 0;
+    clear_scoreboard();
+
+    if (test_name == "reset")
+      random_start();
+    else
+      pulse_reset(RESET_CYCLES, 1'b0);
+    after_reset(0);
+
+    case (test_name)
+      "smoke":        run_case_list('{"smoke"}, READY_ALWAYS, 100, 0);
+      "workload":     run_workload();
+      "round_trip":   run_round_trip();
+      "reset":        run_reset();
+      "backpressure": run_backpressure();
+      "registers":    run_registers();
+      "dense": begin
+        // one dense query tests up to about 2,600 triangle pairs, each
+        // behind its own fetch, so a long quiet stretch is normal here
+        hang_cycles = 150000;
+        run_case_list('{"dense"}, READY_ALWAYS, 100, 0);
+      end
+      "two_banks":    run_case_list('{"two_banks"}, READY_ALWAYS, 100, 0);
+      "hit_flush":    run_hit_flush();
+      "range":        run_case_list('{"range", "wide"}, READY_RANDOM, 70, 10);
+      "coplanar":     run_case_list('{"coplanar", "wide"}, READY_RANDOM, 80, 0);
+      "reset_load":   run_reset_load();
+      default:        bench_fail({"unknown test ", test_name});
+    endcase
+
+    if (outstanding != 0)
+      bench_fail($sformatf("%0d queries unanswered at the end", outstanding));
+    if (!failed) begin
+      $display("%s: case %s, %0d queries answered, %0d collide, %0d cycles",
+               test_name, case_name, run_queries, run_collides, cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
