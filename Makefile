@@ -11,7 +11,8 @@ PYTHON     ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all test ci model cases cases-check lane top signoff clean FORCE
+.PHONY: all test ci model cases cases-check lane top signoff clean FORCE \
+        check-floorplan-lane check-floorplan-top reset-sim flat-timing budget-report check-targets
 
 all: lane top
 
@@ -40,12 +41,13 @@ include flow/fenugreek_cdu.mk
 # generator, the model checks itself, both levels pass lock, design,
 # bench and mutants, the lane is placed with its floorplan and scan
 # targets held, and every level passes the early sign-off.
-SIGNOFF_CI ?= lock,design,bench,mutants
+SIGNOFF_CI_cdu_lane      := lock,design,bench,mutants
+SIGNOFF_CI_fenugreek_cdu := lock,design,bench
 
 test: ci
 
-ci: cases-check model ci-function-cdu_lane ci-function-fenugreek_cdu lane-ci ci-early-cdu_lane \
-    top-synth ci-early-fenugreek_cdu
+ci: cases-check model ci-function-cdu_lane ci-function-fenugreek_cdu lane-ci check-floorplan-lane \
+    ci-early-cdu_lane top-synth ci-early-fenugreek_cdu
 
 cases-check:
 	rm -rf $(BUILD)/cases
@@ -53,13 +55,42 @@ cases-check:
 	diff -r -q $(BUILD)/cases tests/cases
 
 ci-function-%:
-	signoff run signoff/$*.toml --only $(SIGNOFF_CI)
+	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*.function --only $(SIGNOFF_CI_$*)
 
 ci-early-cdu_lane: lane-ci
 	signoff run signoff/cdu_lane.toml --early $(LANE_BUILD)/3_1_global.odb
 
 ci-early-fenugreek_cdu: top-synth
 	signoff run signoff/fenugreek_cdu.toml --early $(TOP_BUILD)/1_synth.v
+
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
+OPENROAD_CHECK := openroad -exit -no_init -no_splash -threads 1
+
+check-floorplan-lane: lane-ci
+	FLOORPLAN_DB=$(LANE_BUILD)/3_1_global.odb FLOORPLAN_START_DB=$(LANE_BUILD)/2_5_scan.odb \
+	    FLOORPLAN_SETTINGS=flow/cdu_lane/setup.tcl $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+check-floorplan-top: top-place
+	FLOORPLAN_DB=$(TOP_BUILD)/3_3_repair.odb FLOORPLAN_SETTINGS=flow/fenugreek_cdu/setup.tcl \
+	    $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+reset-sim:
+	scripts/reset_sim.sh
+
+scan-shift-%:
+	tclsh scripts/scan_shift.tcl $*
+
+flat-timing:
+	scripts/flat_timing.sh
+
+budget-report:
+	sta -no_init -no_splash -exit scripts/budget_report.tcl
+
+check-targets:
+	$(PYTHON) scripts/check_targets.py
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,46 @@
+# ==================================================================
+# scan_swap.tcl  Swap every flop for its scan twin
+# ==================================================================
+
+source flow/cdu_lane/setup.tcl
+lane_open 2_4_pdn ss
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_en [[$block findBTerm scan_en] getNet]
+if {$scan_en eq "NULL"} {
+    error "cdu_lane: scan_en drives nothing"
+}
+
+# DFFHQNx1..3 become SDFHx1..3 of the same Vt. Both have QN alone, so
+# the function is unchanged and the chains invert at every stage. The
+# masters differ in pin count, so each flop is created again under its
+# own name. SI stays open until the flops are placed and stitched.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+        set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+        set name [$inst getName]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $twin $name]
+        foreach {pin net} $pins {
+            [$inst findITerm $pin] connect $net
+        }
+        [$inst findITerm SE] connect $scan_en
+        incr swapped
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+        error "cdu_lane: [$inst getName] is a $master, which has no scan twin here"
+    }
+}
+global_connect
+puts "cdu_lane: $swapped flops swapped for scan flops"
+
+lane_save 2_5_scan

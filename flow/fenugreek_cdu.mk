@@ -1,0 +1,119 @@
+# ==================================================================
+# fenugreek_cdu.mk  Top-level flow targets
+# ==================================================================
+
+TOP_BUILD     := $(BUILD)/fenugreek_cdu
+TOP_FLOW      := flow/fenugreek_cdu
+TOP_RTL       ?= $(addprefix rtl/,fenugreek_cdu.sv cdu_reset_pipe.sv cdu_reg_block.sv cdu_dispatch.sv \
+                 cdu_result_merge.sv cdu_mesh_load.sv cdu_station.sv cdu_match.sv cdu_bank.sv \
+                 cdu_return.sv cdu_rotate_pick.sv cdu_sram_256x256.sv cdu_clock_gate.sv)
+TOP_LANE_RTL  ?= rtl/cdu_lane.sv
+TOP_VT        ?= LVT RVT SLVT
+TOP_VIEWS     ?= $(LANE_VIEWS)
+TOP_SDC       := constraints/fenugreek_cdu_func.sdc constraints/fenugreek_cdu_shift.sdc \
+                 constraints/fenugreek_cdu_common.sdc
+TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TOP_ORFS      := $(TOP_BUILD)/orfs
+TOP_NETLIST   := $(TOP_ORFS)/results/asap7/fenugreek_cdu/base/1_2_yosys.v
+TOP_VIEW_FILES = $(TOP_VIEWS)/cdu_lane.lef $(TOP_VIEWS)/cdu_lane_ss.lib \
+                 $(TOP_VIEWS)/cdu_lane_tt.lib $(TOP_VIEWS)/cdu_lane_ff.lib
+
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final
+
+top: top-final
+
+# ------------------------------------------------------------------
+# Settings and signatures
+# ------------------------------------------------------------------
+
+# Make variables that change results are kept in a file, so that
+# their signature moves with them.
+$(TOP_BUILD)/settings: FORCE
+	@mkdir -p $(@D)/logs
+	@printf '%s\n' "TOP_VT=$(TOP_VT)" "TOP_VIEWS=$(TOP_VIEWS)" "TOP_RTL=$(TOP_RTL) $(TOP_LANE_RTL)" >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+TOP_COMMON        = flow/common/asap7.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP_BUILD)/settings \
+                    $(TOP_VIEW_FILES)
+TOP_INPUTS_synth  = $(TOP_RTL) $(TOP_LANE_RTL) $(TOP_FLOW)/config.mk $(TOP_BUILD)/settings
+TOP_INPUTS_place  = $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/signature/%: $(TOP_BUILD)/settings FORCE
+	@$(SIGNATURE) $@ $(or $(TOP_INPUTS_$*),$(TOP_FLOW)/$*.tcl $(TOP_COMMON))
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+top-synth: $(TOP_BUILD)/1_synth.v
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/signature/synth
+	set -o pipefail; $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(abspath $(TOP_ORFS)) \
+	    TOP_ROOT=$(CURDIR) TOP_RTL="$(abspath $(TOP_RTL) $(TOP_LANE_RTL))" TOP_VT="$(TOP_VT)" \
+	    DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=$(THREADS) \
+	    clean_synth $(abspath $(TOP_NETLIST)) 2>&1 | tee $(TOP_BUILD)/logs/synth.log
+	cp $(TOP_NETLIST) $@
+	grep -E '^ +[0-9]+ +[0-9.E+-]+ +cells$$|Chip area' \
+	    $(TOP_ORFS)/reports/asap7/fenugreek_cdu/base/synth_stat.txt | tail -2
+
+# ------------------------------------------------------------------
+# Stages in openroad
+# ------------------------------------------------------------------
+
+# Each stage reads the database of the one before and writes its own.
+# The lane views are prerequisites, so a clean checkout builds the
+# lane first.
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	set -o pipefail; TOP_BUILD=$(TOP_BUILD) TOP_VT="$(TOP_VT)" TOP_VIEWS=$(TOP_VIEWS) \
+	    THREADS=$(THREADS) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    $(TOP_FLOW)/$(1).tcl 2>&1 | tee $(TOP_BUILD)/logs/$(1).log
+endef
+
+top-floorplan: $(TOP_BUILD)/2_4_pdn.odb
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEW_FILES) $(TOP_BUILD)/signature/floorplan
+	$(call top_stage,floorplan)
+
+$(TOP_BUILD)/2_2_macros.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/signature/macros
+	$(call top_stage,macros)
+
+$(TOP_BUILD)/2_3_pins.odb: $(TOP_BUILD)/2_2_macros.odb $(TOP_BUILD)/signature/pins
+	$(call top_stage,pins)
+
+$(TOP_BUILD)/2_4_pdn.odb: $(TOP_BUILD)/2_3_pins.odb $(TOP_BUILD)/signature/pdn
+	$(call top_stage,pdn)
+
+top-place: $(TOP_BUILD)/3_3_repair.odb
+
+$(TOP_BUILD)/2_5_scan.odb: $(TOP_BUILD)/2_4_pdn.odb $(TOP_BUILD)/signature/scan
+	$(call top_stage,scan)
+
+$(TOP_BUILD)/3_1_place.odb: $(TOP_BUILD)/2_5_scan.odb $(TOP_BUILD)/signature/place
+	$(call top_stage,place)
+
+$(TOP_BUILD)/3_3_repair.odb: $(TOP_BUILD)/3_1_place.odb $(TOP_BUILD)/signature/repair
+	$(call top_stage,repair)
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_repair.odb $(TOP_BUILD)/signature/cts
+	$(call top_stage,cts)
+
+top-route: $(TOP_BUILD)/5_2_route.odb
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/signature/global_route
+	$(call top_stage,global_route)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/signature/route
+	$(call top_stage,route)
+
+top-final: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/signature/finish
+	$(call top_stage,finish)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/stream.py $(LANE_BUILD)/6_final.gds
+	set -o pipefail; $(PYTHON_EXE) $(TOP_FLOW)/stream.py $(TOP_BUILD) "$(TOP_VT)" \
+	    $(TOP_VIEWS)/cdu_lane.lef $(LANE_BUILD)/6_final.gds 2>&1 | tee $(TOP_BUILD)/logs/stream.log

@@ -1,0 +1,129 @@
+# ==================================================================
+# pins.tcl  Top pin order on the west, south and north edges
+# ==================================================================
+
+source flow/fenugreek_cdu/setup.tcl
+top_open 2_2_macros ss
+
+set block [ord::get_db_block]
+set die_width  [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+
+# Port bits in the order of the patterns, each bus from bit 0 up
+proc port_bits {patterns} {
+    set bits {}
+    foreach pattern $patterns {
+        set found {}
+        foreach port [get_ports $pattern] {
+            set name [get_full_name $port]
+            set index 0
+            regexp {\[(\d+)\]$} $name -> index
+            lappend found [list $index $name]
+        }
+        if {![llength $found]} {
+            error "fenugreek_cdu: no port matches $pattern"
+        }
+        foreach entry [lsort -integer -index 0 $found] {
+            lappend bits [lindex $entry 1]
+        }
+    }
+    return $bits
+}
+
+# Pins are 4 pitches deep, spread evenly over the span, each on the
+# M4 or M5 track nearest its share.
+set pitch        0.048
+set track_offset 0.012
+set depth        0.192
+set width        0.024
+
+proc on_track {position} {
+    global pitch track_offset
+    return [expr {$track_offset + round(($position - $track_offset) / $pitch) * $pitch}]
+}
+
+proc place_span {edge names from to} {
+    global pitch depth width die_height
+    set count [llength $names]
+    set step [expr {($to - $from) / $count}]
+    if {$step < 2 * $pitch} {
+        error "fenugreek_cdu: $count pins do not fit between $from and $to um on the $edge edge"
+    }
+    set index 0
+    foreach name $names {
+        set position [on_track [expr {$from + ($index + 0.5) * $step}]]
+        switch $edge {
+            west {
+                place_pin -pin_name $name -layer M4 -pin_size [list $depth $width] \
+                    -location [list [expr {$depth / 2}] $position]
+            }
+            south {
+                place_pin -pin_name $name -layer M5 -pin_size [list $width $depth] \
+                    -location [list $position [expr {$depth / 2}]]
+            }
+            north {
+                place_pin -pin_name $name -layer M5 -pin_size [list $width $depth] \
+                    -location [list $position [expr {$die_height - $depth / 2}]]
+            }
+        }
+        incr index
+    }
+}
+
+# ------------------------------------------------------------------
+# South and north edges
+# ------------------------------------------------------------------
+
+# Query, result and load pins span the bank cluster, over the dispatch,
+# merge and load units in the bands beside the SRAM rows.
+set cluster_x0 $die_width
+set cluster_x1 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+        set box [$inst getBBox]
+        set cluster_x0 [expr {min($cluster_x0, [ord::dbu_to_microns [$box xMin]])}]
+        set cluster_x1 [expr {max($cluster_x1, [ord::dbu_to_microns [$box xMax]])}]
+    }
+}
+
+set south [port_bits {
+    query_valid query_ready query_data*
+    result_valid result_ready result_data*
+}]
+place_span south $south $cluster_x0 $cluster_x1
+
+set north [port_bits {load_valid load_ready load_data*}]
+place_span north $north $cluster_x0 $cluster_x1
+
+# ------------------------------------------------------------------
+# West edge
+# ------------------------------------------------------------------
+
+# The clock enters at mid-height. Scan sits below it, because every
+# lane has its scan pins at the east end of its south edge, and the
+# reset and register port above it.
+set middle [on_track [expr {$die_height / 2}]]
+place_pin -pin_name clk -layer M4 -pin_size [list $depth $width] \
+    -location [list [expr {$depth / 2}] $middle]
+
+set lower [port_bits {scan_en scan_in* scan_out*}]
+place_span west $lower 2.0 [expr {$middle - 2.0}]
+
+set upper [port_bits {rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}]
+place_span west $upper [expr {$middle + 2.0}] [expr {$die_height - 2.0}]
+
+# ------------------------------------------------------------------
+# Every port placed
+# ------------------------------------------------------------------
+
+set missing {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        lappend missing [$bterm getName]
+    }
+}
+if {[llength $missing]} {
+    error "fenugreek_cdu: ports without a place in the pin order: $missing"
+}
+
+top_save 2_3_pins
