@@ -92,6 +92,25 @@ budget-report:
 check-targets:
 	$(PYTHON) scripts/check_targets.py
 
+# ------------------------------------------------------------------
+# Sign-off of both levels and the own checks
+# ------------------------------------------------------------------
+
+# Each part is its own target, so make -k signoff runs them all and
+# reports every failure.
+signoff: signoff-cdu_lane signoff-fenugreek_cdu reset-sim scan-shift-cdu_lane \
+         scan-shift-fenugreek_cdu flat-timing budget-report check-targets
+
+signoff-cdu_lane: lane-final lane-views
+	signoff run signoff/cdu_lane.toml -j $(THREADS)
+
+signoff-fenugreek_cdu: signoff-cdu_lane top-final
+	signoff run signoff/fenugreek_cdu.toml -j $(THREADS)
+
+scan-shift-cdu_lane: lane-final
+scan-shift-fenugreek_cdu: top-final
+flat-timing budget-report check-targets: signoff-fenugreek_cdu
+
 clean:
 	rm -rf $(BUILD)/*
 

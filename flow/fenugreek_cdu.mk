@@ -7,7 +7,11 @@ TOP_FLOW      := flow/fenugreek_cdu
 TOP_RTL       ?= $(addprefix rtl/,fenugreek_cdu.sv cdu_reset_pipe.sv cdu_reg_block.sv cdu_dispatch.sv \
                  cdu_result_merge.sv cdu_mesh_load.sv cdu_station.sv cdu_match.sv cdu_bank.sv \
                  cdu_return.sv cdu_rotate_pick.sv cdu_sram_256x256.sv cdu_clock_gate.sv)
-TOP_LANE_RTL  ?= rtl/cdu_lane.sv
+# The lane's RTL is read so that its ports elaborate, and the lane
+# is then kept as a black box.
+TOP_LANE_RTL  ?= $(addprefix rtl/,cdu_lane.sv cdu_query_result.sv cdu_walk.sv cdu_pair_stack.sv \
+                 cdu_mul_pool.sv cdu_tri_round.sv cdu_tri_tester.sv cdu_transform.sv \
+                 cdu_sram_64x256.sv cdu_sram_256x32.sv)
 TOP_VT        ?= LVT RVT SLVT
 TOP_VIEWS     ?= $(LANE_VIEWS)
 TOP_SDC       := constraints/fenugreek_cdu_func.sdc constraints/fenugreek_cdu_shift.sdc \

@@ -3,7 +3,8 @@
 // ==================================================================
 
 module cdu_bank #(
-    parameter int TAG_BITS = 4
+    parameter int TAG_BITS  = 4,
+    parameter int DATA_BITS = 256
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
@@ -21,7 +22,7 @@ module cdu_bank #(
     // Read register
     output logic [3:0]                read_select,
     output logic [TAG_BITS-1:0]       read_tag,
-    output logic [255:0]              read_data
+    output logic [DATA_BITS-1:0]      read_data
 );
 
     localparam int ENTRY_BITS = 8 + TAG_BITS;
@@ -33,8 +34,13 @@ module cdu_bank #(
     logic [TAG_BITS-1:0]   grant_tag;
     logic [3:0]            access_lanes;
     logic [TAG_BITS-1:0]   access_tag;
-    logic [255:0]          sram_data;
     logic                  read_clk;
+
+    // Entry bits above DATA_BITS are always zero, so they are stored but
+    // neither registered nor returned.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [255:0]          sram_data;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // ------------------------------------------------------------------
     // Grant register
@@ -112,7 +118,7 @@ module cdu_bank #(
 
     always_ff @(posedge read_clk) begin
         read_tag  <= access_tag;
-        read_data <= sram_data;
+        read_data <= sram_data[DATA_BITS-1:0];
     end
 
     // ------------------------------------------------------------------

@@ -69,9 +69,11 @@ module cdu_reg_block (
     logic [9:0]  address;
     logic [22:0] wdata;
     logic        stale;
+    logic        served;
     logic        access;
     logic        write_access;
     logic [31:0] read_value;
+    logic [31:0] read_data;
 
     always_ff @(posedge clk) begin
         request <= reg_req;
@@ -90,16 +92,23 @@ module cdu_reg_block (
         end
     end
 
-    assign access       = request && !reg_ack && !stale && !reset_active;
+    assign access       = request && !served && !stale && !reset_active;
     assign write_access = access && write;
 
+    // The acknowledge rises one cycle after the access, so that the read
+    // value crosses to the west pins from a register of its own. It falls
+    // in the cycle after the registered request does.
     always_ff @(posedge clk) begin
         if (!rst_n || !port_reset_n) begin
+            served  <= 1'b0;
             reg_ack <= 1'b0;
-        end else if (access) begin
-            reg_ack <= 1'b1;
-        end else if (!request) begin
-            reg_ack <= 1'b0;
+        end else begin
+            if (access) begin
+                served <= 1'b1;
+            end else if (!request) begin
+                served <= 1'b0;
+            end
+            reg_ack <= served && request;
         end
     end
 
@@ -151,8 +160,11 @@ module cdu_reg_block (
     // Event registers
     // ------------------------------------------------------------------
 
-    // The lane events come from across the strip and are registered here
+    // The events come from across the strip and are registered here
     // before they are counted.
+    logic            accept_seen;
+    logic            deliver_seen;
+    logic            collide_seen;
     logic [3:0]      node_seen;
     logic [3:0]      tri_seen;
     logic [3:0]      round_trip_seen;
@@ -160,10 +172,16 @@ module cdu_reg_block (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            accept_seen     <= 1'b0;
+            deliver_seen    <= 1'b0;
+            collide_seen    <= 1'b0;
             node_seen       <= 4'b0;
             tri_seen        <= 4'b0;
             round_trip_seen <= 4'b0;
         end else begin
+            accept_seen     <= query_accepted;
+            deliver_seen    <= result_delivered;
+            collide_seen    <= result_collide;
             node_seen       <= stat_node_test;
             tri_seen        <= stat_tri_test;
             round_trip_seen <= stat_fetch_rt_valid;
@@ -212,9 +230,9 @@ module cdu_reg_block (
             cycles       <= 32'd0;
             fetch_rt_max <= 6'd0;
         end else begin
-            queries    <= queries + {31'd0, query_accepted};
-            results    <= results + {31'd0, result_delivered};
-            collisions <= collisions + {31'd0, result_collide};
+            queries    <= queries + {31'd0, accept_seen};
+            results    <= results + {31'd0, deliver_seen};
+            collisions <= collisions + {31'd0, collide_seen};
             node_tests <= node_tests + {29'd0, node_count};
             tri_tests  <= tri_tests + {29'd0, tri_count};
             cycles     <= cycles + 32'd1;
@@ -232,7 +250,7 @@ module cdu_reg_block (
         if (!rst_n) begin
             queries_open <= 8'd0;
         end else begin
-            queries_open <= queries_open + {7'd0, query_accepted} - {7'd0, result_delivered};
+            queries_open <= queries_open + {7'd0, accept_seen} - {7'd0, deliver_seen};
         end
     end
 
@@ -263,7 +281,13 @@ module cdu_reg_block (
 
     always_ff @(posedge clk) begin
         if (access) begin
-            reg_rdata <= write ? 32'd0 : read_value;
+            read_data <= write ? 32'd0 : read_value;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (served && !reg_ack) begin
+            reg_rdata <= read_data;
         end
     end
 
@@ -272,6 +296,6 @@ module cdu_reg_block (
     // ------------------------------------------------------------------
 
     result_has_query : assert property (@(posedge clk) disable iff (!rst_n)
-        !result_delivered || !queries_idle || query_accepted);
+        !deliver_seen || !queries_idle || accept_seen);
 
 endmodule

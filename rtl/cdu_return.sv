@@ -2,13 +2,15 @@
 // cdu_return.sv  Environment return select for one lane
 // ==================================================================
 
-module cdu_return (
-    input  logic [7:0]    bank_select,
-    input  logic [31:0]   bank_tag,
-    input  logic [2047:0] bank_data,
-    output logic          env_rsp_valid,
-    output logic [3:0]    env_rsp_tag,
-    output logic [255:0]  env_rsp_data
+module cdu_return #(
+    parameter int DATA_BITS = 213
+) (
+    input  logic [7:0]             bank_select,
+    input  logic [31:0]            bank_tag,
+    input  logic [8*DATA_BITS-1:0] bank_data,
+    output logic                   env_rsp_valid,
+    output logic [3:0]             env_rsp_tag,
+    output logic [DATA_BITS-1:0]   env_rsp_data
 );
 
     // At most one bank selects a lane in a cycle, so an OR of the
@@ -19,7 +21,7 @@ module cdu_return (
         env_rsp_data  = '0;
         for (int bank = 0; bank < 8; bank++) begin
             env_rsp_tag  = env_rsp_tag | (bank_tag[4*bank +: 4] & {4{bank_select[bank]}});
-            env_rsp_data = env_rsp_data | (bank_data[256*bank +: 256] & {256{bank_select[bank]}});
+            env_rsp_data = env_rsp_data | (bank_data[DATA_BITS*bank +: DATA_BITS] & {DATA_BITS{bank_select[bank]}});
         end
     end
 

@@ -350,6 +350,7 @@ module cdu_transform #(
 
     logic [4:0]  triangle;
     logic [14:0] indices;
+    logic        indices_ready;
     logic        plane_issued;
     logic        normal_valid;
     logic [50:0] normal;
@@ -359,14 +360,29 @@ module cdu_transform #(
     logic        round_valid;
     logic [203:0] round_products;
 
-    assign indices     = triangle_index[triangle];
     assign issue_plane = (state == PLANE) && !plane_issued && operand_free;
 
+    // The index lookup is registered ahead of the vertex select. While a
+    // plane is in work it looks up the next triangle, so that the indices
+    // are ready in the first SELECT cycle after the handoff.
     always_ff @(posedge clk) begin
-        if (state == SELECT) begin
+        if (state == PLANE || state == HOLD) begin
+            indices <= triangle_index[triangle + 5'd1];
+        end else begin
+            indices <= triangle_index[triangle];
+        end
+        if (state == SELECT && indices_ready) begin
             for (int k = 0; k < 3; k++) begin
                 corner[k] <= vertex[indices[5*k +: 5]];
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            indices_ready <= 1'b0;
+        end else begin
+            indices_ready <= (triangles_received == 6'(TRIANGLES));
         end
     end
 
@@ -496,7 +512,7 @@ module cdu_transform #(
                 // Every library return must be in before the next start,
                 // so an out-of-range query also waits for its triangle words.
                 SELECT: begin
-                    if (triangles_received == 6'(TRIANGLES)) begin
+                    if (indices_ready) begin
                         if (xf_out_of_range) begin
                             state   <= IDLE;
                             xf_busy <= 1'b0;

@@ -397,10 +397,15 @@ module cdu_tri_tester #(
         end
     end
 
+    // The operand select and the differences take one cycle each, to keep
+    // the chunk decode out of the subtractor's carry path.
+    terms_t terms_q [M];
+
     always_ff @(posedge clk) begin
         for (int i = 0; i < M; i++) begin
-            pool_t_a[17*i +: 17] <= terms[i].a_plus - terms[i].a_minus;
-            pool_t_b[17*i +: 17] <= terms[i].b_plus - terms[i].b_minus;
+            terms_q[i] <= terms[i];
+            pool_t_a[17*i +: 17] <= terms_q[i].a_plus - terms_q[i].a_minus;
+            pool_t_b[17*i +: 17] <= terms_q[i].b_plus - terms_q[i].b_minus;
         end
     end
 
@@ -417,7 +422,8 @@ module cdu_tri_tester #(
     } tag_t;
 
     tag_t issue_tag;
-    tag_t tag_stage [3];
+    tag_t tag_stage [4];
+    logic select_valid;
     logic tag_valid [2];
     logic return_valid;
 
@@ -427,15 +433,18 @@ module cdu_tri_tester #(
         tag_stage[0] <= issue_tag;
         tag_stage[1] <= tag_stage[0];
         tag_stage[2] <= tag_stage[1];
+        tag_stage[3] <= tag_stage[2];
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            select_valid <= 1'b0;
             pool_t_req   <= 1'b0;
             tag_valid[0] <= 1'b0;
             tag_valid[1] <= 1'b0;
         end else begin
-            pool_t_req   <= (state == ISSUE) && !flush;
+            select_valid <= (state == ISSUE) && !flush;
+            pool_t_req   <= select_valid && !flush;
             tag_valid[0] <= pool_t_req && !flush;
             tag_valid[1] <= tag_valid[0] && !flush;
         end
@@ -447,8 +456,8 @@ module cdu_tri_tester #(
     // Products
     // ------------------------------------------------------------------
 
-    // The chunk that is returning is read from the pool output, so every
-    // decision starts in the cycle of the last return.
+    // The chunk that is returning is read from the pool output, so the
+    // product registers hold the whole phase one cycle after its last return.
     logic [33:0] product [PRODUCTS];
     logic [33:0] product_now [PRODUCTS];
     logic        complete;
@@ -456,7 +465,7 @@ module cdu_tri_tester #(
 
     always_comb begin
         for (int g = 0; g < PRODUCTS; g++) begin
-            if (return_valid && tag_stage[2].chunk == 4'(g / M)) begin
+            if (return_valid && tag_stage[3].chunk == 4'(g / M)) begin
                 product_now[g] = pool_p[34*(g % M) +: 34];
             end else begin
                 product_now[g] = product[g];
@@ -470,21 +479,28 @@ module cdu_tri_tester #(
         end
     end
 
-    assign complete       = return_valid && tag_stage[2].last && !flush;
-    assign complete_phase = tag_stage[2].phase;
+    assign complete       = return_valid && tag_stage[3].last && !flush;
+    assign complete_phase = tag_stage[3].phase;
 
+    // Sums and rounding start from the product registers, a cycle after
+    // the last return, to keep the pool output off the adders.
+    logic   collect;
+    phase_t collect_phase;
     logic   decide_valid;
     phase_t decide_phase;
 
     always_ff @(posedge clk) begin
-        decide_phase <= complete_phase;
+        collect_phase <= complete_phase;
+        decide_phase  <= collect_phase;
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            collect      <= 1'b0;
             decide_valid <= 1'b0;
         end else begin
-            decide_valid <= complete && (complete_phase == SIDES || complete_phase == DOT || complete_phase == COPLANAR_Q);
+            collect      <= complete;
+            decide_valid <= collect && !flush && (collect_phase == SIDES || collect_phase == DOT || collect_phase == COPLANAR_Q);
         end
     end
 
@@ -494,15 +510,15 @@ module cdu_tri_tester #(
     logic               orient_negative [18];
 
     always_ff @(posedge clk) begin
-        if (complete) begin
+        if (collect) begin
             for (int v = 0; v < 6; v++) begin
-                dot_sum[v] <= 36'($signed(product_now[3*v])) + 36'($signed(product_now[3*v+1])) + 36'($signed(product_now[3*v+2]));
+                dot_sum[v] <= 36'($signed(product[3*v])) + 36'($signed(product[3*v+1])) + 36'($signed(product[3*v+2]));
             end
         end
-        if (complete && (complete_phase == COPLANAR_P || complete_phase == COPLANAR_Q)) begin
+        if (collect && (collect_phase == COPLANAR_P || collect_phase == COPLANAR_Q)) begin
             for (int r = 0; r < 9; r++) begin
-                orient_positive[(complete_phase == COPLANAR_Q) ? 9 + r : r] <= $signed(product_now[2*r]) > $signed(product_now[2*r+1]);
-                orient_negative[(complete_phase == COPLANAR_Q) ? 9 + r : r] <= $signed(product_now[2*r]) < $signed(product_now[2*r+1]);
+                orient_positive[(collect_phase == COPLANAR_Q) ? 9 + r : r] <= $signed(product[2*r]) > $signed(product[2*r+1]);
+                orient_negative[(collect_phase == COPLANAR_Q) ? 9 + r : r] <= $signed(product[2*r]) < $signed(product[2*r+1]);
             end
         end
     end
@@ -650,11 +666,11 @@ module cdu_tri_tester #(
     logic [50:0]  normal;
     logic         normal_exact;
 
-    assign round_valid = (complete && complete_phase == CROSS) || round_second;
+    assign round_valid = (collect && collect_phase == CROSS) || round_second;
 
     always_comb begin
         for (int k = 0; k < 6; k++) begin
-            round_products[34*k +: 34] = round_second ? product[6 + k] : product_now[k];
+            round_products[34*k +: 34] = round_second ? product[6 + k] : product[k];
         end
     end
 
@@ -663,7 +679,7 @@ module cdu_tri_tester #(
             round_second <= 1'b0;
             second_stage <= 3'd0;
         end else begin
-            round_second <= complete && complete_phase == CROSS;
+            round_second <= collect && !flush && collect_phase == CROSS;
             second_stage <= {second_stage[1:0], round_second};
         end
     end

@@ -39,6 +39,12 @@ module fenugreek_cdu (
     // Signals
     // ------------------------------------------------------------------
 
+    // Only bits 212:0 of an environment entry and 47:0 of a library entry
+    // can be non-zero. The return buses carry those bits alone, and the
+    // lane data ports take constant zeros above them.
+    localparam int ENV_DATA_BITS = 213;
+    localparam int LIB_DATA_BITS = 48;
+
     // Reset
     logic             port_reset_n;
     logic             top_reset_n;
@@ -72,7 +78,7 @@ module fenugreek_cdu (
     logic [3:0]        env_req_credit;
     logic [3:0]        env_rsp_valid;
     logic [3:0][3:0]   env_rsp_tag;
-    logic [3:0][255:0] env_rsp_data;
+    logic [3:0][212:0] env_rsp_data;
     logic [3:0]        lib_req_valid;
     logic [3:0][8:0]   lib_req_addr;
     logic [3:0]        lib_req_credit;
@@ -97,12 +103,12 @@ module fenugreek_cdu (
     logic [7:0][47:0]  env_bank_candidate;
     logic [7:0][3:0]   env_read_select;
     logic [7:0][3:0]   env_read_tag;
-    logic [7:0][255:0] env_read_data;
+    logic [7:0][212:0] env_read_data;
     logic [1:0][3:0]   lib_bank_grant;
     logic [1:0][55:0]  lib_bank_candidate;
     logic [1:0][3:0]   lib_read_select;
     logic [1:0][5:0]   lib_read_tag;
-    logic [1:0][255:0] lib_read_data;
+    logic [1:0][47:0]  lib_read_data;
 
     // Return select, by lane
     logic [3:0][7:0]   lane_bank_select;
@@ -232,15 +238,15 @@ module fenugreek_cdu (
         .env_req_credit      (env_req_credit[0]),
         .env_rsp_valid       (env_rsp_valid[0]),
         .env_rsp_tag         (env_rsp_tag[0]),
-        .env_rsp_data        (env_rsp_data[0]),
+        .env_rsp_data        ({{(256-ENV_DATA_BITS){1'b0}}, env_rsp_data[0]}),
         .lib_req_valid       (lib_req_valid[0]),
         .lib_req_addr        (lib_req_addr[0]),
         .lib_req_credit      (lib_req_credit[0]),
         .lib_rsp_valid       (lib_rsp_valid[0]),
         .lib_rsp_tag0        (lib_read_tag[0]),
         .lib_rsp_tag1        (lib_read_tag[1]),
-        .lib_rsp_data0       (lib_read_data[0]),
-        .lib_rsp_data1       (lib_read_data[1]),
+        .lib_rsp_data0       ({{(256-LIB_DATA_BITS){1'b0}}, lib_read_data[0]}),
+        .lib_rsp_data1       ({{(256-LIB_DATA_BITS){1'b0}}, lib_read_data[1]}),
         .cfg_env_root        (cfg_env_root),
         .cfg_link_present    (cfg_link_present),
         .stat_node_test      (stat_node_test[0]),
@@ -267,15 +273,15 @@ module fenugreek_cdu (
         .env_req_credit      (env_req_credit[1]),
         .env_rsp_valid       (env_rsp_valid[1]),
         .env_rsp_tag         (env_rsp_tag[1]),
-        .env_rsp_data        (env_rsp_data[1]),
+        .env_rsp_data        ({{(256-ENV_DATA_BITS){1'b0}}, env_rsp_data[1]}),
         .lib_req_valid       (lib_req_valid[1]),
         .lib_req_addr        (lib_req_addr[1]),
         .lib_req_credit      (lib_req_credit[1]),
         .lib_rsp_valid       (lib_rsp_valid[1]),
         .lib_rsp_tag0        (lib_read_tag[0]),
         .lib_rsp_tag1        (lib_read_tag[1]),
-        .lib_rsp_data0       (lib_read_data[0]),
-        .lib_rsp_data1       (lib_read_data[1]),
+        .lib_rsp_data0       ({{(256-LIB_DATA_BITS){1'b0}}, lib_read_data[0]}),
+        .lib_rsp_data1       ({{(256-LIB_DATA_BITS){1'b0}}, lib_read_data[1]}),
         .cfg_env_root        (cfg_env_root),
         .cfg_link_present    (cfg_link_present),
         .stat_node_test      (stat_node_test[1]),
@@ -302,15 +308,15 @@ module fenugreek_cdu (
         .env_req_credit      (env_req_credit[2]),
         .env_rsp_valid       (env_rsp_valid[2]),
         .env_rsp_tag         (env_rsp_tag[2]),
-        .env_rsp_data        (env_rsp_data[2]),
+        .env_rsp_data        ({{(256-ENV_DATA_BITS){1'b0}}, env_rsp_data[2]}),
         .lib_req_valid       (lib_req_valid[2]),
         .lib_req_addr        (lib_req_addr[2]),
         .lib_req_credit      (lib_req_credit[2]),
         .lib_rsp_valid       (lib_rsp_valid[2]),
         .lib_rsp_tag0        (lib_read_tag[0]),
         .lib_rsp_tag1        (lib_read_tag[1]),
-        .lib_rsp_data0       (lib_read_data[0]),
-        .lib_rsp_data1       (lib_read_data[1]),
+        .lib_rsp_data0       ({{(256-LIB_DATA_BITS){1'b0}}, lib_read_data[0]}),
+        .lib_rsp_data1       ({{(256-LIB_DATA_BITS){1'b0}}, lib_read_data[1]}),
         .cfg_env_root        (cfg_env_root),
         .cfg_link_present    (cfg_link_present),
         .stat_node_test      (stat_node_test[2]),
@@ -337,15 +343,15 @@ module fenugreek_cdu (
         .env_req_credit      (env_req_credit[3]),
         .env_rsp_valid       (env_rsp_valid[3]),
         .env_rsp_tag         (env_rsp_tag[3]),
-        .env_rsp_data        (env_rsp_data[3]),
+        .env_rsp_data        ({{(256-ENV_DATA_BITS){1'b0}}, env_rsp_data[3]}),
         .lib_req_valid       (lib_req_valid[3]),
         .lib_req_addr        (lib_req_addr[3]),
         .lib_req_credit      (lib_req_credit[3]),
         .lib_rsp_valid       (lib_rsp_valid[3]),
         .lib_rsp_tag0        (lib_read_tag[0]),
         .lib_rsp_tag1        (lib_read_tag[1]),
-        .lib_rsp_data0       (lib_read_data[0]),
-        .lib_rsp_data1       (lib_read_data[1]),
+        .lib_rsp_data0       ({{(256-LIB_DATA_BITS){1'b0}}, lib_read_data[0]}),
+        .lib_rsp_data1       ({{(256-LIB_DATA_BITS){1'b0}}, lib_read_data[1]}),
         .cfg_env_root        (cfg_env_root),
         .cfg_link_present    (cfg_link_present),
         .stat_node_test      (stat_node_test[3]),
@@ -466,7 +472,7 @@ module fenugreek_cdu (
     // Environment node-pair banks
     // ------------------------------------------------------------------
 
-    cdu_bank #(.TAG_BITS(4)) u_bank_node0 (
+    cdu_bank #(.TAG_BITS(4), .DATA_BITS(ENV_DATA_BITS)) u_bank_node0 (
         .clk            (clk),
         .rst_n          (top_reset_n),
         .scan_en        (scan_en),
@@ -480,7 +486,7 @@ module fenugreek_cdu (
         .read_data      (env_read_data[0])
     );
 
-    cdu_bank #(.TAG_BITS(4)) u_bank_node1 (
+    cdu_bank #(.TAG_BITS(4), .DATA_BITS(ENV_DATA_BITS)) u_bank_node1 (
         .clk            (clk),
         .rst_n          (top_reset_n),
         .scan_en        (scan_en),
@@ -494,7 +500,7 @@ module fenugreek_cdu (
         .read_data      (env_read_data[1])
     );
 
-    cdu_bank #(.TAG_BITS(4)) u_bank_node2 (
+    cdu_bank #(.TAG_BITS(4), .DATA_BITS(ENV_DATA_BITS)) u_bank_node2 (
         .clk            (clk),
         .rst_n          (top_reset_n),
         .scan_en        (scan_en),
@@ -508,7 +514,7 @@ module fenugreek_cdu (
         .read_data      (env_read_data[2])
     );
 
-    cdu_bank #(.TAG_BITS(4)) u_bank_node3 (
+    cdu_bank #(.TAG_BITS(4), .DATA_BITS(ENV_DATA_BITS)) u_bank_node3 (
         .clk            (clk),
         .rst_n          (top_reset_n),
         .scan_en        (scan_en),
@@ -526,7 +532,7 @@ module fenugreek_cdu (
     // Environment triangle banks
     // ------------------------------------------------------------------
 
-    cdu_bank #(.TAG_BITS(4)) u_bank_tri0 (
+    cdu_bank #(.TAG_BITS(4), .DATA_BITS(ENV_DATA_BITS)) u_bank_tri0 (
         .clk            (clk),
         .rst_n          (top_reset_n),
         .scan_en        (scan_en),
@@ -540,7 +546,7 @@ module fenugreek_cdu (
         .read_data      (env_read_data[4])
     );
 
-    cdu_bank #(.TAG_BITS(4)) u_bank_tri1 (
+    cdu_bank #(.TAG_BITS(4), .DATA_BITS(ENV_DATA_BITS)) u_bank_tri1 (
         .clk            (clk),
         .rst_n          (top_reset_n),
         .scan_en        (scan_en),
@@ -554,7 +560,7 @@ module fenugreek_cdu (
         .read_data      (env_read_data[5])
     );
 
-    cdu_bank #(.TAG_BITS(4)) u_bank_tri2 (
+    cdu_bank #(.TAG_BITS(4), .DATA_BITS(ENV_DATA_BITS)) u_bank_tri2 (
         .clk            (clk),
         .rst_n          (top_reset_n),
         .scan_en        (scan_en),
@@ -568,7 +574,7 @@ module fenugreek_cdu (
         .read_data      (env_read_data[6])
     );
 
-    cdu_bank #(.TAG_BITS(4)) u_bank_tri3 (
+    cdu_bank #(.TAG_BITS(4), .DATA_BITS(ENV_DATA_BITS)) u_bank_tri3 (
         .clk            (clk),
         .rst_n          (top_reset_n),
         .scan_en        (scan_en),
@@ -586,7 +592,7 @@ module fenugreek_cdu (
     // Library banks
     // ------------------------------------------------------------------
 
-    cdu_bank #(.TAG_BITS(6)) u_bank_lib0 (
+    cdu_bank #(.TAG_BITS(6), .DATA_BITS(LIB_DATA_BITS)) u_bank_lib0 (
         .clk            (clk),
         .rst_n          (top_reset_n),
         .scan_en        (scan_en),
@@ -600,7 +606,7 @@ module fenugreek_cdu (
         .read_data      (lib_read_data[0])
     );
 
-    cdu_bank #(.TAG_BITS(6)) u_bank_lib1 (
+    cdu_bank #(.TAG_BITS(6), .DATA_BITS(LIB_DATA_BITS)) u_bank_lib1 (
         .clk            (clk),
         .rst_n          (top_reset_n),
         .scan_en        (scan_en),
@@ -618,7 +624,7 @@ module fenugreek_cdu (
     // Environment return select
     // ------------------------------------------------------------------
 
-    cdu_return u_return0 (
+    cdu_return #(.DATA_BITS(ENV_DATA_BITS)) u_return0 (
         .bank_select   (lane_bank_select[0]),
         .bank_tag      (env_read_tag),
         .bank_data     (env_read_data),
@@ -627,7 +633,7 @@ module fenugreek_cdu (
         .env_rsp_data  (env_rsp_data[0])
     );
 
-    cdu_return u_return1 (
+    cdu_return #(.DATA_BITS(ENV_DATA_BITS)) u_return1 (
         .bank_select   (lane_bank_select[1]),
         .bank_tag      (env_read_tag),
         .bank_data     (env_read_data),
@@ -636,7 +642,7 @@ module fenugreek_cdu (
         .env_rsp_data  (env_rsp_data[1])
     );
 
-    cdu_return u_return2 (
+    cdu_return #(.DATA_BITS(ENV_DATA_BITS)) u_return2 (
         .bank_select   (lane_bank_select[2]),
         .bank_tag      (env_read_tag),
         .bank_data     (env_read_data),
@@ -645,7 +651,7 @@ module fenugreek_cdu (
         .env_rsp_data  (env_rsp_data[2])
     );
 
-    cdu_return u_return3 (
+    cdu_return #(.DATA_BITS(ENV_DATA_BITS)) u_return3 (
         .bank_select   (lane_bank_select[3]),
         .bank_tag      (env_read_tag),
         .bank_data     (env_read_data),

@@ -14,12 +14,15 @@ export SYNTH_HDL_FRONTEND = slang
 # Libraries
 # ------------------------------------------------------------------
 
-# The lane is hardened on its own. Its RTL gives the ports alone, and
-# each u_lane instance stays a black box for the floorplan to place.
+# The lane is hardened on its own. Its RTL is read with the views of
+# its macros so that it elaborates, and each u_lane instance stays a
+# black box for the floorplan to place.
 export CORNER             = WC
 export ASAP7_USE_VT       = $(TOP_VT)
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
-export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                            $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export SYNTH_BLACKBOXES   = cdu_lane
 
 # ------------------------------------------------------------------
