@@ -17,7 +17,8 @@ LANE_ORFS        := $(LANE_BUILD)/orfs
 LANE_NETLIST     := $(LANE_ORFS)/results/asap7/cdu_lane/base/1_2_yosys.v
 LANE_VIEWS       := $(LANE_BUILD)/views
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-ci
+.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-ci \
+        lane-abstract
 
 lane: lane-final lane-views
 
@@ -144,6 +145,18 @@ $(LANE_VIEWS)/cdu_lane.lef: $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/signature/vi
 
 $(LANE_VIEWS)/cdu_lane_%.lib: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/signature/liberty
 	$(call lane_stage,liberty,LANE_CORNER=$*,_$*)
+
+# Views of the placed lane, for the top's trial placement before the
+# lane is routed (make top-place TOP_VIEWS=build/cdu_lane/abstract).
+LANE_ABSTRACT := $(LANE_BUILD)/abstract
+
+lane-abstract: $(LANE_ABSTRACT)/cdu_lane_ss.lib $(LANE_ABSTRACT)/cdu_lane_tt.lib \
+               $(LANE_ABSTRACT)/cdu_lane_ff.lib
+
+$(LANE_ABSTRACT)/cdu_lane.lef: $(LANE_ABSTRACT)/cdu_lane_ss.lib
+
+$(LANE_ABSTRACT)/cdu_lane_%.lib: $(LANE_BUILD)/3_2_detail.odb $(LANE_BUILD)/signature/abstract
+	$(call lane_stage,abstract,LANE_CORNER=$*,_$*)
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -57,7 +57,9 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/signature/synth
 	    TOP_ROOT=$(CURDIR) TOP_RTL="$(abspath $(TOP_RTL) $(TOP_LANE_RTL))" TOP_VT="$(TOP_VT)" \
 	    DONT_USE_CELLS="$(TOP_DONT_USE)" NUM_CORES=$(THREADS) \
 	    clean_synth $(abspath $(TOP_NETLIST)) 2>&1 | tee $(TOP_BUILD)/logs/synth.log
-	cp $(TOP_NETLIST) $@
+	# Yosys writes the black-box lane with its parameter values, which no
+	# netlist reader after it accepts, so they are taken off the instances.
+	perl -0pe 's/cdu_lane #\(.*?\) (u_lane\d)/cdu_lane $$1/gs' $(TOP_NETLIST) >$@
 	grep -E '^ +[0-9]+ +[0-9.E+-]+ +cells$$|Chip area' \
 	    $(TOP_ORFS)/reports/asap7/fenugreek_cdu/base/synth_stat.txt | tail -2
 
