@@ -92,8 +92,8 @@ R12 With the register block about 200 um     serious  A register next to every t
 R13 The top estimate counts the 2,560 bank   moderate Read registers are counted once, in the  cell counts at first
     read registers twice and leaves out               bank wrappers, and repeaters on a line   synthesis and after
     about 5,000 repeaters.                            of their own (DS 8.6).                   placement
-S1  A workcell-wide triangle A(-16384, 0),   serious  Coordinate differences are 17 bits and   coplanar run with the wide
-    B(16384, 0), C(0, 16000) has a small              the multipliers 17x17 (DS 2.1, 2.3).     case
+S1  A workcell-wide triangle A(-16384, 0),   serious  Coordinate differences are 17 bits and   range and coplanar runs,
+    B(16384, 0), C(0, 16000) has a small              the multipliers 17x17 (DS 2.1, 2.3).     each with the wide case
     link triangle lying flat inside it near
     (0, 5000). The difference 32768 wraps in
     16 bits, the containment sign flips, and

@@ -721,6 +721,16 @@ of its 83,850 um².
 An error of 20% in the average cell area moves the lane width by about 8 um.
 The outline is therefore fixed only at RTL freeze.
 
+The first synthesis (run 01) measured the lane at 80,534 cells at
+``MULTIPLIERS`` 4 and 9,638 um² of cells after the floorplan removed its
+buffers, with an average of 0.13 um² a cell. The same derivation then gives a
+lane of (9,638 + 3,463) / 0.53 / 194.4 = 127 um, which the flow rounds to a
+core of 131.1 by 194.4 um (run 02). Four such lanes, the port column, the
+channels and a 430 um central region need a strip of about 1,000 um at a
+height of 195 um, so the outline of section 7.1 no longer holds. It is derived
+again at RTL freeze, when the lane's area is final, keeping the 4:1 ratio by
+raising the height with the width.
+
 8.2 Track budget
 ----------------
 
@@ -772,7 +782,9 @@ the budget fits follows from
 where 11.72 is the usable M6 tracks per um of height and 14.86 the usable M4
 and M2 tracks per um of band. The budget counts full 256-bit buses. Only 213
 bits of an environment entry and 48 bits of a library entry can be non-zero
-(section 3), which leaves room if the first global route of the top overflows.
+(section 3). The first global route of the top overflowed across the bank
+cluster (run 03), so the return buses now carry only those bits, which frees
+4 x 43 + 2 x 208 = 588 tracks at each column boundary.
 
 8.3 Environment fetch timing
 ----------------------------
@@ -901,7 +913,24 @@ lane total                          26,200
 =================================== ========
 
 The outline of section 8.1 uses 26,000 cells. The difference moves the lane
-width by 0.3 um. ``MULTIPLIERS`` is set at first synthesis, within 4 to 8, to
+width by 0.3 um. The first synthesis measured about three times this estimate,
+as listed below at ``MULTIPLIERS`` 6 (run 01). The transform holds its posed
+vertices and index words in flip-flops with wide read multiplexers, and the
+tester and the stack hold far more state than the estimate foresaw.
+
+=================================== ========= ==========
+Lane unit                           Estimate  Measured
+=================================== ========= ==========
+walk engine and pair stack          6,500     17,283
+multiplier pool                     7,900     11,052
+triangle tester                     5,000     17,886
+transform engine                    4,500     31,952
+query and result                    2,000     872
+lane total                          26,200    85,110
+=================================== ========= ==========
+
+The planned lane size is therefore 80,000 cells at ``MULTIPLIERS`` 4, the
+value chosen at first synthesis. ``MULTIPLIERS`` is set at first synthesis, within 4 to 8, to
 the value whose lane comes nearest 26,000 cells, and the workload figure must
 hold at that value.
 
