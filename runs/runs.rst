@@ -8,17 +8,22 @@ Runs
 
 Each run of the flow that decided something is listed below, with the stage
 that it reached. Slack is at the SS corner in func mode with 5% derates and
-30 ps setup uncertainty, as the flow's own timer reports it, and hold at SS.
-Area is standard cells and macros. A dash means that the stage did not
-produce the figure.
+30 ps setup uncertainty, as the flow's own timer reports it with ideal
+clocks, and hold at SS. Area is standard cells and macros. A dash means that
+the stage did not produce the figure.
 
-=== ============ ================== ========= ========== ========= ========== ====== ============ ========
-Run Level        Stage reached      WNS (ps)  TNS (ns)   Hold (ps) Overflow   DRC    Area (um2)   Record
-=== ============ ================== ========= ========== ========= ========== ====== ============ ========
-01  cdu_lane     synthesis          -         -          -         -          -      12,850       01
-01  fenugreek_cdu synthesis         -         -          -         -          -      31,150       01
-02  cdu_lane     detailed placement -61.8     -2.39      11.3      -          -      14,090       02
-02  cdu_lane     detailed placement -91.4     -42.19     7.3       -          -      14,349       02
-03  fenugreek_cdu setup repair      -105.7    -1.94      -8.0      about      -      93,062       03
-                                                                   100,000
-=== ============ ================== ========= ========== ========= ========== ====== ============ ========
+=== ============= ================== ======== ======== ========= ======== === ========== ======
+Run Level         Stage reached      WNS (ps) TNS (ns) Hold (ps) Overflow DRC Area (um2) Record
+=== ============= ================== ======== ======== ========= ======== === ========== ======
+01  cdu_lane      synthesis          -        -        -         -        -   12,850     01
+01  fenugreek_cdu synthesis          -        -        -         -        -   31,150     01
+02  cdu_lane      detailed placement -91.4    -42.19   7.3       -        -   14,349     02
+02  cdu_lane      detailed placement +0.28    0.00     9.8       -        -   14,079     02
+03  fenugreek_cdu setup repair       -105.7   -1.94    -8.0      100,000  -   93,062     03
+04  fenugreek_cdu global placement   -        -        -         -        -   -          04
+=== ============= ================== ======== ======== ========= ======== === ========== ======
+
+Run 02 lists the lane's two placements, on the RTL of commits bc149f1 and
+108a4dd. Run 03 placed the top with abstracts of the planned 75 um lane, and
+its overflow is that of a trial global route. Run 04 did not converge in
+global placement. No run has reached routing, so no DRC count exists.

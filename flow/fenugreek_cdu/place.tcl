@@ -14,11 +14,7 @@ top_layers
 # The cells fill about a twentieth of the free area, so the target
 # density decides how tightly each unit gathers round its macros and
 # pins, not whether it fits.
-# Placement is not timing-driven: with the placed lane's abstract, the
-# buffers that its mid-placement repair inserted raised the wirelength
-# tenfold and the placer never converged. Timing is repaired in the
-# next stage.
-global_placement -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.60
 
 # ------------------------------------------------------------------
 # Top chains
