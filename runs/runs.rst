@@ -27,3 +27,6 @@ Run 02 lists the lane's two placements, on the RTL of commits bc149f1 and
 108a4dd. Run 03 placed the top with abstracts of the planned 75 um lane, and
 its overflow is that of a trial global route. Run 04 did not converge in
 global placement. No run has reached routing, so no DRC count exists.
+
+The project's own checks of run 05 (floorplan and scan targets, reset
+simulation, scan shift, SLVT share, channels) are recorded apart.
