@@ -118,7 +118,7 @@ S4  Reloading the mesh while a query runs    serious  A write to LOAD_CMD is ref
 2 Changes to the architecture
 =============================
 
-Four later changes alter the reviewed architecture, and the last is not built yet. They are listed below with
+Six later changes alter the reviewed architecture. C4 is not built yet. They are listed below with
 the reason for each and the test or run that covers it.
 
 == ============================================ ============================================ ==========================
@@ -148,4 +148,12 @@ C4 Planned, not built. The top sends each       The reference model predicts 1.6
    8-entry cache of returned entries with a     parent, and in 53% of lane cycles the stack
    2-entry local queue serves repeated entries  is empty while fetches are outstanding
    (DS 9.3). Stack bound 117 entries.           (DS 9.3). Severity serious.
+C5 The register block captures the read data in The top's first placement missed 938 ps by   registers run; top
+   its own register, and the reg_rdata pin      70 ps from the read multiplexer into the     placement
+   register loads from it a cycle later, with   reg_rdata and reg_ack pin registers, about
+   reg_ack (IS 5).                              180 um apart (run 03). Severity moderate.
+C6 The return buses carry only bits 212:0 of an A trial global route of the top overflowed   top global route
+   environment entry and 47:0 of a library      by about 100,000 across the bank cluster,
+   entry (DS 8.2).                              3,236 nets against 2,430 tracks (run 03).
+                                                Severity serious.
 == ============================================ ============================================ ==========================
