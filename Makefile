@@ -39,10 +39,11 @@ include flow/fenugreek_cdu.mk
 
 # The checks that every landing runs: the committed cases match their
 # generator, the model checks itself, both levels pass lock, design,
-# bench and mutants, the lane is placed with its floorplan and scan
-# targets held, and every level passes the early sign-off.
-SIGNOFF_CI_cdu_lane      := lock,design,bench,mutants
-SIGNOFF_CI_fenugreek_cdu := lock,design,bench
+# bench and coverage, the lane passes mutants and is placed with its
+# floorplan and scan targets held, and every level passes the early
+# sign-off.
+SIGNOFF_CI_cdu_lane      := lock,design,bench,coverage,mutants
+SIGNOFF_CI_fenugreek_cdu := lock,design,bench,coverage
 
 test: ci
 
