@@ -17,6 +17,9 @@ The block has two levels. The lane ``cdu_lane`` is hardened once and placed
 four times in the top ``fenugreek_cdu``, which holds the ten shared banks, the
 crossbar, dispatch, merge, the mesh load path and the register port. The
 outline is an estimate until RTL freeze (design specification, section 8.1).
+The lane measured at first synthesis is about three times its planned size,
+which at the same height needs a strip of about 1,006 um, so the outline will
+change at RTL freeze.
 
 Queries and results use the south edge, the mesh load stream the north edge,
 and the register port, clock, reset and scan the west edge. Every top pin has
