@@ -620,7 +620,9 @@ buses and not the output of each bank. The two library banks drive one bus
 each from channel C, broadcast west to lanes 0 and 1 and east to lanes 2 and 3.
 
 The register block is placed west of the cluster (x 180 to 272), near the
-west-edge pins. The reset registers of lanes 0 and 1 are placed west of the
+west-edge pins. No fence holds it there in the current flow, because a fence
+made the global placer diverge with the lane at its measured width (run 04),
+so its flip-flops now sit in the channel between lanes 0 and 1. The reset registers of lanes 0 and 1 are placed west of the
 cluster and those of lanes 2 and 3 east of it, each near its lane.
 
 7.3 Lane

@@ -20,13 +20,14 @@ Run Level         Stage reached      WNS (ps) TNS (ns) Hold (ps) Overflow DRC Ar
 02  cdu_lane      detailed placement -91.4    -42.19   7.3       -        -   14,349     02
 02  cdu_lane      detailed placement +0.28    0.00     9.8       -        -   14,079     02
 03  fenugreek_cdu setup repair       -105.7   -1.94    -8.0      100,000  -   93,062     03
-04  fenugreek_cdu global placement   -        -        -         -        -   -          04
+04  fenugreek_cdu setup repair       +11.0    0.00     -7.7      79,404   -   135,065    04
 === ============= ================== ======== ======== ========= ======== === ========== ======
 
 Run 02 lists the lane's two placements, on the RTL of commits bc149f1 and
 108a4dd. Run 03 placed the top with abstracts of the planned 75 um lane, and
-its overflow is that of a trial global route. Run 04 did not converge in
-global placement. No run has reached routing, so no DRC count exists.
+its overflow is that of a trial global route. Run 04 placed the top with
+the placed lane's abstract, after three runs that did not converge, and its
+overflow is that of a trial global route of four passes. No run has reached routing, so no DRC count exists.
 
 The project's own checks of run 05 (floorplan and scan targets, reset
 simulation, scan shift, SLVT share, channels) are recorded apart.

@@ -136,43 +136,19 @@ set tap_cell TAPCELL_ASAP7_75t_[string map {VT ""} [lindex $vts 0]]
 cut_rows -endcap_master $tap_cell -halo_width_x $halo_x -halo_width_y $halo_y
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
-# The channels between partitions are for repeaters and clock buffers,
-# which the resizer may put under a soft blockage.
-set channels [list \
-    [list [expr {$lane_x(0) + $lane_width}] $lane_x(1)] \
-    [list [expr {$lane_x(1) + $lane_width}] $region_x0] \
-    [list $region_x1 $lane_x(2)] \
-    [list [expr {$lane_x(2) + $lane_width}] $lane_x(3)]]
-foreach span $channels {
-    create_blockage -region [list [lindex $span 0] 0 [lindex $span 1] $die_height] -soft
-}
+# The channels between partitions carry no blockage. The global placer
+# counts even a soft blockage as fixed area, which closes the channels
+# between lanes 0 and 1 and between lanes 2 and 3 on every side. The
+# tie cells and repeaters at those lanes' fetch pins then have no free
+# bin within reach, and the placement diverges.
 
 # ------------------------------------------------------------------
 # Register block
 # ------------------------------------------------------------------
 
-# The register block stands west of the cluster, between lane 1 and
-# column A, so that its read path and counters stay compact. Only its
-# registers are grouped, because synthesis leaves the gates unnamed.
-# Regions next to macro halos or in the 12 um bands made the global
-# placer read them as full and diverge (GPL-0304), so the other units
-# are left to the timing-driven placer.
-set registers {}
-foreach inst [$block getInsts] {
-    if {[string match "u_regs.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
-        lappend registers $inst
-    }
-}
-set register_x0 [expr {$region_x0 + 0.54}]
-set register_x1 [expr {$cluster_x0 - $halo_x - 10.0}]
-set region [odb::dbRegion_create $block registers]
-odb::dbBox_create $region [ord::microns_to_dbu $register_x0] [ord::microns_to_dbu 20.0] \
-    [ord::microns_to_dbu $register_x1] [ord::microns_to_dbu 174.4]
-set group [odb::dbGroup_create $region registers]
-foreach inst $registers {
-    $group addInst $inst
-}
-puts [format "fenugreek_cdu: register block, %d registers in x %.1f to %.1f um" \
-    [llength $registers] $register_x0 $register_x1]
+# The register block has no region. With the channels open, a fence
+# for its registers west of the cluster made the global placer stop on
+# a divergence inside that fence (GPL-0307), so they are placed by the
+# timing-driven placer with the rest of the top.
 
 top_save 2_2_macros
