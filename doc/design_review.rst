@@ -118,7 +118,7 @@ S4  Reloading the mesh while a query runs    serious  A write to LOAD_CMD is ref
 2 Changes to the architecture
 =============================
 
-Six later changes alter the reviewed architecture. C4 is not built yet. They are listed below with
+Seven later changes alter the reviewed design. C4 is not built yet. They are listed below with
 the reason for each and the test or run that covers it.
 
 == ============================================ ============================================ ==========================
@@ -156,4 +156,11 @@ C6 The return buses carry only bits 212:0 of an A trial global route of the top 
    environment entry and 47:0 of a library      by about 100,000 across the bank cluster,
    entry (DS 8.2).                              3,236 nets against 2,430 tracks (run 03).
                                                 Severity serious.
+C7 The top's return checks start three          Gate-level simulation starts from random     gatesim of the lane and
+   cycles after a reset has been seen           states. Before the first reset, and for      the top
+   (assertions only, no logic changes).         three cycles after a short one, the checks
+                                                compared returns with a random grant
+                                                history, and every run of the lane's
+                                                gatesim failed (the reset run after a first
+                                                fix). Severity minor.
 == ============================================ ============================================ ==========================

@@ -724,14 +724,40 @@ An error of 20% in the average cell area moves the lane width by about 8 um.
 The outline is therefore fixed only at RTL freeze.
 
 The first synthesis (run 01) measured the lane at 80,534 cells at
-``MULTIPLIERS`` 4 and 9,638 um² of cells after the floorplan removed its
-buffers, with an average of 0.13 um² a cell. The same derivation then gives a
-lane of (9,638 + 3,463) / 0.53 / 194.4 = 127 um, which the flow rounds to a
-core of 131.1 by 194.4 um (run 02). Four such lanes, the port column, the
-channels and a 430 um central region need a strip of about 1,000 um at a
-height of 195 um, so the outline of section 7.1 no longer holds. It is derived
-again at RTL freeze, when the lane's area is final, keeping the 4:1 ratio by
-raising the height with the width.
+``MULTIPLIERS`` 4, with an average of 0.13 um² a cell. At RTL freeze (section
+10) the lane floorplan counts 9,697 um² of cells, flip-flops at their scan
+area, and 3,463 um² of macros (run 02). At 53% the lane core then needs
+24,831 um², and the 194.4 um strip would need about 1,006 um of width, which
+breaks the 4:1 ratio. The strip outline is therefore derived again as follows,
+keeping the ratio by raising the height with the width.
+
+The port column, the four channels and the central region keep their widths,
+because their contents are set by pins, repeaters and the five macro columns
+and not by area (10 + 4 x 10 + 430 = 480 um). With H the strip height and
+1.08 um core margins in the lane, the width is
+
+.. code-block:: text
+
+   4 H = 480 + 4 x (24,831 / (H - 2.16) + 2.16)       H = 230.8 um
+
+The height is raised to the next multiple of 2.16 um, which is a whole number
+of 0.27 um rows and of 0.048 um M5 pitches. The lane width follows from the
+same floorplan rule as in the flow (a site count of 4 modulo 8).
+
+.. code-block:: text
+
+   strip height   107 x 2.16                             =    231.12 um
+   lane core      24,831 / (231.12 - 2.16) = 108.45 um  ->   2,012 sites
+   lane outline   2,012 x 0.054 + 2.16                   =    110.81 um
+   strip width    480 + 4 x 110.81                       =    923.24 um
+   ratio          923.24 / 231.12                        =      3.99
+   die area       923.24 x 231.12                        =  213,379 um²
+
+The extra 36.7 um of height goes to the bands of the central region and to
+the lanes' logic rows. This outline replaces the one of section 7.1 for the
+next floorplan of both levels. The layouts of this revision are still drawn
+at 194.4 um, with lanes of 131.5 um and a strip of 1,006.1 um, which is
+listed as an open item.
 
 8.2 Track budget
 ----------------

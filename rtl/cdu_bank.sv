@@ -125,10 +125,22 @@ module cdu_bank #(
     // Checks
     // ------------------------------------------------------------------
 
-    write_not_granted : assert property (@(posedge clk) disable iff (!rst_n)
+    // A run from a random state has no valid history before its first
+    // reset, so the checks start once the reset has been seen.
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    write_not_granted : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !load_write || (lane_grant == 4'b0));
 
-    one_lane_per_bank : assert property (@(posedge clk) disable iff (!rst_n)
+    one_lane_per_bank : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         $onehot0(lane_grant));
 
 endmodule

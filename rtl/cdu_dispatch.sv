@@ -140,10 +140,22 @@ module cdu_dispatch (
     // Checks
     // ------------------------------------------------------------------
 
-    pin_overrun : assert property (@(posedge clk) disable iff (!rst_n)
+    // A run from a random state has no valid history before its first
+    // reset, so the checks start once the reset has been seen.
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    pin_overrun : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !query_ready || !pin_valid || move);
 
-    one_lane_offered : assert property (@(posedge clk) disable iff (!rst_n)
+    one_lane_offered : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         $onehot0(lane_query_valid));
 
 endmodule

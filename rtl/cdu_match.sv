@@ -106,19 +106,31 @@ module cdu_match (
     // Checks
     // ------------------------------------------------------------------
 
+    // A run from a random state has no valid history before its first
+    // reset, so the checks start once the reset has been seen.
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     for (genvar lane = 0; lane < 4; lane++) begin : gen_lane_check
-        one_bank_per_lane : assert property (@(posedge clk) disable iff (!rst_n)
+        one_bank_per_lane : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
             $onehot0(env_grant[8*lane +: 8]));
 
-        env_grant_open : assert property (@(posedge clk) disable iff (!rst_n)
+        env_grant_open : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
             (env_grant[8*lane +: 8] & env_blocked) == 8'b0);
 
-        lib_grant_open : assert property (@(posedge clk) disable iff (!rst_n)
+        lib_grant_open : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
             (lib_grant[2*lane +: 2] & lib_blocked) == 2'b0);
     end
 
     for (genvar bank = 0; bank < 8; bank++) begin : gen_bank_check
-        one_lane_per_bank : assert property (@(posedge clk) disable iff (!rst_n)
+        one_lane_per_bank : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
             $onehot0(env_column[bank]));
     end
 

@@ -150,10 +150,22 @@ module cdu_mesh_load (
     // Checks
     // ------------------------------------------------------------------
 
-    beat_expected : assert property (@(posedge clk) disable iff (!rst_n)
+    // A run from a random state has no valid history before its first
+    // reset, so the checks start once the reset has been seen.
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    beat_expected : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !beat_valid || (beats_owed != 11'd0));
 
-    start_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    start_when_idle : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !start || !load_active);
 
 endmodule

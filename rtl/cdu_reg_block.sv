@@ -295,7 +295,19 @@ module cdu_reg_block (
     // Checks
     // ------------------------------------------------------------------
 
-    result_has_query : assert property (@(posedge clk) disable iff (!rst_n)
+    // A run from a random state has no valid history before its first
+    // reset, so the checks start once the reset has been seen.
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    result_has_query : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !deliver_seen || !queries_idle || accept_seen);
 
 endmodule

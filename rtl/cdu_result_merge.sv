@@ -135,10 +135,22 @@ module cdu_result_merge (
     // Checks
     // ------------------------------------------------------------------
 
-    result_overrun : assert property (@(posedge clk) disable iff (!rst_n)
+    // A run from a random state has no valid history before its first
+    // reset, so the checks start once the reset has been seen.
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    result_overrun : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !any_taken || !skid_valid || out_open);
 
-    one_lane_taken : assert property (@(posedge clk) disable iff (!rst_n)
+    one_lane_taken : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         $onehot0(taken));
 
 endmodule

@@ -244,16 +244,28 @@ module cdu_station (
     // Checks
     // ------------------------------------------------------------------
 
-    env_station_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    // A run from a random state has no valid history before its first
+    // reset, so the checks start once the reset has been seen.
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    env_station_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !env_req_valid || !(&env_valid));
 
-    lib_station_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    lib_station_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         !lib_req_valid || !(&lib_valid));
 
-    env_grant_requested : assert property (@(posedge clk) disable iff (!rst_n)
+    env_grant_requested : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         (env_grant & ~env_request) == 8'b0);
 
-    lib_grant_requested : assert property (@(posedge clk) disable iff (!rst_n)
+    lib_grant_requested : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         (lib_grant & ~lib_request) == 2'b0);
 
 endmodule

@@ -677,18 +677,36 @@ module fenugreek_cdu (
         return tag;
     endfunction
 
+    // A run from a random state has no valid history before its first
+    // reset, and the returns compare with grants three cycles back, so
+    // the checks start three cycles after a reset has ended.
+    logic       reset_seen;
+    logic [2:0] reset_history;
+
+    initial begin
+        reset_seen    = 1'b0;
+        reset_history = 3'b000;
+    end
+
+    always_ff @(posedge clk) begin
+        reset_history <= {reset_history[1:0], top_reset_n};
+        if (!top_reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     for (genvar lane = 0; lane < 4; lane++) begin : gen_lane_check
-        env_one_return : assert property (@(posedge clk) disable iff (!top_reset_n)
+        env_one_return : assert property (@(posedge clk) disable iff (!top_reset_n || !reset_seen || reset_history != 3'b111)
             env_rsp_valid[lane] == $past(|env_grant[lane], 3));
 
-        env_return_tag : assert property (@(posedge clk) disable iff (!top_reset_n)
+        env_return_tag : assert property (@(posedge clk) disable iff (!top_reset_n || !reset_seen || reset_history != 3'b111)
             !env_rsp_valid[lane] || (env_rsp_tag[lane] == $past(granted_tag(env_grant[lane], env_candidate[lane]), 3)));
 
         for (genvar bank = 0; bank < 2; bank++) begin : gen_lib_check
-            lib_one_return : assert property (@(posedge clk) disable iff (!top_reset_n)
+            lib_one_return : assert property (@(posedge clk) disable iff (!top_reset_n || !reset_seen || reset_history != 3'b111)
                 lib_rsp_valid[lane][bank] == $past(lib_grant[lane][bank], 3));
 
-            lib_return_tag : assert property (@(posedge clk) disable iff (!top_reset_n)
+            lib_return_tag : assert property (@(posedge clk) disable iff (!top_reset_n || !reset_seen || reset_history != 3'b111)
                 !lib_rsp_valid[lane][bank] || (lib_read_tag[bank] == $past(lib_candidate[lane][14*bank +: 6], 3)));
         end
     end

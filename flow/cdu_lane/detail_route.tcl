@@ -1,5 +1,5 @@
 # ==================================================================
-# detail_route.tcl  Detailed route on M2 to M5 and antenna repair
+# detail_route.tcl  Detailed route on M2 to M5
 # ==================================================================
 
 source flow/cdu_lane/setup.tcl
@@ -13,14 +13,8 @@ set route_arguments [list \
 
 detailed_route {*}$route_arguments
 
-# Repair and route alternate until the antenna rule holds or three
-# rounds are spent.
-set round 0
-while {[check_antennas] && $round < 3} {
-    repair_antennas
-    detailed_route {*}$route_arguments
-    incr round
-}
+# The kit has no antenna diode (GRT-0246), so repair_antennas can only
+# report. The router's own layer changes are all the repair there is.
 check_antennas -report_file $build/reports/5_2_antennas.rpt
 
 lane_save 5_2_route

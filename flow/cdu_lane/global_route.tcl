@@ -7,6 +7,12 @@ set ::clock_tree_built 1
 lane_open 4_cts {ss ff}
 lane_layers
 
+# The cells' pins crowd M2 and M3, so the global router is held to
+# about half their tracks and sends longer wires up to M4 and M5.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M5 0.15
+
 # ------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------
