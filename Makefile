@@ -25,6 +25,7 @@ model:
 
 cases:
 	$(PYTHON) -m model.cases
+	$(PYTHON) -m tests.edge_cases
 
 # ------------------------------------------------------------------
 # Physical flow, one fragment per level
@@ -53,6 +54,7 @@ ci: cases-check model ci-function-cdu_lane ci-function-fenugreek_cdu lane-ci che
 cases-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) -m model.cases --out $(BUILD)/cases >/dev/null
+	$(PYTHON) -m tests.edge_cases --out $(BUILD)/cases >/dev/null
 	diff -r -q $(BUILD)/cases tests/cases
 
 ci-function-%:

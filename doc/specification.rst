@@ -1008,6 +1008,9 @@ poses each query's link, walks every reachable pair and gives the result word
 of each query. The mesh builder refuses zero-area triangles, more than 1024
 triangles and a hierarchy deeper than 10 levels. ``python3 -m model.cases``
 writes the test cases, and ``python3 -m model.selfcheck`` checks the model.
+Three more cases at the edges of the memories and of the triangle test
+(upper, end_cap and near_miss) are written by ``python3 -m tests.edge_cases``,
+which checks every walked answer with exact arithmetic before it writes them.
 
 9.1 Case files
 --------------

@@ -1637,7 +1637,7 @@ module fenugreek_cdu_tb;
     after_reset(0);
 
     case (test_name)
-      "smoke":        run_case_list('{"smoke"}, READY_ALWAYS, 100, 0);
+      "smoke":        run_case_list('{"smoke", "upper"}, READY_ALWAYS, 100, 0);
       "workload":     run_workload();
       "round_trip":   run_round_trip();
       "reset":        run_reset();
@@ -1649,10 +1649,10 @@ module fenugreek_cdu_tb;
         hang_cycles = 150000;
         run_case_list('{"dense"}, READY_ALWAYS, 100, 0);
       end
-      "two_banks":    run_case_list('{"two_banks"}, READY_ALWAYS, 100, 0);
+      "two_banks":    run_case_list('{"two_banks", "end_cap"}, READY_ALWAYS, 100, 0);
       "hit_flush":    run_hit_flush();
       "range":        run_case_list('{"range", "wide"}, READY_RANDOM, 70, 10);
-      "coplanar":     run_case_list('{"coplanar", "wide"}, READY_RANDOM, 80, 0);
+      "coplanar":     run_case_list('{"coplanar", "wide", "near_miss"}, READY_RANDOM, 80, 0);
       "reset_load":   run_reset_load();
       default:        bench_fail({"unknown test ", test_name});
     endcase
