@@ -44,3 +44,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# Register write data above the widest field
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field lies above bit 22 (LOAD_CMD beat count, interface section 5)"
+
+# Lane outputs tied inside the lane
+[[crossing]]
+scheme = "static"
+from   = ["u_lane*.result_data"]
+to     = ["u_merge.result_data", "u_merge.skid_data"]
+reason = "bits 63:50 of a lane's result word are tied to zero inside the lane, so its timing view has no arc for them"
+
+# Lane chains start at the top's scan pins
+[[crossing]]
+scheme = "static"
+modes  = ["func"]
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+reason = "in func mode scan_en is held at 0, so the chain inputs reach no register's data and the SDC makes them false (review R10)"
