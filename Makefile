@@ -57,8 +57,15 @@ cases-check:
 	$(PYTHON) -m tests.edge_cases --out $(BUILD)/cases >/dev/null
 	diff -r -q $(BUILD)/cases tests/cases
 
+# No routed lane exists in continuous integration, so the top simulates
+# the synthesized lane.
+SIGNOFF_CI_ARGS_fenugreek_cdu := -D lane_model=$(LANE_BUILD)/1_synth.v
+
+ci-function-fenugreek_cdu: lane-synth
+
 ci-function-%:
-	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*.function --only $(SIGNOFF_CI_$*)
+	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*.function \
+	    --only $(SIGNOFF_CI_$*) $(SIGNOFF_CI_ARGS_$*)
 
 ci-early-cdu_lane: lane-ci
 	signoff run signoff/cdu_lane.toml --early $(LANE_BUILD)/3_1_global.odb
@@ -90,7 +97,7 @@ flat-timing:
 	scripts/flat_timing.sh
 
 budget-report:
-	sta -no_init -no_splash -exit scripts/budget_report.tcl
+	sta -no_init -no_splash -threads 1 -exit scripts/budget_report.tcl
 
 check-targets:
 	$(PYTHON) scripts/check_targets.py
@@ -111,7 +118,7 @@ signoff-fenugreek_cdu: signoff-cdu_lane top-final
 	signoff run signoff/fenugreek_cdu.toml -j $(THREADS)
 
 scan-shift-cdu_lane: lane-final
-scan-shift-fenugreek_cdu: top-final
+scan-shift-fenugreek_cdu: top-final lane-views
 flat-timing budget-report check-targets: signoff-fenugreek_cdu
 
 clean:

@@ -15,16 +15,18 @@ import sys
 # Targets
 # ------------------------------------------------------------------
 
-SLVT_SHARE_MAX = 32.0
-CHANNEL_MAX_UM = 10.0
-IR_TOTAL_MAX_PCT = 3.0
-IR_SHARE_PCT = {"cdu_lane": 1.0, "fenugreek_cdu": 2.0}
-UTILIZATION_START_PCT = 53.0
-NODE_TESTS_MIN = 2.5
-ROUND_TRIP_MAX = 5
+SLVT_SHARE_MAX     = 32.0
+CHANNEL_MAX_UM     = 10.0
+IR_TOTAL_MAX_PCT   = 3.0
+IR_SHARE_PCT       = {"cdu_lane": 1.0, "fenugreek_cdu": 2.0}
+UTILIZATION_PCT    = 53.0
+UTILIZATION_MARGIN = 1.0
+NODE_TESTS_MIN     = 2.5
+ROUND_TRIP_MAX     = 5
 
 CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL))\s+\S+\s*\(", re.MULTILINE)
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+OPENROAD = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1"]
 
 
 class Miss(Exception):
@@ -38,22 +40,19 @@ def figure(name, value, limit, verdict):
     global failures
     if verdict == "FAIL":
         failures += 1
-    print(f"{name:<34} {value:<40} {limit:<22} {verdict}")
+    print(f"{name:<34} {value:<40} {limit:<18} {verdict}")
 
 
-def read_report(signoff, level):
-    path = signoff / level / "report.json"
+def verdict(ok):
+    return "PASS" if ok else "FAIL"
+
+
+def report_figure(path, name):
     try:
-        return json.loads(path.read_text())
+        report = json.loads(path.read_text())
     except (OSError, ValueError) as error:
         raise Miss(f"cannot read {path}: {error}")
-
-
-def report_figure(report, name, path):
-    # Figures are a table by name, or a list of entries with a name
     figures = report.get("figures") if isinstance(report, dict) else None
-    if isinstance(figures, list):
-        figures = {entry.get("name"): entry for entry in figures if isinstance(entry, dict)}
     if not isinstance(figures, dict) or name not in figures:
         raise Miss(f"{path} has no figure {name}")
     value = figures[name]
@@ -65,8 +64,21 @@ def report_figure(report, name, path):
         raise Miss(f"{path} gives {name} as {value!r}")
 
 
+def openroad(root, script, environment, pattern):
+    try:
+        result = subprocess.run(OPENROAD + [script], cwd=root, env=dict(os.environ, **environment),
+                                capture_output=True, text=True, timeout=1800)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Miss(f"{script} did not run: {error}")
+    found = re.findall(pattern, result.stdout, re.MULTILINE)
+    if result.returncode != 0 or not found:
+        sys.stderr.write(result.stdout[-2000:] + result.stderr[-2000:])
+        raise Miss(f"{script} gave no result")
+    return result.stdout, found
+
+
 # ------------------------------------------------------------------
-# SLVT share of each level's final netlist
+# SLVT share of a final netlist
 # ------------------------------------------------------------------
 
 def slvt_share(netlist):
@@ -85,40 +97,28 @@ def slvt_share(netlist):
 
 
 # ------------------------------------------------------------------
-# Channels, from the top's database
-# ------------------------------------------------------------------
-
-def channels(root, database):
-    environment = dict(os.environ, CHANNEL_DB=str(database))
-    try:
-        result = subprocess.run(
-            ["openroad", "-exit", "-no_init", "-no_splash", "scripts/check_channels.tcl"],
-            cwd=root, env=environment, capture_output=True, text=True, timeout=1800)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        raise Miss(f"check_channels did not run: {error}")
-    found = re.findall(r"^CHANNEL (.+?)\s+(-?[\d.]+) um", result.stdout, re.MULTILINE)
-    if result.returncode != 0 or len(found) != 5:
-        sys.stderr.write(result.stdout[-2000:] + result.stderr[-2000:])
-        raise Miss("check_channels gave no result")
-    for line in result.stdout.splitlines():
-        if line.startswith("check_channels:"):
-            print(f"    {line}")
-    return [(name, float(width)) for name, width in found]
-
-
-# ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lane-netlist", default="build/signoff/cdu_lane/layout/final.v")
-    parser.add_argument("--top-netlist", default="build/signoff/fenugreek_cdu/layout/final.v")
+    parser = argparse.ArgumentParser(description="Targets that the sign-off command does not judge")
+    parser.add_argument("--lane-netlist", default="build/cdu_lane/6_final.v")
+    parser.add_argument("--top-netlist", default="build/fenugreek_cdu/6_final.v")
+    parser.add_argument("--lane-floorplan", default="build/cdu_lane/2_5_scan.odb")
     parser.add_argument("--top-db", default="build/fenugreek_cdu/6_final.odb")
-    parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--lane-report", default="build/signoff/cdu_lane/report.json")
+    parser.add_argument("--top-report", default="build/signoff/fenugreek_cdu/report.json")
+    parser.add_argument("--bench-report", default=None,
+                        help="sign-off report with the bench figures (default: the top's)")
     arguments = parser.parse_args()
     root = pathlib.Path(__file__).resolve().parent.parent
-    signoff = root / arguments.signoff
+    here = pathlib.Path.cwd()
+
+    def path(name):
+        return (here / name).resolve()
+
+    reports = {"cdu_lane": path(arguments.lane_report), "fenugreek_cdu": path(arguments.top_report)}
+    bench = path(arguments.bench_report) if arguments.bench_report else reports["fenugreek_cdu"]
     misses = []
 
     def attempt(name, step):
@@ -130,49 +130,75 @@ def main():
 
     # SLVT share
     def slvt(level, netlist):
-        share, slvt_cells, total = slvt_share(root / netlist)
+        share, slvt_cells, total = slvt_share(path(netlist))
         figure(f"slvt share {level}", f"{share:.1f}% ({slvt_cells} of {total} cells)",
-               f"<= {SLVT_SHARE_MAX:.0f}%", "PASS" if share <= SLVT_SHARE_MAX else "FAIL")
+               f"<= {SLVT_SHARE_MAX:.0f}%", verdict(share <= SLVT_SHARE_MAX))
 
     attempt("slvt share cdu_lane", lambda: slvt("cdu_lane", arguments.lane_netlist))
     attempt("slvt share fenugreek_cdu", lambda: slvt("fenugreek_cdu", arguments.top_netlist))
 
-    # Channels
+    # Lane utilization at the floorplan
+    def utilization():
+        database = path(arguments.lane_floorplan)
+        if not database.is_file():
+            raise Miss(f"cannot read {database}")
+        _, found = openroad(root, "scripts/check_floorplan.tcl",
+                            {"FLOORPLAN_DB": str(database), "FLOORPLAN_ONLY": "utilization"},
+                            r"^START_UTILIZATION ([\d.]+)$")
+        value = float(found[0])
+        figure("lane utilization, floorplan", f"{value:.1f}%",
+               f"{UTILIZATION_PCT:.0f} +- {UTILIZATION_MARGIN:.0f}%",
+               verdict(abs(value - UTILIZATION_PCT) <= UTILIZATION_MARGIN))
+
+    attempt("lane utilization, floorplan", utilization)
+
+    # Channels between the partitions
     def channel_widths():
-        for name, width in channels(root, root / arguments.top_db):
+        database = path(arguments.top_db)
+        if not database.is_file():
+            raise Miss(f"cannot read {database}")
+        output, found = openroad(root, "scripts/check_channels.tcl", {"CHANNEL_DB": str(database)},
+                                 r"^CHANNEL (.+?)\s+(-?[\d.]+) um")
+        if len(found) != 5:
+            raise Miss(f"check_channels gave {len(found)} channels, not 5")
+        for line in output.splitlines():
+            if line.startswith("check_channels:"):
+                print(f"    {line}")
+        for name, width in found:
+            width = float(width)
             figure(f"channel {name}", f"{width:.2f} um", f"<= {CHANNEL_MAX_UM:.0f} um",
-                   "PASS" if 0.0 <= width <= CHANNEL_MAX_UM else "FAIL")
+                   verdict(0.0 <= width <= CHANNEL_MAX_UM))
 
     attempt("channels", channel_widths)
 
-    # IR drop, split between the levels. The command holds each level
-    # to its share, so only the sum is judged here.
-    def ir_drop():
-        drops = {}
-        for level in ("cdu_lane", "fenugreek_cdu"):
-            path = signoff / level / "report.json"
-            drops[level] = report_figure(read_report(signoff, level), "ir_drop_pct", path)
-            figure(f"ir drop {level}", f"{drops[level]:.2f}%", f"share {IR_SHARE_PCT[level]:.0f}%", "INFO")
+    # IR drop of each level against its share, and their sum
+    drops = {}
+
+    def ir_drop(level):
+        drops[level] = report_figure(reports[level], "ir_drop_pct")
+        figure(f"ir drop {level}", f"{drops[level]:.2f}%", f"<= {IR_SHARE_PCT[level]:.0f}%",
+               verdict(drops[level] <= IR_SHARE_PCT[level]))
+
+    for level in ("cdu_lane", "fenugreek_cdu"):
+        attempt(f"ir drop {level}", lambda level=level: ir_drop(level))
+    if len(drops) == 2:
         total = sum(drops.values())
         figure("ir drop lane and top", f"{total:.2f}%", f"<= {IR_TOTAL_MAX_PCT:.0f}% a rail",
-               "PASS" if total <= IR_TOTAL_MAX_PCT else "FAIL")
+               verdict(total <= IR_TOTAL_MAX_PCT))
+    else:
+        figure("ir drop lane and top", "not measured", "", "FAIL")
 
-    attempt("ir drop", ir_drop)
+    # Bench figures
+    def workload():
+        rate = report_figure(bench, "bench_node_tests_per_cycle")
+        figure("node tests per cycle", f"{rate:.3f}", f">= {NODE_TESTS_MIN}", verdict(rate >= NODE_TESTS_MIN))
 
-    # Figures that the command judges as goals or records, shown for the
-    # table of targets
-    def recorded():
-        lane_path = signoff / "cdu_lane" / "report.json"
-        top_path = signoff / "fenugreek_cdu" / "report.json"
-        utilization = report_figure(read_report(signoff, "cdu_lane"), "utilisation_pct", lane_path)
-        figure("lane utilization, final", f"{utilization:.1f}%", f"from {UTILIZATION_START_PCT:.0f}% start", "INFO")
-        top = read_report(signoff, "fenugreek_cdu")
-        rate = report_figure(top, "bench_node_tests_per_cycle", top_path)
-        figure("node tests per cycle", f"{rate:.3f}", f">= {NODE_TESTS_MIN} (goal)", "INFO")
-        trip = report_figure(top, "bench_fetch_round_trip_cycles", top_path)
-        figure("fetch round trip", f"{trip:.0f} cycles", f"<= {ROUND_TRIP_MAX} (goal)", "INFO")
+    def round_trip():
+        trip = report_figure(bench, "bench_fetch_round_trip_cycles")
+        figure("fetch round trip", f"{trip:.0f} cycles", f"<= {ROUND_TRIP_MAX}", verdict(trip <= ROUND_TRIP_MAX))
 
-    attempt("recorded figures", recorded)
+    attempt("node tests per cycle", workload)
+    attempt("fetch round trip", round_trip)
 
     for miss in misses:
         print(f"    {miss}")

@@ -1,7 +1,8 @@
 # ==================================================================
 # layout_picture.tcl  Layout picture of a placed or routed level
 # ==================================================================
-# openroad -gui under a display (xvfb-run), with PICTURE_DB and PICTURE_PNG
+# openroad -gui under a display (xvfb-run), with PICTURE_DB, PICTURE_PNG,
+# PICTURE_WIDTH and optionally PICTURE_DENSITY (0 or 1)
 
 read_db $::env(PICTURE_DB)
 
@@ -15,7 +16,9 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# Placement density over a placed level; a routed level shows its wires
+set density [expr {[info exists ::env(PICTURE_DENSITY)] ? $::env(PICTURE_DENSITY) : 1}]
+gui::set_display_controls "Heat Maps/Placement Density" visible $density
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)

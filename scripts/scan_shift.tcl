@@ -1,8 +1,19 @@
 # ==================================================================
 # scan_shift.tcl  Scan shift simulation through every chain
 # ==================================================================
-# tclsh scripts/scan_shift.tcl cdu_lane|fenugreek_cdu ?-lane DB? ?-top DB?
+# tclsh scripts/scan_shift.tcl cdu_lane|fenugreek_cdu ?-lane NETLIST?
+#     ?-top NETLIST? ?-lane-lef LEF?
 
+set options [dict create -lane build/cdu_lane/6_final.v -top build/fenugreek_cdu/6_final.v \
+    -lane-lef build/cdu_lane/views/cdu_lane.lef]
+set level [lindex $argv 0]
+foreach {key value} [lrange $argv 1 end] {
+    if {![dict exists $options $key]} {
+        puts stderr "scan_shift: unknown option $key"
+        exit 1
+    }
+    dict set options $key [file normalize $value]
+}
 cd [file dirname [file dirname [file normalize [info script]]]]
 
 proc fail {message} {
@@ -27,25 +38,18 @@ proc run {log args} {
 # Inputs
 # ------------------------------------------------------------------
 
-set level [lindex $argv 0]
-set options [dict create -lane build/cdu_lane/6_final.odb -top build/fenugreek_cdu/6_final.odb]
-foreach {key value} [lrange $argv 1 end] {
-    if {![dict exists $options $key]} {
-        fail "unknown option $key"
-    }
-    dict set options $key $value
-}
 switch $level {
     cdu_lane {
         set chain_count 4
-        set exports [list lane [dict get $options -lane]]
+        set exports [list lane [dict get $options -lane] cdu_lane {}]
     }
     fenugreek_cdu {
         set chain_count 20
-        set exports [list lane [dict get $options -lane] top [dict get $options -top]]
+        set exports [list lane [dict get $options -lane] cdu_lane {} \
+                          top  [dict get $options -top]  fenugreek_cdu [dict get $options -lane-lef]]
     }
     default {
-        fail "usage: scan_shift.tcl cdu_lane|fenugreek_cdu ?-lane DB? ?-top DB?"
+        fail "usage: scan_shift.tcl cdu_lane|fenugreek_cdu ?-lane NETLIST? ?-top NETLIST? ?-lane-lef LEF?"
     }
 }
 foreach tool {openroad yosys iverilog vvp} {
@@ -53,9 +57,11 @@ foreach tool {openroad yosys iverilog vvp} {
         fail "$tool is not installed"
     }
 }
-foreach {name database} $exports {
-    if {![file readable $database]} {
-        fail "cannot read $database"
+foreach {name netlist module lef} $exports {
+    foreach file [concat $netlist $lef] {
+        if {![file readable $file]} {
+            fail "cannot read $file"
+        }
     }
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -67,14 +73,23 @@ if {![llength $models]} {
 set work [exec mktemp -d [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] scan_shift.XXXXXX]]
 
 # ------------------------------------------------------------------
-# Netlists and chains from the databases
+# Chains traced in each netlist
 # ------------------------------------------------------------------
 
-foreach {name database} $exports {
+foreach {name netlist module lef} $exports {
     file mkdir $work/$name
-    set ::env(SCAN_DB)  $database
-    set ::env(SCAN_OUT) $work/$name
-    run $work/$name/export.log openroad -exit -no_init -no_splash scripts/scan_export.tcl
+    set ::env(SCAN_NETLIST) $netlist
+    set ::env(SCAN_TOP)     $module
+    set ::env(SCAN_LEF)     $lef
+    set ::env(SCAN_OUT)     $work/$name
+    run $work/$name/export.log openroad -exit -no_init -no_splash -threads 1 scripts/scan_export.tcl
+    set file [open $work/$name/export.log]
+    foreach line [split [read $file] \n] {
+        if {[string match scan_export:* $line]} {
+            puts "    $line"
+        }
+    }
+    close $file
     set file [open $work/$name/chains.txt]
     set chains($name) [split [string trim [read $file]] \n]
     close $file
@@ -88,6 +103,7 @@ foreach entry $chains(lane) {
     set lane_chain($index) [list $flops $inversions]
 }
 set plusargs {}
+set segments {}
 set chain_lines [expr {$level eq "cdu_lane" ? $chains(lane) : $chains(top)}]
 if {[llength $chain_lines] != $chain_count} {
     fail "$level has [llength $chain_lines] scan inputs, not $chain_count"
@@ -99,6 +115,7 @@ foreach entry $chain_lines {
         fail "the chain from $start ends at $end"
     }
     foreach segment $lanes {
+        lappend segments $segment
         regexp {/(\d+)$} $segment -> lane_index
         lassign $lane_chain($lane_index) lane_flops lane_inversions
         incr flops $lane_flops
@@ -109,6 +126,11 @@ foreach entry $chain_lines {
     }
     set expected($index) [list $flops [expr {$inversions % 2}]]
     lappend plusargs +length$index=$flops +invert$index=[expr {$inversions % 2}]
+}
+
+# Each lane chain must lie on exactly one chain of the top
+if {$level eq "fenugreek_cdu" && [llength [lsort -unique $segments]] != 4 * [llength $chains(lane)]} {
+    fail "the top's chains pass [llength [lsort -unique $segments]] lane chains, not [expr {4 * [llength $chains(lane)]}]"
 }
 
 # ------------------------------------------------------------------
@@ -137,12 +159,27 @@ run $work/cells.log yosys -q -p $script
 # Simulation
 # ------------------------------------------------------------------
 
-set netlists [list $work/lane/netlist.v]
-if {$level eq "fenugreek_cdu"} {
-    lappend netlists $work/top/netlist.v
+# Fill, decap and tap cells have no function and no Liberty model, so
+# they get empty modules.
+set netlists {}
+set physical {}
+foreach {name netlist module lef} $exports {
+    lappend netlists $netlist
+    set file [open $netlist]
+    set text [read $file]
+    close $file
+    foreach {match cell} [regexp -all -inline -line {^\s*((?:TAPCELL|FILLER|DECAP)\w*)\s} $text] {
+        lappend physical $cell
+    }
 }
+set file [open $work/physical.v w]
+foreach cell [lsort -unique $physical] {
+    puts $file "module $cell;\nendmodule"
+}
+close $file
+
 run $work/compile.log iverilog -g2012 -DSCAN_DUT=$level -Pscan_harness.CHAINS=$chain_count \
-    -s scan_harness -o $work/scan.vvp {*}$netlists $work/cells.v {*}$models scripts/sim/scan_harness.sv
+    -s scan_harness -o $work/scan.vvp {*}$netlists $work/cells.v $work/physical.v {*}$models scripts/sim/scan_harness.sv
 if {[catch {exec timeout 7200 vvp -n $work/scan.vvp {*}$plusargs +seed=1 2>@1} output]} {
     puts stderr $output
     fail "the simulation did not finish"
