@@ -120,6 +120,10 @@ top-final: $(TOP_BUILD)/6_final.gds
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/signature/finish
 	$(call top_stage,finish)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/stream.py $(LANE_BUILD)/6_final.gds
+# TOP_LANE_GDS= on the command line streams the top with the lane cell
+# left empty, before the lane is routed.
+TOP_LANE_GDS ?= $(LANE_BUILD)/6_final.gds
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/stream.py $(TOP_LANE_GDS)
 	set -o pipefail; $(PYTHON_EXE) $(TOP_FLOW)/stream.py $(TOP_BUILD) "$(TOP_VT)" \
-	    $(TOP_VIEWS)/cdu_lane.lef $(LANE_BUILD)/6_final.gds 2>&1 | tee $(TOP_BUILD)/logs/stream.log
+	    $(TOP_VIEWS)/cdu_lane.lef "$(TOP_LANE_GDS)" 2>&1 | tee $(TOP_BUILD)/logs/stream.log

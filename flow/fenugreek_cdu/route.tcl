@@ -11,12 +11,14 @@ asap7_wire_rc
 set_dont_use $dont_use
 top_layers
 
+# The router stops after 20 passes so that a database is written in
+# any case. Most markers go in the first ten.
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $build/reports/route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter 20 \
     -verbose 1
+
+# The kit has no antenna rules, so this only confirms that none apply.
 check_antennas -report_file $build/reports/antenna.rpt
 
 top_save 5_2_route

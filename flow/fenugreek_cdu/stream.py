@@ -18,9 +18,17 @@ tags = [vt.replace("VT", "") for vt in vts]
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in tags]
 lefs += [os.path.join(platform, "lef", "fakeram7_256x256.lef")]
-lefs += [lane_lef]
+lefs += [os.path.abspath(lane_lef)]
 layouts = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds") for tag in tags]
-layouts += [lane_gds]
+
+# An empty lane argument streams the top before the lane is routed.
+# The lane cell then stays empty, and the log says so.
+empty_allowed = ("fakeram7_",)
+if lane_gds:
+    layouts.append(os.path.abspath(lane_gds))
+else:
+    empty_allowed += ("cdu_lane",)
+    print("stream.py: no lane GDS given, cdu_lane is left empty in this stream")
 
 # The layer map comes from the platform's technology file. The LEF and
 # GDS paths are given whole, because klayout reads relative ones from
@@ -42,7 +50,7 @@ layout.read(os.path.join(build, "6_final.def"), options)
 
 # The fakeram models have no layout, so their cells stay empty.
 missing = [cell.name for cell in layout.each_cell()
-           if cell.is_empty() and not cell.name.startswith("fakeram7_")]
+           if cell.is_empty() and not cell.name.startswith(empty_allowed)]
 if missing:
     sys.exit("stream.py: cells without layout: " + " ".join(sorted(missing)[:20]))
 
