@@ -1087,3 +1087,21 @@ model.predict --multipliers 4 5 6 8 --push-delay 0 --entry-cache 8
 Options that did not reach 2.5 alone are two walks per lane (2.08 with a
 third posed half, which needs two more macros per lane), a cache without the
 shorter loop (1.69) and the shorter loop without a cache (2.22).
+
+10 RTL freeze
+=============
+
+The RTL is frozen at the first full pass of both levels through routing. The
+lane RTL is that of commit 108a4dd and the top RTL that of commit 7833100,
+whose only change after 108a4dd is in the top's assertions (review row C7).
+A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded in the review table before it is made.
+
+The frozen RTL misses the workload figure of section 9.3 (1.02 node-pair
+tests per cycle against 2.5). Change C4 of the review table is the planned
+answer and is the first change that the freeze admits, with the workload
+run as its reason. The lane RTL's own assertions also fire before the first
+reset in a simulation from a random state, because they lack the reset
+history that the top's checks gained in C7. The top therefore simulates
+the lane's netlist at gate level, and the lane assertions are to be given
+the same history with the next lane change.

@@ -110,7 +110,14 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb $(LANE_BUILD)/signature/d
 
 lane-final: $(LANE_BUILD)/6_final.gds
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/signature/finish
+# The last misses after routing are repaired on the routed database.
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/signature/eco
+	$(call lane_stage,eco)
+
+$(LANE_BUILD)/5_4_eco_route.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/signature/eco_route
+	$(call lane_stage,eco_route)
+
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco_route.odb $(LANE_BUILD)/signature/finish
 	$(call lane_stage,finish)
 
 # The platform ships no layout for the fakeram models, so their cells

@@ -4,16 +4,22 @@
 
 source flow/cdu_lane/setup.tcl
 set ::clock_tree_built 1
-lane_open 5_2_route ss
+lane_open 5_4_eco_route ss
 
 # ------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------
 
-set tag [string map {VT ""} [lindex $vts 0]]
-filler_placement [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    string cat $cell _ASAP7_75t_ $tag
-}]
+# Each threshold voltage has its own implant, so gaps are filled with
+# cells of every flavour.
+set fillers {}
+foreach vt $vts {
+    set tag [string map {VT ""} $vt]
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$tag
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
