@@ -24,6 +24,16 @@ global_connect
 check_placement -verbose
 
 # ------------------------------------------------------------------
+# Final database
+# ------------------------------------------------------------------
+
+# Extraction drops the router's patch wires, so the database and the DEF
+# are written before it.
+lane_save 6_final
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# ------------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------------
 
@@ -33,6 +43,3 @@ write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 
 lane_report 6_final
-lane_save 6_final
-write_def $build/6_final.def
-write_verilog $build/6_final.v
