@@ -21,13 +21,17 @@ Run Level         Stage reached      WNS (ps) TNS (ns) Hold (ps) Overflow DRC Ar
 02  cdu_lane      detailed placement +0.28    0.00     9.8       -        -   14,079     02
 03  fenugreek_cdu setup repair       -105.7   -1.94    -8.0      100,000  -   93,062     03
 04  fenugreek_cdu setup repair       +11.0    0.00     -7.7      79,404   -   135,065    04
+06  cdu_lane      clock tree         -3.0     -0.04    8.7       -        -   14,699     06
+06  cdu_lane      repair, rerouted   -15.2    -0.04    15.6      0        0   14,713     06
+07  fenugreek_cdu global route       -508.0   -173.7   -447.9    0        -   135,390    07
+08  cdu_lane      sign-off           -15.2    -0.04    4.1       -        see -          08
 === ============= ================== ======== ======== ========= ======== === ========== ======
 
 Run 02 lists the lane's two placements, on the RTL of commits bc149f1 and
 108a4dd. Run 03 placed the top with abstracts of the planned 75 um lane, and
 its overflow is that of a trial global route. Run 04 placed the top with
 the placed lane's abstract, after three runs that did not converge, and its
-overflow is that of a trial global route of four passes. No run has reached routing, so no DRC count exists.
+overflow is that of a trial global route of four passes. Runs 06 and 07 use propagated clocks, and their slack is the flow's own. Run 08 is the whole sign-off of the routed lane, whose DRC and routing results are given in its record.
 
 The project's own checks of run 05 (floorplan and scan targets, reset
 simulation, scan shift, SLVT share, channels) are recorded apart.
