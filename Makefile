@@ -70,8 +70,8 @@ ci-function-%:
 ci-early-cdu_lane: lane-ci
 	signoff run signoff/cdu_lane.toml --early $(LANE_BUILD)/3_1_global.odb
 
-ci-early-fenugreek_cdu: top-synth
-	signoff run signoff/fenugreek_cdu.toml --early $(TOP_BUILD)/1_synth.v
+ci-early-fenugreek_cdu: top-synth lane-synth
+	signoff run signoff/fenugreek_cdu.toml --early $(TOP_BUILD)/1_synth.v $(SIGNOFF_CI_ARGS_fenugreek_cdu)
 
 # ------------------------------------------------------------------
 # Own checks
