@@ -24,7 +24,7 @@ Run Level         Stage reached      WNS (ps) TNS (ns) Hold (ps) Overflow DRC Ar
 06  cdu_lane      clock tree         -3.0     -0.04    8.7       -        -   14,699     06
 06  cdu_lane      repair, rerouted   -15.2    -0.04    15.6      0        0   14,713     06
 07  fenugreek_cdu global route       -508.0   -173.7   -447.9    0        -   135,390    07
-08  cdu_lane      sign-off           -15.2    -0.04    4.1       -        see -          08
+08  cdu_lane      sign-off           -15.2    -0.04    4.1       -        0   14,677     08
 === ============= ================== ======== ======== ========= ======== === ========== ======
 
 Run 02 lists the lane's two placements, on the RTL of commits bc149f1 and
