@@ -11,15 +11,15 @@ Fenugreek-CDU integration notes
 
 Fenugreek-CDU answers collide or free for one posed robot link against a static
 workcell mesh, which it holds in its own SRAM banks. It is delivered as a hard
-block of 780 um by 195 um for the slot between the planner CPU cluster (south)
+block for the 4:1 slot between the planner CPU cluster (south)
 and the NoC and memory-controller row (north), in ASAP7 on one clock of 938 ps.
 The block has two levels. The lane ``cdu_lane`` is hardened once and placed
 four times in the top ``fenugreek_cdu``, which holds the ten shared banks, the
 crossbar, dispatch, merge, the mesh load path and the register port. The
-outline is an estimate until RTL freeze (design specification, section 8.1).
-The lane measured at first synthesis is about three times its planned size,
-which at the same height needs a strip of about 1,006 um, so the outline will
-change at RTL freeze.
+RTL is frozen, and the outline derived from the measured lane at the 4:1
+ratio is 923.24 um by 231.12 um, a die area of 213,379 um² (design
+specification, section 8.1). The layouts of this revision are still drawn at
+194.4 um high and 1,006.1 um wide.
 
 Queries and results use the south edge, the mesh load stream the north edge,
 and the register port, clock, reset and scan the west edge. Every top pin has
@@ -177,5 +177,5 @@ with bit 17 set.
 
 The table of targets against measured results in the README is the current
 state of sign-off. Any target that is not yet met is listed there with its best
-figure. The outline, the budgets and the sizes in the design specification
-(sections 7 and 8) remain estimates until RTL freeze.
+figure. The budgets and the sizes in the design specification (sections 7 and 8)
+are replaced by measurements as its section 8.7 lists.
