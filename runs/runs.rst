@@ -34,4 +34,5 @@ the placed lane's abstract, after three runs that did not converge, and its
 overflow is that of a trial global route of four passes. Runs 06 and 07 use propagated clocks, and their slack is the flow's own. Run 08 is the whole sign-off of the routed lane, whose DRC and routing results are given in its record.
 
 The project's own checks of run 05 (floorplan and scan targets, reset
-simulation, scan shift, SLVT share, channels) are recorded apart.
+simulation, scan shift, SLVT share, channels) and of run 09 (the routed
+lane) are recorded apart.
