@@ -102,14 +102,20 @@ $(TOP_BUILD)/3_1_place.odb: $(TOP_BUILD)/2_5_scan.odb $(TOP_BUILD)/signature/pla
 $(TOP_BUILD)/3_3_repair.odb: $(TOP_BUILD)/3_1_place.odb $(TOP_BUILD)/signature/repair
 	$(call top_stage,repair)
 
-top-cts: $(TOP_BUILD)/4_cts.odb
+top-cts: $(TOP_BUILD)/4_2_repair.odb
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_repair.odb $(TOP_BUILD)/signature/cts
+$(TOP_BUILD)/4_1_tree.odb: $(TOP_BUILD)/3_3_repair.odb $(TOP_BUILD)/signature/cts
 	$(call top_stage,cts)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_tree.odb $(TOP_BUILD)/signature/clock_pins
+	$(call top_stage,clock_pins)
+
+$(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/signature/cts_repair
+	$(call top_stage,cts_repair)
 
 top-route: $(TOP_BUILD)/5_2_route.odb
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/signature/global_route
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb $(TOP_BUILD)/signature/global_route
 	$(call top_stage,global_route)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/signature/route

@@ -47,6 +47,24 @@ if {abs($die_height / 0.27 - round($die_height / 0.27)) > 1e-6} {
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
+
+# The south and north rows are taken out, so that the rows stop one
+# row short of the die's edges. With rows from the die edge, the south
+# row's VSS rail lay half outside the die, pdngen left it unconnected
+# and 838 cells of that row were off the grid (run 07). The lanes
+# still span the whole height, which the floorplan's core must hold.
+set die_top [[[ord::get_db_block] getDieArea] yMax]
+set removed 0
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] == $die_top} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+if {$removed != 2} {
+    error "fenugreek_cdu: $removed edge rows found where 2 are expected"
+}
 asap7_tracks
 
 puts [format "fenugreek_cdu: strip %.3f x %.3f um from a lane of %.3f x %.3f um" \

@@ -4,7 +4,7 @@
 
 source flow/fenugreek_cdu/setup.tcl
 top_read_libs {ss ff}
-read_db $build/4_cts.odb
+read_db $build/4_2_repair.odb
 set ::clock_tree_built 1
 top_read_sdc $sdc
 asap7_wire_rc

@@ -34,4 +34,9 @@ estimate_parasitics -placement
 top_report "after setup repair"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 -fields {fanout cap slew}
 
+# Every placed cell on the grid of both nets. Run 07 found the south
+# row's VSS rail off the die only at the final stage.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 top_save 3_3_repair

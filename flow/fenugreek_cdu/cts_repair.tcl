@@ -1,0 +1,59 @@
+# ==================================================================
+# cts_repair.tcl  Design, setup and hold repair after the clock tree
+# ==================================================================
+
+source flow/fenugreek_cdu/setup.tcl
+top_read_libs {ss ff}
+read_db $build/4_cts.odb
+
+# The port budgets count from the mean register latency of the built
+# tree, so the SDC is read once the tree exists.
+set ::clock_tree_built 1
+top_read_sdc $sdc
+asap7_wire_rc
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+top_layers
+
+estimate_parasitics -placement
+top_report "after clock tree"
+
+# ------------------------------------------------------------------
+# Slew, capacitance and fanout
+# ------------------------------------------------------------------
+
+# Nets longer than 120 um are buffered as well: the lanes' ports lie up
+# to 500 um from the units they talk to, and repair_timing alone left
+# those wires with a buffer every 150 to 200 um (run 10).
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 120
+detailed_placement -max_displacement {150 40}
+estimate_parasitics -placement
+top_report "after repair_design"
+
+# ------------------------------------------------------------------
+# Setup, then hold
+# ------------------------------------------------------------------
+
+# Setup first, on the worst paths only: the long lane-to-centre wires
+# and the clock-gate enables leave misses that repair cannot mend
+# (run 07), and a full TNS pass does not end in the time of a stage.
+# Buffer removal is off: it took the buffers off the configuration
+# wires to lane 3 and made the worst slack 87 ps worse (run 10).
+repair_timing -setup -setup_margin 5 -repair_tns 20 -max_iterations 400 \
+    -skip_buffer_removal -verbose
+detailed_placement -max_displacement {150 40}
+estimate_parasitics -placement
+top_report "after setup repair"
+
+# Hold at both corners, 10 ps over the limit: flat timing reads hold
+# inside a block a few ps worse than the views do.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+detailed_placement -max_displacement {150 40}
+check_placement -verbose
+estimate_parasitics -placement
+top_report "after hold repair"
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+
+top_save 4_2_repair
