@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
 .PHONY: all test ci model cases cases-check lane top signoff clean FORCE \
-        check-floorplan-lane check-floorplan-top reset-sim flat-timing budget-report check-targets
+        check-floorplan-lane check-floorplan-top reset-sim flat-timing budget-report check-targets boundary-tracks
 
 all: lane top
 
@@ -102,6 +102,11 @@ budget-report:
 check-targets:
 	$(PYTHON) scripts/check_targets.py
 
+# Routed nets across the bank cluster's column boundaries against the
+# specification's track budget
+boundary-tracks: top-final
+	$(PYTHON) scripts/boundary_tracks.py $(TOP_BUILD)/6_final.def
+
 # ------------------------------------------------------------------
 # Sign-off of both levels and the own checks
 # ------------------------------------------------------------------
@@ -109,7 +114,7 @@ check-targets:
 # Each part is its own target, so make -k signoff runs them all and
 # reports every failure.
 signoff: signoff-cdu_lane signoff-fenugreek_cdu reset-sim scan-shift-cdu_lane \
-         scan-shift-fenugreek_cdu flat-timing budget-report check-targets
+         scan-shift-fenugreek_cdu flat-timing budget-report check-targets boundary-tracks
 
 signoff-cdu_lane: lane-final lane-views
 	signoff run signoff/cdu_lane.toml -j $(THREADS)
