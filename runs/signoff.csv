@@ -13,3 +13,17 @@ cdu_lane,setup_slack_ns,-0.015169
 cdu_lane,synth_cells,83205
 cdu_lane,timed_endpoints,36798
 cdu_lane,wire_length_um,584118
+fenugreek_cdu,bench_fetch_round_trip_cycles,5
+fenugreek_cdu,bench_node_tests_per_cycle,1.02
+fenugreek_cdu,cell_area_um2,7611.23
+fenugreek_cdu,core_area_um2,195591
+fenugreek_cdu,die_area_um2,195591
+fenugreek_cdu,excepted_endpoints,40
+fenugreek_cdu,exceptions,4
+fenugreek_cdu,hold_slack_ns,-0.315594
+fenugreek_cdu,period_ns,0.938
+fenugreek_cdu,power_mw,321.738
+fenugreek_cdu,setup_slack_ns,-0.690407
+fenugreek_cdu,synth_cells,22866
+fenugreek_cdu,timed_endpoints,28362
+fenugreek_cdu,wire_length_um,1.72074e+06

@@ -71,7 +71,7 @@ def main():
         seen = [set() for _ in boundaries]
         # Each routed statement starts with a layer and lists points; a
         # star repeats the previous coordinate.
-        for statement in re.finditer(r"(?:ROUTED|NEW) (M\d)\s+((?:\( [^)]*\)\s*(?:\S+\s*)?)+)", net):
+        for statement in re.finditer(r"(?:ROUTED|NEW) (M\d)\s+((?:\( [^)]*\)\s*(?:[^\s(]\S*\s*)?)+)", net):
             layer = statement.group(1)
             routed += 1
             x_prev = None
