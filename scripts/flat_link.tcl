@@ -171,13 +171,17 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 # ------------------------------------------------------------------
 
 if {$flat_parasitics} {
+    # The top's SPEF comes first. A net that crosses a lane edge then
+    # gets the lane's part joined at the lane pin; read after the lanes,
+    # the top's part replaced the lane's, and 2,676 drivers lost the
+    # loads inside the lanes (scan_en among them, run 11).
+    flat_strict "reading $top_spef" {
+        read_spef $top_spef
+    }
     foreach lane $lanes {
         flat_strict "reading $lane_spef into $lane" {
             read_spef -path $lane $lane_spef
         }
-    }
-    flat_strict "reading $top_spef" {
-        read_spef $top_spef
     }
 
     # Drivers without parasitics are allowed only on nets with no load,
