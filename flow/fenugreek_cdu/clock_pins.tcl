@@ -6,7 +6,7 @@ source flow/fenugreek_cdu/setup.tcl
 top_read_libs {ss ff}
 read_db $build/4_1_tree.odb
 asap7_wire_rc
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set_dont_use $dont_use
 top_layers
 
@@ -48,28 +48,46 @@ set register_latency [expr {$total / [array size latency]}]
 # Lane clock pins
 # ------------------------------------------------------------------
 
-# The tree builder drove each lane's clock pin from a buffer in the
-# open area beside the lane, and the wire to the pin gave 319 ps of
-# slew at SS (run 07). Each pin now gets a buffer of its own in the
-# channel beside it, and the lane's clock arrives with a sharp edge.
+# Each lane takes a buffer in the channel beside its pin, fed straight
+# from the clock port's net. Fed from the tree's root, 500 um from the
+# port, the east lanes came 42 and 70 ps after the registers with no
+# delay buffer at all.
+set root_net [[$block findBTerm clk] getNet]
 set lane_buffer BUFx16f_ASAP7_75t_[string map {VT ""} [lindex $vts 0]]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "cdu_lane"} {
         continue
     }
     set name [$inst getName]
-    lassign [[$inst findITerm clk] getAvgXY] ok pin_x pin_y
-    set box [$inst getBBox]
-    # The pin sits on the lane's east edge (R0) or west edge (MY).
-    if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
-        set x [expr {[ord::dbu_to_microns [$box xMax]] + 2.0}]
-    } else {
-        set x [expr {[ord::dbu_to_microns [$box xMin]] - 3.0}]
+    set clk_pin [$inst findITerm clk]
+    if {[$clk_pin getNet] ne "NULL"} {
+        error "fenugreek_cdu: $name is still on the clock tree"
     }
-    insert_buffer -buffer_cell $lane_buffer -load_pins [get_pins $name/clk] \
-        -location [list $x [ord::dbu_to_microns $pin_y]] \
-        -buffer_name ${name}_clkbuf -net_name ${name}_clk
+    lassign [$clk_pin getAvgXY] ok pin_x pin_y
+    set box [$inst getBBox]
+    if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+        set x [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}]
+    } else {
+        set x [expr {[$box xMin] - [ord::microns_to_dbu 3.0]}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lane_buffer] ${name}_clkbuf]
+    $buffer setLocation $x [expr {$pin_y - [ord::microns_to_dbu 0.135]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $clk_pin connect $net
+    [$buffer findITerm A] connect $root_net
+    foreach {pin supply} {VDD VDD VSS VSS} {
+        [$buffer findITerm $pin] connect [$block findNet $supply]
+    }
 }
+
+# The port's net now runs the length of the strip, so its long
+# branches get repeaters.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 150
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------
 # SRAM clocks on the register tree
@@ -233,10 +251,10 @@ puts [format "fenugreek_cdu: top registers at %.1f ps, lane insertion %.1f ps" $
 # Lane clock delay
 # ------------------------------------------------------------------
 
-# With its own buffer each lane was clocked 78 to 90 ps before the top
-# registers, counting the lane's insertion delay. Buffers go in front
-# of each lane's clock buffer, one at a time, while the lane stays
-# more than 10 ps early.
+# The west lanes, near the port, come well before the top registers,
+# counting the lane's insertion delay. Buffers go in front of each
+# lane's clock buffer, one at a time, while the lane stays more than
+# 10 ps early; an east lane that comes late takes none.
 set delay_buffer BUFx4_ASAP7_75t_[string map {VT ""} [lindex $vts 0]]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "cdu_lane"} {
@@ -248,7 +266,7 @@ foreach inst [$block getInsts] {
     while {1} {
         estimate_parasitics -placement
         set error [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion - $register_latency}]
-        if {$error > -10.0 || $added == 8} {
+        if {$error > -10.0 || $added == 16} {
             break
         }
         set input [$lane_buffer findITerm A]

@@ -1,5 +1,5 @@
 # ==================================================================
-# cts.tcl  Clock tree, with the SRAM clock pins off it
+# cts.tcl  Clock tree, with the macro clock pins off it
 # ==================================================================
 
 source flow/fenugreek_cdu/setup.tcl
@@ -23,19 +23,17 @@ foreach lib_pin [get_lib_pins */cdu_lane/clk] {
 }
 
 # ------------------------------------------------------------------
-# SRAM clock pins off the tree
+# Macro clock pins off the tree
 # ------------------------------------------------------------------
 
-# The tree builder puts SRAMs and lanes on one macro tree, which clocks
-# the SRAMs well ahead of the flops that feed them. Their clock pins
-# are taken off here and joined to the register tree afterwards. The
-# lanes stay on the macro tree, which allows for the insertion delay
-# that their Liberty gives.
-set srams {}
+# The tree builder puts SRAMs, lanes and clock gates on one macro tree.
+# It clocked the SRAMs well ahead of the flops that feed them, and to
+# match the lanes' 215 ps of insertion it put 14 delay buffers ahead of
+# the whole register tree (run 10). The SRAM and lane clock pins are
+# therefore taken off here and joined to the tree afterwards.
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    if {[[$inst getMaster] getName] in {fakeram7_256x256 cdu_lane}} {
         [$inst findITerm clk] disconnect
-        lappend srams $inst
     }
 }
 
@@ -43,9 +41,8 @@ foreach inst [$block getInsts] {
 # Tree
 # ------------------------------------------------------------------
 
-# Clock wires are estimated on M5, whose resistance is under half of
-# the platform's default figure for clock nets.
-set_wire_rc -clock -layer M5
+# Clock nets are routed on M6 and M7, and estimated on M6.
+set_wire_rc -clock -layer M6
 
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \

@@ -11,7 +11,7 @@ read_db $build/4_cts.odb
 set ::clock_tree_built 1
 top_read_sdc $sdc
 asap7_wire_rc
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set_dont_use $dont_use
 top_layers
 
@@ -22,10 +22,13 @@ top_report "after clock tree"
 # Slew, capacitance and fanout
 # ------------------------------------------------------------------
 
-# Nets longer than 120 um are buffered as well: the lanes' ports lie up
-# to 500 um from the units they talk to, and repair_timing alone left
-# those wires with a buffer every 150 to 200 um (run 10).
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 120
+# The scan enable is held at 0 by case analysis in func mode, which
+# hides its net from the repair, so it is freed for this one repair and
+# gets its buffer tree (run 11 found 276.6 ns of slew at its 7,169
+# pins). A bound on wire length here made setup worse (run 10).
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {150 40}
 estimate_parasitics -placement
 top_report "after repair_design"

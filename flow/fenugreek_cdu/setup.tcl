@@ -76,9 +76,11 @@ proc insts_named {prefixes} {
 }
 
 # The top routes signals on M2 to M7, over the lanes too. M8 and M9
-# carry the grid.
+# carry the grid. Clock nets keep to M6 and M7, the layers of least
+# resistance. With M4 to M7 the routed top ran nets of the tree up to
+# three times their placed length, partly on M3 (run 10).
 proc top_layers {} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_routing_layers -signal M2-M7 -clock M6-M7
 }
 
 proc top_report {title} {
