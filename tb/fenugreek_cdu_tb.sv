@@ -55,6 +55,8 @@ module fenugreek_cdu_tb;
 
   localparam logic [63:0] ANSWER_OUT_OF_RANGE = 64'h0000_0000_0003_0000;
   localparam logic [63:0] ANSWER_MISSING_LINK = 64'h0000_0000_0004_0000;
+  localparam logic [63:0] ANSWER_COLLIDE      = 64'h0000_0000_0001_0000;
+  localparam logic [95:0] EMPTY_BOX           = {{3{16'h8000}}, {3{16'h7FFF}}};
 
   // ----------------------------------------------------------------
   // Design under test
@@ -1078,6 +1080,182 @@ module fenugreek_cdu_tb;
     return '1;
   endfunction
 
+  function automatic logic [255:0] posed_query(input int x, input int y, input int z, input int link);
+    logic [255:0] word;
+    word = '0;
+    word[15:0]    = 16'h4000;
+    word[79:64]   = 16'h4000;
+    word[143:128] = 16'h4000;
+    word[191:144] = {16'(z), 16'(y), 16'(x)};
+    word[194:192] = 3'(link);
+    return word;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Bench-built mesh
+  // ----------------------------------------------------------------
+
+  function automatic logic [47:0] point(input int x, input int y, input int z);
+    return {16'(z), 16'(y), 16'(x)};
+  endfunction
+
+  function automatic logic [95:0] triangle_box(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    logic signed [15:0] low;
+    logic signed [15:0] high;
+    logic [95:0]        box;
+    for (int axis = 0; axis < 3; axis++) begin
+      low  = a[16*axis +: 16];
+      high = a[16*axis +: 16];
+      if ($signed(b[16*axis +: 16]) < low)  low  = b[16*axis +: 16];
+      if ($signed(c[16*axis +: 16]) < low)  low  = c[16*axis +: 16];
+      if ($signed(b[16*axis +: 16]) > high) high = b[16*axis +: 16];
+      if ($signed(c[16*axis +: 16]) > high) high = c[16*axis +: 16];
+      box[16*axis +: 16]      = low;
+      box[48 + 16*axis +: 16] = high;
+    end
+    return box;
+  endfunction
+
+  // Rounded normal and exact flag of a triangle entry
+  function automatic logic [51:0] plane_of(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    longint u [3];
+    longint w [3];
+    longint product [3];
+    longint largest;
+    int     length;
+    int     shift;
+    logic [51:0] plane;
+    for (int axis = 0; axis < 3; axis++) begin
+      u[axis] = longint'($signed(b[16*axis +: 16])) - longint'($signed(a[16*axis +: 16]));
+      w[axis] = longint'($signed(c[16*axis +: 16])) - longint'($signed(a[16*axis +: 16]));
+    end
+    product[0] = u[1] * w[2] - u[2] * w[1];
+    product[1] = u[2] * w[0] - u[0] * w[2];
+    product[2] = u[0] * w[1] - u[1] * w[0];
+    largest = 0;
+    for (int axis = 0; axis < 3; axis++)
+      if ((product[axis] < 0 ? -product[axis] : product[axis]) > largest)
+        largest = product[axis] < 0 ? -product[axis] : product[axis];
+    length = 0;
+    while ((largest >> length) != 0)
+      length++;
+    shift = length > 16 ? length - 16 : 0;
+    for (int axis = 0; axis < 3; axis++)
+      plane[17*axis +: 17] = 17'(product[axis] >>> shift);
+    plane[51] = (shift == 0);
+    return plane;
+  endfunction
+
+  // One vertical environment triangle and a link whose 32 triangles are
+  // one small triangle. The link is posed in the plane of the wall, so
+  // every pair goes to the coplanar branch, which then projects onto x
+  // and z. The apex sits at z = 12000, so bit 13 of its z is set.
+  task automatic build_wall_case();
+    logic [47:0] corner [3];
+    logic [47:0] link_vertex [3];
+
+    case_name = "wall";
+    synthetic_count = 0;
+    foreach (env_nodes[i])
+      env_nodes[i] = '0;
+    foreach (env_tris[i])
+      env_tris[i] = '0;
+    foreach (link_library[i])
+      link_library[i] = '0;
+
+    corner[0] = point(-8000, 2000, -4000);
+    corner[1] = point(8000, 2000, -4000);
+    corner[2] = point(0, 2000, 12000);
+    env_tris[0]  = {60'd0, plane_of(corner[0], corner[1], corner[2]), corner[2], corner[1], corner[0]};
+    env_nodes[0] = {43'd0, 1'b1, 10'd0, 10'd0, EMPTY_BOX, triangle_box(corner[0], corner[1], corner[2])};
+
+    link_vertex[0] = point(-200, 0, -200);
+    link_vertex[1] = point(200, 0, -200);
+    link_vertex[2] = point(0, 0, 200);
+    for (int vertex = 0; vertex < 3; vertex++)
+      link_library[vertex] = {208'd0, link_vertex[vertex]};
+    link_library[65] = {208'd0, point(-400, 0, 400)};
+    link_library[66] = {208'd0, point(0, 0, 400)};
+    for (int triangle = 0; triangle < 32; triangle++) begin
+      link_library[32 + triangle] = {241'd0, 5'd2, 5'd1, 5'd0};
+      link_library[96 + triangle] = {241'd0, 5'd2, 5'd1, 5'd0};
+    end
+
+    node_entries    = 1;
+    tri_entries     = 1;
+    library_entries = 128;
+    case_root       = 10'd0;
+    case_links      = 8'h03;
+    query_count     = 3;
+
+    // inside the wall near its apex, so any link triangle is a hit
+    query_words[0] = posed_query(0, 2000, 9700, 0);
+    answers[0]     = ANSWER_COLLIDE;
+    hit_first[0]   = 0;
+    hit_total[0]   = 32;
+    for (int triangle = 0; triangle < 32; triangle++)
+      hit_list[triangle] = {16'd0, 11'd0, 5'(triangle)};
+    hit_list[32] = HIT_END;
+
+    // in the wall's box but beside the wall, so all 31 node pairs are tested
+    query_words[1] = posed_query(-7000, 2000, 9700, 0);
+    answers[1]     = 64'(31) << 34;
+    hit_first[1]   = 0;
+    hit_total[1]   = 0;
+
+    // Link 1 lies 10 units outside the edge from the apex to (-8000, -4000).
+    // Its first vertex is nearest that edge and 4000 left of the apex, so
+    // an error in the apex term of its orientation turns the answer to
+    // collide.
+    query_words[2] = posed_query(-4000, 2000, 4010, 1);
+    answers[2]     = 64'(31) << 34;
+    hit_first[2]   = 0;
+    hit_total[2]   = 0;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Every lane
+  // ----------------------------------------------------------------
+
+  // Sends copies of one query to an idle block, where each lane takes
+  // one, and returns the cycles from the first offer to the last answer.
+  task automatic send_copies(input int index, input int copies, output int span);
+    int start;
+    wait_idle();
+    start = cycle;
+    for (int copy = 0; copy < copies; copy++)
+      send_list.push_back(index);
+    wait_idle();
+    span = last_result_cycle - start;
+  endtask
+
+  task automatic run_every_lane(input int first, input int count);
+    int span;
+    for (int i = first; i < first + count; i++)
+      send_copies(i, lane_count, span);
+  endtask
+
+  // The four copies walk side by side, so they take little longer than
+  // one copy alone. A copy that waits for a lane takes a second walk.
+  task automatic check_lanes_parallel();
+    int walker;
+    int alone;
+    int together;
+    walker = -1;
+    for (int i = 0; i < query_count; i++)
+      if (!answers[i][16] && !answers[i][18] && (walker < 0 || answers[i][49:34] > answers[walker][49:34]))
+        walker = i;
+    if (walker < 0)
+      bench_fail({"case ", case_name, " has no free query that walks"});
+    send_copies(walker, 1, alone);
+    send_copies(walker, lane_count, together);
+    $display("lanes: one copy of query %0d in %0d cycles, %0d copies in %0d cycles", walker, alone,
+             lane_count, together);
+    if (2 * together > 3 * alone)
+      bench_fail($sformatf("%0d copies took %0d cycles against %0d for one, so a lane did not take part",
+                           lane_count, together, alone));
+  endtask
+
   // ----------------------------------------------------------------
   // Runs
   // ----------------------------------------------------------------
@@ -1637,7 +1815,12 @@ module fenugreek_cdu_tb;
     after_reset(0);
 
     case (test_name)
-      "smoke":        run_case_list('{"smoke", "upper"}, READY_ALWAYS, 100, 0);
+      "smoke": begin
+        run_case_list('{"smoke", "upper"}, READY_ALWAYS, 100, 0);
+        check_lanes_parallel();
+        run_every_lane(0, query_count);
+        check_counters();
+      end
       "workload":     run_workload();
       "round_trip":   run_round_trip();
       "reset":        run_reset();
@@ -1652,7 +1835,15 @@ module fenugreek_cdu_tb;
       "two_banks":    run_case_list('{"two_banks", "end_cap"}, READY_ALWAYS, 100, 0);
       "hit_flush":    run_hit_flush();
       "range":        run_case_list('{"range", "wide"}, READY_RANDOM, 70, 10);
-      "coplanar":     run_case_list('{"coplanar", "wide", "near_miss"}, READY_RANDOM, 80, 0);
+      "coplanar": begin
+        run_case_list('{"coplanar", "wide", "near_miss"}, READY_RANDOM, 80, 0);
+        disable_queries();
+        wait_idle();
+        build_wall_case();
+        load_mesh();
+        run_every_lane(0, query_count);
+        check_counters();
+      end
       "reset_load":   run_reset_load();
       default:        bench_fail({"unknown test ", test_name});
     endcase
