@@ -118,49 +118,71 @@ S4  Reloading the mesh while a query runs    serious  A write to LOAD_CMD is ref
 2 Changes to the architecture
 =============================
 
-Seven later changes alter the reviewed design. C4 is not built yet. They are listed below with
-the reason for each and the test or run that covers it.
+Later changes alter the reviewed design. They are listed below with the reason for each and
+the test or run that covers it. C4 and C8 to C11 are the changes that the RTL freeze of the
+specification, section 10, admits, each with the report, run or failing test that is its reason.
 
-== ============================================ ============================================ ==========================
-ID Change                                       Reason                                       Covered by
-== ============================================ ============================================ ==========================
-C1 The triangle test is the canonical form of   Every decision becomes the sign of a short   model self-check,
-   Guigue and Devillers with conservative sign  dot product, which can be rounded towards    workload, coplanar and
-   tests on 17-bit rounded normals. It costs up collide and checked against exact            dense runs
-   to 36 products against 30 for the            arithmetic. The interval test compares
-   interval-overlap test, so a general pair     interval ends, which needs divisions or much
-   takes 6 cycles at 6 multipliers and an early wider products to stay conservative.
-   exit 2 or 3 (DS 2.4, 2.6, 4.5).
-C2 The plane of a posed link triangle is        Posing a link takes 408 products in place of model self-check, workload
-   computed from its posed vertices (6          600. The normal follows from the rounded     and range runs
-   products) in place of rotating a stored      posed vertices by the same rule as the
-   plane (12 products). The library therefore   environment normals, so the error bound of
-   stores vertex indices and no planes (DS 2.3, the sign test holds for it, which a rotated
-   3.4).                                        and rounded plane would not meet.
-C3 A FETCH_RT_MAX register and the lane status  The bound of 5 cycles is an exit criterion   round_trip and registers
-   port stat_fetch_rt report the environment    measured by the testbench, and the cycles of runs
-   fetch round trip (IS 5, 8).                  a lane request and its return cannot be seen
-                                                at the top ports.
-C4 Planned, not built. The top sends each       The reference model predicts 1.61            model.predict with the
-   return's tag one cycle ahead of its data,    node-pair tests per cycle on the workload    change (2.55 at 6
-   the walk tests, pushes and issues the next   (1.50 with the walk as built), against 2.5.  multipliers); workload
-   child in the cycle of the data, and an       A child leaves the lane 9 cycles after its   run figure
-   8-entry cache of returned entries with a     parent, and in 53% of lane cycles the stack
-   2-entry local queue serves repeated entries  is empty while fetches are outstanding
-   (DS 9.3). Stack bound 117 entries.           (DS 9.3). Severity serious.
-C5 The register block captures the read data in The top's first placement missed 938 ps by   registers run; top
-   its own register, and the reg_rdata pin      70 ps from the read multiplexer into the     placement
-   register loads from it a cycle later, with   reg_rdata and reg_ack pin registers, about
-   reg_ack (IS 5).                              180 um apart (run 03). Severity moderate.
-C6 The return buses carry only bits 212:0 of an A trial global route of the top overflowed   top global route
-   environment entry and 47:0 of a library      by about 100,000 across the bank cluster,
-   entry (DS 8.2).                              3,236 nets against 2,430 tracks (run 03).
-                                                Severity serious.
-C7 The top's return checks start three          Gate-level simulation starts from random     gatesim of the lane and
-   cycles after a reset has been seen           states. Before the first reset, and for      the top
-   (assertions only, no logic changes).         three cycles after a short one, the checks
-                                                compared returns with a random grant
-                                                history, and every run of the lane's
-                                                gatesim failed (the reset run after a first
-                                                fix). Severity minor.
-== ============================================ ============================================ ==========================
+=== ============================================ ============================================ ==========================
+ID  Change                                       Reason                                       Covered by
+=== ============================================ ============================================ ==========================
+C1  The triangle test is the canonical form of   Every decision becomes the sign of a short   model self-check,
+    Guigue and Devillers with conservative sign  dot product, which can be rounded towards    workload, coplanar and
+    tests on 17-bit rounded normals. It costs up collide and checked against exact            dense runs
+    to 36 products against 30 for the            arithmetic. The interval test compares
+    interval-overlap test, so a general pair     interval ends, which needs divisions or much
+    takes 6 cycles at 6 multipliers and an early wider products to stay conservative.
+    exit 2 or 3 (DS 2.4, 2.6, 4.5).
+C2  The plane of a posed link triangle is        Posing a link takes 408 products in place of model self-check, workload
+    computed from its posed vertices (6          600. The normal follows from the rounded     and range runs
+    products) in place of rotating a stored      posed vertices by the same rule as the
+    plane (12 products). The library therefore   environment normals, so the error bound of
+    stores vertex indices and no planes (DS 2.3, the sign test holds for it, which a rotated
+    3.4).                                        and rounded plane would not meet.
+C3  A FETCH_RT_MAX register and the lane status  The bound of 5 cycles is an exit criterion   round_trip and registers
+    port stat_fetch_rt report the environment    measured by the testbench, and the cycles of runs
+    fetch round trip (IS 5, 8).                  a lane request and its return cannot be seen
+                                                 at the top ports.
+C4  Admitted by the freeze. The top sends each   The reference model predicts 1.61            model.predict with the
+    return's tag one cycle ahead of its data,    node-pair tests per cycle on the workload    change (2.55 at 6
+    the walk tests, pushes and issues the next   (1.50 with the walk as built), against 2.5.  multipliers); workload
+    child in the cycle of the data, and an       A child leaves the lane 9 cycles after its   run figure
+    8-entry cache of returned entries with a     parent, and in 53% of lane cycles the stack
+    2-entry local queue serves repeated entries  is empty while fetches are outstanding
+    (DS 9.3). Stack bound 117 entries.           (DS 9.3). Severity serious.
+C5  The register block captures the read data in The top's first placement missed 938 ps by   registers run; top
+    its own register, and the reg_rdata pin      70 ps from the read multiplexer into the     placement
+    register loads from it a cycle later, with   reg_rdata and reg_ack pin registers, about
+    reg_ack (IS 5).                              180 um apart (run 03). Severity moderate.
+C6  The return buses carry only bits 212:0 of an A trial global route of the top overflowed   top global route
+    environment entry and 47:0 of a library      by about 100,000 across the bank cluster,
+    entry (DS 8.2).                              3,236 nets against 2,430 tracks (run 03).
+                                                 Severity serious.
+C7  The top's return checks start three          Gate-level simulation starts from random     gatesim of the lane and
+    cycles after a reset has been seen           states. Before the first reset, and for      the top
+    (assertions only, no logic changes).         three cycles after a short one, the checks
+                                                 compared returns with a random grant
+                                                 history, and every run of the lane's
+                                                 gatesim failed (the reset run after a first
+                                                 fix). Severity minor.
+C8  The triangle tester starts a general pair    The requirements give one triangle pair      tester run (FIGURE
+    every 8 to 4 cycles with 4 to 8 multipliers, every 5 cycles with 6 multipliers, and 8 to  triangle_pair_cycles and
+    so that the product of the pair interval and 4 with 4 to 8. The RTL tester takes about 24 multipliers)
+    ``MULTIPLIERS`` is at most 32 (DS 4.5).      cycles for a general pair (closing note of
+                                                 the first full pass). Severity serious.
+C9  The dispatch decides from registered lane    The worst path of the top at global route    dispatch back-pressure
+    readiness. No decision at the centre depends (run 13) is the enable of the clock gate     run
+    in the same cycle on a lane output (IS 3).   u_dispatch.u_held_gate from lane 3's
+                                                 query_ready, about 500 um away, at -390 ps.
+                                                 Severity serious.
+C10 Each RTL register maps to one netlist        The sign-off rtl check of runs 08 and 11:    sign-off rtl check of
+    register. The tester keeps one copy of each  277 lane registers in u_tester from the      the next netlists
+    operand's sign bit, and the stations keep    duplicated sign-extension bits of the pool
+    one age flag per request kind that synthesis operands, and 311 at the top from
+    cannot merge with another.                   u_station*.env_older and lib_older, have no
+                                                 netlist register of their own. Severity
+                                                 moderate.
+C11 The lane's assertions start three cycles     The top simulated the lane's netlist because lane and top benches
+    after a reset has been seen, as the top's    the lane RTL's checks fire before the first  on the lane RTL
+    do since C7 (assertions only), and the top's reset in a run from a random state (DS 10).
+    bench simulates the lane RTL.                Severity minor.
+=== ============================================ ============================================ ==========================
