@@ -71,12 +71,12 @@ if {[info exists ::env(FLOORPLAN_LEVEL)] && $::env(FLOORPLAN_LEVEL) ne $level} {
 # ------------------------------------------------------------------
 
 # The lane is drawn R0 with its macros on the west, so the banks lie
-# east of it. The specification gives no tolerance on the starting
-# utilization, so one point either way is held here.
+# east of it. The outline of each level is the one fixed at RTL freeze,
+# and the starting utilization inside it is recorded.
 switch $level {
     cdu_lane {
-        set utilization_target 53.0
-        set utilization_margin 1.0
+        set outline            {110.808 231.120}
+        set utilization_target recorded
         set chains_expected    4
         set chains_own         4
         set top_layer          M5
@@ -86,6 +86,7 @@ switch $level {
         }
     }
     fenugreek_cdu {
+        set outline            {923.240 231.120}
         set utilization_target {}
         set chains_expected    20
         set chains_own         4
@@ -196,10 +197,19 @@ if {$utilization_target ne ""} {
         puts [format "START_UTILIZATION %.3f" $utilization]
         exit 0
     }
-    figure utilization [format "%.1f%% at start (%s), %.1f%% placed" $utilization $source $placed] \
-        [format "%.1f +- %.1f%% at start" $utilization_target $utilization_margin] \
-        [expr {abs($utilization - $utilization_target) <= $utilization_margin}]
+    puts [format "%-16s %-60s %-32s %s" utilization \
+        [format "%.1f%% at start (%s), %.1f%% placed" $utilization $source $placed] "recorded" INFO]
 }
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+lassign $die die_x0 die_y0 die_x1 die_y1
+set die_size [list [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+figure outline [format "%.3f x %.3f um" {*}$die_size] [format "%.3f x %.3f um" {*}$outline] \
+    [expr {abs([lindex $die_size 0] - [lindex $outline 0]) < 0.0005 && \
+           abs([lindex $die_size 1] - [lindex $outline 1]) < 0.0005}]
 
 # ------------------------------------------------------------------
 # Macros inside the core, pins on tracks

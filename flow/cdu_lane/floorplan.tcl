@@ -42,25 +42,20 @@ foreach inst [$block getInsts] {
     }
 }
 
-# 720 rows of 0.27 um, which is also 4050 M5 pitches of 0.048 um.
-set die_height 194.4
+# The outline is fixed at RTL freeze: 856 rows of 0.27 um (107 x 2.16 um,
+# also 4815 M5 pitches of 0.048 um) and 2,012 sites. The core width has a
+# site count of 4 modulo 8, so the die width is 0.024 um off the M5 grid
+# and a copy placed MY at the top has its pins on the same tracks as an
+# upright copy when both origins lie on the 0.048 um grid.
+set die_height 231.12
 set margin     1.08
 set core_height [expr {$die_height - 2 * $margin}]
 
-# The core width is a whole number of 0.054 um sites with a count of 4
-# modulo 8. The die width is then 0.024 um off the M5 grid, so a copy
-# placed MY at the top has its pins on the same tracks as an upright
-# copy when both origins lie on the 0.048 um grid.
-set utilization 0.53
+set sites 2012
 if {[info exists ::env(LANE_WIDTH)] && $::env(LANE_WIDTH) ne ""} {
-    set die_width $::env(LANE_WIDTH)
-    set sites [expr {round(($die_width - 2 * $margin) / 0.054)}]
-} else {
-    set core_width [expr {($cell_area + $macro_area) / ($utilization * $core_height)}]
-    set sites [expr {int(ceil($core_width / 0.054))}]
-    set sites [expr {$sites + (12 - $sites % 8) % 8}]
-    set die_width [expr {$sites * 0.054 + 2 * $margin}]
+    set sites [expr {round(($::env(LANE_WIDTH) - 2 * $margin) / 0.054)}]
 }
+set die_width [expr {$sites * 0.054 + 2 * $margin}]
 if {$sites % 8 != 4} {
     error "cdu_lane: a die width of $die_width um leaves $sites sites, which is not 4 modulo 8"
 }

@@ -10,6 +10,8 @@ lane_layers
 # Placement
 # ------------------------------------------------------------------
 
+source flow/cdu_lane/port_fences.tcl
+
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
