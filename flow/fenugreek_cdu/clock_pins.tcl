@@ -1,326 +1,412 @@
 # ==================================================================
-# clock_pins.tcl  Lane and SRAM clock pins on the built tree
+# clock_pins.tcl  Tap delays, clock gates and SRAM clocks
 # ==================================================================
 
 source flow/fenugreek_cdu/setup.tcl
 top_read_libs {ss ff}
 read_db $build/4_1_tree.odb
+set ::clock_tree_built 1
+top_read_sdc $sdc
 asap7_wire_rc
 set_wire_rc -clock -layer M6
 set_dont_use $dont_use
 top_layers
 
 set block [ord::get_db_block]
+set vt_tag [string map {VT ""} [lindex $vts 0]]
+set delay_buffer BUFx4_ASAP7_75t_$vt_tag
+set sram_buffer  BUFx8_ASAP7_75t_$vt_tag
+set gate_buffer  BUFx4_ASAP7_75t_$vt_tag
 
-# The SRAMs, whose clock pins the tree stage took off the tree
+lassign [lane_insertion] insertion
+puts [format "fenugreek_cdu: lane insertion delay %.1f ps at SS" $insertion]
+
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc um_distance {x0 y0 x1 y1} {
+    return [ord::dbu_to_microns [expr {abs($x0 - $x1) + abs($y0 - $y1)}]]
+}
+
+# A buffer made in the database beside a pin, between a net and the pin
+proc pin_buffer {name master iterm source} {
+    global block
+    lassign [$iterm getAvgXY] ok x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x [expr {$y - [ord::microns_to_dbu 0.135]}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $net
+    [$inst findITerm Y] connect $net
+    [$inst findITerm A] connect $source
+    foreach supply {VDD VSS} {
+        [$inst findITerm $supply] connect [$block findNet $supply]
+    }
+    return $inst
+}
+
+# One delay buffer more in front of a clock buffer
+proc add_delay {driver} {
+    global delay_buffer
+    set input [$driver findITerm A]
+    set source [$input getNet]
+    set count 0
+    while {[[ord::get_db_block] findInst [$driver getName]_delay$count] ne "NULL"} {
+        incr count
+    }
+    return [pin_buffer [$driver getName]_delay$count $delay_buffer $input $source]
+}
+
+# ------------------------------------------------------------------
+# Clock groups
+# ------------------------------------------------------------------
+
+set core_tap [$block findInst clk_tap_core]
+if {$core_tap eq "NULL"} {
+    error "fenugreek_cdu: the tree stage left no central tap"
+}
+set side_taps {}
+foreach side {port west east} {
+    set tap [$block findInst clk_tap_$side]
+    if {$tap ne "NULL"} {
+        lappend side_taps $side $tap
+    }
+}
+set lanes {}
+foreach index {0 1 2 3} {
+    set tap [$block findInst clk_tap_u_lane$index]
+    if {$tap eq "NULL"} {
+        error "fenugreek_cdu: u_lane$index has no clock tap"
+    }
+    lappend lanes u_lane$index $tap
+}
+
+# Registers of the core tap's tree without a clock gate, which the
+# tree builder balanced, and those of each gated tree and of the port
+# column
+set gates {}
 set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-        if {[[$inst findITerm clk] getNet] ne "NULL"} {
-            error "fenugreek_cdu: [$inst getName] is still on the clock tree"
+    switch -glob [[$inst getMaster] getName] {
+        ICG*             { lappend gates $inst }
+        fakeram7_256x256 { lappend srams $inst }
+    }
+}
+
+proc tree_registers {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend found "[$inst getName]/CLK"
+            } elseif {[string match BUF* $master] || [string match INV* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {[[$inst findITerm A] getNet] eq $net && $output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
         }
-        lappend srams $inst
     }
-}
-# ------------------------------------------------------------------
-# Clock arrival at registers, lanes and SRAMs
-# ------------------------------------------------------------------
-
-# The port budgets count from the mean clock arrival, so the SDC is
-# read again once the tree exists.
-set ::clock_tree_built 1
-top_read_sdc $sdc
-estimate_parasitics -placement
-report_worst_slack -max
-
-# Latency of every top register at SS, and their mean
-set total 0.0
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-        set latency([$inst getName]) $arrival
-        set total [expr {$total + $arrival}]
-    }
-}
-set register_latency [expr {$total / [array size latency]}]
-
-# ------------------------------------------------------------------
-# Lane clock pins
-# ------------------------------------------------------------------
-
-# Each lane takes a buffer in the channel beside its pin, fed straight
-# from the clock port's net. Fed from the tree's root, 500 um from the
-# port, the east lanes came 42 and 70 ps after the registers with no
-# delay buffer at all.
-set root_net [[$block findBTerm clk] getNet]
-set lane_buffer BUFx16f_ASAP7_75t_[string map {VT ""} [lindex $vts 0]]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "cdu_lane"} {
-        continue
-    }
-    set name [$inst getName]
-    set clk_pin [$inst findITerm clk]
-    if {[$clk_pin getNet] ne "NULL"} {
-        error "fenugreek_cdu: $name is still on the clock tree"
-    }
-    lassign [$clk_pin getAvgXY] ok pin_x pin_y
-    set box [$inst getBBox]
-    if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
-        set x [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}]
-    } else {
-        set x [expr {[$box xMin] - [ord::microns_to_dbu 3.0]}]
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $lane_buffer] ${name}_clkbuf]
-    $buffer setLocation $x [expr {$pin_y - [ord::microns_to_dbu 0.135]}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $clk_pin connect $net
-    [$buffer findITerm A] connect $root_net
-    foreach {pin supply} {VDD VDD VSS VSS} {
-        [$buffer findITerm $pin] connect [$block findNet $supply]
-    }
+    return $found
 }
 
-# The port's net now runs the length of the strip, so its long
-# branches get repeaters.
+proc group_mean {pins} {
+    return [mean [lmap pin $pins {arrival $pin}]]
+}
+
+set core_pins [tree_registers [[$core_tap findITerm Y] getNet]]
+foreach {side tap} $side_taps {
+    set side_pins($side) [tree_registers [[$tap findITerm Y] getNet]]
+}
+foreach gate $gates {
+    set gate_pins($gate) [tree_registers [[$gate findITerm GCLK] getNet]]
+}
+puts [format "fenugreek_cdu: %d ungated core registers, %d on side taps, %d clock gates" \
+    [llength $core_pins] [llength [concat {*}[lmap {side tap} $side_taps {set side_pins($side)}]]] [llength $gates]]
+
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 150
-estimate_parasitics -placement
+set reference [group_mean $core_pins]
+puts [format "fenugreek_cdu: ungated core registers at %.1f ps after the tree" $reference]
 
 # ------------------------------------------------------------------
-# SRAM clocks on the register tree
+# Central tap delay
 # ------------------------------------------------------------------
 
-# Each SRAM takes a buffer of its own beside its clock pin, driven from
-# a net of the ungated register tree. In run 07 each SRAM hung on a
-# register leaf net chosen by latency and distance, and the wire from
-# the leaf buffer to the SRAM pin added up to 157 ps at FF, so four
-# SRAMs were clocked 74 to 173 ps after the registers and most of the
-# 2,689 hold misses were SRAM inputs.
-#
-# The SRAMs are clocked sram_lead ps ahead of the mean register
-# latency: their inputs need 50 ps of hold at every corner, and their
-# read paths are the longer ones, so an early SRAM clock helps both.
-set sram_lead   30.0
-set sram_buffer BUFx8_ASAP7_75t_[string map {VT ""} [lindex $vts 0]]
-set target      [expr {$register_latency - $sram_lead}]
+# The latest lane, with no delay in its tap, sets the latency of the
+# top. Where it comes after the core registers, delay buffers go in
+# front of the central tap until they meet. The first buffer measures
+# the delay of one.
+set per_buffer 18.0
+for {set round 0} {$round < 12} {incr round} {
+    set latest -1e9
+    foreach {lane tap} $lanes {
+        set latest [expr {max($latest, [arrival $lane/clk] + $insertion)}]
+    }
+    set late [expr {$latest - $reference}]
+    if {$late < 5.0} {
+        break
+    }
+    set count [expr {$round ? max(1, int($late / $per_buffer)) : 1}]
+    set before $reference
+    for {set step 0} {$step < $count} {incr step} {
+        add_delay $core_tap
+    }
+    estimate_parasitics -placement
+    set reference [group_mean $core_pins]
+    set per_buffer [expr {max(5.0, ($reference - $before) / $count)}]
+    puts [format "fenugreek_cdu: %d delay buffers at the central tap, core registers at %.1f ps, latest lane at %.1f ps" \
+        $count $reference $latest]
+}
 
-# Nets of the register tree, each with the position and arrival of its
-# driver. The tree builder names every buffer of that tree after clk_regs.
+# ------------------------------------------------------------------
+# Clock gates and SRAMs on the core tree
+# ------------------------------------------------------------------
+
+# Each clock gate and each SRAM takes a buffer of its own, fed from the
+# net of the core tree whose arrival brings it nearest its target. The
+# gated registers are aimed at the ungated ones. The SRAMs are aimed 30
+# ps ahead of them, because their inputs need 50 ps of hold at every
+# corner and their read paths are the longer ones.
+set sram_lead 30.0
+
 set candidates {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_*clk_regs* [$inst getName]]} {
-        continue
+set nets [list [[$core_tap findITerm Y] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] ok x y
+    lappend candidates [list $net $x $y [get_full_name [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm A] getNet] eq $net &&
+            [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend nets [[$inst findITerm Y] getNet]
+        }
     }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    lassign [$output getAvgXY] ok x y
-    lappend candidates [list $net $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
 }
-if {![llength $candidates]} {
-    error "fenugreek_cdu: no buffer of the register tree found"
-}
+puts "fenugreek_cdu: [llength $candidates] nets of the core tree to feed gates and SRAMs"
 
-# Predicted arrival at the SRAM: the driver's own arrival, the wire to
-# the new buffer and the buffer itself. Each SRAM is measured after its
-# choice, and the error corrects the prediction for the next try.
-proc predicted {candidate x y wire_ps_um offset} {
-    lassign $candidate net dx dy arrival
-    set distance [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
-    return [expr {$arrival + $wire_ps_um * $distance + $offset}]
+set items {}
+foreach gate $gates {
+    set name [$gate getName]
+    regsub -all {[.]} ${name}_clkbuf {_} buffer_name
+    set offset [expr {[group_mean $gate_pins($gate)] - [arrival $name/CLK] + 20.0}]
+    set buffer [pin_buffer $buffer_name $gate_buffer [$gate findITerm CLK] [[$core_tap findITerm Y] getNet]]
+    lappend items [dict create name $name buffer $buffer lead 0.0 offset $offset pins $gate_pins($gate) \
+        tried {} results {}]
 }
-
-set taken {}
-set index 0
 foreach sram $srams {
     set name [$sram getName]
-    set clk_pin [$sram findITerm clk]
-    lassign [$clk_pin getAvgXY] ok pin_x pin_y
-    set box [$sram getBBox]
-    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-        set x [expr {[$box xMin] - [ord::microns_to_dbu 3.0]}]
-    } else {
-        set x [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}]
-    }
-    set y $pin_y
+    regsub -all {[.]} ${name}_clkbuf {_} buffer_name
+    set buffer [pin_buffer $buffer_name $sram_buffer [$sram findITerm clk] [[$core_tap findITerm Y] getNet]]
+    lappend items [dict create name $name buffer $buffer lead $sram_lead offset 25.0 pins [list $name/clk] \
+        tried {} results {}]
+}
 
-    # Start on the nearest register-tree net, then add the buffer.
-    set offset 25.0
+proc predicted {candidate buffer offset} {
+    lassign $candidate net x y driver
+    lassign [$buffer getLocation] bx by
+    return [expr {[arrival $driver] + 0.3 * [um_distance $x $y $bx $by] + $offset}]
+}
+
+# The choice aims aim_early ps ahead of the target, and delay buffers
+# close the rest, since a delay can only be added. Only nets whose
+# driver lies within reach um are taken. A net 170 um away left an
+# SRAM 139 ps late after its delay buffers.
+set aim_early 15.0
+set reach     80.0
+
+proc choose {item reference} {
+    global candidates aim_early reach
     set best ""
     set best_cost 1e12
+    set target [expr {$reference - [dict get $item lead] - $aim_early}]
+    lassign [[dict get $item buffer] getLocation] bx by
     foreach candidate $candidates {
-        if {[lindex $candidate 0] in $taken} {
+        if {[lindex $candidate 0] in [dict get $item tried]} {
             continue
         }
-        set cost [expr {abs([predicted $candidate $x $y 0.3 $offset] - $target)}]
+        if {[um_distance [lindex $candidate 1] [lindex $candidate 2] $bx $by] > $reach} {
+            continue
+        }
+        set cost [expr {abs([predicted $candidate [dict get $item buffer] [dict get $item offset]] - $target)}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $candidate
         }
     }
-    # The buffer is made in the database: insert_buffer stopped on the
-    # second SRAM (EST-0104, inconsistent parasitics state).
-    set buffer_name ${name}_clkbuf
-    regsub -all {[.]} $buffer_name {_} buffer_name
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] $buffer_name]
-    $buffer setLocation $x [expr {$y - [ord::microns_to_dbu 0.135]}]
-    $buffer setPlacementStatus PLACED
-    set sram_net [odb::dbNet_create $block ${buffer_name}_net]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm Y] connect $sram_net
-    $clk_pin connect $sram_net
-    set input [$buffer findITerm A]
-    $input connect [lindex $best 0]
-    foreach {pin net} {VDD VDD VSS VSS} {
-        [$buffer findITerm $pin] connect [$block findNet $net]
-    }
-
-
-    # Up to eight tries, each on the net whose predicted arrival, with
-    # the error measured so far, comes nearest the target.
-    set tried {}
-    set results {}
-    for {set try 0} {$try < 8} {incr try} {
-        estimate_parasitics -placement
-        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-        set error [expr {$arrival - $target}]
-        lappend tried [lindex $best 0]
-        lappend results [list [expr {abs($error)}] $best $arrival]
-        if {abs($error) < 10.0} {
-            break
-        }
-        set offset [expr {$offset + $arrival - [predicted $best $x $y 0.3 $offset]}]
-        set next ""
-        set next_cost 1e12
-        foreach candidate $candidates {
-            if {[lindex $candidate 0] in $taken || [lindex $candidate 0] in $tried} {
-                continue
-            }
-            set cost [expr {abs([predicted $candidate $x $y 0.3 $offset] - $target)}]
-            if {$cost < $next_cost} {
-                set next_cost $cost
-                set next $candidate
-            }
-        }
-        if {$next eq ""} {
-            break
-        }
-        set best $next
-        $input disconnect
-        $input connect [lindex $best 0]
-    }
-
-    # Keep the best of the tries.
-    lassign [lindex [lsort -real -index 0 $results] 0] error chosen arrival
-    if {[$input getNet] ne [lindex $chosen 0]} {
-        $input disconnect
-        $input connect [lindex $chosen 0]
-    }
-    lappend taken [lindex $chosen 0]
-    puts [format "fenugreek_cdu: %s clocked from %s at %.1f ps, %+.1f ps from its target, %d tries" \
-        $name [[lindex $chosen 0] getName] $arrival [expr {$arrival - $target}] [llength $results]]
-    incr index
+    return $best
 }
 
-# ------------------------------------------------------------------
-# Clock arrival at lanes and SRAMs
-# ------------------------------------------------------------------
+proc feed {item candidate} {
+    set input [[dict get $item buffer] findITerm A]
+    $input disconnect
+    $input connect [lindex $candidate 0]
+}
 
+# Every item moves in each round, and one timing update serves them all.
+set chosen {}
+foreach item $items {
+    set candidate [choose $item $reference]
+    if {$candidate eq ""} {
+        set candidate [list [[$core_tap findITerm Y] getNet]]
+    }
+    feed $item $candidate
+    dict set item current $candidate
+    dict lappend item tried [lindex $candidate 0]
+    lappend chosen $item
+}
+set items $chosen
+for {set round 0} {$round < 10} {incr round} {
+    estimate_parasitics -placement
+    set reference [group_mean $core_pins]
+    set moved 0
+    set next {}
+    foreach item $items {
+        set measured [group_mean [dict get $item pins]]
+        set error [expr {$measured - ($reference - [dict get $item lead] - $aim_early)}]
+        dict lappend item results [list [expr {$error > 0 ? 2 * $error : -$error}] [dict get $item current]]
+        if {abs($error) >= 8.0 && [llength [dict get $item tried]] < 10} {
+            set candidate [dict get $item current]
+            dict set item offset [expr {[dict get $item offset] + $measured - \
+                [predicted $candidate [dict get $item buffer] [dict get $item offset]]}]
+            set candidate [choose $item $reference]
+            if {$candidate ne ""} {
+                feed $item $candidate
+                dict set item current $candidate
+                dict lappend item tried [lindex $candidate 0]
+                incr moved
+            }
+        }
+        lappend next $item
+    }
+    set items $next
+    if {!$moved} {
+        break
+    }
+}
+
+# The best try of each is kept.
+foreach item $items {
+    set best [lindex [lsort -real -index 0 [dict get $item results]] 0]
+    if {[lindex $best 1] ne [dict get $item current]} {
+        feed $item [lindex $best 1]
+    }
+}
 estimate_parasitics -placement
+set reference [group_mean $core_pins]
 
-# The lane's own insertion delay is the clock tree path of its SS
-# view, midway between early and late.
-set lib [read [set file [open $views/cdu_lane_ss.lib]]][close $file]
-set paths {}
-set pattern {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
-foreach {match kind value} [regexp -all -inline $pattern $lib] {
-    lappend paths $value
-}
-if {![llength $paths]} {
-    error "fenugreek_cdu: the lane's SS view gives no clock tree path on clk"
-}
-set insertion [expr {[tcl::mathop::+ {*}$paths] / [llength $paths]}]
-puts [format "fenugreek_cdu: top registers at %.1f ps, lane insertion %.1f ps" $register_latency $insertion]
-
-# ------------------------------------------------------------------
-# Lane clock delay
-# ------------------------------------------------------------------
-
-# The west lanes, near the port, come well before the top registers,
-# counting the lane's insertion delay. Buffers go in front of each
-# lane's clock buffer, one at a time, while the lane stays more than
-# 10 ps early; an east lane that comes late takes none.
-set delay_buffer BUFx4_ASAP7_75t_[string map {VT ""} [lindex $vts 0]]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "cdu_lane"} {
-        continue
+# An item still late is fed from the central tap's own net, the
+# earliest point of the core tree, and delayed from there.
+set root [list [[$core_tap findITerm Y] getNet]]
+set late 0
+foreach item $items {
+    if {[group_mean [dict get $item pins]] - ($reference - [dict get $item lead]) > 8.0} {
+        feed $item $root
+        incr late
     }
-    set name [$inst getName]
-    set lane_buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+}
+if {$late} {
+    estimate_parasitics -placement
+    set reference [group_mean $core_pins]
+    puts "fenugreek_cdu: $late gates and SRAMs moved to the central tap's net"
+}
+
+# Delay buffers in front of each gate's or SRAM's own buffer while it
+# is more than 8 ps early. Each round is legalized before it is
+# measured: a chain stacked on an SRAM's clock pin and spread by the
+# legalizer afterwards came up to 169 ps late.
+legalize_fenced
+estimate_parasitics -placement
+set reference [group_mean $core_pins]
+for {set round 0} {$round < 12} {incr round} {
     set added 0
-    while {1} {
-        estimate_parasitics -placement
-        set error [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion - $register_latency}]
-        if {$error > -10.0 || $added == 16} {
-            break
+    foreach item $items {
+        set early [expr {$reference - [dict get $item lead] - [group_mean [dict get $item pins]]}]
+        if {$early > 8.0} {
+            set count [expr {max(1, int(($early - 4.0) / $per_buffer))}]
+            for {set step 0} {$step < $count} {incr step} {
+                add_delay [dict get $item buffer]
+            }
+            incr added $count
         }
-        set input [$lane_buffer findITerm A]
-        set source [$input getNet]
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] ${name}_clkdelay$added]
-        lassign [$lane_buffer getLocation] x y
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${name}_clkdelay${added}_net]
-        $net setSigType CLOCK
-        $input disconnect
-        $input connect $net
-        [$delay findITerm Y] connect $net
-        [$delay findITerm A] connect $source
-        foreach {pin supply} {VDD VDD VSS VSS} {
-            [$delay findITerm $pin] connect [$block findNet $supply]
-        }
-        set lane_buffer $delay
-        incr added
     }
-    puts [format "fenugreek_cdu: %s takes %d delay buffers, %+.1f ps from the top registers" $name $added $error]
+    if {!$added} {
+        break
+    }
+    legalize_fenced
+    estimate_parasitics -placement
+    set reference [group_mean $core_pins]
 }
+
+foreach item $items {
+    puts [format "fenugreek_cdu: %-32s fed from %-28s %+6.1f ps from its target, %d tries" \
+        [dict get $item name] [[[[dict get $item buffer] findITerm A] getNet] getName] \
+        [expr {[group_mean [dict get $item pins]] - $reference + [dict get $item lead]}] \
+        [llength [dict get $item results]]]
+}
+
+# ------------------------------------------------------------------
+# Lane and side tap delays
+# ------------------------------------------------------------------
+
+# Each lane's registers, at its tap's arrival plus its insertion delay,
+# and the registers of the side taps are brought within 8 ps of their
+# target by delay buffers in front of their taps. The lanes are aimed
+# lane_lag ps after the core registers, because the leaf trees gained
+# 43 ps at global route while the trunk and the lane taps did not, and
+# left the lanes 32 to 57 ps early there.
+set lane_lag 40.0
+for {set round 0} {$round < 16} {incr round} {
+    set added 0
+    foreach {name tap measured lag} [concat \
+            [join [lmap {lane tap} $lanes {list $lane $tap [expr {[arrival $lane/clk] + $insertion}] $lane_lag}]] \
+            [join [lmap {side tap} $side_taps {list $side $tap [group_mean $side_pins($side)] 0.0}]]] {
+        set early [expr {$reference + $lag - $measured}]
+        if {$early > 8.0} {
+            set count [expr {max(1, int(($early - 4.0) / $per_buffer))}]
+            for {set step 0} {$step < $count} {incr step} {
+                add_delay $tap
+            }
+            incr added $count
+        }
+    }
+    if {!$added} {
+        break
+    }
+    legalize_fenced
+    estimate_parasitics -placement
+    set reference [group_mean $core_pins]
+}
+foreach {lane tap} $lanes {
+    puts [format "fenugreek_cdu: %s tap at %.1f ps, registers at %.1f ps, %+.1f ps from the core registers" \
+        $lane [arrival $lane/clk] [expr {[arrival $lane/clk] + $insertion}] \
+        [expr {[arrival $lane/clk] + $insertion - $reference}]]
+}
+
+# ------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------
+
+# Neither setup nor hold is repaired here, only in the next stage.
+legalize_fenced
+top_check_placement
 estimate_parasitics -placement
 
 report_clock_skew
-top_report "after clock tree"
-foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] {
-        cdu_lane {
-            set arrival [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] + $insertion}]
-        }
-        fakeram7_256x256 {
-            set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-        }
-        default {
-            continue
-        }
-    }
-    puts [format "fenugreek_cdu: %-28s clocked at %6.1f ps, %+6.1f ps from the top registers" \
-        [$inst getName] $arrival [expr {$arrival - $register_latency}]]
-}
-
-# ------------------------------------------------------------------
-# Legal placement of the tree
-# ------------------------------------------------------------------
-
-# Neither setup nor hold is repaired here. With the clock gates'
-# enables as the worst setup endpoints (-302 ps) and 3,632 hold misses,
-# repair_timing with both corners loaded ended no first iteration in
-# 5 (setup) and 7 (hold) minutes.
-detailed_placement -max_displacement {150 40}
-check_placement -verbose
-
-estimate_parasitics -placement
+clock_report "after the clock-pin stage"
 top_report "after clock tree, legalized"
 
 top_save 4_cts

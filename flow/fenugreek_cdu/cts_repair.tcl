@@ -29,7 +29,7 @@ top_report "after clock tree"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement -max_displacement {150 40}
+legalize_fenced
 estimate_parasitics -placement
 top_report "after repair_design"
 
@@ -44,15 +44,15 @@ top_report "after repair_design"
 # wires to lane 3 and made the worst slack 87 ps worse (run 10).
 repair_timing -setup -setup_margin 5 -repair_tns 20 -max_iterations 400 \
     -skip_buffer_removal -verbose
-detailed_placement -max_displacement {150 40}
+legalize_fenced
 estimate_parasitics -placement
 top_report "after setup repair"
 
 # Hold at both corners, 10 ps over the limit: flat timing reads hold
 # inside a block a few ps worse than the views do.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
-detailed_placement -max_displacement {150 40}
-check_placement -verbose
+legalize_fenced
+top_check_placement
 estimate_parasitics -placement
 top_report "after hold repair"
 

@@ -24,8 +24,8 @@ remove_buffers
 
 # Every lane spans the strip, so the lane's own height is the strip
 # height. The width adds the port column, four lanes, four channels
-# and the 430 um central region, which gives the slot's 780 um with a
-# 75 um lane. It is cut to whole 0.054 um sites.
+# and the 430 um central region, rounded up to 10 nm (923.24 um with
+# the 110.808 um lane of the specification, section 8.1).
 set lane [[ord::get_db] findMaster cdu_lane]
 set lane_width  [ord::dbu_to_microns [$lane getWidth]]
 set lane_height [ord::dbu_to_microns [$lane getHeight]]
@@ -35,11 +35,7 @@ set central_region 430.0
 set strip_width [expr {$port_column + 4 * ($lane_width + $channel) + $central_region}]
 
 set die_height $lane_height
-set die_width  [format %.3f [expr {floor($strip_width / 0.054 + 1e-6) * 0.054}]]
-if {$die_width > 780.0} {
-    puts [format "fenugreek_cdu: a lane of %.3f um makes the strip %.3f um wide, over the slot's 780 um" \
-        $lane_width $die_width]
-}
+set die_width  [format %.3f [expr {ceil($strip_width * 100 - 1e-6) / 100}]]
 if {abs($die_height / 0.27 - round($die_height / 0.27)) > 1e-6} {
     error "fenugreek_cdu: lane height $die_height um is not a whole number of 0.27 um rows"
 }

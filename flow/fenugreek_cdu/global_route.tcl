@@ -118,6 +118,13 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 top_report "after global route"
 report_clock_skew
+clock_report "at global route"
+path_classes
+
+# The budget report reads the sign-off's netlists and SPEF files, so
+# at global route the lane ports are judged here against their budgets
+# (specification, section 8.4).
+lane_port_report [register_mean] 938.0 30.0
 
 # ------------------------------------------------------------------
 # Lanes back on their own master

@@ -1,5 +1,5 @@
 # ==================================================================
-# macros.tcl  Lanes, bank cluster, keep-outs and unit regions
+# macros.tcl  Lanes, bank cluster, keep-outs and taps
 # ==================================================================
 
 source flow/fenugreek_cdu/setup.tcl
@@ -26,10 +26,13 @@ proc place_at {inst x y orientation} {
 # Lanes
 # ------------------------------------------------------------------
 
-# West to east: port column, lane 0, lane 1, bank region, lane 2 and
-# lane 3. Lanes 2 and 3 are mirrored so that every fetch edge faces
-# the banks. Lane origins stay on the 0.432 um grid, on which an
-# upright and a mirrored copy put their pins on the same tracks.
+# West to east: port column, lane 0, lane 1, central region, lane 2
+# and lane 3. Lanes 2 and 3 are mirrored so that every fetch edge
+# faces the banks. Lane origins stay on the 0.432 um grid, on which an
+# upright and a mirrored copy put their pins and sites on the same
+# tracks. Each origin is snapped towards its neighbour across the
+# channel, so that the port column and every channel come out at most
+# 10 um (snapping away from it gave 10.37 and 10.15 um).
 set grid        0.432
 set port_column 10.0
 set channel     10.0
@@ -45,7 +48,7 @@ foreach index {0 1 2 3} {
     set lanes($index) $inst
 }
 
-set lane_x(0) [snap_up $port_column $grid]
+set lane_x(0) [snap_down $port_column $grid]
 set lane_x(1) [snap_down [expr {$lane_x(0) + $lane_width + $channel}] $grid]
 set lane_x(3) [snap_down [expr {$die_width - $lane_width}] $grid]
 set lane_x(2) [snap_up [expr {$lane_x(3) - $channel - $lane_width}] $grid]
@@ -54,6 +57,15 @@ place_at $lanes(0) $lane_x(0) 0 R0
 place_at $lanes(1) $lane_x(1) 0 R0
 place_at $lanes(2) $lane_x(2) 0 MY
 place_at $lanes(3) $lane_x(3) 0 MY
+
+foreach {name width} [list \
+        "port column"     $lane_x(0) \
+        "u_lane0-u_lane1" [expr {$lane_x(1) - $lane_x(0) - $lane_width}] \
+        "u_lane2-u_lane3" [expr {$lane_x(3) - $lane_x(2) - $lane_width}]] {
+    if {$width > $channel + 1e-6 || $width < 0} {
+        error [format "fenugreek_cdu: %s is %.3f um wide" $name $width]
+    }
+}
 
 set region_x0 [expr {$lane_x(1) + $lane_width + $channel}]
 set region_x1 [expr {$lane_x(2) - $channel}]
@@ -105,11 +117,14 @@ foreach column {0 1 2 3 4} gap [concat $gaps 0] {
 set cluster_x0 $column_x(0)
 set cluster_x1 [expr {$column_x(4) + $sram_width}]
 
-# The south band holds dispatch, merge and the query and result port
-# registers, the north band the mesh load path. Row origins lie on a
-# 2.16 um grid of whole rows and M4 tracks, so macro pins are on track.
-set south_band 12.96
-set north_band 8.88
+# The 63.12 um left beside the two 84 um rows is shared by the three
+# bands. The south band holds dispatch, merge, the query and result
+# port registers and the query repeaters, the middle band the stations,
+# match and grant registers, the north band the mesh load path. Row
+# origins lie on a 2.16 um grid of whole rows and M4 tracks, so macro
+# pins are on track.
+set south_band 21.6
+set north_band 21.84
 set south_y [snap_up $south_band 2.16]
 set north_y [snap_down [expr {$die_height - $north_band - $sram_height}] 2.16]
 if {$north_y < $south_y + $sram_height + 2.16} {
@@ -141,14 +156,5 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 # between lanes 0 and 1 and between lanes 2 and 3 on every side. The
 # tie cells and repeaters at those lanes' fetch pins then have no free
 # bin within reach, and the placement diverges.
-
-# ------------------------------------------------------------------
-# Register block
-# ------------------------------------------------------------------
-
-# The register block has no region. With the channels open, a fence
-# for its registers west of the cluster made the global placer stop on
-# a divergence inside that fence (GPL-0307), so they are placed by the
-# timing-driven placer with the rest of the top.
 
 top_save 2_2_macros

@@ -19,23 +19,32 @@ set_voltage_domain -power VDD -ground VSS
 # top's supply pins. The M5 pitch of 4.32 um matches the lanes. M6 and
 # M7 carry only the via stacks, so they stay free for the east-west
 # buses over the bank cluster.
+#
+# M8 and M9 stand at 10.8 um. At 21.6 um the drop lay in the M5 straps
+# between the M8 straps and reached 8.03% (run 14). Halving the M8
+# pitch brought the top's cells to 0.91% and the SRAMs to 1.1% in that
+# trial, and every lane strap now takes a stack every 10.8 um along its
+# length.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.24
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 3.24
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# Stacks above M6 are spread wider than pdngen's default, which breaks
-# the kit's cut spacing on V6 and V8. The M5 to M8 stacks stand every
-# 4.32 um along the strip, so a full-width stack would take 25 M6
-# tracks under each M8 strap, about 15% of M6 in all. Two rows of cuts
-# keep that to about 4%, and M6 is the only east-west layer over the
-# banks and the lanes.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 2
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+# Cut pitches above M5. pdngen's default arrays break the kit's cut
+# spacing on V6 (34 nm apart, 45 wanted) and on V8, so every stack
+# through M6 and M7 takes at least 0.078 um and the M8 to M9 vias
+# 0.114 um. A stack from M5 to M8 uses the wider of the two. Two rows
+# of cuts keep each stack to about 5 M6 tracks under its M8 strap,
+# about 6% of M6 at this pitch.
+set stack_pitch {0.114 0.114}
+set top_pitch   {0.114 0.114}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_pitch -max_rows 2
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $top_pitch
 
 # ------------------------------------------------------------------
 # Lanes
@@ -43,7 +52,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The lane's supply pins are its own M5 straps, reached from M8.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells {cdu_lane} -halo {0 0 0 0}
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 2
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch $stack_pitch -max_rows 2
 
 # ------------------------------------------------------------------
 # Banks

@@ -42,26 +42,55 @@ proc on_track {position} {
     return [expr {$track_offset + round(($position - $track_offset) / $pitch) * $pitch}]
 }
 
+# M5 tracks of a span that stand clear of the core grid's M5 straps.
+# Pins next to a strap had no access from M6, and the router left
+# shorts between the south query pins and the VDD straps (run 10).
+set strap_clearance 0.3
+proc clear_tracks {from to} {
+    global pitch track_offset strap_clearance
+    global m5_strap_pitch m5_strap_offset m5_strap_width m5_strap_spacing
+    set low  [expr {$m5_strap_offset - $strap_clearance}]
+    set high [expr {$m5_strap_offset + 2 * $m5_strap_width + $m5_strap_spacing + $strap_clearance}]
+    set tracks {}
+    for {set x [on_track $from]} {$x <= $to} {set x [expr {$x + $pitch}]} {
+        set phase [expr {fmod($x, $m5_strap_pitch)}]
+        if {$phase >= $low && $phase <= $high} {
+            continue
+        }
+        lappend tracks $x
+    }
+    return $tracks
+}
+
 proc place_span {edge names from to} {
     global pitch depth width die_height
     set count [llength $names]
-    set step [expr {($to - $from) / $count}]
-    if {$step < 2 * $pitch} {
-        error "fenugreek_cdu: $count pins do not fit between $from and $to um on the $edge edge"
+    if {$edge eq "west"} {
+        set step [expr {($to - $from) / $count}]
+        if {$step < 2 * $pitch} {
+            error "fenugreek_cdu: $count pins do not fit between $from and $to um on the $edge edge"
+        }
+    } else {
+        set tracks [clear_tracks $from $to]
+        if {[llength $tracks] < 2 * $count} {
+            error "fenugreek_cdu: $count pins do not fit between $from and $to um on the $edge edge"
+        }
     }
     set index 0
     foreach name $names {
-        set position [on_track [expr {$from + ($index + 0.5) * $step}]]
         switch $edge {
             west {
+                set position [on_track [expr {$from + ($index + 0.5) * $step}]]
                 place_pin -pin_name $name -layer M4 -pin_size [list $depth $width] \
                     -location [list [expr {$depth / 2}] $position]
             }
             south {
+                set position [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / $count)}]]
                 place_pin -pin_name $name -layer M5 -pin_size [list $width $depth] \
                     -location [list $position [expr {$depth / 2}]]
             }
             north {
+                set position [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / $count)}]]
                 place_pin -pin_name $name -layer M5 -pin_size [list $width $depth] \
                     -location [list $position [expr {$die_height - $depth / 2}]]
             }
@@ -74,26 +103,21 @@ proc place_span {edge names from to} {
 # South and north edges
 # ------------------------------------------------------------------
 
-# Query, result and load pins span the bank cluster, over the dispatch,
-# merge and load units in the bands beside the SRAM rows.
-set cluster_x0 $die_width
-set cluster_x1 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-        set box [$inst getBBox]
-        set cluster_x0 [expr {min($cluster_x0, [ord::dbu_to_microns [$box xMin]])}]
-        set cluster_x1 [expr {max($cluster_x1, [ord::dbu_to_microns [$box xMax]])}]
-    }
-}
+# Query, result and load pins span the central region between the
+# channels, over the dispatch, merge and load units in the bands.
+set lane1 [[$block findInst u_lane1] getBBox]
+set lane2 [[$block findInst u_lane2] getBBox]
+set region_x0 [expr {[ord::dbu_to_microns [$lane1 xMax]] + 10.0}]
+set region_x1 [expr {[ord::dbu_to_microns [$lane2 xMin]] - 10.0}]
 
 set south [port_bits {
     query_valid query_ready query_data*
     result_valid result_ready result_data*
 }]
-place_span south $south $cluster_x0 $cluster_x1
+place_span south $south $region_x0 $region_x1
 
 set north [port_bits {load_valid load_ready load_data*}]
-place_span north $north $cluster_x0 $cluster_x1
+place_span north $north $region_x0 $region_x1
 
 # ------------------------------------------------------------------
 # West edge

@@ -3,22 +3,31 @@
 # ==================================================================
 
 source flow/fenugreek_cdu/setup.tcl
+source flow/fenugreek_cdu/buses.tcl
 top_open 3_1_place ss
 top_layers
+
+# ------------------------------------------------------------------
+# Lane buses
+# ------------------------------------------------------------------
+
+plan_lane_buses
+legalize_fenced
 estimate_parasitics -placement
+top_report "after the planned bus repeaters"
 
 # ------------------------------------------------------------------
 # Long wires
 # ------------------------------------------------------------------
 
-# The return buses cross the cluster and two lanes, so the resizer
-# buffers them and the broadcasts before the timing repair.
+# What the planned repeaters leave of the long wires is buffered by
+# the resizer before the timing repair.
 repair_design -slew_margin 20 -cap_margin 20
 
 # Buffers that land over a lane are moved to the nearest rows, so the
 # design is legalized before the setup repair sees it. They can
 # be up to a lane width from the nearest free row.
-detailed_placement -max_displacement {150 40}
+legalize_fenced
 estimate_parasitics -placement
 top_report "after repair_design"
 
@@ -27,8 +36,8 @@ top_report "after repair_design"
 # ------------------------------------------------------------------
 
 repair_timing -setup -setup_margin 10 -repair_tns 100
-detailed_placement -max_displacement {150 40}
-check_placement -verbose
+legalize_fenced
+top_check_placement
 
 estimate_parasitics -placement
 top_report "after setup repair"

@@ -3,8 +3,12 @@
 # ==================================================================
 
 # Chains 16 to 19 take the top's own scan flops. The placed flops are
-# cut into four slices of equal count from west to east, and each
-# slice is walked in 10 um columns, up and down in turn.
+# cut into four slices of equal count from west to east. Within a slice
+# the flops of one clock net are chained together, in 10 um columns,
+# up and down in turn, and the clock nets follow one another from west
+# to east. A chain that ran from one bank's read register straight into
+# the next bank's crossed two gated trees at every step and gave the
+# worst hold misses (run 11).
 proc stitch_top_chains {} {
     set block [ord::get_db_block]
     set chains 4
@@ -28,16 +32,28 @@ proc stitch_top_chains {} {
         set from [expr {$chain * $count / $chains}]
         set to   [expr {($chain + 1) * $count / $chains - 1}]
 
-        # Column walk
-        set keyed {}
+        # Clock nets west to east, then a column walk in each
+        set members [dict create]
         foreach flop [lrange $flops $from $to] {
             lassign $flop x y inst
-            set slot [expr {int(floor($x / $column))}]
-            set key [expr {$slot % 2 ? -$y : $y}]
-            lappend keyed [list $slot $key $inst]
+            dict lappend members [[[$inst findITerm CLK] getNet] getName] $flop
         }
-        set ordered [lsort -real -index 1 $keyed]
-        set ordered [lsort -integer -index 0 $ordered]
+        set order {}
+        dict for {clock group} $members {
+            lappend order [list [expr {[tcl::mathop::+ 0.0 {*}[lmap flop $group {lindex $flop 0}]] / [llength $group]}] $clock]
+        }
+        set ordered {}
+        foreach entry [lsort -real -index 0 $order] {
+            set keyed {}
+            foreach flop [dict get $members [lindex $entry 1]] {
+                lassign $flop x y inst
+                set slot [expr {int(floor($x / $column))}]
+                set key [expr {$slot % 2 ? -$y : $y}]
+                lappend keyed [list $slot $key $inst]
+            }
+            set keyed [lsort -real -index 1 $keyed]
+            set ordered [concat $ordered [lsort -integer -index 0 $keyed]]
+        }
 
         # Chain input
         set port [expr {$first + $chain}]
