@@ -33,6 +33,7 @@ cases:
 
 include flow/cdu_lane.mk
 include flow/fenugreek_cdu.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -41,27 +42,21 @@ include flow/fenugreek_cdu.mk
 # The checks that every landing runs: the committed cases match their
 # generator, the model checks itself, both levels pass lock, design,
 # bench and coverage, the lane passes mutants and is placed with its
-# floorplan and scan targets held, and every level passes the early
-# sign-off.
+# floorplan and scan targets held, every level passes the early
+# sign-off, and the lane's pins match the committed pin order.
 SIGNOFF_CI_cdu_lane      := lock,design,bench,coverage,mutants
 SIGNOFF_CI_fenugreek_cdu := lock,design,bench,coverage
 
 test: ci
 
 ci: cases-check model ci-function-cdu_lane ci-function-fenugreek_cdu lane-ci check-floorplan-lane \
-    ci-early-cdu_lane top-synth ci-early-fenugreek_cdu
+    ci-early-cdu_lane top-synth ci-early-fenugreek_cdu pin-orders-check-cdu_lane
 
 cases-check:
 	rm -rf $(BUILD)/cases
 	$(PYTHON) -m model.cases --out $(BUILD)/cases >/dev/null
 	$(PYTHON) -m tests.edge_cases --out $(BUILD)/cases >/dev/null
 	diff -r -q $(BUILD)/cases tests/cases
-
-# No routed lane exists in continuous integration, so the top simulates
-# the synthesized lane.
-SIGNOFF_CI_ARGS_fenugreek_cdu := -D lane_model=$(LANE_BUILD)/1_synth.v
-
-ci-function-fenugreek_cdu: lane-synth
 
 ci-function-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*.function \
@@ -70,8 +65,8 @@ ci-function-%:
 ci-early-cdu_lane: lane-ci
 	signoff run signoff/cdu_lane.toml --early $(LANE_BUILD)/3_1_global.odb
 
-ci-early-fenugreek_cdu: top-synth lane-synth
-	signoff run signoff/fenugreek_cdu.toml --early $(TOP_BUILD)/1_synth.v $(SIGNOFF_CI_ARGS_fenugreek_cdu)
+ci-early-fenugreek_cdu: top-synth
+	signoff run signoff/fenugreek_cdu.toml --early $(TOP_BUILD)/1_synth.v
 
 # ------------------------------------------------------------------
 # Own checks

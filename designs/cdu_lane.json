@@ -5,6 +5,7 @@
     "rtl/cdu_sram_64x256.sv",
     "rtl/cdu_sram_256x32.sv",
     "rtl/cdu_rotate_pick.sv",
+    "rtl/cdu_entry_cache.sv",
     "rtl/cdu_pair_stack.sv",
     "rtl/cdu_walk.sv",
     "rtl/cdu_mul_pool.sv",

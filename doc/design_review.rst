@@ -119,7 +119,7 @@ S4  Reloading the mesh while a query runs    serious  A write to LOAD_CMD is ref
 =============================
 
 Later changes alter the reviewed design. They are listed below with the reason for each and
-the test or run that covers it. C4 and C8 to C11 are the changes that the RTL freeze of the
+the test or run that covers it. C4 and C8 to C12 are the changes that the RTL freeze of the
 specification, section 10, admits, each with the report, run or failing test that is its reason.
 
 === ============================================ ============================================ ==========================
@@ -128,10 +128,10 @@ ID  Change                                       Reason                         
 C1  The triangle test is the canonical form of   Every decision becomes the sign of a short   model self-check,
     Guigue and Devillers with conservative sign  dot product, which can be rounded towards    workload, coplanar and
     tests on 17-bit rounded normals. It costs up collide and checked against exact            dense runs
-    to 36 products against 30 for the            arithmetic. The interval test compares
-    interval-overlap test, so a general pair     interval ends, which needs divisions or much
-    takes 6 cycles at 6 multipliers and an early wider products to stay conservative.
-    exit 2 or 3 (DS 2.4, 2.6, 4.5).
+    to 36 products against 30 for the interval-  arithmetic. The interval test compares
+    overlap test, so a general pair takes 6      interval ends, which needs divisions or much
+    cycles at 6 multipliers and an early exit 2  wider products to stay conservative.
+    or 3 (DS 2.4, 2.6, 4.5).
 C2  The plane of a posed link triangle is        Posing a link takes 408 products in place of model self-check, workload
     computed from its posed vertices (6          600. The normal follows from the rounded     and range runs
     products) in place of rotating a stored      posed vertices by the same rule as the
@@ -142,13 +142,17 @@ C3  A FETCH_RT_MAX register and the lane status  The bound of 5 cycles is an exi
     port stat_fetch_rt report the environment    measured by the testbench, and the cycles of runs
     fetch round trip (IS 5, 8).                  a lane request and its return cannot be seen
                                                  at the top ports.
-C4  Admitted by the freeze. The top sends each   The reference model predicts 1.61            model.predict with the
-    return's tag one cycle ahead of its data,    node-pair tests per cycle on the workload    change (2.55 at 6
-    the walk tests, pushes and issues the next   (1.50 with the walk as built), against 2.5.  multipliers); workload
-    child in the cycle of the data, and an       A child leaves the lane 9 cycles after its   run figure
-    8-entry cache of returned entries with a     parent, and in 53% of lane cycles the stack
-    2-entry local queue serves repeated entries  is empty while fetches are outstanding
-    (DS 9.3). Stack bound 117 entries.           (DS 9.3). Severity serious.
+C4  Admitted by the freeze. The top sends each   The workload run measured 1.02 node-pair     workload run figure (2.307
+    environment return's tag one cycle ahead of  tests per cycle at commit 91386fa against    at 4 multipliers);
+    its data (env_rsp_next_valid,                2.5. The corrected model (DS 9.3) finds the  model.predict --lane
+    env_rsp_next_tag, from the banks' access     444-cycle transform and the 31-cycle         frozen
+    registers). The walk tests, pushes and       triangle pair as the limits, and C4 alone
+    issues the next child in the cycle of the    worth 0.97 to 1.05. Severity serious.
+    data, an 8-entry cache of returned entries
+    with a 2-entry local queue serves repeated
+    entries, and the pair stack holds 64 entries
+    in registers (DS 4.2, 4.3). Stack bound 117
+    entries.
 C5  The register block captures the read data in The top's first placement missed 938 ps by   registers run; top
     its own register, and the reg_rdata pin      70 ps from the read multiplexer into the     placement
     register loads from it a cycle later, with   reg_rdata and reg_ack pin registers, about
@@ -157,32 +161,122 @@ C6  The return buses carry only bits 212:0 of an A trial global route of the top
     environment entry and 47:0 of a library      by about 100,000 across the bank cluster,
     entry (DS 8.2).                              3,236 nets against 2,430 tracks (run 03).
                                                  Severity serious.
-C7  The top's return checks start three          Gate-level simulation starts from random     gatesim of the lane and
-    cycles after a reset has been seen           states. Before the first reset, and for      the top
-    (assertions only, no logic changes).         three cycles after a short one, the checks
+C7  The top's return checks start three cycles   Gate-level simulation starts from random     gatesim of the lane and
+    after a reset has been seen (assertions      states. Before the first reset, and for      the top
+    only, no logic changes).                     three cycles after a short one, the checks
                                                  compared returns with a random grant
-                                                 history, and every run of the lane's
-                                                 gatesim failed (the reset run after a first
-                                                 fix). Severity minor.
-C8  The triangle tester starts a general pair    The requirements give one triangle pair      tester run (FIGURE
-    every 8 to 4 cycles with 4 to 8 multipliers, every 5 cycles with 6 multipliers, and 8 to  triangle_pair_cycles and
-    so that the product of the pair interval and 4 with 4 to 8. The RTL tester takes about 24 multipliers)
-    ``MULTIPLIERS`` is at most 32 (DS 4.5).      cycles for a general pair (closing note of
-                                                 the first full pass). Severity serious.
-C9  The dispatch decides from registered lane    The worst path of the top at global route    dispatch back-pressure
-    readiness. No decision at the centre depends (run 13) is the enable of the clock gate     run
-    in the same cycle on a lane output (IS 3).   u_dispatch.u_held_gate from lane 3's
-                                                 query_ready, about 500 um away, at -390 ps.
-                                                 Severity serious.
-C10 Each RTL register maps to one netlist        The sign-off rtl check of runs 08 and 11:    sign-off rtl check of
-    register. The tester keeps one copy of each  277 lane registers in u_tester from the      the next netlists
-    operand's sign bit, and the stations keep    duplicated sign-extension bits of the pool
-    one age flag per request kind that synthesis operands, and 311 at the top from
-    cannot merge with another.                   u_station*.env_older and lib_older, have no
-                                                 netlist register of their own. Severity
+                                                 history, and every run of the lane's gatesim
+                                                 failed (the reset run after a first fix).
+                                                 Severity minor.
+C8  The triangle tester runs a general pair in   The requirements give one triangle pair      dense run (FIGURE
+    windows of ceil(36 / MULTIPLIERS) cycles,    every 5 cycles with 6 multipliers, and 8 to  triangle_pair_cycles and
+    with up to three pairs sharing the pool, and 4 with 4 to 8. The RTL tester took 31 cycles multipliers)
+    holds the two environment triangles it       for a general pair at 4 multipliers (model
+    fetched last (DS 4.5).                       measurement, DS 9.3). A general pair costs
+                                                 36 products (C1), so the built tester
+                                                 reaches ceil(36/M) cycles, 36 to 42 times M,
+                                                 and the goal of 32 stays open. Severity
+                                                 serious.
+C9  The dispatch decides from registered lane    The worst path of the top at global route    backpressure run
+    readiness and offers a lane a query only if  (run 13) is the enable of the clock gate
+    its query_ready was high two cycles before   u_dispatch.u_held_gate from lane 3's
+    and it was offered nothing since. The result query_ready, about 500 um away, at -390 ps.
+    merge follows the same rule. No decision at  Severity serious.
+    the centre depends in the same cycle on a
+    lane output (IS 2.1, 3.1).
+C10 Each RTL register maps to one netlist        The sign-off rtl check of runs 08 and 11:    sign-off rtl check of the
+    register. The tester registers coordinates   277 lane registers in u_tester from the      next netlists (not yet
+    at 16 bits and extends the sign after the    duplicated sign-extension bits of the pool   run)
+    register, and the stations keep their        operands, and 311 at the top from
+    arrival-order bits in one packed vector per  u_station*.env_older and lib_older, have no
+    request kind (env_order, lib_order).         netlist register of their own. Severity
                                                  moderate.
-C11 The lane's assertions start three cycles     The top simulated the lane's netlist because lane and top benches
-    after a reset has been seen, as the top's    the lane RTL's checks fire before the first  on the lane RTL
-    do since C7 (assertions only), and the top's reset in a run from a random state (DS 10).
+C11 The lane's assertions start three cycles     The top simulated the lane's netlist because lane and top benches on
+    after a reset has been seen, as the top's do the lane RTL's checks fire before the first  the lane RTL
+    since C7 (assertions only), and the top's    reset in a run from a random state (DS 10).
     bench simulates the lane RTL.                Severity minor.
+C12 The transform poses and computes planes as   The transform took 444 cycles a query        workload run figure
+    continuous product streams with up to 8      against a walk of 242 (model measurement of
+    triangles in flight, and a transformed query commit 91386fa, DS 9.3), so the walk waited
+    waits in a register of its own, so the next  on it. Severity serious.
+    query is taken and posed while the previous
+    walk runs (DS 4.4).
 === ============================================ ============================================ ==========================
+
+3 Review of the changes
+=======================
+
+Changes C4 and C8 to C13 were reviewed in the same way as the first plan,
+given only the requirements, the specification and the change. The
+review worked the walk's loop with returns out of order, the entry cache
+after a reset and a mesh load, the stack bound, the dispatch and merge
+under back-pressure from every lane, the reset length and the tester's
+schedule through the specification. Its findings are listed below. A case
+that it worked without a fault is not listed.
+
+=== ======================================== ======== ======================================== ==========================
+ID  Failing case                             Severity Fix, or reason for none                  Covered by
+=== ======================================== ======== ======================================== ==========================
+N1  A mesh whose boxes all overlap, 10       moderate Open. Replace the derivation, and make   not yet covered: a lane
+    levels deep, with returns delayed by 0            progress independent of the bound: above case with a fully
+    to 20 cycles out of order across banks,           215 entries no fetch and no local-queue  overlapping mesh and
+    fills the stack to 147 to 159 entries             entry while a test is pending, which     random return delays
+    (177 with any return order), against the          holds the stack at or below 316 of its
+    bound of 117 in DS 4.3, because each              320.
+    return leaves three siblings under the
+    next return's pushes. The bound that the
+    no-deadlock argument rests on is
+    therefore unproven.
+N2  DS 4.2 lets a transform node write take  serious  Open. The model gives 2.52 to 2.53 at 6  workload run figure
+    the posed node macro ahead of a held              and 8 multipliers with held pairs ahead
+    pair. The model gives 2.31 to 2.40 at 4           of node writes and 8 library credits,
+    to 8 multipliers for that rule, and the           about 1% above the goal. Not built in
+    workload run measures 2.310 at 4, so 2.5          this revision.
+    is out of reach as specified. The
+    predictions above 2.5 in DS 9.3 rest on
+    a tester at 32 products a pair and a
+    second node-write port, which the
+    requirements' macro list does not allow.
+N3  The data cycle runs from the posed node  moderate Open. To be judged on the lane's timing  lane setup at SS on the
+    macro through the box compares, the               at SS, with SLVT cells on the path or    paths from the node macro
+    choice of the last overlapping child,             the decision moved a cycle later.
+    the fetch or queue decision and the
+    request register, about 1,033 ps at SS
+    with RVT cells against 908 ps by the
+    figures of DS 8.3.
+N4  rst_n falls at the pin in cycle R while  moderate Fixed. query_ready, load_ready and       directed reset probe at
+    load_valid or query_valid is high.                reg_ack are cleared from the pin and are every offset of a load,
+    load_ready and query_ready were still             low from R + 1 (IS 6, DS 8.5).           query and register stream;
+    high in R + 1, so a beat or a query was                                                    the bench's reset run
+    taken in R + 1 and then dropped, while                                                     checks the ports from R +
+    the logic behind the port was already in                                                   2
+    reset.
+N5  A return arrives without its early tag   minor    Reachable only if the top breaks the     lane and top assertions
+    in the cycle in which another return's            rule for env_rsp_next_valid, which the   env_next_ahead
+    early tag arrives. Both need the node             top and the lane assert. The rule is to
+    macro, the early one wins, and the late           be stated in DS 4.2 as a condition of
+    pair is not tested while its reservation          correct answers.
+    is released.
+N6  Two replacement rules that correctness   minor    The RTL keeps both rules. The two        reset_load, dense and
+    needs are not in the specification: a             sentences are to be added to DS 4.2 and  workload runs
+    pair popped in the cycle of an entry-             4.5.
+    cache fill must see the cache after the
+    fill, and the tester must keep a held
+    triangle that a committed pair still
+    needs.
+N7  The tester gives every pair a whole      moderate Open. The figure is read for general     dense run
+    window of ceil(36 / M) cycles, so a               pairs, as DS 4.5 defines it, and stays   (triangle_pair_cycles)
+    stream of early-exit pairs (18 products)          at 36 products times M, against the goal
+    runs at the rate of general pairs. The            of 32.
+    requirement of one pair every 5 cycles
+    at 6 multipliers would fit an average
+    mix of general and early-exit pairs.
+N8  Interface section 1 said every input is  minor    Interface section 1 corrected. The       none (text)
+    seen one cycle after its pin, but                 specification's wording in 4.2, 4.3 and
+    result_ready is used in its own cycle.            9.3 is open.
+    DS 9.3 and 4.2 disagree on when a
+    triangle pair goes to the queue, and DS
+    4.3 does not say that the free slots are
+    counted in the 64-entry register cache.
+=== ======================================== ======== ======================================== ==========================
+

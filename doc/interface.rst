@@ -11,9 +11,14 @@ Fenugreek-CDU interface specification
 
 Every interface is synchronous to ``clk``. A valid/ready transfer takes place
 in a cycle in which both valid and ready are high at the rising edge. A source
-holds valid and its data until the transfer. Every top pin has its register
-next to it, so each input is seen one cycle after the pin and each output
-changes one cycle after the logic decides it.
+holds valid and its data until the transfer. Every output is driven from a
+register next to its pin, so it changes one cycle after the logic decides it.
+The query, load and register inputs go to registers next to their pins, and
+the logic behind them sees each one cycle after the pin. Three inputs act in
+their own cycle. The result merge uses ``result_ready`` to decide whether the
+result shown leaves (section 3.1). ``rst_n`` enters the reset pipeline and
+also clears ``query_ready``, ``load_ready`` and ``reg_ack`` (section 6).
+``scan_en`` drives the scan multiplexers and the clock-gate test enables.
 
 The top-level ports are listed below.
 
@@ -59,9 +64,40 @@ Bits       Field
 255:216    zero
 ========== ======================================================
 
-``query_ready`` is high only while the ENV_VALID bit is set, the reset and
-its pipeline are over, and a lane or the dispatch register can take a query.
-A query is given to a free lane. Which lane takes it is free.
+``query_ready`` is high only while the ENV_VALID bit is set and the reset and
+its pipeline are over. At most one query accepted at the port waits in the
+block for a lane, and ``query_ready`` is low while it waits. A query offered
+while every lane is busy therefore stays at the port, with ``query_valid``
+high, until a lane frees. With no query waiting and no lane known to be free,
+``query_ready`` is high in every other cycle. Which lane takes a query, and
+the order in which queries enter the lanes, is free.
+
+2.1 Dispatch
+------------
+
+The dispatch never decides from a lane output in the cycle in which it
+arrives. It keeps a one-cycle-old copy of each lane's ``query_ready`` in its
+own register and offers a query (``query_valid`` at the lane) to at most one
+lane a cycle. The conditions for an offer to lane L in cycle N are listed
+below. The decision is made in cycle N - 1 and registered.
+
+========== ================================================================
+Condition  Rule
+========== ================================================================
+ready      L's ``query_ready`` was high in cycle N - 2
+spacing    L was offered nothing in cycles N - 2 and N - 1
+order      L comes first among the lanes that meet both rules above, in
+           rotating order after the lane chosen last
+========== ================================================================
+
+A lane's ``query_ready`` stays high until a query is transferred (section 8),
+so a lane that meets the first two rules is still ready in cycle N. Every
+offer is therefore taken in its own cycle, no query is offered twice and none
+is lost. The query moves from the pin register to the broadcast register with
+the decision, so a query taken at the port in cycle N reaches a lane in cycle
+N + 2 at the earliest. ``query_ready`` is raised for the next cycle only if
+the pin register will then be empty, or if a lane other than the one chosen
+now meets the first two rules in that cycle.
 
 3 Result
 ========
@@ -83,11 +119,28 @@ Bits       Field
 ========== ======================================================
 
 A query with a missing link is answered free with status bit 18, the hit
-fields 0 and 0 node-pair tests, and is not walked. An out-of-range query is answered collide with bit 17, the hit fields
-0 and 0 node-pair tests. A query that collides reports the first hit that its
-lane found. Any pair that the reference model counts as a hit may be reported.
-For a free answer the node-pair count is exact. For a collide answer it
-depends on the order of the returns.
+fields 0 and 0 node-pair tests, and is not walked. An out-of-range query is
+answered collide with bit 17, the hit fields 0 and 0 node-pair tests. A query
+that collides reports the first hit that its lane found. Any pair that the
+reference model counts as a hit may be reported. For a free answer the
+node-pair count is exact. For a collide answer it depends on the order of the
+returns.
+
+3.1 Result merge
+----------------
+
+The merge keeps a one-cycle-old copy of each lane's ``result_valid`` and asks
+lane L for its result in cycle N only if L's ``result_valid`` was high in cycle
+N - 2 and L was asked in neither cycle N - 2 nor N - 1. A lane holds
+``result_valid`` high until its result is taken, so every ask takes a result
+in its own cycle. The lanes meeting the rule are asked one a cycle, in
+rotating order after the lane asked last, and a lane is asked only while the
+result port's output and skid registers can take its result.
+
+``result_valid`` at the port is registered. ``result_ready`` is used in its own
+cycle: a result leaves in every cycle in which both are high, and the next
+result, if one waits in the skid register, is shown in the next cycle. A
+result shown is held unchanged until it is taken.
 
 4 Mesh load
 ===========
@@ -98,8 +151,9 @@ starting at the base entry.
 
 ``load_ready`` is high only while a load is active, beats remain, the reset
 and its pipeline are over, ENV_VALID is clear and no accepted query is still
-unanswered. A write to LOAD_CMD while ENV_VALID is set or a query is
-unanswered is refused: the load does not start and STATUS bit 3 is set.
+unanswered. A write to LOAD_CMD while ENV_VALID is set, a query is unanswered
+or a load is active (STATUS bit 0) is refused: the new load does not start,
+a load under way goes on unchanged, and STATUS bit 3 is set.
 Software therefore clears ENV_VALID, waits for the answers, loads, and sets
 ENV_VALID again. A query never sees a mesh that changes under it.
 
@@ -113,6 +167,14 @@ requester then lowers ``reg_req``, and the block lowers ``reg_ack``. The next
 request may start once ``reg_ack`` is low. ``reg_ack`` is low while the reset
 and its pipeline are active. A write to a read-only or unmapped address is
 acknowledged and has no effect. A read of an unmapped address returns 0.
+
+``reg_ack`` rises in the third cycle after the first cycle in which ``reg_req``
+is high at the pin, and falls in the second cycle after the first cycle in
+which ``reg_req`` is low. The access takes place in the cycle after
+``reg_req`` is first high at the pin, so a read returns the counters as they
+stood in that cycle. An event at a port (a query or a result transferred) is
+counted in QUERIES or RESULTS in the third cycle after it. A read whose
+``reg_req`` rises in cycle N therefore counts the transfers up to cycle N - 2.
 
 The registers are listed below. Addresses are word addresses.
 
@@ -149,44 +211,111 @@ A base entry plus beat count beyond the memory's size wraps inside the memory
 6 Reset
 =======
 
-``rst_n`` low for at least 16 cycles resets the block. A reset ends any load
-in progress, clears ENV_VALID and every counter and register, drops every
-query in flight without a result, and keeps the SRAM contents. While the reset
-or its pipeline is active, ``query_ready``, ``load_ready``, ``reg_ack`` and
-``result_valid`` are low. The first cycle in which the block can accept a
-transfer is the fifth after ``rst_n`` is seen high at the pin register.
+``rst_n`` low for at least 16 cycles resets the block (the design
+specification, section 8.5, derives the length). The reset clears every
+control register of the top and of the lanes: the port handshakes, dispatch,
+result merge, request stations, match, bank pipelines, the count of beats
+still owed, CTRL, LOAD_CMD, ENV_ROOT, LINK_PRESENT and every counter. Every query
+in flight is dropped without a result, and a load in progress ends. The
+contents of every SRAM are kept, so a mesh whose load was cut must be loaded
+again before ENV_VALID is set.
+
+The handshakes that accept a transfer (``query_ready``, ``load_ready`` and
+``reg_ack``) are cleared by ``rst_n`` at the pin itself, so no port takes a
+query, a beat or an access that the reset would then drop. ``result_valid``
+only offers a result and is cleared from the first reset stage, one cycle
+later. Every handshake output stays low until the reset pipeline is over.
+
+The behaviour at each port is listed below. Cycle R is the first cycle in
+which ``rst_n`` is low at the pin, and cycle E the first in which it is high
+again.
+
+=============== ===================================================================
+Port            Behaviour at the reset
+=============== ===================================================================
+query           ``query_ready`` is low from cycle R + 1, so the last query can be
+                taken in cycle R. A query taken in cycle R or before and not
+                answered by cycle R + 1 is dropped without a result.
+result          ``result_valid`` is low from cycle R + 2. A result taken in cycle
+                R + 1 or before counts as delivered, and results not yet taken
+                are dropped.
+mesh load       ``load_ready`` is low from cycle R + 1. Every beat taken, the last
+                in cycle R, is written.
+register        ``reg_ack`` is low from cycle R + 1. An access acknowledged in
+                cycle R or before is complete, and one not acknowledged by then
+                gets no acknowledge. Registers written before the reset return
+                to their reset values.
+after release   The first register access takes place in cycle E + 5, and
+                ``query_ready`` can first be high in cycle E + 6 if that access
+                sets ENV_VALID.
+stale request   ``reg_req`` high at the pin in cycle E belongs to a cut access and
+                is not served until it has been low for a cycle. A ``reg_req``
+                that rises in cycle E + 1 or later is served.
+=============== ===================================================================
 
 7 Ordering and conflicts
 ========================
 
-Where requests meet on one address or resource, the outcome is as follows.
+Where requests meet on one address or resource, the outcome is as listed
+below.
 
-=============================================== ==================================================
-Case                                            Outcome
-=============================================== ==================================================
-two lanes fetch from one bank in one cycle      one is granted, the other waits in its station;
-                                                the order between lanes is free; both get their
-                                                data
-a lane has requests for two banks               at most one is granted a cycle, any waiting entry
-                                                can be taken first, data returns by tag
-a load write and a lane read at one bank        cannot meet: loads are refused while queries run
-four lanes have results in one cycle            one result a cycle leaves the port; the order is
-                                                free; none is lost
-register write during a load                    takes effect; a write to LOAD_CMD during a load
-                                                is refused (STATUS bit 3); ENV_VALID may not be
-                                                set by software until the load ends, or queries
-                                                see a partial mesh
-register write during a query                   ENV_ROOT and LINK_PRESENT are read when a lane
-                                                takes a query, so a change applies to later
-                                                queries; clearing ENV_VALID stops new queries
-                                                only
-reset during a query, load or register access   the transfer in progress is dropped, no result
-                                                or acknowledge follows, see section 6
-a hit with fetches in flight                    returns of the finished query are discarded by
-                                                tag; the next query is never answered from them
-two library requests of one lane                returns may come in any order, each with its
-                                                entry offset
-=============================================== ==================================================
+======================================== ==========================================================
+Case                                     Outcome
+======================================== ==========================================================
+two lanes fetch from one bank            one lane is granted per bank and cycle. The bank is
+                                         offered to the first asking lane in its own rotating lane
+                                         order, which moves every 8 cycles. A lane offered several
+                                         banks takes one, in a rotating bank order that moves every
+                                         cycle, and a bank whose offer is not taken is idle in that
+                                         cycle. The other request waits in its station. The oldest
+                                         waiting request of a lane for one bank is granted within
+                                         32 cycles, whatever the other lanes ask, unless a load
+                                         write takes the bank. Both get their data, 3 cycles after
+                                         their grant. The order between lanes is free.
+one lane, several requests for one bank  granted in the order in which they entered the station
+one lane, requests for several banks     at most one is granted a cycle, in a free order, and the
+                                         data returns by tag
+two lanes fetch from one library bank    each library bank grants one lane a cycle, in a rotating
+                                         lane order that moves every cycle, so the oldest waiting
+                                         request of a lane for one library bank is granted within 4
+                                         cycles. A lane can be granted both library banks in one
+                                         cycle. Returns come in any order, each with its entry
+                                         offset.
+load write and lane fetch at one bank    the write has the bank. No lane is granted that bank in
+                                         the cycle after the beat is taken at the port, and the
+                                         fetch is granted later and reads the entry as written.
+                                         Only fetches of an answered query (whose data the lane
+                                         discards) can meet a write, because a load runs only while
+                                         ENV_VALID is clear and no query is unanswered.
+LOAD_CMD while a load is under way       refused: the load under way goes on unchanged and STATUS
+                                         bit 3 is set
+register write and read of one register  never in one cycle, because the port serves one access at
+                                         a time. A read after a write returns the written value. A
+                                         write of FETCH_RT_MAX clears it and wins over a round trip
+                                         reported in the same cycle.
+register write during a query            ENV_ROOT and LINK_PRESENT are read when a lane takes its
+                                         query. A query taken at the port in or after the first
+                                         cycle of the write's ``reg_ack`` uses the new value, and
+                                         one taken earlier may use either value. A write of CTRL
+                                         takes effect at the query and load ports in the cycle
+                                         after the access, and clearing ENV_VALID stops new queries
+                                         only.
+register write during a load             takes effect. ENV_VALID must not be set by software until
+                                         the load ends, or queries see a partial mesh.
+query offered while every lane is busy   the block takes one query and then holds ``query_ready``
+                                         low until that query is offered to a lane (section 2.1).
+                                         No query is lost or taken twice.
+results of several lanes in one cycle    one result a cycle at most enters the result port, in
+                                         rotating lane order. The others wait in their lanes. The
+                                         order is free and none is lost.
+hit with fetches in flight               returns of the finished query are discarded by tag, and
+                                         the next query is never answered from them
+reset during any of these                every waiting or granted fetch, waiting query, held result
+                                         and load beat is cleared as in section 6. No fetch issued
+                                         before the reset returns to a lane after it, because the
+                                         stations, the match and the bank pipelines are cleared and
+                                         not drained.
+======================================== ==========================================================
 
 8 Lane ports
 ============
@@ -212,6 +341,8 @@ env_req_valid          out   1      environment fetch
 env_req_addr           out   11     bit 10: 0 node pair, 1 triangle; bits 9:0 entry
 env_req_tag            out   4      tag
 env_req_credit         in    1      one station credit returned
+env_rsp_next_valid     in    1      environment data follows in the next cycle
+env_rsp_next_tag       in    4      the tag that comes with it
 env_rsp_valid          in    1      environment data
 env_rsp_tag            in    4      its tag
 env_rsp_data           in    256    its entry
@@ -235,3 +366,23 @@ stat_fetch_rt          out   6      its round trip, from the cycle of its reques
 
 A lane issues no request without a credit. It has 8 environment and 4 library
 credits after reset.
+
+``env_rsp_next_valid`` is high in a cycle exactly when ``env_rsp_valid`` is
+high in the next cycle, and ``env_rsp_next_tag`` then equals the
+``env_rsp_tag`` of that cycle. The lane uses them to read the posed link node
+one cycle ahead of the data.
+
+The dispatch and the result merge rely on the two lane handshake rules listed
+below. Each holds from the third cycle after the lane's reset ends, and each
+is checked by an assertion at the top.
+
+=================== ==============================================================
+Signal              Rule
+=================== ==============================================================
+``query_ready``     a register that does not depend on ``query_valid`` in the same
+                    cycle. Once high, it stays high until a query is transferred,
+                    and it is low in the cycle after a transfer.
+``result_valid``    a register. Once high, it stays high with ``result_data``
+                    unchanged until the result is transferred, and it is low in
+                    the cycle after a transfer.
+=================== ==============================================================

@@ -360,11 +360,28 @@ Bits        Field
 4:0         link node or link triangle
 =========== ==========================================
 
-A query starts with the node pair (ENV_ROOT, 0). A popped node pair fetches its
-environment entry, and when the data returns, the link entry of the walked
-half is read from the posed node macro. The four box tests of child ``i`` of
-the environment entry against child ``j`` of the link node then decide the
-pushes. With ``E`` the entry's leaf bit and ``L`` true for link nodes 15..30:
+A query starts with the node pair (ENV_ROOT, 0) on the stack. In every cycle
+one pair leaves the top of the stack. A triangle pair goes to the triangle
+queue (4 entries). A node pair whose environment entry is held in the entry
+cache, or is being fetched, goes to the local queue (4 entries). Any other node
+pair is fetched, and its tag records the entry and the link node. When the
+local queue is full, a pair whose entry is held stays on the stack until the
+queue has room, because fetching the entry again would cost a crossbar grant,
+and a pair whose entry is being fetched is fetched again. A pair can enter
+the queue in the cycle in which a held pair leaves it. The oldest held pair of
+the queue is tested first, and the pairs behind it keep their order.
+
+The top sends the tag of each return one cycle ahead of its data
+(``env_rsp_next_valid``, ``env_rsp_next_tag``). The lane registers it and, in
+the next cycle, reads the link node of the walked half from the posed node
+macro. In the cycle in which the environment data is in the lane's input
+register, the four box tests of child ``i`` of the environment entry against
+child ``j`` of the link node are made and the overlapping child pairs are
+pushed. The pop of that cycle takes the last of them, so the fetch of a child
+leaves the lane's request register in the cycle after its parent's data
+arrived, six cycles after the parent's request without contention. With
+``E`` the entry's leaf bit and ``L`` true for link nodes 15..30, the pushes are
+as follows.
 
 =============== ========================================================================
 Case            Pushed
@@ -376,57 +393,120 @@ E, L            triangle pair (child i, 2l+1+j-31) for each overlapping (i, j)
 =============== ========================================================================
 
 Pushes within one cycle are made in order of ``(i, j)``: (0,0), (0,1), (1,0),
-(1,1), so that the last one is popped first. A triangle pair goes to the
-triangle queue (4 entries) when it has room, and otherwise onto the stack. A
-triangle pair popped from the stack goes to the triangle queue.
+(1,1), so that the last one is popped first. A pair of the local queue is
+tested in a cycle without a return, from the held copy of its entry, with its
+link node read in the cycle before. A pair that waits on a fetch becomes held
+when that fetch returns. A posed node write of the transform takes the macro
+ahead of a held pair, and a return always takes it first.
 
-The walk ends free when the stack, the triangle queue and the tester are empty
-and no node fetch is outstanding. It ends collide at the first hit. Each node
-pair whose environment data returns counts as one node-pair test.
+The entry cache holds the 6 environment node-pair entries (bits 212:0) that
+returned last. Every return of the running walk fills it, and an entry that is
+already held is written in place. The oldest entry that no pair of the local
+queue or of the test stage uses is replaced. These pairs use at most 4 entries,
+so a return always finds an entry to replace, and the lane asserts this
+(``victim_unpinned``). The cache is cleared at reset, at the start of every
+walk and at a hit, and only returns of the running walk fill it. Its contents
+therefore come from fetches of the running query, which cannot meet a mesh
+load, because LOAD_CMD is refused while any query is unanswered (interface
+specification, section 4).
 
-The box-test stage never stalls. A node fetch is issued only while four stack
-slots are free for each node fetch outstanding, itself included. Of the 16
-tags and 8 station credits, one tag and one credit are kept for the triangle
-tester, which has at most one fetch outstanding. Tags are freed only when their
-data returns. At a hit, the tags still outstanding are marked to be discarded,
-and the stack, the triangle queue and the tester are flushed. The transform is
-not.
+A return whose tag did not arrive one cycle ahead is late. Its link node is
+read in its data cycle and it is tested in the next cycle from a delayed copy
+of the data, so a walk with ``env_rsp_next_valid`` held low is correct and one
+cycle slower at each level. The lane checks that ``env_rsp_valid`` in a cycle
+equals ``env_rsp_next_valid`` in the cycle before, with the tag.
 
-The triangle tester has at most one environment fetch outstanding, so it
-starts at most one triangle pair every 6 cycles, whatever ``MULTIPLIERS`` is.
-A node pair pushed by a box test can be issued at the earliest three cycles
-after its parent's data reaches the lane's input register, so a child leaves
-the lane's request register at the earliest 9 cycles after its parent.
+The walk ends free when the stack, the local queue, the test stage, the
+triangle queue and the tester are empty and no node fetch of the walk is
+outstanding. It ends collide at the first hit. Each node pair tested, from a
+return or from the cache, counts as one node-pair test.
+
+The box-test stage never stalls. A test is pending for each node fetch of the
+walk that is outstanding, each pair of the local queue, and a late or held
+pair in the test stage. A fetch or an entry to the local queue is made only
+while the stack has four free slots for each pending test, the new one
+included. Of the 16 tags and 8 station credits, one tag and one credit are kept
+for the triangle tester, which has at most one fetch outstanding. Tags are
+freed only when their data returns. At a hit, the tags still outstanding are
+marked to be discarded, and the stack, both queues, the test stage and the
+entry cache are flushed. The transform is not.
 
 4.3 Stack depth
 ---------------
 
 The environment hierarchy is at most 10 levels deep, since it holds at most
-1024 triangles, and the link hierarchy is 5 levels deep. A pop descends at least
-one of the two, so a path from the root is at most 15 pops long. Each pop leaves
-at most three siblings on the stack, and each of the at most 15 outstanding node
-fetches can add four entries when it returns. The stack therefore never holds
-more than 15*3 + 15*4 + 4 = 109 entries, against its 256 spill entries and its
-register cache. The reservation rule can therefore always issue the fetch of
-the top node pair, and the walk cannot stop with a node pair on the stack that
-it may not fetch.
+1024 triangles, and the link hierarchy is 5 levels deep. A pop descends at
+least one of the two, so a path from the root is at most 15 pops long, and each
+pop leaves at most three siblings on the stack. Each of the at most 15 node
+fetches outstanding and the 4 pairs of the local queue can add four entries
+when tested, and a late or held pair in the test stage four more. The stack
+therefore never holds more than 15*3 + 19*4 + 4 = 125 entries, when its
+returns come back in order. Out-of-order returns across banks can leave more
+siblings under later pushes, so this bound is not proved (review finding N1).
+
+The stack keeps its top in a 64-entry register cache of four banks, taken by
+the low two bits of the slot, so the up to four pushes of a cycle, which go to
+consecutive slots, each write a different bank. Entries spill to the
+256-entry SRAM, one a cycle, while the cache holds more than 8, and are filled
+back while it holds fewer than 4. A fill takes only a slot that no pending test
+has reserved. The capacity of 320 entries is above the bound, so the
+reservation rule can always make the fetch of the top node pair, and the walk
+cannot stop with a node pair on the stack that it may not fetch.
 
 4.4 Transform
 -------------
 
-When a query is taken, the transform reads the link's 24 vertices, poses them,
-then reads the 32 triangles, computes each plane, writes each posed triangle,
-and refits the 31 node entries bottom-up. It writes only the half that the
-walk does not use, and only in cycles in which the walk or the tester does not
-read that macro. The library returns carry the entry's offset (6 bits), so the
-lane places each word whatever the order of return. The transform uses the
-multiplier pool in cycles that the tester leaves free.
+When a query is taken, the transform reads the link's 24 vertices and then its
+32 triangle words, with 4 library credits. The library returns carry the
+entry's offset (6 bits), so the lane places each word whatever the order of
+return. The transform uses the multiplier pool in cycles that the tester
+leaves free, and writes only the half of the posed macros that the walk does
+not use.
 
-A lane holds one query in walk and one in transform. The halves swap when the
-walk has ended and the next transform is complete.
+The 216 posing products are issued as one stream of ``MULTIPLIERS`` products a
+cycle, so a cycle can end one vertex and begin the next, and each posed vertex
+replaces its library word. Once all vertices are posed, the 192 plane
+products are issued as a second stream in the same way. Two triangles have
+their corners loaded at a time, so a cycle that ends one triangle can begin
+the next, and at most one triangle ends in a cycle because the rounding of
+the normal takes one triangle a cycle. Up to 8 triangles are held between
+selection and the write of their posed triangle word, each with its normal
+only. The corners of the next triangle to be written are read again from the
+posed vertices one cycle ahead of its write, since these do not change until
+the transform ends. The leaf boxes are taken from the corner registers in the
+cycle after selection and wait in an 8-entry queue for the refit. Posing and
+selection share two of the vertex store's read ports, and each pose product is
+kept at 32 bits, because both of its factors have 16 bits. The refit takes the leaves in order.
+A left child waits for its sibling, and a right child writes its parent's node
+entry and carries the union one level up, so the 31 node entries are written
+as they complete. Posed triangle writes use
+cycles in which the tester does not read the triangle macro, and node writes
+cycles in which the walk does not read the node macro.
 
-4.5 Product budget
-------------------
+The pool time of a transform is listed below. The node writes also need about
+31 cycles without a walk read of the node macro, which sets the length when
+the walk reads that macro in most cycles.
+
+=============== =========== =========== ===========
+Work            4 mult.     6 mult.     8 mult.
+=============== =========== =========== ===========
+pose            54          36          27
+planes          48          32          32
+total           102         68          59
+=============== =========== =========== ===========
+
+A lane holds one query in walk, one transformed query that waits for the
+walk, and one in transform. A transformed query leaves the transform slot at
+once, so the lane takes the next query and poses it while the previous walk
+runs. Its planes and writes start only when the waiting query has started its
+walk, because until then the free half holds that query's posed link. The
+halves swap when the walk has ended and a transformed query waits.
+
+4.5 Triangle tester schedule
+----------------------------
+
+The products of each kind of work are listed below. ``M`` is ``MULTIPLIERS``
+and ``W`` the tester window of ceil(36/M) cycles.
 
 ================================= =============== ==============
 Work                              Products        Cycles at 6
@@ -434,14 +514,92 @@ Work                              Products        Cycles at 6
 pose 24 vertices                  216             36
 planes of 32 triangles            192             32
 triangle pair, general            36              6
-triangle pair, early exit         18              3
-triangle pair, coplanar           36 more         6 more
+triangle pair, early exit         18              6
+triangle pair, coplanar           36 more         12 more
 ================================= =============== ==============
 
-The tester issues the products of steps 1 and 2 together, so a pair that
-exits early holds the pool for ceil(18/M) cycles. It takes the next pair and
-issues its fetch while it tests the current one, and it still has at most
-one fetch outstanding. A flush drops both pairs.
+The tester runs a fixed schedule in windows of ``W`` cycles. A window offers
+``W*M`` product slots, numbered from lane 0 of its first cycle. Slots 0 to 17
+carry the sides of steps 1 and 2, slots 18 to 23 the first cross product of
+step 6, slots 24 to 26 its dot, slots 27 to 32 the second cross product and
+slots 33 to 35 its dot. Any further slots stay idle. A pair enters stage 0 at
+the start of a window and moves one stage on at the end of every window, and
+one pair can enter in every window. It issues its sides in stage 0, its cross
+products in the first stage in which its vertices are in canonical order,
+and its dots in the first stage in which both rounded normals are ready. One cycle can
+therefore carry the products of up to three pairs, and lanes that belong to
+an empty stage or to a pair that has ended are idle.
+
+A product returns three cycles after its slot, because the operands are
+selected and subtracted in the cycle of the slot. Only the signs of a sum of
+three products, or of an orientation compare, are registered, in the cycle in
+which its last product returns. A sum whose products return in two cycles
+keeps its partial sum until then, and the first product of a compare or of a
+cross product component is held likewise. The sides are decided in the cycle
+after the last side product returns, and the vertices are put in canonical
+order one cycle after that. A rounded normal is ready four cycles after the
+last slot of its cross product. The resulting schedule is given below, in
+cycles from the start of a pair.
+
+===== ===== ======= ============== ============ ========== ============== ======
+M     W     W*M     sides decided  cross stage  dot stage  pair decided   stages
+===== ===== ======= ============== ============ ========== ============== ======
+4     9     36      8              1            2          30             4
+5     8     40      7              1            2          27             4
+6     6     36      6              1            2          21             4
+7     6     42      6              1            2          21             4
+8     5     40      6              2            3          23             5
+===== ===== ======= ============== ============ ========== ============== ======
+
+A pair that ends after its sides still holds its window, so the tester
+starts at most one pair every ``W`` cycles whatever the mix of pairs. A pair
+whose six signs are all 0 goes to a two-entry replay queue, which is served
+ahead of the walk's pairs. It is read again and runs the coplanar branch in
+two consecutive windows in stage 0, ``o1`` in the first and ``o2`` in the
+second, and it is decided at the sides time of the second.
+
+The tester holds the two environment triangles that it fetched last, and a
+pair whose environment triangle is held needs no fetch. It fetches for the
+oldest waiting pair, or else for the pair behind it, with at most one fetch
+outstanding. A pair is committed three cycles before a window starts if its
+environment triangle is held. Its posed link triangle is read in the next
+cycle, and both are loaded into stage 0 in the last cycle of the window. The
+held triangles are dropped at a flush and whenever the tester is idle, because
+a new mesh can be loaded between two queries. A flush also empties both
+queues and every stage, and a fetch in flight is discarded on return.
+
+The tester rate is the mean number of cycles between the starts of
+back-to-back general triangle pairs on one lane. A general pair reaches step 6
+with no sign 0 and takes both tests of ``CHECK_MIN_MAX``. Two pairs are back
+to back when the second is waiting, with its environment triangle held, when
+the first starts. A pair starts in the first cycle of its window in stage 0,
+which inside ``u_tester`` is a cycle with ``cycle[0]`` and ``stage_valid[0]``
+high and ``stage_mode[0]`` at ``MODE_SIDES``. Every general pair is decided a
+fixed number of cycles after its start (the table above) and pulses
+``tri_done``, and ``stat_tri_test`` follows one cycle later. The intervals
+between the ``stat_tri_test`` pulses of back-to-back general pairs therefore
+equal the intervals between their starts, and the rate can be taken from
+``TRI_TESTS`` and ``CYCLES`` on a case in which every pair is general. The
+expected rate is ``W`` cycles, as listed below with the rate measured by the
+testbench's ``general_pairs`` case.
+
+===== =============== ============= ==========
+M     Expected rate   Measured      Rate * M
+===== =============== ============= ==========
+4     9               9.005         36
+5     8               8.003         40
+6     6               6.013         36
+7     6               6.013         42
+8     5               5.323         40
+===== =============== ============= ==========
+
+The lane's goal of a rate times ``M`` of at most 32 is not met for any ``M``.
+A general pair takes 36 products (section 2.6), so no schedule on ``M``
+multipliers starts one in fewer than 36/M cycles on average. A pair whose
+environment triangle is not held waits for its fetch, whose round trip is
+about 7 cycles (section 5.1), so pairs with a new environment triangle each
+are limited to one per fetch when ``W`` is shorter. This is seen at 8
+multipliers.
 
 4.6 Unit interfaces
 -------------------
@@ -477,8 +635,12 @@ walk_half                              1       query unit  half of the posed mac
 xf_start                               1       query unit  start a transform
 xf_rotation, xf_translation            144,48  query unit  the query's pose, held while xf_busy
 xf_link, xf_half                       3, 1    query unit  link number, half to write
+xf_half_free                           1       query unit  the half to write holds no waiting query
 xf_busy, xf_out_of_range               1, 1    transform   running; some posed vertex out of range
-pnode_wr_en, pnode_wr_row, _data       1,6,256 transform   posed node write request
+node_rd_en, node_rd_row                1, 6    walk        posed node read, data next cycle
+node_rd_data                           256     macro       read data
+pnode_wr_en, pnode_wr_row, _data       1,6,256 transform   posed node write request, also seen by the
+                                                           walk
 pnode_wr_grant                         1       lane        the walk does not read the node macro
 ptri_wr_en, ptri_wr_row, _data         1,6,256 transform   posed triangle write request
 ptri_wr_grant                          1       lane        the tester does not read the triangle macro
@@ -504,14 +666,54 @@ Cycle   From                            To                               Work
 ======= =============================== ================================ ==============================================
 
 Each lane has an 8-entry request station at the top and 8 credits. A credit
-goes back to the lane (``env_req_credit``) in the cycle in which its entry is
-granted. Any waiting entry can be matched. Returns can come back out of order
-under contention, and the lane matches them by tag. A load write takes its
-bank for one cycle, and no lane is granted that bank in that cycle.
+goes back to the lane (``env_req_credit``) in the cycle after its entry is
+granted. The oldest waiting entry for each bank can be matched, so entries for
+different banks pass each other. Returns can come back out of order under
+contention, and the lane matches them by tag. A load write takes its bank for
+one cycle, and no lane is granted that bank in that cycle.
+
+Each return's valid and tag also reach the lane one cycle ahead of its data,
+on ``env_rsp_next_valid`` and ``env_rsp_next_tag``. They are taken from the
+bank's access register, the stage before the read register, and cross to the
+lane in cycle 4, beside the SRAM access, through an AND-OR select and a wire
+like those of the data in cycle 5. They add no cycle to the fetch. The
+read-select register has no reset of its own and follows the access register,
+which the reset clears, so ``env_rsp_valid`` in cycle N + 1 equals
+``env_rsp_next_valid`` in cycle N through a reset as well. A reset term on the
+early select would put the reset tree into a path that crosses the strip.
 
 The library path is the same pipeline with a 4-entry station and 4 credits
 per lane, one match and one return bus for each library bank, broadcast to all
 four lanes with a one-hot valid and the entry's 6-bit offset.
+
+5.2 Dispatch and result merge
+-----------------------------
+
+No decision at the centre uses a lane output in the cycle in which it
+arrives. The dispatch samples each lane's ``query_ready`` in a register at the
+centre and offers a query to a lane only if that lane was ready two cycles
+before and was offered nothing since. A lane's ``query_ready`` stays high
+until a transfer, so every offer is taken in its own cycle. The result merge
+samples each lane's ``result_valid`` in the same way and asks a lane for its
+result only if that lane was valid two cycles before and was not asked since,
+so every ask takes a result and the ask register alone marks the transfer.
+Both rules are stated at the ports in the interface specification, sections
+2.1 and 3.1. Each costs one cycle of latency a query or a result, which is
+small against a walk of some hundred cycles.
+
+The centre paths that still start at a far lane's output are listed below.
+Neither makes a decision, and a register on either would add a cycle to the
+fetch round trip or to the result path.
+
+============================ ================================ ==========================================
+Lane outputs                 Centre registers                 Logic between them
+============================ ================================ ==========================================
+``env_req_*``, ``lib_req_*`` station entries                  one AND gate of the request valid with the
+                                                              free-entry select, in fetch cycle 1
+                                                              (section 8.3)
+``result_data``              result output and skid registers AND-OR select by the merge's own ask
+                                                              register
+============================ ================================ ==========================================
 
 6 Clocks, reset and test
 ========================
@@ -528,9 +730,9 @@ shift  10 ns        1        scan shift at 100 MHz
 The reset ``rst_n`` is synchronous and active low. It is registered twice next
 to its west-edge pin, once more in the top near each lane, and once inside each
 lane, so the lane's logic sees it four cycles after the pin. The minimum reset
-length is 16 cycles, which covers the four-stage reset pipeline, the eight
-cycles needed to drain the longest fetch pipeline and station, and margin. The
-SRAM contents are kept across a reset.
+length is 16 cycles, which covers the four-stage reset pipeline with 13
+cycles of margin, because the reset clears the fetch pipeline rather than
+draining it (section 8.5). The SRAM contents are kept across a reset.
 
 Every flip-flop is scanned. Each lane has 4 chains and the top 4 of its own,
 so the top has 20 chains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
@@ -748,8 +950,8 @@ same floorplan rule as in the flow (a site count of 4 modulo 8).
 
    strip height   107 x 2.16                             =    231.12 um
    lane core      24,831 / (231.12 - 2.16) = 108.45 um  ->   2,012 sites
-   lane outline   2,012 x 0.054 + 2.16                   =    110.81 um
-   strip width    480 + 4 x 110.81                       =    923.24 um
+   lane outline   2,012 x 0.054 + 2.16                   =   110.808 um
+   strip width    480 + 4 x 110.808, rounded up           =    923.24 um
    ratio          923.24 / 231.12                        =      3.99
    die area       923.24 x 231.12                        =  213,379 um²
 
@@ -903,24 +1105,60 @@ status ports are registered at both ends and use little of either budget.
 8.5 Reset length
 ----------------
 
-The minimum reset length of 16 cycles is made up as listed below. It is long
-enough for any fetch that a lane issued before the reset reached it to come
-back while that lane is still in reset. The bound holds whether the stages of
-the top are cleared by the reset or emptied by the pipeline.
+The reset clears the pipelines of the top and of the lanes. It does not wait
+for them to drain. It clears every control register in the first cycle of
+the reset at its stage: the port handshake registers, the dispatch and merge
+registers, the station valid bits and credits, the match turn, the grant and
+access registers of every bank, the load count, CTRL, LOAD_CMD, ENV_ROOT,
+LINK_PRESENT, the counters and every control register inside the lanes. The
+read-select registers of the banks follow the access registers one cycle
+later (section 5.1). The reset keeps the SRAM contents and the data registers
+that have no reset (pin data, station addresses and tags, grant rows, read
+data, result data), which are used only behind a valid bit that the reset
+clears.
 
-========================================================== ======
-Contribution                                               Cycles
-========================================================== ======
-reset pipeline from the pin to the lane's logic            4
-fetch from the lane request register to the station        1
-wait at one bank behind the three other lanes              3
-grant register, SRAM, read register and return to the lane 4
-margin                                                     4
-total                                                      16
-========================================================== ======
+The reset reaches each stage as listed below, where R is the first cycle in
+which ``rst_n`` is low at the pin and L is the number of cycles for which it
+stays low.
 
-The wait of 3 cycles assumes that the match serves in turn the lanes waiting
-for one bank.
+================================================ ==================================
+Stage                                            In reset in cycles
+================================================ ==================================
+accepting handshakes (query_ready, load_ready,   R + 1 to R + L, cleared from the
+reg_ack)                                         pin
+pin register and result_valid                    R + 1 to R + L
+top logic                                        R + 2 to R + L + 1
+lane reset copy at the top                       R + 3 to R + L + 2
+lane logic                                       R + 4 to R + L + 3
+================================================ ==================================
+
+A lane's outputs keep their values from before the reset up to cycle R + 4,
+and the top captures them at the end of that cycle. The top must therefore
+still be in reset in cycle R + 4, so that a request, result or event sent by
+a lane in its last cycles before its own reset is dropped (R + L + 1 >= R + 4).
+The same condition makes the lane outputs show their reset values by the time
+the top leaves reset in cycle R + L + 2. The requirements are listed below.
+
+================================================================ =======
+Requirement                                                      L
+================================================================ =======
+every stage of the reset pipeline holds the reset for one cycle  1
+top in reset while a lane's last outputs before its reset arrive 3
+top out of reset only after the lane outputs show reset values   3
+================================================================ =======
+
+The logic therefore needs 3 cycles. The specified minimum of 16 cycles keeps
+13 of margin, and it is the length at which the testbench applies every
+reset. After the reset the ports stay closed until the lanes have left reset
+and their outputs have settled, three cycles after the top leaves reset
+(interface specification, section 6).
+
+Draining was rejected because its worst case is long. The match keeps the lane
+order of a bank for 8 cycles, so the oldest waiting request of a lane for one
+bank can be passed over for up to 31 cycles before it is granted, and a
+request behind 7 others of its own lane for the same bank for up to 8 x 32 =
+256 cycles. A reset that relied on fetches coming back while the lanes are in reset would
+need about 4 + 1 + 256 + 4 = 265 cycles.
 
 8.6 Cell estimate
 -----------------
@@ -1008,9 +1246,12 @@ poses each query's link, walks every reachable pair and gives the result word
 of each query. The mesh builder refuses zero-area triangles, more than 1024
 triangles and a hierarchy deeper than 10 levels. ``python3 -m model.cases``
 writes the test cases, and ``python3 -m model.selfcheck`` checks the model.
-Three more cases at the edges of the memories and of the triangle test
-(upper, end_cap and near_miss) are written by ``python3 -m tests.edge_cases``,
-which checks every walked answer with exact arithmetic before it writes them.
+Seven more cases are written by ``python3 -m tests.edge_cases``: three at the
+edges of the memories and of the triangle test (upper, end_cap and
+near_miss), one in the margin branch of the coplanar test (graze), two meshes
+whose answers differ on every query (reload_a and reload_b), and 512 general
+triangle pairs for the tester rate (general_pairs). The generator
+checks every walked answer with exact arithmetic before it writes them.
 
 9.1 Case files
 --------------
@@ -1051,42 +1292,141 @@ a corrupted expected result.
 ``python3 -m model.predict`` runs a cycle-approximate model of four lanes and
 the crossbar on the workload case. The workload is the forearm of a
 yaw-pitch-pitch arm checked every 3 degrees along a planner route through nine
-task poses in an 810-triangle workcell (``model/cases.py``). The predicted
-figures are listed below for the walk as specified in section 4.2, with two
-lane cycles from a return to the next request, and for the walk with three.
+task poses in an 810-triangle workcell (``model/cases.py``). The option
+``--lane specified`` gives the lane of section 4, and ``--lane frozen`` the
+lane RTL of section 10 as it stands at commit 91386fa, whose lane RTL is that
+of 108a4dd. The figure is the node-pair tests of the run divided by its
+cycles, as in the testbench's workload run.
 
-=========================== ============= ============ =====================
-Walk                        MULTIPLIERS   Cycles       Node-pair tests/cycle
-=========================== ============= ============ =====================
-2 lane cycles               4             19,508       1.59
-2 lane cycles               6             19,113       1.61
-2 lane cycles               8             19,388       1.61
-3 lane cycles               6             20,841       1.50
-=========================== ============= ============ =====================
+The RTL figures below come from the testbench's workload run on the RTL of
+commit 91386fa, simulated with Verilator with monitors on lane signals. The
+lane RTL was also built with ``MULTIPLIERS`` set to 5, 6 and 8. The model
+reproduces the RTL within 1.3% at every value, as listed below.
 
-The prediction is below the specification's 2.5. In 53% of lane cycles the
-stack is empty while node fetches are outstanding, because a child is fetched
-long after its parent and the workload's walks hold few independent pairs.
-Each node test costs about 1.95 lane cycles against the 1.6 that 2.5 needs, so
-no mean walk length reaches the target with this walk. The transform (about
-135 cycles a query in the model) would limit only walks shorter than 82 node
-tests.
+============= ============ ================= ==========
+MULTIPLIERS   RTL 91386fa  Model, frozen     Difference
+============= ============ ================= ==========
+4             1.020        1.024             +0.4%
+5             1.020        1.033             +1.3%
+6             1.095        1.103             +0.7%
+8             1.095        1.103             +0.7%
+============= ============ ================= ==========
 
-The change that the model finds sufficient is listed as C4 in the review
-table. The top sends each return's tag one cycle ahead of its data, so the
-lane reads the posed link node in that cycle, and the box tests, the pushes
-and the issue of the last overlapping child are made in the cycle in which the
-environment data is in the input register. The lane also holds the 8
-environment entries that returned last. A popped node pair whose entry is held
-or being fetched waits in a 2-entry local queue and is tested from the held
-copy. The stack bound of section 4.3 then becomes 15*3 + 17*4 + 4 = 117
-entries. The model gives 2.30, 2.46, 2.55 and 2.56 node-pair tests per cycle
-at ``MULTIPLIERS`` 4, 5, 6 and 8 with this change (``python3 -m
-model.predict --multipliers 4 5 6 8 --push-delay 0 --entry-cache 8
---merge-in-flight``). The change is not built in this version of the RTL.
-Options that did not reach 2.5 alone are two walks per lane (2.08 with a
-third posed half, which needs two more macros per lane), a cache without the
-shorter loop (1.69) and the shorter loop without a cache (2.22).
+The mean cycles of one query at ``MULTIPLIERS`` 4 are compared below. The
+first column is the model before this correction, which predicted 1.59 for
+the walk as specified. A walk cycle is counted once, in the first class that
+applies.
+
+=================================== ============ =========== ===========
+Per walked query                    Model before RTL 91386fa Model,
+                                                             frozen
+=================================== ============ =========== ===========
+lane cycles a query                 252          468         466
+transform                           163          444         450
+walk, start to end                  245          242         230
+issuing or popping                  104          123         122
+stack empty, fetches outstanding    131          33          28
+triangle pair on top, queue full    5            64          65
+four slots a fetch not free         0            11          12
+no credit                           6            6           5
+swap to the next transform start    2            4           4
+node-pair tests                     99.8         119.4       119.2
+triangle pairs                      1.8          3.7         3.5
+tester, general pair                11           31          31
+tester, early exit                  7            11          11
+=================================== ============ =========== ===========
+
+The RTL is limited by its transform. It poses one vertex at a time and then
+computes one plane at a time, and each triangle waits for its normal, 7 cycles
+after its products, and for the posed writes of the previous triangle. A plane
+therefore costs 10 cycles at ``MULTIPLIERS`` 4 and 9 at 6 or 8, and a
+transform about 444 and 413 cycles. The walk of the previous query takes about
+240 cycles, so the double buffer hides the walk behind the transform and not
+the transform behind the walk. The model had pipelined the planes and
+refitted at the pool rate (163 cycles).
+
+The tester takes a general pair in 31 cycles at ``MULTIPLIERS`` 4 and 27 at 6
+or 8, because each of its three phases waits for its own products, against 11
+in the model. Triangle pairs then fill the queue, and a triangle pair on top
+of the stack stops the walk for 64 cycles a query. A collide query also finds
+its hit later, after 128 node-pair tests on average in place of 75, which
+raises the figure because the extra tests are counted.
+
+The walk itself was slower than the model by one cycle a fetch (9 cycles from
+a request to the request of a child), credits usable two cycles later, a match
+in which each bank offers to one lane and each lane accepts one bank, and the
+reservation of four cache slots a fetch. The model also had a fault of its
+own. It wrote the pushes of a return at once with a later ready time, so a
+push not yet visible hid older pairs below it, and 131 cycles a query were
+spent with nothing to pop (33 in the RTL). The model now writes each push in
+its own cycle, sends a triangle pair to the queue when it is pushed and the
+queue has room (section 4.2), and refits as the planes come out. Added one at
+a time at ``MULTIPLIERS`` 4, the differences give the figures below.
+
+========================================== ======
+Model                                      Figure
+========================================== ======
+lane as specified, corrected model         2.21
+with the frozen walk and crossbar timing   1.95
+with the frozen tester                     1.67
+with the frozen transform (frozen lane)    1.02
+========================================== ======
+
+The changes now being made were predicted on the frozen lane. C4 is the change
+of the review table. The top sends each return's tag one cycle ahead of its
+data, so the lane reads the posed link node in that cycle, and the box tests,
+the pushes and the issue of the last overlapping child are made in the cycle
+in which the environment data is in the input register. The lane also holds
+the 8 environment entries that returned last. A popped node pair whose entry
+is held or being fetched waits in a 2-entry local queue and is tested from the
+held copy. The stack bound of section 4.3 then becomes 15*3 + 17*4 + 4 = 117
+entries. C4 is modelled with ``--push-delay 0 --entry-cache 8
+--merge-in-flight``. The tester at its product budget starts any pair every
+``32 // MULTIPLIERS`` cycles (8, 6, 5 and 4), keeps two environment triangles
+and fetches one pair ahead (``--tester budget``). With ``--tester window`` it
+starts a pair every ``ceil(36 / MULTIPLIERS)`` cycles instead. The transform
+hidden by the double buffer is the pipelined transform of section 4.4
+(``--transform pipelined``), with its posed writes in cycles that the walk and
+the tester leave free. The figures are listed below, from ``python3 -m
+model.predict --lane frozen --multipliers 4 5 6 8`` with the options of each
+row.
+
+========================================== ===== ===== ===== =====
+Changes                                    4     5     6     8
+========================================== ===== ===== ===== =====
+none (frozen lane)                         1.02  1.03  1.10  1.10
+C4                                         0.97  0.97  1.05  1.05
+tester at budget                           1.01  1.03  1.09  1.09
+transform pipelined                        1.67  1.71  1.72  1.72
+C4, transform                              2.20  2.23  2.26  2.26
+tester, transform                          1.97  1.96  1.97  1.98
+C4, tester, transform                      2.43  2.52  2.52  2.53
+C4, window tester, transform               2.38  2.49  2.53  2.52
+C4 held yield, window tester, transform    2.31  2.38  2.40  2.38
+C4, tester, transform, node write port     2.50  2.60  2.62  2.64
+as above, with 8 library credits           2.50  2.65  2.66  2.68
+========================================== ===== ===== ===== =====
+
+All three changes are needed, and together they reach 2.5 only at
+``MULTIPLIERS`` 5 and above, by at most 1.2%. The transform is then still the
+limit. Its 31 posed node writes wait for cycles in which the walk does not
+read the posed node macro, and the walk reads it for almost every node-pair
+test, so a pipelined transform takes 160 to 180 cycles against a walk of about
+150. If a pair held in the entry cache gives its cycle to a waiting node write
+(``--held-yield``), the transform is shorter but the walk loses those cycles,
+and the figure falls to about 2.4. With ``--node-write-port`` the node writes
+never wait, as they would with the two halves of the posed node entries in
+separate macros. The library fetch of 56 words with 4 credits then sets the
+transform at about 118 cycles at ``MULTIPLIERS`` 5, and 8 library credits
+(``--library-credits 8``) bring it to about 107.
+
+A margin of 4% (2.6) covers three times the model's largest error against the
+RTL. The smallest ``MULTIPLIERS`` that reaches it is 5, with C4, the tester
+at its budget, the pipelined transform, node writes that do not wait for the
+walk and 8 library credits (2.65). Without the 8 library credits it is 6
+(2.62). With the three changes alone no value from 4 to 8 reaches 2.6.
+These figures are predictions, and they are to be checked against the RTL of
+the changes as the frozen lane was checked above.
 
 10 RTL freeze
 =============
@@ -1097,11 +1437,12 @@ whose only change after 108a4dd is in the top's assertions (review row C7).
 A later RTL change needs a reason from a report, a review or a failing test,
 and is recorded in the review table before it is made.
 
-The frozen RTL misses the workload figure of section 9.3 (1.02 node-pair
-tests per cycle against 2.5). Change C4 of the review table is the planned
-answer and is the first change that the freeze admits, with the workload
-run as its reason. The lane RTL's own assertions also fire before the first
-reset in a simulation from a random state, because they lack the reset
-history that the top's checks gained in C7. The top therefore simulates
-the lane's netlist at gate level, and the lane assertions are to be given
-the same history with the next lane change.
+The frozen RTL missed the workload figure of section 9.3 (1.02 node-pair
+tests per cycle against 2.5), the tester rate of section 4.5 (31 cycles for a
+general pair) and the top's timing at global route (run 13). The freeze
+admitted changes C4 and C8 to C12 of the review table, each with its reason,
+and the lane's assertions gained the reset history of C7 (row C11), so the
+top's bench simulates the lane RTL. The RTL is frozen again at the commit
+that the README names. The changed RTL misses two goals, which stay open:
+2.307 node-pair tests per cycle at 4 multipliers, and a tester rate of 36
+products a pair against the goal of 32.

@@ -4,7 +4,7 @@
 
 LANE_BUILD       := $(BUILD)/cdu_lane
 LANE_FLOW        := flow/cdu_lane
-LANE_RTL         ?= $(addprefix rtl/,cdu_lane.sv cdu_query_result.sv cdu_walk.sv cdu_pair_stack.sv \
+LANE_RTL         ?= $(addprefix rtl/,cdu_lane.sv cdu_query_result.sv cdu_walk.sv cdu_entry_cache.sv cdu_pair_stack.sv \
                     cdu_tri_tester.sv cdu_mul_pool.sv cdu_transform.sv cdu_tri_round.sv cdu_sram_64x256.sv \
                     cdu_sram_256x32.sv cdu_clock_gate.sv)
 LANE_VT          ?= LVT RVT SLVT

@@ -19,6 +19,10 @@ module cdu_bank #(
     input  logic [7:0]                load_row,
     input  logic [255:0]              write_data,
 
+    // Next return, one cycle ahead of the read register
+    output logic [3:0]                next_select,
+    output logic [TAG_BITS-1:0]       next_tag,
+
     // Read register
     output logic [3:0]                read_select,
     output logic [TAG_BITS-1:0]       read_tag,
@@ -95,18 +99,21 @@ module cdu_bank #(
         access_tag <= grant_tag;
     end
 
+    // Early select, one cycle ahead of the read register
+    assign next_select = access_lanes;
+    assign next_tag    = access_tag;
+
     // ------------------------------------------------------------------
     // Read register
     // ------------------------------------------------------------------
 
     // The lane select is registered with the data, so the return select
-    // in the next cycle is a plain AND-OR.
+    // in the next cycle is a plain AND-OR. It has no reset of its own and
+    // clears one cycle after the access register, so the early select
+    // needs no reset term. Such a term would put the reset tree into a
+    // path that crosses to the far lanes.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            read_select <= 4'b0;
-        end else begin
-            read_select <= access_lanes;
-        end
+        read_select <= access_lanes;
     end
 
     cdu_clock_gate u_read_gate (

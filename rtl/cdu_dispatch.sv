@@ -26,13 +26,12 @@ module cdu_dispatch (
     logic [255:0] pin_data;
     logic         pin_clk;
     logic         pin_may_hold;
-    logic         held;
-    logic         held_clk;
-    logic         held_after;
-    logic         held_next;
+    logic [3:0]   ready_seen;
+    logic [3:0]   offered_before;
+    logic [3:0]   eligible;
+    logic [3:0]   spare;
     logic         move;
-    logic [3:0]   taken;
-    logic [3:0]   free_lanes;
+    logic         offer_clk;
     logic [3:0]   chosen;
     logic [1:0]   chosen_lane;
     logic [1:0]   last_lane;
@@ -65,58 +64,68 @@ module cdu_dispatch (
     end
 
     // ------------------------------------------------------------------
-    // Dispatch register
+    // Lane readiness
     // ------------------------------------------------------------------
 
-    assign taken      = lane_query_valid & lane_query_ready;
-    assign held_after = held && !(|taken);
-    assign move       = pin_valid && !held_after;
-    assign held_next  = held_after || move;
-
-    cdu_clock_gate u_held_gate (
-        .clk         (clk),
-        .enable      (move),
-        .test_enable (scan_en),
-        .gated_clk   (held_clk)
-    );
-
-    always_ff @(posedge held_clk) begin
-        lane_query_data <= pin_data;
+    // The lanes' query_ready arrives from up to 500 um away, so it is
+    // sampled here and no decision uses it in its own cycle. A lane's
+    // ready stays high until a transfer, so a lane seen ready and offered
+    // nothing in the last two cycles is still ready in the next one.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ready_seen     <= 4'b0;
+            offered_before <= 4'b0;
+        end else begin
+            ready_seen     <= lane_query_ready;
+            offered_before <= lane_query_valid;
+        end
     end
+
+    assign eligible = ready_seen & ~lane_query_valid & ~offered_before;
 
     // ------------------------------------------------------------------
     // Lane choice
     // ------------------------------------------------------------------
 
-    // A lane sees its handshake inputs through flops and learns of a
-    // transfer one cycle late, so a lane that takes a query now is not
-    // offered another in the next cycle. A lane's ready does not depend
-    // on its valid, so the held query is offered afresh every cycle and
-    // never waits on a busy lane while another is free.
-    assign free_lanes = lane_query_ready & ~taken;
     assign first_lane = last_lane + 2'd1;
 
     cdu_rotate_pick #(.WIDTH(4)) u_pick (
-        .request (free_lanes),
+        .request (eligible),
         .first   (first_lane),
         .grant   (chosen)
     );
 
     assign chosen_lane = {chosen[3] || chosen[2], chosen[3] || chosen[1]};
-    assign target_next = held_next ? chosen : 4'b0;
+    assign move        = pin_valid && (|eligible);
+    assign target_next = move ? chosen : 4'b0;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            held             <= 1'b0;
             lane_query_valid <= 4'b0;
             last_lane        <= 2'd0;
         end else begin
-            held             <= held_next;
             lane_query_valid <= target_next;
-            if (|target_next) begin
+            if (move) begin
                 last_lane <= chosen_lane;
             end
         end
+    end
+
+    // ------------------------------------------------------------------
+    // Offer register
+    // ------------------------------------------------------------------
+
+    // Every offer is taken in its own cycle, so the broadcast register
+    // holds a query for one cycle and loads only with a move.
+    cdu_clock_gate u_offer_gate (
+        .clk         (clk),
+        .enable      (move),
+        .test_enable (scan_en),
+        .gated_clk   (offer_clk)
+    );
+
+    always_ff @(posedge offer_clk) begin
+        lane_query_data <= pin_data;
     end
 
     // ------------------------------------------------------------------
@@ -124,15 +133,18 @@ module cdu_dispatch (
     // ------------------------------------------------------------------
 
     // The pin register may hold a query in the next cycle if one can
-    // cross the port now or the one there cannot move. Ready is raised
-    // only when the dispatch register can then take it.
+    // cross the port now or the one there cannot move. Ready is then
+    // raised only if a lane other than the one chosen now is sure to be
+    // eligible in the next cycle. port_reset_n is the rst_n pin, which
+    // closes the port from the cycle after it falls.
     assign pin_may_hold = query_ready || (pin_valid && !move);
+    assign spare        = eligible & ~target_next;
 
     always_ff @(posedge clk) begin
         if (!rst_n || !port_reset_n) begin
             query_ready <= 1'b0;
         end else begin
-            query_ready <= env_valid_next && !reset_active && (!pin_may_hold || !held_next);
+            query_ready <= env_valid_next && !reset_active && (!pin_may_hold || (|spare));
         end
     end
 
@@ -141,12 +153,18 @@ module cdu_dispatch (
     // ------------------------------------------------------------------
 
     // A run from a random state has no valid history before its first
-    // reset, so the checks start once the reset has been seen.
-    logic reset_seen;
+    // reset, and the lanes leave reset two cycles after this block, so
+    // the checks start three cycles after a reset has ended.
+    logic       reset_seen;
+    logic [2:0] reset_history;
 
-    initial reset_seen = 1'b0;
+    initial begin
+        reset_seen    = 1'b0;
+        reset_history = 3'b000;
+    end
 
     always_ff @(posedge clk) begin
+        reset_history <= {reset_history[1:0], rst_n};
         if (!rst_n) begin
             reset_seen <= 1'b1;
         end
@@ -157,5 +175,19 @@ module cdu_dispatch (
 
     one_lane_offered : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         $onehot0(lane_query_valid));
+
+    for (genvar lane = 0; lane < 4; lane++) begin : gen_lane_check
+        offer_taken : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || reset_history != 3'b111)
+            !lane_query_valid[lane] || lane_query_ready[lane]);
+
+        lane_ready_kept : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || reset_history != 3'b111)
+            !$past(lane_query_ready[lane]) || $past(lane_query_valid[lane]) || lane_query_ready[lane]);
+
+        offer_spaced : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+            !lane_query_valid[lane] || !offered_before[lane]);
+    end
+
+    move_offered : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || reset_history != 3'b111)
+        !$past(move) || (|lane_query_valid));
 
 endmodule

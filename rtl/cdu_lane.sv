@@ -25,6 +25,8 @@ module cdu_lane #(
     output logic [10:0]  env_req_addr,
     output logic [3:0]   env_req_tag,
     input  logic         env_req_credit,
+    input  logic         env_rsp_next_valid,
+    input  logic [3:0]   env_rsp_next_tag,
     input  logic         env_rsp_valid,
     input  logic [3:0]   env_rsp_tag,
     input  logic [255:0] env_rsp_data,
@@ -107,6 +109,7 @@ module cdu_lane #(
     logic [47:0]             xf_translation;
     logic [2:0]              xf_link;
     logic                    xf_half;
+    logic                    xf_half_free;
     logic                    xf_busy;
     logic                    xf_out_of_range;
 
@@ -147,6 +150,7 @@ module cdu_lane #(
         .xf_translation    (xf_translation),
         .xf_link           (xf_link),
         .xf_half           (xf_half),
+        .xf_half_free      (xf_half_free),
         .xf_busy           (xf_busy),
         .xf_out_of_range   (xf_out_of_range),
         .walk_start        (walk_start),
@@ -179,12 +183,15 @@ module cdu_lane #(
         .env_req_addr        (env_req_addr),
         .env_req_tag         (env_req_tag),
         .env_req_credit      (env_req_credit),
+        .env_rsp_next_valid  (env_rsp_next_valid),
+        .env_rsp_next_tag    (env_rsp_next_tag),
         .env_rsp_valid       (env_rsp_valid),
         .env_rsp_tag         (env_rsp_tag),
         .env_rsp_data        (env_rsp_data),
         .node_rd_en          (node_rd_en),
         .node_rd_row         (node_rd_row),
         .node_rd_data        (node_rd_data),
+        .node_write_waiting  (pnode_wr_en),
         .tq_valid            (tq_valid),
         .tq_ready            (tq_ready),
         .tq_env_tri          (tq_env_tri),
@@ -333,6 +340,7 @@ module cdu_lane #(
         .xf_translation  (xf_translation),
         .xf_link         (xf_link),
         .xf_half         (xf_half),
+        .xf_half_free    (xf_half_free),
         .xf_busy         (xf_busy),
         .xf_out_of_range (xf_out_of_range),
         .lib_req_valid   (xf_lib_req_valid),
@@ -403,10 +411,30 @@ module cdu_lane #(
     // Assertions
     // ------------------------------------------------------------------
 
-    node_read_kept : assert property (@(posedge clk) disable iff (!reset_n)
+    // A run from a random state has no valid history before its first
+    // reset, so the checks start three cycles after one has been seen.
+    logic       reset_seen;
+    logic [2:0] reset_history;
+    logic       checks_off;
+
+    initial begin
+        reset_seen    = 1'b0;
+        reset_history = 3'b000;
+    end
+
+    always_ff @(posedge clk) begin
+        reset_history <= {reset_history[1:0], reset_n};
+        if (!reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assign checks_off = !reset_n || !reset_seen || (reset_history != 3'b111);
+
+    node_read_kept : assert property (@(posedge clk) disable iff (checks_off)
         !node_rd_en || (node_ce && !node_we && (node_addr == node_rd_row)));
 
-    triangle_read_kept : assert property (@(posedge clk) disable iff (!reset_n)
+    triangle_read_kept : assert property (@(posedge clk) disable iff (checks_off)
         !ptri_rd_en || (tri_ce && !tri_we && (tri_addr == ptri_rd_row)));
 
 endmodule

@@ -96,6 +96,8 @@ module cdu_mesh_load (
     // load_ready is registered and the pin register shows a beat one
     // cycle late, so the beats still owed must cover the one in the pin
     // register and the one that may be crossing the port now.
+    // port_reset_n is the rst_n pin, which closes the port from the cycle
+    // after it falls.
     assign beats_moving = {10'd0, beat_valid} + {10'd0, load_ready};
 
     always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module cdu_pair_stack (
     input  logic        clear,
     input  logic [2:0]  push_count,
     input  logic [63:0] push_data,
+    input  logic        push_taken,
     input  logic        pop,
     input  logic [6:0]  reserved_slots,
     output logic        top_valid,
@@ -17,12 +18,14 @@ module cdu_pair_stack (
 );
 
     // Push entry s is push_data[16*s +: 16]; the highest one ends on top.
+    // With push_taken the highest one is written but taken at once, so
+    // the slot writes do not wait for the walk's decision.
 
-    // Slot arithmetic below assumes 48 entries
-    localparam int ENTRIES       = 48;
+    // Slot pointers are 6 bits and wrap with the 64-entry cache
+    localparam int ENTRIES       = 64;
     localparam int SPILL_ENTRIES = 256;
-    localparam int SPILL_MARK    = 16;
-    localparam int FILL_MARK     = 8;
+    localparam int SPILL_MARK    = 8;
+    localparam int FILL_MARK     = 4;
 
     // ------------------------------------------------------------------
     // State
@@ -49,15 +52,7 @@ module cdu_pair_stack (
 
     // Cache slot arithmetic, offsets -1 to 4
     function automatic logic [5:0] slot_add(input logic [5:0] base, input logic signed [3:0] offset);
-        logic signed [7:0] sum;
-        sum = $signed({2'b00, base}) + $signed({{4{offset[3]}}, offset});
-        if (sum >= 8'sd48) begin
-            sum = sum - 8'sd48;
-        end
-        if (sum < 8'sd0) begin
-            sum = sum + 8'sd48;
-        end
-        return sum[5:0];
+        return base + 6'($signed(offset));
     endfunction
 
     // ------------------------------------------------------------------
@@ -113,42 +108,33 @@ module cdu_pair_stack (
     // Cache writes
     // ------------------------------------------------------------------
 
-    // A pop and pushes in one cycle reuse the popped slot for the first push
-    logic [5:0]  push_slot [4];
-    logic        entry_write [ENTRIES];
-    logic [15:0] entry_data [ENTRIES];
+    // The pushes of a cycle land in consecutive slots, so each bank (slot
+    // bits 1:0) takes at most one of them. A pop and pushes in one cycle
+    // reuse the popped slot for the first push.
+    logic [5:0]  push_base;
+    logic [1:0]  push_index [4];
+    logic        bank_write [4];
+    logic [3:0]  bank_row [4];
+    logic [15:0] bank_data [4];
+
+    assign push_base = pop ? slot_add(top, -4'sd1) : top;
 
     always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            if (pop) begin
-                push_slot[s] = slot_add(top, 4'(s - 1));
-            end
-            else begin
-                push_slot[s] = slot_add(top, 4'(s));
-            end
-        end
-    end
-
-    always_comb begin
-        for (int i = 0; i < ENTRIES; i++) begin
-            entry_write[i] = 1'b0;
-            entry_data[i]  = memory_rdata[15:0];
-            if (fill_write && (fill_slot == 6'(i))) begin
-                entry_write[i] = 1'b1;
-            end
-            for (int s = 0; s < 4; s++) begin
-                if ((push_count > 3'(s)) && (push_slot[s] == 6'(i))) begin
-                    entry_write[i] = 1'b1;
-                    entry_data[i]  = push_data[16*s +: 16];
-                end
-            end
+        for (int b = 0; b < 4; b++) begin
+            push_index[b] = 2'(b) - push_base[1:0];
+            bank_write[b] = push_count > {1'b0, push_index[b]};
+            bank_row[b]   = push_base[5:2] + 4'(2'(b) < push_base[1:0]);
+            bank_data[b]  = push_data[16*push_index[b] +: 16];
         end
     end
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < ENTRIES; i++) begin
-            if (entry_write[i]) begin
-                cache[i] <= entry_data[i];
+            if (bank_write[i % 4] && (bank_row[i % 4] == 4'(i / 4))) begin
+                cache[i] <= bank_data[i % 4];
+            end
+            else if (fill_write && (fill_slot == 6'(i))) begin
+                cache[i] <= memory_rdata[15:0];
             end
         end
     end
@@ -159,7 +145,7 @@ module cdu_pair_stack (
 
     logic signed [3:0] top_step;
 
-    assign top_step = $signed({1'b0, push_count}) - $signed({3'b000, pop});
+    assign top_step = $signed({1'b0, push_count}) - $signed({3'b000, push_taken}) - $signed({3'b000, pop});
 
     always_ff @(posedge clk) begin
         if (!rst_n || clear) begin
@@ -179,7 +165,7 @@ module cdu_pair_stack (
             else if (fill_write) begin
                 bottom <= fill_slot;
             end
-            count        <= count + 7'(push_count) - 7'(pop) - 7'(spill) + 7'(fill_write);
+            count        <= count + 7'(push_count) - 7'(push_taken) - 7'(pop) - 7'(spill) + 7'(fill_write);
             spill_count  <= spill_count + 9'(spill) - 9'(fill_issue);
             fill_pending <= fill_issue;
         end
@@ -189,20 +175,39 @@ module cdu_pair_stack (
     // Assertions
     // ------------------------------------------------------------------
 
+    // A run from a random state has no valid history before its first
+    // reset, so the checks start three cycles after one has been seen.
+    logic       reset_seen;
+    logic [2:0] reset_history;
+    logic       checks_off;
     logic [7:0] count_next;
 
-    assign count_next = 8'(count) + 8'(push_count) - 8'(pop) - 8'(spill) + 8'(fill_write);
+    initial begin
+        reset_seen    = 1'b0;
+        reset_history = 3'b000;
+    end
 
-    cache_overflow : assert property (@(posedge clk) disable iff (!rst_n || clear)
+    always_ff @(posedge clk) begin
+        reset_history <= {reset_history[1:0], rst_n};
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assign checks_off = !rst_n || !reset_seen || (reset_history != 3'b111);
+
+    assign count_next = 8'(count) + 8'(push_count) - 8'(push_taken) - 8'(pop) - 8'(spill) + 8'(fill_write);
+
+    cache_overflow : assert property (@(posedge clk) disable iff (checks_off || clear)
         count_next <= 8'(ENTRIES));
 
-    spill_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    spill_overflow : assert property (@(posedge clk) disable iff (checks_off)
         spill_count <= 9'(SPILL_ENTRIES));
 
-    pop_when_empty : assert property (@(posedge clk) disable iff (!rst_n || clear)
+    pop_when_empty : assert property (@(posedge clk) disable iff (checks_off || clear)
         !pop || top_valid);
 
-    push_too_many : assert property (@(posedge clk) disable iff (!rst_n || clear)
+    push_too_many : assert property (@(posedge clk) disable iff (checks_off || clear)
         push_count <= 3'd4);
 
 endmodule

@@ -24,6 +24,7 @@ module cdu_query_result (
     output logic [47:0]  xf_translation,
     output logic [2:0]   xf_link,
     output logic         xf_half,
+    output logic         xf_half_free,
     input  logic         xf_busy,
     input  logic         xf_out_of_range,
 
@@ -64,6 +65,7 @@ module cdu_query_result (
     slot_state_t slot_state;
     logic        slot_taken;
     logic        swap;
+    logic        promote;
     logic        query_clock;
     logic [15:0] query_id;
     logic [9:0]  query_root;
@@ -99,7 +101,7 @@ module cdu_query_result (
             query_ready <= 1'b0;
         end
         else begin
-            query_ready <= (slot_state == SLOT_EMPTY) || swap;
+            query_ready <= (slot_state == SLOT_EMPTY) || promote;
         end
     end
 
@@ -147,7 +149,7 @@ module cdu_query_result (
                     end
                 end
                 default : begin
-                    if (swap) begin
+                    if (promote) begin
                         slot_state <= SLOT_EMPTY;
                     end
                 end
@@ -155,7 +157,10 @@ module cdu_query_result (
         end
     end
 
-    // The transform always fills the half that the walk does not use
+    // The transform always fills the half that the walk does not use. A
+    // transform that starts while the previous query waits for the walk
+    // poses at once, but may write only after that query has started its
+    // walk, because until then the free half holds its posed link.
     assign xf_half = !walk_half;
 
     // ------------------------------------------------------------------
@@ -175,7 +180,38 @@ module cdu_query_result (
     logic        walk_out_of_range;
     logic        walked;
 
-    assign swap = (slot_state == SLOT_DONE) && (walk_state == WALK_IDLE);
+    // A transformed query waits here for the walk, so that the slot can
+    // take the next query and start its transform.
+    logic        ready_valid;
+    logic [15:0] ready_id;
+    logic [9:0]  ready_root;
+    logic        ready_missing;
+    logic        ready_out_of_range;
+
+    assign xf_half_free = !ready_valid;
+    assign swap         = ready_valid && (walk_state == WALK_IDLE);
+    assign promote      = (slot_state == SLOT_DONE) && (!ready_valid || swap);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ready_valid <= 1'b0;
+        end
+        else if (promote) begin
+            ready_valid <= 1'b1;
+        end
+        else if (swap) begin
+            ready_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (promote) begin
+            ready_id           <= query_id;
+            ready_root         <= query_root;
+            ready_missing      <= query_missing;
+            ready_out_of_range <= query_out_of_range;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -189,7 +225,7 @@ module cdu_query_result (
                 WALK_IDLE : begin
                     if (swap) begin
                         walk_half <= !walk_half;
-                        if (query_missing || query_out_of_range) begin
+                        if (ready_missing || ready_out_of_range) begin
                             walk_state <= WALK_RESULT;
                         end
                         else begin
@@ -214,11 +250,11 @@ module cdu_query_result (
 
     always_ff @(posedge clk) begin
         if (swap) begin
-            walk_root         <= query_root;
-            walk_id           <= query_id;
-            walk_missing      <= query_missing;
-            walk_out_of_range <= query_out_of_range;
-            walked            <= !(query_missing || query_out_of_range);
+            walk_root         <= ready_root;
+            walk_id           <= ready_id;
+            walk_missing      <= ready_missing;
+            walk_out_of_range <= ready_out_of_range;
+            walked            <= !(ready_missing || ready_out_of_range);
         end
     end
 

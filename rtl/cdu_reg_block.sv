@@ -95,19 +95,27 @@ module cdu_reg_block (
     assign access       = request && !served && !stale && !reset_active;
     assign write_access = access && write;
 
+    // served takes the top reset alone, so that a request already served
+    // is not taken again in the cycles before the reset reaches the
+    // registers.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            served <= 1'b0;
+        end else if (access) begin
+            served <= 1'b1;
+        end else if (!request) begin
+            served <= 1'b0;
+        end
+    end
+
     // The acknowledge rises one cycle after the access, so that the read
     // value crosses to the west pins from a register of its own. It falls
-    // in the cycle after the registered request does.
+    // in the cycle after the registered request does. port_reset_n is the
+    // rst_n pin, which clears it from the cycle after the pin falls.
     always_ff @(posedge clk) begin
         if (!rst_n || !port_reset_n) begin
-            served  <= 1'b0;
             reg_ack <= 1'b0;
         end else begin
-            if (access) begin
-                served <= 1'b1;
-            end else if (!request) begin
-                served <= 1'b0;
-            end
             reg_ack <= served && request;
         end
     end

@@ -5,18 +5,13 @@
 module cdu_reset_pipe (
     input  logic       clk,
     input  logic       rst_n,
-    output logic       port_reset_n,
+    output logic       pin_reset_n,
     output logic       top_reset_n,
     output logic [3:0] lane_reset_n,
     output logic       reset_active
 );
 
-    logic       pin_reset_n;
     logic [2:0] settle;
-
-    // The port handshake registers clear from the first stage, so that
-    // they are low by the time the logic behind them is in reset.
-    assign port_reset_n = pin_reset_n;
 
     // ------------------------------------------------------------------
     // Pin stages

@@ -21,6 +21,8 @@ module cdu_result_merge (
     output logic         result_collide
 );
 
+    logic [3:0]  valid_seen;
+    logic [3:0]  asked_before;
     logic [3:0]  taken;
     logic        any_taken;
     logic [63:0] taken_data;
@@ -30,7 +32,7 @@ module cdu_result_merge (
     logic [63:0] skid_data;
     logic [1:0]  occupied;
     logic        room;
-    logic [3:0]  waiting;
+    logic [3:0]  eligible;
     logic [3:0]  chosen;
     logic [1:0]  chosen_lane;
     logic [1:0]  last_lane;
@@ -40,7 +42,9 @@ module cdu_result_merge (
     // Lane transfer
     // ------------------------------------------------------------------
 
-    assign taken     = lane_result_valid & lane_result_ready;
+    // Every ask finds its lane's result valid, so the ask register alone
+    // marks a transfer. The far lanes' result_valid takes no part in it.
+    assign taken     = lane_result_ready;
     assign any_taken = |taken;
 
     always_comb begin
@@ -104,13 +108,25 @@ module cdu_result_merge (
     assign occupied = {1'b0, result_valid} + {1'b0, skid_valid} + {1'b0, any_taken};
     assign room     = occupied <= (2'd1 + {1'b0, sent});
 
-    // A lane learns of a transfer one cycle late, so it is not asked
-    // again in the cycle after it delivers.
-    assign waiting    = lane_result_valid & ~taken;
+    // The lanes' result_valid is sampled here before any decision uses
+    // it. A lane's valid stays high until a transfer, so a lane seen
+    // valid and asked in neither of the last two cycles still holds its
+    // result in the next one.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_seen   <= 4'b0;
+            asked_before <= 4'b0;
+        end else begin
+            valid_seen   <= lane_result_valid;
+            asked_before <= lane_result_ready;
+        end
+    end
+
+    assign eligible   = valid_seen & ~lane_result_ready & ~asked_before;
     assign first_lane = last_lane + 2'd1;
 
     cdu_rotate_pick #(.WIDTH(4)) u_pick (
-        .request (waiting),
+        .request (eligible),
         .first   (first_lane),
         .grant   (chosen)
     );
@@ -136,12 +152,18 @@ module cdu_result_merge (
     // ------------------------------------------------------------------
 
     // A run from a random state has no valid history before its first
-    // reset, so the checks start once the reset has been seen.
-    logic reset_seen;
+    // reset, and the lanes leave reset two cycles after this block, so
+    // the lane checks start three cycles after a reset has ended.
+    logic       reset_seen;
+    logic [2:0] reset_history;
 
-    initial reset_seen = 1'b0;
+    initial begin
+        reset_seen    = 1'b0;
+        reset_history = 3'b000;
+    end
 
     always_ff @(posedge clk) begin
+        reset_history <= {reset_history[1:0], rst_n};
         if (!rst_n) begin
             reset_seen <= 1'b1;
         end
@@ -152,5 +174,16 @@ module cdu_result_merge (
 
     one_lane_taken : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         $onehot0(taken));
+
+    for (genvar lane = 0; lane < 4; lane++) begin : gen_lane_check
+        ask_finds_result : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || reset_history != 3'b111)
+            !lane_result_ready[lane] || lane_result_valid[lane]);
+
+        lane_result_kept : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || reset_history != 3'b111)
+            !$past(lane_result_valid[lane]) || $past(lane_result_ready[lane]) || lane_result_valid[lane]);
+
+        ask_spaced : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+            !lane_result_ready[lane] || !asked_before[lane]);
+    end
 
 endmodule

@@ -24,6 +24,11 @@ module cdu_station (
     input  logic [1:0]  lib_grant
 );
 
+    // Bit of the pair i < j in an order vector over size entries
+    function automatic int pair_index(input int i, input int j, input int size);
+        return i * size - (i * (i + 1)) / 2 + (j - i - 1);
+    endfunction
+
     // ------------------------------------------------------------------
     // Environment entries
     // ------------------------------------------------------------------
@@ -32,7 +37,7 @@ module cdu_station (
     logic [7:0][2:0] env_bank;
     logic [7:0][7:0] env_row;
     logic [7:0][3:0] env_tag;
-    logic [7:0]      env_older [8];
+    logic [27:0]     env_order;
     logic [7:0]      env_before [8];
     logic [7:0]      env_slot;
     logic [7:0]      env_waiting [8];
@@ -60,14 +65,16 @@ module cdu_station (
         end
     end
 
-    // Arrival order, upper triangle only: env_older[i][j] for i < j
+    // Arrival order, one bit for each pair of entries i < j, set when
+    // entry i is older. The pairs are packed in one vector so that each
+    // bit is one register of its own in the netlist.
     always_ff @(posedge clk) begin
         for (int i = 0; i < 8; i++) begin
-            for (int j = 0; j < 8; j++) begin
-                if (j > i && env_req_valid && env_slot[j]) begin
-                    env_older[i][j] <= 1'b1;
-                end else if (j > i && env_req_valid && env_slot[i]) begin
-                    env_older[i][j] <= 1'b0;
+            for (int j = i + 1; j < 8; j++) begin
+                if (env_req_valid && env_slot[j]) begin
+                    env_order[pair_index(i, j, 8)] <= 1'b1;
+                end else if (env_req_valid && env_slot[i]) begin
+                    env_order[pair_index(i, j, 8)] <= 1'b0;
                 end
             end
         end
@@ -77,9 +84,9 @@ module cdu_station (
         for (int i = 0; i < 8; i++) begin
             for (int j = 0; j < 8; j++) begin
                 if (i < j) begin
-                    env_before[i][j] = env_older[i][j];
+                    env_before[i][j] = env_order[pair_index(i, j, 8)];
                 end else if (i > j) begin
-                    env_before[i][j] = !env_older[j][i];
+                    env_before[i][j] = !env_order[pair_index(j, i, 8)];
                 end else begin
                     env_before[i][j] = 1'b0;
                 end
@@ -137,7 +144,7 @@ module cdu_station (
 
     logic [3:0]      lib_valid;
     logic [8:0]      lib_addr [4];
-    logic [3:0]      lib_older [4];
+    logic [5:0]      lib_order;
     logic [3:0]      lib_before [4];
     logic [3:0]      lib_slot;
     logic [3:0]      lib_waiting [2];
@@ -166,11 +173,11 @@ module cdu_station (
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 4; i++) begin
-            for (int j = 0; j < 4; j++) begin
-                if (j > i && lib_req_valid && lib_slot[j]) begin
-                    lib_older[i][j] <= 1'b1;
-                end else if (j > i && lib_req_valid && lib_slot[i]) begin
-                    lib_older[i][j] <= 1'b0;
+            for (int j = i + 1; j < 4; j++) begin
+                if (lib_req_valid && lib_slot[j]) begin
+                    lib_order[pair_index(i, j, 4)] <= 1'b1;
+                end else if (lib_req_valid && lib_slot[i]) begin
+                    lib_order[pair_index(i, j, 4)] <= 1'b0;
                 end
             end
         end
@@ -180,9 +187,9 @@ module cdu_station (
         for (int i = 0; i < 4; i++) begin
             for (int j = 0; j < 4; j++) begin
                 if (i < j) begin
-                    lib_before[i][j] = lib_older[i][j];
+                    lib_before[i][j] = lib_order[pair_index(i, j, 4)];
                 end else if (i > j) begin
-                    lib_before[i][j] = !lib_older[j][i];
+                    lib_before[i][j] = !lib_order[pair_index(j, i, 4)];
                 end else begin
                     lib_before[i][j] = 1'b0;
                 end

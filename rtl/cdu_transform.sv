@@ -13,6 +13,7 @@ module cdu_transform #(
     input  logic [47:0]               xf_translation,
     input  logic [2:0]                xf_link,
     input  logic                      xf_half,
+    input  logic                      xf_half_free,
     output logic                      xf_busy,
     output logic                      xf_out_of_range,
 
@@ -46,29 +47,20 @@ module cdu_transform #(
 );
 
     localparam int M            = MULTIPLIERS;
-    localparam int POSE_CHUNKS  = (9 + M - 1) / M;
-    localparam int PLANE_CHUNKS = (6 + M - 1) / M;
     localparam int VERTICES     = 24;
     localparam int TRIANGLES    = 32;
+    // Buffer slots are taken by the low bits of the triangle number
+    localparam int DEPTH        = 8;
 
     typedef enum logic [2:0] {
         IDLE,
         POSE,
         SELECT,
         PLANE,
-        HOLD,
         DRAIN
     } state_t;
 
-    typedef enum logic [1:0] {
-        WRITE_IDLE,
-        WRITE_TRIANGLE,
-        WRITE_REFIT,
-        WRITE_NODE
-    } write_state_t;
-
-    state_t       state;
-    write_state_t write_state;
+    state_t state;
     logic   start;
 
     // A start while busy is ignored
@@ -121,6 +113,7 @@ module cdu_transform #(
     logic [VERTICES-1:0] vertex_ready;
     logic [14:0]         triangle_index [TRIANGLES];
     logic [5:0]          triangles_received;
+    logic [TRIANGLES-1:0] triangle_ready;
     logic                posed_write;
     logic [4:0]          posed_index;
     logic [47:0]         posed_vertex;
@@ -138,6 +131,7 @@ module cdu_transform #(
     assign return_triangle[0] = lib_rsp_data0[14:0];
     assign return_triangle[1] = lib_rsp_data1[14:0];
 
+    // Posed vertices replace the library words in place
     always_ff @(posedge clk) begin
         for (int e = 0; e < VERTICES; e++) begin
             for (int b = 0; b < 2; b++) begin
@@ -172,11 +166,20 @@ module cdu_transform #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             vertex_ready       <= '0;
+            triangle_ready     <= '0;
             triangles_received <= 6'd0;
         end else if (start) begin
             vertex_ready       <= '0;
+            triangle_ready     <= '0;
             triangles_received <= 6'd0;
         end else begin
+            for (int j = 0; j < TRIANGLES; j++) begin
+                for (int b = 0; b < 2; b++) begin
+                    if (return_valid[b] && return_tag[b] == 6'(32 + j)) begin
+                        triangle_ready[j] <= 1'b1;
+                    end
+                end
+            end
             for (int e = 0; e < VERTICES; e++) begin
                 for (int b = 0; b < 2; b++) begin
                     if (return_valid[b] && return_tag[b] == 6'(e)) begin
@@ -189,46 +192,89 @@ module cdu_transform #(
     end
 
     // ------------------------------------------------------------------
-    // Operands
+    // Pose operands
     // ------------------------------------------------------------------
 
-    localparam int CROSS_U [6] = '{1, 2, 2, 0, 0, 1};
-    localparam int CROSS_W [6] = '{2, 1, 0, 2, 1, 0};
-
+    // The 216 pose products are issued as one stream, M a cycle, so a
+    // cycle can end one vertex and begin the next.
     logic [4:0]  issue_vertex;
-    logic [1:0]  issue_chunk;
+    logic [3:0]  issue_element;
     logic        issue_pose;
     logic        issue_plane;
     logic        operand_free;
-    logic [47:0] current_vertex;
-    logic [47:0] corner [3];
+    logic        pose_ready;
+    logic [47:0] pose_vertex [2];
+    logic [4:0]  vertex_address [3];
+    logic [47:0] vertex_read [3];
+    logic [47:0] corner [2][3];
+    logic        current_set;
+    logic [2:0]  plane_element;
+    logic [3:0]  take_current;
+    logic [3:0]  take_next;
     logic [16:0] next_a [M];
     logic [16:0] next_b [M];
+
+    localparam int CROSS_U [6] = '{1, 2, 2, 0, 0, 1};
+    localparam int CROSS_W [6] = '{2, 1, 0, 2, 1, 0};
 
     function automatic logic [16:0] coordinate(input logic [47:0] value, input int axis);
         return 17'($signed(value[16*axis +: 16]));
     endfunction
 
+    function automatic logic [16:0] coordinate_at(input logic [47:0] value, input logic [1:0] axis);
+        case (axis)
+            2'd0    : return 17'($signed(value[15:0]));
+            2'd1    : return 17'($signed(value[31:16]));
+            default : return 17'($signed(value[47:32]));
+        endcase
+    endfunction
+
+    // Element e of a vertex multiplies r[e] by coordinate e mod 3
+    function automatic logic [1:0] axis_of(input logic [3:0] element);
+        case (element)
+            4'd0, 4'd3, 4'd6 : return 2'd0;
+            4'd1, 4'd4, 4'd7 : return 2'd1;
+            default          : return 2'd2;
+        endcase
+    endfunction
+
+    logic [4:0] next_vertex;
+
+    assign next_vertex    = issue_vertex + 5'd1;
+    assign pose_vertex[0] = vertex_read[0];
+    assign pose_vertex[1] = vertex_read[1];
     assign operand_free   = !pool_x_req || pool_x_grant;
-    assign current_vertex = vertex[issue_vertex];
-    assign issue_pose     = (state == POSE) && (issue_vertex != 5'(VERTICES)) && vertex_ready[issue_vertex] && operand_free;
+
+    // The stream reaches into the next vertex only when 9 - element < M
+    assign pose_ready = vertex_ready[issue_vertex]
+                     && ((32'(issue_element) + M <= 9) || (next_vertex == 5'(VERTICES)) || vertex_ready[next_vertex]);
+
+    assign issue_pose = (state == POSE) && (issue_vertex != 5'(VERTICES)) && pose_ready && operand_free;
 
     always_comb begin
         for (int i = 0; i < M; i++) begin
+            logic [4:0] offset;
+            logic       second;
+            logic [3:0] element;
+            offset  = 5'(issue_element) + 5'(i);
+            second  = (offset >= 5'd9);
+            element = second ? 4'(offset - 5'd9) : 4'(offset);
             next_a[i] = 17'd0;
             next_b[i] = 17'd0;
             if (state == POSE) begin
-                for (int c = 0; c < POSE_CHUNKS; c++) begin
-                    if (issue_chunk == 2'(c) && c * M + i < 9) begin
-                        next_a[i] = 17'($signed(xf_rotation[16*(c * M + i) +: 16]));
-                        next_b[i] = coordinate(current_vertex, (c * M + i) % 3);
-                    end
+                if (!(second && (next_vertex == 5'(VERTICES)))) begin
+                    next_a[i] = 17'($signed(xf_rotation[16*element +: 16]));
+                    next_b[i] = coordinate_at(pose_vertex[second], axis_of(element));
                 end
             end else begin
-                for (int c = 0; c < PLANE_CHUNKS; c++) begin
-                    if (issue_chunk == 2'(c) && c * M + i < 6) begin
-                        next_a[i] = coordinate(corner[1], CROSS_U[c * M + i]) - coordinate(corner[0], CROSS_U[c * M + i]);
-                        next_b[i] = coordinate(corner[2], CROSS_W[c * M + i]) - coordinate(corner[0], CROSS_W[c * M + i]);
+                for (int k = 0; k < 6; k++) begin
+                    if ((4'(i) < take_current) && (4'(plane_element) + 4'(i) == 4'(k))) begin
+                        next_a[i] = coordinate(corner[current_set][1], CROSS_U[k]) - coordinate(corner[current_set][0], CROSS_U[k]);
+                        next_b[i] = coordinate(corner[current_set][2], CROSS_W[k]) - coordinate(corner[current_set][0], CROSS_W[k]);
+                    end
+                    if ((4'(i) >= take_current) && (4'(i) < take_current + take_next) && (4'(i) - take_current == 4'(k))) begin
+                        next_a[i] = coordinate(corner[!current_set][1], CROSS_U[k]) - coordinate(corner[!current_set][0], CROSS_U[k]);
+                        next_b[i] = coordinate(corner[!current_set][2], CROSS_W[k]) - coordinate(corner[!current_set][0], CROSS_W[k]);
                     end
                 end
             end
@@ -253,42 +299,70 @@ module cdu_transform #(
     end
 
     // ------------------------------------------------------------------
-    // Products
+    // Pose products
     // ------------------------------------------------------------------
 
-    logic [1:0]  return_chunk;
-    logic [1:0]  last_chunk;
-    logic        last_return;
-    logic [33:0] product [9];
+    // Products are kept for two vertices, by vertex parity and element.
+    // Both factors are 16-bit values, so 32 bits hold every product.
+    logic [4:0]  return_vertex_index;
+    logic [3:0]  return_element;
+    logic [31:0] pose_product [2][9];
+    logic        vertex_complete;
+    logic        sum_ready;
+    logic        sum_ready_parity;
+    logic [4:0]  sum_ready_index;
+    logic        sum_valid;
+    logic [4:0]  sum_index;
 
-    assign last_chunk  = (state == POSE) ? 2'(POSE_CHUNKS - 1) : 2'(PLANE_CHUNKS - 1);
-    assign last_return = pool_x_valid && (return_chunk == last_chunk);
+    assign vertex_complete = (state == POSE) && pool_x_valid && (32'(return_element) + M >= 9);
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            return_chunk <= 2'd0;
-        end else if (pool_x_valid) begin
-            return_chunk <= last_return ? 2'd0 : return_chunk + 2'd1;
+        if (state == POSE && pool_x_valid) begin
+            for (int i = 0; i < M; i++) begin
+                logic [4:0] offset;
+                logic       second;
+                logic [3:0] element;
+                offset  = 5'(return_element) + 5'(i);
+                second  = (offset >= 5'd9);
+                element = second ? 4'(offset - 5'd9) : 4'(offset);
+                pose_product[return_vertex_index[0] ^ second][element] <= pool_p[34*i +: 32];
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int g = 0; g < 9; g++) begin
-            if (pool_x_valid && return_chunk == 2'(g / M)) begin
-                product[g] <= pool_p[34*(g % M) +: 34];
+        if (!rst_n) begin
+            return_vertex_index <= 5'd0;
+            return_element      <= 4'd0;
+            sum_ready           <= 1'b0;
+            sum_valid           <= 1'b0;
+        end else begin
+            sum_ready <= vertex_complete;
+            sum_valid <= sum_ready;
+            if (start) begin
+                return_vertex_index <= 5'd0;
+                return_element      <= 4'd0;
+            end else if (state == POSE && pool_x_valid) begin
+                if (32'(return_element) + M >= 9) begin
+                    return_vertex_index <= return_vertex_index + 5'd1;
+                    return_element      <= 4'(32'(return_element) + M - 9);
+                end else begin
+                    return_element <= 4'(32'(return_element) + M);
+                end
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        sum_ready_parity <= return_vertex_index[0];
+        sum_ready_index  <= return_vertex_index;
+        sum_index        <= sum_ready_index;
     end
 
     // ------------------------------------------------------------------
     // Posing
     // ------------------------------------------------------------------
 
-    logic               sum_ready;
-    logic [4:0]         sum_ready_index;
-    logic               sum_valid;
-    logic [4:0]         sum_index;
-    logic [4:0]         return_index;
     logic signed [34:0] pose_sum [3];
     logic signed [21:0] posed [3];
     logic [2:0]         outside;
@@ -296,7 +370,9 @@ module cdu_transform #(
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < 3; k++) begin
-            pose_sum[k] <= 35'($signed(product[3*k])) + 35'($signed(product[3*k+1])) + 35'($signed(product[3*k+2]));
+            pose_sum[k] <= 35'($signed(pose_product[sum_ready_parity][3*k]))
+                         + 35'($signed(pose_product[sum_ready_parity][3*k+1]))
+                         + 35'($signed(pose_product[sum_ready_parity][3*k+2]));
         end
     end
 
@@ -314,81 +390,210 @@ module cdu_transform #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            sum_ready       <= 1'b0;
-            sum_ready_index <= 5'd0;
-            sum_valid       <= 1'b0;
-            sum_index       <= 5'd0;
-            return_index    <= 5'd0;
             posed_count     <= 5'd0;
             xf_out_of_range <= 1'b0;
-        end else begin
-            sum_ready       <= (state == POSE) && last_return;
-            sum_ready_index <= return_index;
-            sum_valid       <= sum_ready;
-            sum_index       <= sum_ready_index;
-            if (start) begin
-                return_index    <= 5'd0;
-                posed_count     <= 5'd0;
-                xf_out_of_range <= 1'b0;
-            end else begin
-                if ((state == POSE) && last_return) begin
-                    return_index <= return_index + 5'd1;
-                end
-                if (sum_valid) begin
-                    posed_count <= posed_count + 5'd1;
-                    if (outside != 3'd0) begin
-                        xf_out_of_range <= 1'b1;
-                    end
-                end
+        end else if (start) begin
+            posed_count     <= 5'd0;
+            xf_out_of_range <= 1'b0;
+        end else if (sum_valid) begin
+            posed_count <= posed_count + 5'd1;
+            if (outside != 3'd0) begin
+                xf_out_of_range <= 1'b1;
             end
         end
     end
 
     // ------------------------------------------------------------------
-    // Planes
+    // Triangle buffer
     // ------------------------------------------------------------------
 
-    logic [4:0]  triangle;
-    logic [14:0] indices;
-    logic        indices_ready;
-    logic        plane_issued;
-    logic        normal_valid;
-    logic [50:0] normal;
-    logic        normal_exact;
-    logic [50:0] plane;
-    logic        plane_exact;
-    logic        round_valid;
-    logic [203:0] round_products;
+    // Each selected triangle keeps its normal here until its posed word
+    // is written. The corners are read again from the vertex store.
+    logic [50:0]  buffer_normal [DEPTH];
+    logic         buffer_exact [DEPTH];
+    logic [5:0]   selected;
+    logic [5:0]   normals;
+    logic [5:0]   written;
+    logic [5:0]   leaves;
+    logic         buffer_full;
+    logic         leaf_full;
+    logic         select;
+    logic [4:0]   select_triangle;
+    logic [14:0]  select_indices;
 
-    assign issue_plane = (state == PLANE) && !plane_issued && operand_free;
+    assign buffer_full     = (selected - written) == 6'(DEPTH);
+    assign select_triangle = selected[4:0];
+    assign select_indices  = triangle_index[select_triangle];
 
-    // The index lookup is registered ahead of the vertex select. While a
-    // plane is in work it looks up the next triangle, so that the indices
-    // are ready in the first SELECT cycle after the handoff.
-    always_ff @(posedge clk) begin
-        if (state == PLANE || state == HOLD) begin
-            indices <= triangle_index[triangle + 5'd1];
+    // Posing and selection never overlap, so they share two read ports
+    always_comb begin
+        if (state == POSE) begin
+            vertex_address[0] = issue_vertex;
+            vertex_address[1] = next_vertex;
         end else begin
-            indices <= triangle_index[triangle];
+            vertex_address[0] = select_indices[4:0];
+            vertex_address[1] = select_indices[9:5];
         end
-        if (state == SELECT && indices_ready) begin
+        vertex_address[2] = select_indices[14:10];
+        for (int k = 0; k < 3; k++) begin
+            vertex_read[k] = vertex[vertex_address[k]];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Plane operands
+    // ------------------------------------------------------------------
+
+    // The 6 plane products of each triangle are one stream as well. A
+    // cycle that ends a triangle can begin the next one when its corners
+    // are loaded, and at most one triangle ends in a cycle.
+    logic [1:0] set_valid;
+    logic       load_set;
+    logic       load_free;
+    logic       plane_ends;
+    logic [3:0] plane_left;
+
+    assign plane_left   = 4'd6 - 4'(plane_element);
+    assign take_current = (plane_left < 4'(M)) ? plane_left : 4'(M);
+    assign plane_ends   = (take_current == plane_left);
+
+    always_comb begin
+        take_next = 4'd0;
+        if (plane_ends && set_valid[!current_set]) begin
+            take_next = 4'(M) - take_current;
+            if (take_next > 4'd5) begin
+                take_next = 4'd5;
+            end
+        end
+    end
+
+    assign issue_plane = (state == PLANE) && set_valid[current_set] && operand_free;
+
+    assign load_free = !set_valid[current_set] || !set_valid[!current_set];
+    assign load_set  = set_valid[current_set] ? !current_set : current_set;
+
+    assign select = (state == PLANE)
+                 && (selected != 6'(TRIANGLES))
+                 && triangle_ready[select_triangle]
+                 && !buffer_full
+                 && !leaf_full
+                 && load_free;
+
+    always_ff @(posedge clk) begin
+        if (select) begin
             for (int k = 0; k < 3; k++) begin
-                corner[k] <= vertex[indices[5*k +: 5]];
+                corner[load_set][k] <= vertex_read[k];
             end
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            indices_ready <= 1'b0;
+            set_valid     <= 2'b00;
+            current_set   <= 1'b0;
+            plane_element <= 3'd0;
         end else begin
-            indices_ready <= (triangles_received == 6'(TRIANGLES));
+            for (int k = 0; k < 2; k++) begin
+                if (select && (load_set == 1'(k))) begin
+                    set_valid[k] <= 1'b1;
+                end else if (issue_plane && plane_ends && (current_set == 1'(k))) begin
+                    set_valid[k] <= 1'b0;
+                end
+            end
+            if (issue_plane) begin
+                if (plane_ends) begin
+                    current_set   <= !current_set;
+                    plane_element <= 3'(take_next);
+                end else begin
+                    plane_element <= plane_element + 3'(take_current);
+                end
+            end
+        end
+    end
+
+    // Chunk split, carried with the operands and through the pool
+    typedef struct packed {
+        logic       ends;
+        logic       parity;
+        logic [2:0] element;
+        logic [3:0] current;
+        logic [3:0] next;
+    } chunk_t;
+
+    chunk_t chunk_operand;
+    chunk_t chunk_stage;
+    chunk_t chunk_return;
+    logic   plane_parity;
+
+    always_ff @(posedge clk) begin
+        if (operand_free) begin
+            chunk_operand.ends    <= plane_ends;
+            chunk_operand.parity  <= plane_parity;
+            chunk_operand.element <= plane_element;
+            chunk_operand.current <= take_current;
+            chunk_operand.next    <= take_next;
+        end
+        chunk_stage  <= chunk_operand;
+        chunk_return <= chunk_stage;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || start) begin
+            plane_parity <= 1'b0;
+        end else if (issue_plane && plane_ends) begin
+            plane_parity <= !plane_parity;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Plane products and normals
+    // ------------------------------------------------------------------
+
+    logic         plane_phase;
+    logic         last_return;
+    logic [33:0]  product [2][6];
+    logic         round_valid;
+    logic         round_parity;
+    logic [203:0] round_products;
+    logic         normal_valid;
+    logic [50:0]  normal;
+    logic         normal_exact;
+
+    assign plane_phase = (state == PLANE) || (state == DRAIN);
+    assign last_return = plane_phase && pool_x_valid && chunk_return.ends;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            round_valid <= 1'b0;
+        end else begin
+            round_valid <= last_return;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        round_parity <= chunk_return.parity;
+    end
+
+    // The next chunk may write the other triangle of this parity only in
+    // the cycle in which the round unit takes these products.
+    always_ff @(posedge clk) begin
+        if (plane_phase && pool_x_valid) begin
+            for (int i = 0; i < M; i++) begin
+                for (int k = 0; k < 6; k++) begin
+                    if ((4'(i) < chunk_return.current) && (4'(chunk_return.element) + 4'(i) == 4'(k))) begin
+                        product[chunk_return.parity][k] <= pool_p[34*i +: 34];
+                    end
+                    if ((4'(i) >= chunk_return.current) && (4'(i) < chunk_return.current + chunk_return.next) && (4'(i) - chunk_return.current == 4'(k))) begin
+                        product[!chunk_return.parity][k] <= pool_p[34*i +: 34];
+                    end
+                end
+            end
         end
     end
 
     always_comb begin
         for (int k = 0; k < 6; k++) begin
-            round_products[34*k +: 34] = product[k];
+            round_products[34*k +: 34] = product[round_parity][k];
         end
     end
 
@@ -402,17 +607,59 @@ module cdu_transform #(
         .normal_exact   (normal_exact)
     );
 
+    always_ff @(posedge clk) begin
+        if (normal_valid) begin
+            buffer_normal[normals[2:0]] <= normal;
+            buffer_exact[normals[2:0]]  <= normal_exact;
+        end
+    end
+
     // ------------------------------------------------------------------
-    // Leaf box and refit
+    // Posed triangle writes
     // ------------------------------------------------------------------
 
-    logic [95:0] leaf_box;
-    logic [95:0] refit_box;
-    logic [95:0] pending [6];
-    logic [95:0] union_box;
-    logic [5:0]  refit_node;
-    logic [2:0]  refit_level;
-    logic [4:0]  parent;
+    // The write stage holds the corners of triangle written, read one
+    // cycle ahead from the vertex store, which is stable after posing.
+    logic [2:0]   write_slot;
+    logic [5:0]   loaded;
+    logic         stage_load;
+    logic         triangle_written;
+    logic [14:0]  stage_indices;
+    logic [143:0] stage_corners;
+
+    assign stage_indices    = triangle_index[loaded[4:0]];
+    assign triangle_written = ptri_wr_en && ptri_wr_grant;
+    assign stage_load       = plane_phase && (loaded < selected) && ((loaded == written) || triangle_written);
+
+    always_ff @(posedge clk) begin
+        if (stage_load) begin
+            stage_corners <= {vertex[stage_indices[14:10]], vertex[stage_indices[9:5]], vertex[stage_indices[4:0]]};
+        end
+    end
+
+    assign write_slot   = written[2:0];
+    assign ptri_wr_en   = plane_phase && (loaded != written) && (written < normals);
+    assign ptri_wr_row  = {xf_half, written[4:0]};
+    assign ptri_wr_data = {60'd0, buffer_exact[write_slot], buffer_normal[write_slot], stage_corners};
+
+    // ------------------------------------------------------------------
+    // Refit
+    // ------------------------------------------------------------------
+
+    // Leaves are taken in triangle order. A left child waits in pending
+    // for its level, and a right child writes its parent's entry.
+    logic [95:0]  leaf_box;
+    logic         leaf_push;
+    logic [95:0]  leaf_queue [DEPTH];
+    logic [5:0]   boxes;
+    logic [95:0]  refit_box;
+    logic [95:0]  pending [6];
+    logic [95:0]  union_box;
+    logic         refit_active;
+    logic [5:0]   refit_node;
+    logic [2:0]   refit_level;
+    logic [4:0]   parent;
+    logic         take_leaf;
 
     function automatic logic [15:0] smaller(input logic [15:0] x, input logic [15:0] y);
         return ($signed(x) < $signed(y)) ? x : y;
@@ -422,88 +669,141 @@ module cdu_transform #(
         return ($signed(x) > $signed(y)) ? x : y;
     endfunction
 
-    always_comb begin
-        for (int k = 0; k < 3; k++) begin
-            leaf_box[16*k +: 16]      = smaller(smaller(corner[0][16*k +: 16], corner[1][16*k +: 16]), corner[2][16*k +: 16]);
-            leaf_box[48 + 16*k +: 16] = larger(larger(corner[0][16*k +: 16], corner[1][16*k +: 16]), corner[2][16*k +: 16]);
-            union_box[16*k +: 16]      = smaller(pending[refit_level][16*k +: 16], refit_box[16*k +: 16]);
-            union_box[48 + 16*k +: 16] = larger(pending[refit_level][48 + 16*k +: 16], refit_box[48 + 16*k +: 16]);
+    // The leaf box is taken from the corner registers in the cycle after
+    // the select, and waits in the leaf queue for the refit.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            leaf_push <= 1'b0;
+        end else begin
+            leaf_push <= select;
         end
     end
 
-    assign parent = 5'((refit_node >> 1) - 6'd1);
+    logic leaf_set;
 
-    // ------------------------------------------------------------------
-    // Posed writes
-    // ------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        leaf_set <= load_set;
+    end
 
-    // Write data is taken from registers that hold still until the grant
-    logic [4:0]   write_triangle;
-    logic [195:0] write_word;
-    logic         handoff;
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            leaf_box[16*k +: 16]      = smaller(smaller(corner[leaf_set][0][16*k +: 16], corner[leaf_set][1][16*k +: 16]), corner[leaf_set][2][16*k +: 16]);
+            leaf_box[48 + 16*k +: 16] = larger(larger(corner[leaf_set][0][16*k +: 16], corner[leaf_set][1][16*k +: 16]), corner[leaf_set][2][16*k +: 16]);
+        end
+    end
 
-    assign ptri_wr_row   = {xf_half, write_triangle};
-    assign ptri_wr_data  = {60'd0, write_word};
+    always_ff @(posedge clk) begin
+        if (leaf_push) begin
+            leaf_queue[boxes[2:0]] <= leaf_box;
+        end
+    end
+
+    assign leaf_full = (6'(boxes) + 6'(leaf_push) - leaves) >= 6'(DEPTH);
+
+    // The node in work is the climbing one, or else the next leaf
+    logic [5:0]  work_node;
+    logic [2:0]  work_level;
+    logic [95:0] work_box;
+    logic        work_valid;
+    logic [5:0]  work_parent;
+    logic        node_written;
+
+    assign work_valid  = refit_active || (plane_phase && (leaves < boxes));
+    assign work_node   = refit_active ? refit_node : 6'd31 + leaves;
+    assign work_level  = refit_active ? refit_level : 3'd5;
+    assign work_box    = refit_active ? refit_box : leaf_queue[leaves[2:0]];
+    assign work_parent = (work_node >> 1) - 6'd1;
+    assign parent      = work_parent[4:0];
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            union_box[16*k +: 16]      = smaller(pending[work_level][16*k +: 16], work_box[16*k +: 16]);
+            union_box[48 + 16*k +: 16] = larger(pending[work_level][48 + 16*k +: 16], work_box[48 + 16*k +: 16]);
+        end
+    end
+
+    assign take_leaf     = plane_phase && !refit_active && (leaves < boxes) && (work_node[0] || node_written);
+    assign pnode_wr_en   = work_valid && !work_node[0];
     assign pnode_wr_row  = {xf_half, parent};
-    assign pnode_wr_data = {64'd0, refit_box, pending[refit_level]};
+    assign pnode_wr_data = {64'd0, work_box, pending[work_level]};
+    assign node_written  = pnode_wr_en && pnode_wr_grant;
+
+    // A written right child hands the union to its parent, which waits in
+    // pending when it is a left child and climbs on when it is a right one.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            refit_active <= 1'b0;
+        end else if (node_written) begin
+            refit_active <= !work_parent[0] && (work_parent != 6'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (work_valid && work_node[0]) begin
+            pending[work_level] <= work_box;
+        end
+        if (node_written) begin
+            if (work_parent[0]) begin
+                pending[work_level - 3'd1] <= union_box;
+            end
+            refit_box   <= union_box;
+            refit_node  <= work_parent;
+            refit_level <= work_level - 3'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || start) begin
+            selected <= 6'd0;
+            boxes    <= 6'd0;
+            loaded   <= 6'd0;
+            normals  <= 6'd0;
+            written  <= 6'd0;
+            leaves   <= 6'd0;
+        end else begin
+            selected <= selected + 6'(select);
+            boxes    <= boxes + 6'(leaf_push);
+            loaded   <= loaded + 6'(stage_load);
+            normals  <= normals + 6'(normal_valid);
+            written  <= written + 6'(triangle_written);
+            leaves   <= leaves + 6'(take_leaf);
+        end
+    end
 
     // ------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------
 
-    // The next plane is computed while the previous triangle and its
-    // nodes are written, so a triangle waits in HOLD only when the writes
-    // are slower than the pool.
-    assign handoff = ((state == PLANE && normal_valid) || state == HOLD) && (write_state == WRITE_IDLE);
-
-    always_ff @(posedge clk) begin
-        if (handoff) begin
-            write_triangle <= triangle;
-            if (state == PLANE) begin
-                write_word <= {normal_exact, normal, corner[2], corner[1], corner[0]};
-            end else begin
-                write_word <= {plane_exact, plane, corner[2], corner[1], corner[0]};
-            end
-        end
-        if (state == PLANE && normal_valid) begin
-            plane       <= normal;
-            plane_exact <= normal_exact;
-        end
-    end
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            state        <= IDLE;
-            xf_busy      <= 1'b0;
-            issue_vertex <= 5'd0;
-            issue_chunk  <= 2'd0;
-            plane_issued <= 1'b0;
-            round_valid  <= 1'b0;
-            triangle     <= 5'd0;
+            state         <= IDLE;
+            xf_busy       <= 1'b0;
+            issue_vertex  <= 5'd0;
+            issue_element <= 4'd0;
         end else begin
-            round_valid <= 1'b0;
-
             case (state)
                 IDLE: begin
                     if (start) begin
-                        state        <= POSE;
-                        xf_busy      <= 1'b1;
-                        issue_vertex <= 5'd0;
-                        issue_chunk  <= 2'd0;
-                        triangle     <= 5'd0;
+                        state         <= POSE;
+                        xf_busy       <= 1'b1;
+                        issue_vertex  <= 5'd0;
+                        issue_element <= 4'd0;
                     end
                 end
 
                 POSE: begin
                     if (issue_pose) begin
-                        if (issue_chunk == 2'(POSE_CHUNKS - 1)) begin
-                            issue_chunk  <= 2'd0;
-                            issue_vertex <= issue_vertex + 5'd1;
+                        if (32'(issue_element) + M >= 9) begin
+                            issue_vertex  <= next_vertex;
+                            issue_element <= 4'(32'(issue_element) + M - 9);
                         end else begin
-                            issue_chunk <= issue_chunk + 2'd1;
+                            issue_element <= 4'(32'(issue_element) + M);
                         end
                     end
-
                     if (sum_valid && posed_count == 5'(VERTICES - 1)) begin
                         state <= SELECT;
                     end
@@ -512,40 +812,24 @@ module cdu_transform #(
                 // Every library return must be in before the next start,
                 // so an out-of-range query also waits for its triangle words.
                 SELECT: begin
-                    if (indices_ready) begin
-                        if (xf_out_of_range) begin
+                    if (xf_out_of_range) begin
+                        if (triangles_received == 6'(TRIANGLES)) begin
                             state   <= IDLE;
                             xf_busy <= 1'b0;
-                        end else begin
-                            state        <= PLANE;
-                            issue_chunk  <= 2'd0;
-                            plane_issued <= 1'b0;
                         end
+                    end else if (xf_half_free) begin
+                        state <= PLANE;
                     end
                 end
 
                 PLANE: begin
-                    if (issue_plane) begin
-                        if (issue_chunk == 2'(PLANE_CHUNKS - 1)) begin
-                            plane_issued <= 1'b1;
-                        end else begin
-                            issue_chunk <= issue_chunk + 2'd1;
-                        end
+                    if (selected == 6'(TRIANGLES) && (set_valid == 2'b00)) begin
+                        state <= DRAIN;
                     end
-                    if (last_return) begin
-                        round_valid <= 1'b1;
-                    end
-                    if (normal_valid && !handoff) begin
-                        state <= HOLD;
-                    end
-                end
-
-                HOLD: begin
-                    state <= HOLD;
                 end
 
                 DRAIN: begin
-                    if (write_state == WRITE_IDLE) begin
+                    if (written == 6'(TRIANGLES) && leaves == 6'(TRIANGLES) && !refit_active) begin
                         state   <= IDLE;
                         xf_busy <= 1'b0;
                     end
@@ -553,74 +837,6 @@ module cdu_transform #(
 
                 default: begin
                     state <= IDLE;
-                end
-            endcase
-
-            if (handoff) begin
-                triangle <= triangle + 5'd1;
-                if (triangle == 5'(TRIANGLES - 1)) begin
-                    state <= DRAIN;
-                end else begin
-                    state <= SELECT;
-                end
-            end
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Triangle and node writes
-    // ------------------------------------------------------------------
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            write_state <= WRITE_IDLE;
-            pnode_wr_en <= 1'b0;
-            ptri_wr_en  <= 1'b0;
-            refit_node  <= 6'd0;
-            refit_level <= 3'd0;
-        end else begin
-            case (write_state)
-                WRITE_IDLE: begin
-                    if (handoff) begin
-                        write_state <= WRITE_TRIANGLE;
-                        ptri_wr_en  <= 1'b1;
-                        refit_box   <= leaf_box;
-                        refit_node  <= 6'd31 + 6'(triangle);
-                        refit_level <= 3'd5;
-                    end
-                end
-
-                WRITE_TRIANGLE: begin
-                    if (ptri_wr_grant) begin
-                        ptri_wr_en  <= 1'b0;
-                        write_state <= WRITE_REFIT;
-                    end
-                end
-
-                WRITE_REFIT: begin
-                    if (refit_node[0]) begin
-                        pending[refit_level] <= refit_box;
-                        write_state          <= WRITE_IDLE;
-                    end else if (refit_node != 6'd0) begin
-                        write_state <= WRITE_NODE;
-                        pnode_wr_en <= 1'b1;
-                    end else begin
-                        write_state <= WRITE_IDLE;
-                    end
-                end
-
-                WRITE_NODE: begin
-                    if (pnode_wr_grant) begin
-                        pnode_wr_en <= 1'b0;
-                        write_state <= WRITE_REFIT;
-                        refit_box   <= union_box;
-                        refit_node  <= {1'b0, parent};
-                        refit_level <= refit_level - 3'd1;
-                    end
-                end
-
-                default: begin
-                    write_state <= WRITE_IDLE;
                 end
             endcase
         end

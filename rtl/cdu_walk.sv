@@ -20,6 +20,8 @@ module cdu_walk (
     output logic [10:0]  env_req_addr,
     output logic [3:0]   env_req_tag,
     input  logic         env_req_credit,
+    input  logic         env_rsp_next_valid,
+    input  logic [3:0]   env_rsp_next_tag,
     input  logic         env_rsp_valid,
     input  logic [3:0]   env_rsp_tag,
     // Entries carry data only in bits 212:0
@@ -30,6 +32,7 @@ module cdu_walk (
     output logic         node_rd_en,
     output logic [5:0]   node_rd_row,
     input  logic [255:0] node_rd_data,
+    input  logic         node_write_waiting,
 
     output logic         tq_valid,
     input  logic         tq_ready,
@@ -51,7 +54,15 @@ module cdu_walk (
     output logic [5:0]   stat_fetch_rt
 );
 
-    localparam logic [3:0] TESTER_TAG = 4'd15;
+    localparam logic [3:0] TESTER_TAG  = 4'd15;
+    localparam int         LOCAL_DEPTH = 4;
+    localparam int         CACHE_SLOTS = 6;
+    localparam int         LOCAL_BITS  = $clog2(LOCAL_DEPTH + 1);
+    localparam int         LOCAL_INDEX = $clog2(LOCAL_DEPTH);
+
+    localparam logic [1:0] SOURCE_RETURN  = 2'd0;
+    localparam logic [1:0] SOURCE_LATE    = 2'd1;
+    localparam logic [1:0] SOURCE_HELD    = 2'd2;
 
     // ------------------------------------------------------------------
     // Walk control
@@ -66,7 +77,7 @@ module cdu_walk (
     logic        walk_hit;
     logic        restart;
 
-    // A start or a hit clears the stack, the queue and the test pipeline
+    // A start or a hit clears the stack, the queues and the entry cache
     assign walk_hit = walking && hit_valid;
     assign restart  = walk_start || flush;
 
@@ -114,169 +125,34 @@ module cdu_walk (
     end
 
     // ------------------------------------------------------------------
-    // Stack
+    // Input registers
     // ------------------------------------------------------------------
 
-    logic        stack_pop;
-    logic [2:0]  stack_push_count;
-    logic [63:0] stack_push_data;
-    logic [6:0]  reserved_slots;
-    logic        stack_top_valid;
-    logic [15:0] stack_top;
-    logic [6:0]  stack_free_slots;
-    logic        stack_empty;
-
-    cdu_pair_stack u_stack (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .clear          (restart),
-        .push_count     (stack_push_count),
-        .push_data      (stack_push_data),
-        .pop            (stack_pop),
-        .reserved_slots (reserved_slots),
-        .top_valid      (stack_top_valid),
-        .top_data       (stack_top),
-        .free_slots     (stack_free_slots),
-        .empty          (stack_empty)
-    );
-
-    // ------------------------------------------------------------------
-    // Credits, tags and reservations
-    // ------------------------------------------------------------------
-
-    logic [3:0]  credits;
-    logic        credit_return;
-    logic [15:0] outstanding;
-    logic [15:0] discard;
-    logic [3:0]  reserved;
-    logic [9:0]  tag_entry [16];
-    logic [4:0]  tag_link [16];
-    logic [6:0]  tag_time [16];
-    logic [6:0]  cycle_stamp;
-
-    logic        node_tag_free;
-    logic [3:0]  node_tag;
-    logic        reservation_ok;
-    logic        issue_node;
-    logic        issue_tester;
-    logic        pop_triangle;
-    logic        triangle_stage;
-    logic        push_release;
-    logic [2:0]  tq_count;
-
-    // Lowest free node tag; tag 15 is the tester's
-    always_comb begin
-        node_tag_free = 1'b0;
-        node_tag      = 4'd0;
-        for (int t = 14; t >= 0; t--) begin
-            if (!outstanding[t]) begin
-                node_tag_free = 1'b1;
-                node_tag      = 4'(t);
-            end
-        end
-    end
-
-    // Four free stack slots for every node fetch outstanding, the new one included
-    assign reserved_slots = {1'b0, reserved, 2'b00};
-    assign reservation_ok = stack_free_slots >= ({1'b0, reserved, 2'b00} + 7'd4);
-
-    assign issue_tester = tf_valid
-                       && !outstanding[TESTER_TAG]
-                       && (credits != 4'd0)
-                       && !flush;
-
-    // One credit stays free for the tester
-    assign issue_node = walking
-                     && !flush
-                     && !root_pending
-                     && stack_top_valid
-                     && !stack_top[15]
-                     && reservation_ok
-                     && node_tag_free
-                     && (credits >= 4'd2)
-                     && !issue_tester;
-
-    assign pop_triangle = walking
-                       && !flush
-                       && !root_pending
-                       && stack_top_valid
-                       && stack_top[15]
-                       && (tq_count != 3'd4)
-                       && !triangle_stage;
-
-    assign stack_pop = issue_node || pop_triangle;
-    assign tf_ready  = issue_tester;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            credits       <= 4'd8;
-            credit_return <= 1'b0;
-            reserved      <= 4'd0;
-            cycle_stamp   <= 7'd0;
-        end
-        else begin
-            credit_return <= env_req_credit;
-            credits       <= credits + 4'(credit_return) - 4'(issue_node) - 4'(issue_tester);
-            cycle_stamp   <= cycle_stamp + 7'd1;
-            if (restart) begin
-                reserved <= 4'd0;
-            end
-            else begin
-                reserved <= reserved + 4'(issue_node) - 4'(push_release);
-            end
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Request register
-    // ------------------------------------------------------------------
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            env_req_valid <= 1'b0;
-        end
-        else begin
-            env_req_valid <= issue_node || issue_tester;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (issue_tester) begin
-            env_req_addr <= {1'b1, tf_entry};
-            env_req_tag  <= TESTER_TAG;
-        end
-        else begin
-            env_req_addr <= {1'b0, stack_top[14:5]};
-            env_req_tag  <= node_tag;
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Response registers
-    // ------------------------------------------------------------------
-
+    logic         early_valid;
+    logic [3:0]   early_tag;
     logic         response_valid;
     logic [3:0]   response_tag;
     logic [212:0] response_data;
-    logic         response_tester;
-    logic         response_discard;
-    logic [9:0]   response_entry;
-    logic [4:0]   response_link;
-    logic [6:0]   response_time;
+    logic [15:0]  outstanding;
+    logic         response_clock;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            early_valid    <= 1'b0;
             response_valid <= 1'b0;
         end
         else begin
+            early_valid    <= env_rsp_next_valid;
             response_valid <= env_rsp_valid;
         end
     end
 
+    always_ff @(posedge clk) begin
+        early_tag <= env_rsp_next_tag;
+    end
+
     // Data only arrives for a tag that is outstanding, so the landing
     // register is clocked only while one is.
-    logic response_clock;
-
     cdu_clock_gate u_response_gate (
         .clk         (clk),
         .enable      (outstanding != 16'd0),
@@ -289,19 +165,37 @@ module cdu_walk (
         response_data <= env_rsp_data[212:0];
     end
 
-    assign response_tester  = (response_tag == TESTER_TAG);
-    assign response_discard = discard[response_tag];
-    assign response_entry   = tag_entry[response_tag];
-    assign response_link    = tag_link[response_tag];
-    assign response_time    = tag_time[response_tag];
-
-    // Link entry read as the environment data arrives
-    assign node_rd_en  = response_valid && !response_tester;
-    assign node_rd_row = {walk_half, response_link};
-
     // ------------------------------------------------------------------
     // Tag table
     // ------------------------------------------------------------------
+
+    logic [15:0] discard;
+    logic [9:0]  tag_entry [16];
+    logic [4:0]  tag_link [16];
+    logic [6:0]  tag_time [16];
+    logic [6:0]  cycle_stamp;
+    logic [3:0]  credits;
+    logic        credit_return;
+    logic [3:0]  credits_free;
+
+    logic        node_tag_free;
+    logic [3:0]  node_tag;
+    logic        issue_node;
+    logic        issue_tester;
+    logic [9:0]  issue_entry;
+    logic [4:0]  issue_link;
+
+    // Lowest free node tag; tag 15 is the tester's
+    always_comb begin
+        node_tag_free = 1'b0;
+        node_tag      = 4'd0;
+        for (int t = 14; t >= 0; t--) begin
+            if (!outstanding[t]) begin
+                node_tag_free = 1'b1;
+                node_tag      = 4'(t);
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -331,13 +225,81 @@ module cdu_walk (
 
     always_ff @(posedge clk) begin
         if (issue_node) begin
-            tag_entry[node_tag] <= stack_top[14:5];
-            tag_link[node_tag]  <= stack_top[4:0];
+            tag_entry[node_tag] <= issue_entry;
+            tag_link[node_tag]  <= issue_link;
         end
         if (issue_node || issue_tester) begin
             tag_time[env_req_tag_next] <= cycle_stamp + 7'd1;
         end
     end
+
+    assign credits_free = credits;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            credits       <= 4'd8;
+            credit_return <= 1'b0;
+            cycle_stamp   <= 7'd0;
+        end
+        else begin
+            credit_return <= env_req_credit;
+            credits       <= credits + 4'(credit_return) - 4'(issue_node) - 4'(issue_tester);
+            cycle_stamp   <= cycle_stamp + 7'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Request register
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            env_req_valid <= 1'b0;
+        end
+        else begin
+            env_req_valid <= issue_node || issue_tester;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue_tester) begin
+            env_req_addr <= {1'b1, tf_entry};
+            env_req_tag  <= TESTER_TAG;
+        end
+        else begin
+            env_req_addr <= {1'b0, issue_entry};
+            env_req_tag  <= node_tag;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Returns
+    // ------------------------------------------------------------------
+
+    logic         response_node;
+    logic         response_live;
+    logic [9:0]   response_entry;
+    logic [4:0]   response_link;
+    logic [6:0]   response_time;
+    logic         early_live;
+    logic         stage_valid;
+    logic [1:0]   stage_source;
+    logic [3:0]   stage_tag;
+    logic         on_time;
+    logic         late;
+
+    assign response_node  = response_valid && (response_tag != TESTER_TAG);
+    assign response_live  = response_node && !discard[response_tag] && walking && !restart;
+    assign response_entry = tag_entry[response_tag];
+    assign response_link  = tag_link[response_tag];
+    assign response_time  = tag_time[response_tag];
+
+    // A return is tested in its own cycle when its early tag came one
+    // cycle ahead and the link node was read then. Otherwise it is late
+    // and is tested in the next cycle from the delayed copy.
+    assign early_live = early_valid && (early_tag != TESTER_TAG) && !discard[early_tag] && walking && !restart;
+    assign on_time    = stage_valid && (stage_source == SOURCE_RETURN) && response_valid && (response_tag == stage_tag);
+    assign late       = response_live && !on_time;
 
     // ------------------------------------------------------------------
     // Round trip statistics
@@ -366,41 +328,199 @@ module cdu_walk (
     end
 
     // ------------------------------------------------------------------
-    // Box-test stage
+    // Delayed return
     // ------------------------------------------------------------------
 
-    logic         test_valid;
-    logic [212:0] test_data;
-    logic [9:0]   test_entry;
-    logic [4:0]   test_link;
-    logic         test_clock;
+    logic [212:0] delayed_data;
+    logic         delayed_clock;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            test_valid   <= 1'b0;
             tf_rsp_valid <= 1'b0;
         end
         else begin
-            test_valid   <= response_valid && !response_tester && !response_discard && walking && !restart;
-            tf_rsp_valid <= response_valid && response_tester;
+            tf_rsp_valid <= response_valid && (response_tag == TESTER_TAG);
         end
     end
 
-    // The stage register also carries the tester's triangle entry
-    cdu_clock_gate u_test_gate (
+    // The copy serves the tester's triangle and a late node return
+    cdu_clock_gate u_delayed_gate (
         .clk         (clk),
         .enable      (response_valid),
         .test_enable (scan_en),
-        .gated_clk   (test_clock)
+        .gated_clk   (delayed_clock)
     );
 
-    always_ff @(posedge test_clock) begin
-        test_data  <= response_data[212:0];
-        test_entry <= response_entry;
-        test_link  <= response_link;
+    always_ff @(posedge delayed_clock) begin
+        delayed_data <= response_data;
     end
 
-    assign tf_rsp_data = {43'd0, test_data};
+    assign tf_rsp_data = {43'd0, delayed_data};
+
+    // ------------------------------------------------------------------
+    // Local queue
+    // ------------------------------------------------------------------
+
+    // Node pairs whose entry is held in the cache, or still being
+    // fetched (waiting on that fetch's tag)
+    logic                   local_valid [LOCAL_DEPTH];
+    logic                   local_held [LOCAL_DEPTH];
+    logic [9:0]             local_entry [LOCAL_DEPTH];
+    logic [4:0]             local_link [LOCAL_DEPTH];
+    logic [2:0]             local_slot [LOCAL_DEPTH];
+    logic [3:0]             local_tag [LOCAL_DEPTH];
+    logic [LOCAL_BITS-1:0]  local_count;
+
+    logic                   local_take;
+    logic [LOCAL_INDEX-1:0] local_pick;
+    logic                   local_insert;
+    logic                   insert_held;
+    logic [2:0]             insert_slot;
+    logic [3:0]             insert_tag;
+
+    always_comb begin
+        local_count = '0;
+        for (int q = 0; q < LOCAL_DEPTH; q++) begin
+            local_count = local_count + LOCAL_BITS'(local_valid[q]);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Posed node read and test stage
+    // ------------------------------------------------------------------
+
+    logic        fill_valid;
+    logic [2:0]  fill_slot;
+    logic        held_ready;
+    logic [9:0]  stage_entry;
+    logic [4:0]  stage_link;
+    logic [2:0]  stage_slot;
+    logic        stage_hold;
+
+    // Node macro read, one cycle ahead of the test: an early tag first,
+    // then a late return, then a held pair of the local queue. A held
+    // pair lets a waiting posed node write go first, because returns
+    // leave the transform few free cycles on the macro.
+    always_comb begin
+        held_ready = 1'b0;
+        local_pick = '0;
+        for (int q = LOCAL_DEPTH - 1; q >= 0; q--) begin
+            if (local_valid[q] && local_held[q]) begin
+                held_ready = 1'b1;
+                local_pick = LOCAL_INDEX'(q);
+            end
+        end
+    end
+
+    assign local_take = !early_live && !late && held_ready && !restart && !node_write_waiting;
+
+    assign node_rd_en  = early_live || late || local_take;
+
+    always_comb begin
+        if (early_live) begin
+            node_rd_row = {walk_half, tag_link[early_tag]};
+        end
+        else if (late) begin
+            node_rd_row = {walk_half, response_link};
+        end
+        else begin
+            node_rd_row = {walk_half, local_link[local_pick]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || restart) begin
+            stage_valid <= 1'b0;
+        end
+        else begin
+            stage_valid <= node_rd_en;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (early_live) begin
+            stage_source <= SOURCE_RETURN;
+            stage_tag    <= early_tag;
+            stage_entry  <= tag_entry[early_tag];
+            stage_link   <= tag_link[early_tag];
+        end
+        else if (late) begin
+            stage_source <= SOURCE_LATE;
+            stage_tag    <= response_tag;
+            stage_entry  <= response_entry;
+            stage_link   <= response_link;
+        end
+        else begin
+            stage_source <= SOURCE_HELD;
+            stage_tag    <= 4'd0;
+            stage_entry  <= local_entry[local_pick];
+            stage_link   <= local_link[local_pick];
+            stage_slot   <= local_slot[local_pick];
+        end
+    end
+
+    // A late or held pair has left its counter but is not yet tested
+    assign stage_hold = stage_valid && (stage_source != SOURCE_RETURN);
+
+    // ------------------------------------------------------------------
+    // Entry cache
+    // ------------------------------------------------------------------
+
+    logic [CACHE_SLOTS-1:0] pinned;
+    logic [39:0]  lookup_entry;
+    logic [3:0]   lookup_hit;
+    logic [11:0]  lookup_slot;
+    logic [212:0] held_data;
+    logic [212:0] test_data;
+    logic         test_valid;
+
+    // Returns of the running walk fill the cache
+    assign fill_valid = response_live;
+
+    always_comb begin
+        pinned = '0;
+        for (int q = 0; q < LOCAL_DEPTH; q++) begin
+            if (local_valid[q] && local_held[q]) begin
+                pinned[local_slot[q]] = 1'b1;
+            end
+        end
+        if (stage_valid && (stage_source == SOURCE_HELD)) begin
+            pinned[stage_slot] = 1'b1;
+        end
+    end
+
+    cdu_entry_cache #(
+        .SLOTS (CACHE_SLOTS)
+    ) u_entry_cache (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .clear        (restart),
+        .fill_valid   (fill_valid),
+        .fill_entry   (response_entry),
+        .fill_data    (response_data),
+        .fill_slot    (fill_slot),
+        .pinned       (pinned),
+        .lookup_entry (lookup_entry),
+        .lookup_hit   (lookup_hit),
+        .lookup_slot  (lookup_slot),
+        .read_slot    (stage_slot),
+        .read_data    (held_data)
+    );
+
+    always_comb begin
+        case (stage_source)
+            SOURCE_RETURN : test_data = response_data;
+            SOURCE_LATE   : test_data = delayed_data;
+            default       : test_data = held_data;
+        endcase
+    end
+
+    assign test_valid = stage_valid && !restart && ((stage_source != SOURCE_RETURN) || on_time);
+
+    // ------------------------------------------------------------------
+    // Box tests
+    // ------------------------------------------------------------------
 
     // Environment child i against link child j, in order (0,0) (0,1) (1,0) (1,1)
     function automatic logic box_overlap(input logic [95:0] a, input logic [95:0] b);
@@ -428,123 +548,294 @@ module cdu_walk (
     end
 
     // ------------------------------------------------------------------
-    // Push stage
+    // Child pairs
     // ------------------------------------------------------------------
 
-    logic       push_valid;
-    logic [3:0] push_overlap;
-    logic       push_env_leaf;
-    logic       push_link_leaf;
-    logic [9:0] push_child [2];
-    logic [9:0] push_entry;
-    logic [4:0] push_link;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            push_valid     <= 1'b0;
-            stat_node_test <= 1'b0;
-        end
-        else begin
-            push_valid     <= test_valid && !restart;
-            stat_node_test <= test_valid && !restart;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        push_overlap   <= overlap;
-        push_env_leaf  <= test_data[212];
-        push_link_leaf <= (test_link >= 5'd15);
-        push_child[0]  <= test_data[201:192];
-        push_child[1]  <= test_data[211:202];
-        push_entry     <= test_entry;
-        push_link      <= test_link;
-    end
-
-    assign push_release   = push_valid && !restart;
-    assign triangle_stage = push_valid && push_env_leaf && push_link_leaf;
-
-    // Candidate pairs in push order
-    logic [3:0]  candidate_valid;
-    logic [15:0] candidate [4];
+    logic        env_leaf;
+    logic        link_leaf;
+    logic [9:0]  env_child [2];
     logic [4:0]  link_child [2];
     logic [3:0]  link_triangle;
 
-    assign link_child[0] = {push_link[3:0], 1'b1};
-    assign link_child[1] = {push_link[3:0], 1'b0} + 5'd2;
-    assign link_triangle = 4'(push_link - 5'd15);
+    assign env_leaf      = test_data[212];
+    assign link_leaf     = (stage_link >= 5'd15);
+    assign env_child[0]  = test_data[201:192];
+    assign env_child[1]  = test_data[211:202];
+    assign link_child[0] = {stage_link[3:0], 1'b1};
+    assign link_child[1] = {stage_link[3:0], 1'b0} + 5'd2;
+    assign link_triangle = 4'(stage_link - 5'd15);
+
+    // Entries that a child pair or the stack top can name, looked up in
+    // parallel with the box tests
+    logic [15:0] stack_top;
+    logic        stack_top_valid;
+
+    assign lookup_entry = {stack_top[14:5], stage_entry, env_child[1], env_child[0]};
+
+    // A candidate carries, above its 16-bit pair, whether its entry is
+    // held (with the slot) or in flight (with the tag).
+    logic [14:0] in_flight;
+    logic [3:0]  flight_tag [4];
+    logic [3:0]  flight_hit;
+
+    always_comb begin
+        for (int t = 0; t < 15; t++) begin
+            in_flight[t] = outstanding[t] && !discard[t] && !(response_valid && (response_tag == 4'(t)));
+        end
+        for (int l = 0; l < 4; l++) begin
+            flight_hit[l] = 1'b0;
+            flight_tag[l] = 4'd0;
+            for (int t = 0; t < 15; t++) begin
+                if (in_flight[t] && (tag_entry[t] == lookup_entry[10*l +: 10])) begin
+                    flight_hit[l] = 1'b1;
+                    flight_tag[l] = 4'(t);
+                end
+            end
+        end
+    end
+
+    logic [24:0] lookup_word [4];
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            lookup_word[l] = {lookup_hit[l], lookup_slot[3*l +: 3], flight_hit[l], flight_tag[l], 16'd0};
+        end
+    end
+
+    logic [3:0]  candidate_valid;
+    logic [24:0] candidate [4];
 
     always_comb begin
         candidate_valid = 4'd0;
         for (int k = 0; k < 4; k++) begin
-            candidate[k] = 16'd0;
+            candidate[k] = 25'd0;
         end
-        case ({push_env_leaf, push_link_leaf})
+        case ({env_leaf, link_leaf})
             2'b00 : begin
                 for (int k = 0; k < 4; k++) begin
-                    candidate_valid[k] = push_overlap[k];
-                    candidate[k]       = {1'b0, push_child[k / 2], link_child[k % 2]};
+                    candidate_valid[k] = overlap[k];
+                    candidate[k]       = lookup_word[k / 2] | {9'd0, 1'b0, env_child[k / 2], link_child[k % 2]};
                 end
             end
             2'b01 : begin
                 for (int i = 0; i < 2; i++) begin
-                    candidate_valid[i] = push_overlap[2*i] || push_overlap[2*i + 1];
-                    candidate[i]       = {1'b0, push_child[i], push_link};
+                    candidate_valid[i] = overlap[2*i] || overlap[2*i + 1];
+                    candidate[i]       = lookup_word[i] | {9'd0, 1'b0, env_child[i], stage_link};
                 end
             end
             2'b10 : begin
                 for (int j = 0; j < 2; j++) begin
-                    candidate_valid[j] = push_overlap[j] || push_overlap[2 + j];
-                    candidate[j]       = {1'b0, push_entry, link_child[j]};
+                    candidate_valid[j] = overlap[j] || overlap[2 + j];
+                    candidate[j]       = lookup_word[2] | {9'd0, 1'b0, stage_entry, link_child[j]};
                 end
             end
             default : begin
                 // Link triangle 2l+1+j-31 of leaf node l
                 for (int k = 0; k < 4; k++) begin
-                    candidate_valid[k] = push_overlap[k];
-                    candidate[k]       = {1'b1, push_child[k / 2], link_triangle, 1'(k % 2)};
+                    candidate_valid[k] = overlap[k];
+                    candidate[k]       = {9'd0, 1'b1, env_child[k / 2], link_triangle, 1'(k % 2)};
                 end
             end
         endcase
-        if (!push_release) begin
+        if (!test_valid) begin
             candidate_valid = 4'd0;
         end
     end
 
-    // Dense list of the chosen pairs
-    logic [15:0] chosen [4];
+    // Dense list of the chosen pairs, the last one on top
+    logic [24:0] chosen [4];
     logic [2:0]  chosen_count;
+    logic [24:0] chosen_last;
 
     always_comb begin
         chosen_count = 3'd0;
+        chosen_last  = 25'd0;
         for (int k = 0; k < 4; k++) begin
-            chosen[k] = 16'd0;
+            chosen[k] = 25'd0;
         end
         for (int k = 0; k < 4; k++) begin
             if (candidate_valid[k]) begin
                 chosen[chosen_count[1:0]] = candidate[k];
                 chosen_count              = chosen_count + 3'd1;
+                chosen_last               = candidate[k];
             end
         end
     end
 
-    // Triangle pairs fill the queue first, the rest go onto the stack
-    logic [1:0] tq_head;
-    logic [2:0] queue_take;
-    logic [2:0] queue_free;
+    // ------------------------------------------------------------------
+    // Pop: one pair a cycle leaves the top of the stack
+    // ------------------------------------------------------------------
 
-    assign queue_free = 3'd4 - tq_count;
+    logic        stack_empty;
+    logic [6:0]  stack_free_slots;
+    logic [4:0]  reserved;
+    logic [5:0]  pending;
+    logic [6:0]  reserved_slots;
+    logic        reservation_ok;
+    logic [2:0]  tq_count;
+
+    logic        pop_from_tests;
+    logic        pop_valid;
+    logic [24:0] pop_word;
+    logic        pop_triangle;
+    logic        pop_held;
+    logic        pop_in_flight;
+    logic        take_triangle;
+    logic        take_local;
+    logic        take_fetch;
+    logic        taken;
+
+    // Pending tests: node fetches of this walk, local pairs, and a late
+    // or held pair in the test stage. Each keeps four stack slots free.
+    assign pending        = 6'(reserved) + 6'(local_count) + 6'(stage_hold);
+    assign reserved_slots = {pending[4:0], 2'b00};
+    assign reservation_ok = {1'b0, stack_free_slots} >= ({pending, 2'b00} + 8'd4);
+
+    assign pop_from_tests = (chosen_count != 3'd0);
+    assign pop_valid      = pop_from_tests || (stack_top_valid && walking && !restart && !root_pending);
+    assign pop_word       = pop_from_tests ? chosen_last : {lookup_word[3][24:16], stack_top};
+    assign pop_triangle   = pop_word[15];
+    assign pop_held       = pop_word[24];
+    assign pop_in_flight  = pop_word[20];
+
+    assign issue_tester = tf_valid
+                       && !outstanding[TESTER_TAG]
+                       && (credits_free != 4'd0)
+                       && !flush;
+
+    assign take_triangle = pop_valid && pop_triangle && (tq_count != 3'd4);
+
+    assign take_local = pop_valid
+                     && !pop_triangle
+                     && (pop_held || pop_in_flight)
+                     && ((local_count != LOCAL_BITS'(LOCAL_DEPTH)) || local_take)
+                     && reservation_ok;
+
+    // One credit stays free for the tester. A pair whose entry is held
+    // waits for room in the local queue rather than fetching the entry
+    // again, because a second fetch costs a crossbar grant.
+    assign take_fetch = pop_valid
+                     && !pop_triangle
+                     && !pop_held
+                     && !take_local
+                     && reservation_ok
+                     && node_tag_free
+                     && (credits_free >= 4'd2)
+                     && !issue_tester;
+
+    assign taken       = take_triangle || take_local || take_fetch;
+    assign issue_node  = take_fetch;
+    assign issue_entry = pop_word[14:5];
+    assign issue_link  = pop_word[4:0];
+
+    assign insert_held = pop_held;
+    assign insert_slot = pop_word[23:21];
+    assign insert_tag  = pop_word[19:16];
+    assign local_insert = take_local;
+
+    assign tf_ready = issue_tester;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || restart) begin
+            reserved <= 5'd0;
+        end
+        else begin
+            reserved <= reserved + 5'(issue_node) - 5'(on_time && test_valid) - 5'(late);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Local queue update
+    // ------------------------------------------------------------------
+
+    // Entry 0 is the oldest. A fill turns a waiting pair into a held one.
+    logic                   keep_valid [LOCAL_DEPTH];
+    logic                   keep_held [LOCAL_DEPTH];
+    logic [2:0]             keep_slot [LOCAL_DEPTH];
+    logic                   next_valid [LOCAL_DEPTH];
+    logic                   next_held [LOCAL_DEPTH];
+    logic [9:0]             next_entry [LOCAL_DEPTH];
+    logic [4:0]             next_link [LOCAL_DEPTH];
+    logic [2:0]             next_slot [LOCAL_DEPTH];
+    logic [3:0]             next_tag [LOCAL_DEPTH];
+    logic [LOCAL_BITS-1:0]  position;
+    logic [LOCAL_INDEX-1:0] place;
 
     always_comb begin
-        queue_take = 3'd0;
-        if (triangle_stage) begin
-            if (chosen_count < queue_free) begin
-                queue_take = chosen_count;
-            end
-            else begin
-                queue_take = queue_free;
+        for (int q = 0; q < LOCAL_DEPTH; q++) begin
+            keep_valid[q] = local_valid[q] && !(local_take && (local_pick == LOCAL_INDEX'(q)));
+            keep_held[q]  = local_held[q];
+            keep_slot[q]  = local_slot[q];
+            if (!local_held[q] && fill_valid && (local_tag[q] == response_tag)) begin
+                keep_held[q] = 1'b1;
+                keep_slot[q] = fill_slot;
             end
         end
     end
+
+    // Kept pairs move down in order, and the new pair goes behind them
+    always_comb begin
+        position = '0;
+        place    = '0;
+        for (int q = 0; q < LOCAL_DEPTH; q++) begin
+            next_valid[q] = 1'b0;
+            next_held[q]  = insert_held;
+            next_entry[q] = issue_entry;
+            next_link[q]  = issue_link;
+            next_slot[q]  = insert_slot;
+            next_tag[q]   = insert_tag;
+        end
+        for (int q = 0; q < LOCAL_DEPTH; q++) begin
+            if (keep_valid[q]) begin
+                next_valid[place] = 1'b1;
+                next_held[place]  = keep_held[q];
+                next_entry[place] = local_entry[q];
+                next_link[place]  = local_link[q];
+                next_slot[place]  = keep_slot[q];
+                next_tag[place]   = local_tag[q];
+                position          = position + 1'b1;
+                place             = position[LOCAL_INDEX-1:0];
+            end
+        end
+        if (local_insert && (position != LOCAL_BITS'(LOCAL_DEPTH))) begin
+            next_valid[place] = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int q = 0; q < LOCAL_DEPTH; q++) begin
+            if (!rst_n || restart) begin
+                local_valid[q] <= 1'b0;
+            end
+            else begin
+                local_valid[q] <= next_valid[q];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int q = 0; q < LOCAL_DEPTH; q++) begin
+            local_held[q]  <= next_held[q];
+            local_entry[q] <= next_entry[q];
+            local_link[q]  <= next_link[q];
+            local_slot[q]  <= next_slot[q];
+            local_tag[q]   <= next_tag[q];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stack
+    // ------------------------------------------------------------------
+
+    logic        stack_pop;
+    logic        push_taken;
+    logic [2:0]  stack_push_count;
+    logic [63:0] stack_push_data;
+
+    // Every chosen pair is written, and the top one is taken at once when
+    // the pop takes it, so the slot writes do not wait for the pop.
+    assign stack_pop  = taken && !pop_from_tests;
+    assign push_taken = taken && pop_from_tests;
 
     always_comb begin
         stack_push_data = 64'd0;
@@ -553,30 +844,42 @@ module cdu_walk (
             stack_push_data[15:0] = {1'b0, root_entry, 5'd0};
         end
         else begin
-            stack_push_count = chosen_count - queue_take;
+            stack_push_count = chosen_count;
             for (int s = 0; s < 4; s++) begin
-                if (3'(s) + queue_take < 3'd4) begin
-                    stack_push_data[16*s +: 16] = chosen[2'(3'(s) + queue_take)];
-                end
+                stack_push_data[16*s +: 16] = chosen[s][15:0];
             end
         end
     end
+
+    cdu_pair_stack u_stack (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .clear          (restart),
+        .push_count     (stack_push_count),
+        .push_data      (stack_push_data),
+        .push_taken     (push_taken),
+        .pop            (stack_pop),
+        .reserved_slots (reserved_slots),
+        .top_valid      (stack_top_valid),
+        .top_data       (stack_top),
+        .free_slots     (stack_free_slots),
+        .empty          (stack_empty)
+    );
 
     // ------------------------------------------------------------------
     // Triangle queue
     // ------------------------------------------------------------------
 
     logic [14:0] tq_entry [4];
+    logic [1:0]  tq_head;
     logic [1:0]  tq_tail;
     logic        tq_take;
-    logic [2:0]  tq_add;
 
     assign tq_tail     = tq_head + tq_count[1:0];
     assign tq_valid    = (tq_count != 3'd0);
     assign tq_env_tri  = tq_entry[tq_head][14:5];
     assign tq_link_tri = tq_entry[tq_head][4:0];
     assign tq_take     = tq_valid && tq_ready;
-    assign tq_add      = queue_take + 3'(pop_triangle);
 
     always_ff @(posedge clk) begin
         if (!rst_n || restart) begin
@@ -584,19 +887,14 @@ module cdu_walk (
             tq_head  <= 2'd0;
         end
         else begin
-            tq_count <= tq_count + tq_add - 3'(tq_take);
+            tq_count <= tq_count + 3'(take_triangle) - 3'(tq_take);
             tq_head  <= tq_head + 2'(tq_take);
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int d = 0; d < 4; d++) begin
-            if (3'(d) < queue_take) begin
-                tq_entry[tq_tail + 2'(d)] <= chosen[d][14:0];
-            end
-        end
-        if (pop_triangle) begin
-            tq_entry[tq_tail] <= stack_top[14:0];
+        if (take_triangle) begin
+            tq_entry[tq_tail] <= pop_word[14:0];
         end
     end
 
@@ -605,10 +903,19 @@ module cdu_walk (
     // ------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stat_node_test <= 1'b0;
+        end
+        else begin
+            stat_node_test <= test_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (walk_start) begin
             walk_node_count <= 16'd0;
         end
-        else if (test_valid && !restart && (walk_node_count != 16'hffff)) begin
+        else if (test_valid && (walk_node_count != 16'hffff)) begin
             walk_node_count <= walk_node_count + 16'd1;
         end
     end
@@ -620,7 +927,9 @@ module cdu_walk (
                     && stack_empty
                     && (tq_count == 3'd0)
                     && tester_idle
-                    && (reserved == 4'd0);
+                    && (reserved == 5'd0)
+                    && (local_count == '0)
+                    && !stage_valid;
 
     assign walk_end_free = walk_idle && end_seen && !walk_hit;
 
@@ -628,31 +937,64 @@ module cdu_walk (
     // Assertions
     // ------------------------------------------------------------------
 
-    return_not_outstanding : assert property (@(posedge clk) disable iff (!rst_n)
+    // A run from a random state has no valid history before its first
+    // reset, so the checks start three cycles after one has been seen.
+    logic       reset_seen;
+    logic [2:0] reset_history;
+    logic       checks_off;
+
+    initial begin
+        reset_seen    = 1'b0;
+        reset_history = 3'b000;
+    end
+
+    always_ff @(posedge clk) begin
+        reset_history <= {reset_history[1:0], rst_n};
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assign checks_off = !rst_n || !reset_seen || (reset_history != 3'b111);
+
+    return_not_outstanding : assert property (@(posedge clk) disable iff (checks_off)
         !response_valid || outstanding[response_tag]);
 
-    issue_outstanding_node : assert property (@(posedge clk) disable iff (!rst_n)
+    early_tag_outstanding : assert property (@(posedge clk) disable iff (checks_off)
+        !early_valid || outstanding[early_tag]);
+
+    // env_rsp_valid in cycle N+1 equals env_rsp_next_valid in cycle N
+    return_follows_early_tag : assert property (@(posedge clk) disable iff (checks_off)
+        (env_rsp_valid == early_valid) && (!early_valid || (env_rsp_tag == early_tag)));
+
+    late_return_read : assert property (@(posedge clk) disable iff (checks_off)
+        !(late && early_live));
+
+    issue_outstanding_node : assert property (@(posedge clk) disable iff (checks_off)
         !issue_node || !outstanding[node_tag]);
 
-    issue_outstanding_tester : assert property (@(posedge clk) disable iff (!rst_n)
+    issue_outstanding_tester : assert property (@(posedge clk) disable iff (checks_off)
         !issue_tester || !outstanding[TESTER_TAG]);
 
-    request_without_credit : assert property (@(posedge clk) disable iff (!rst_n)
-        !(issue_node || issue_tester) || (credits != 4'd0));
+    request_without_credit : assert property (@(posedge clk) disable iff (checks_off)
+        !(issue_node || issue_tester) || (credits_free != 4'd0));
 
-    stack_capacity : assert property (@(posedge clk) disable iff (!rst_n || restart)
-        !push_release || (stack_free_slots + 7'(stack_pop) >= 7'(stack_push_count)));
+    stack_capacity : assert property (@(posedge clk) disable iff (checks_off || restart)
+        stack_free_slots + 7'(stack_pop) + 7'(push_taken) >= 7'(stack_push_count));
 
-    push_reserved : assert property (@(posedge clk) disable iff (!rst_n || restart)
-        !push_release || (reserved != 4'd0));
+    test_reserved : assert property (@(posedge clk) disable iff (checks_off || restart)
+        !test_valid || (pending != 6'd0));
 
-    queue_overflow : assert property (@(posedge clk) disable iff (!rst_n || restart)
-        tq_count + tq_add <= 3'd4);
+    local_overflow : assert property (@(posedge clk) disable iff (checks_off || restart)
+        !local_insert || (local_count != LOCAL_BITS'(LOCAL_DEPTH)) || local_take);
 
-    credit_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    queue_overflow : assert property (@(posedge clk) disable iff (checks_off || restart)
+        tq_count + 3'(take_triangle) <= 3'd4);
+
+    credit_overflow : assert property (@(posedge clk) disable iff (checks_off)
         credits <= 4'd8);
 
-    node_credit_kept : assert property (@(posedge clk) disable iff (!rst_n)
-        !issue_node || (credits >= 4'd2));
+    node_credit_kept : assert property (@(posedge clk) disable iff (checks_off)
+        !issue_node || (credits_free >= 4'd2));
 
 endmodule

@@ -46,7 +46,7 @@ module fenugreek_cdu (
     localparam int LIB_DATA_BITS = 48;
 
     // Reset
-    logic             port_reset_n;
+    logic             pin_reset_n;
     logic             top_reset_n;
     logic [3:0]       lane_reset_n;
     logic             reset_active;
@@ -76,6 +76,8 @@ module fenugreek_cdu (
     logic [3:0][10:0]  env_req_addr;
     logic [3:0][3:0]   env_req_tag;
     logic [3:0]        env_req_credit;
+    logic [3:0]        env_rsp_next_valid;
+    logic [3:0][3:0]   env_rsp_next_tag;
     logic [3:0]        env_rsp_valid;
     logic [3:0][3:0]   env_rsp_tag;
     logic [3:0][212:0] env_rsp_data;
@@ -101,6 +103,8 @@ module fenugreek_cdu (
     // Banks, by bank
     logic [7:0][3:0]   env_bank_grant;
     logic [7:0][47:0]  env_bank_candidate;
+    logic [7:0][3:0]   env_next_select;
+    logic [7:0][3:0]   env_next_tag;
     logic [7:0][3:0]   env_read_select;
     logic [7:0][3:0]   env_read_tag;
     logic [7:0][212:0] env_read_data;
@@ -111,6 +115,7 @@ module fenugreek_cdu (
     logic [1:0][47:0]  lib_read_data;
 
     // Return select, by lane
+    logic [3:0][7:0]   lane_next_select;
     logic [3:0][7:0]   lane_bank_select;
 
     // Load writes
@@ -129,10 +134,15 @@ module fenugreek_cdu (
     // Reset, registers, query, result, load
     // ------------------------------------------------------------------
 
+    // query_ready, load_ready and reg_ack are cleared by rst_n from the
+    // pin itself, so that they are low from the cycle after it falls and
+    // no transfer is taken that the reset would then drop. result_valid
+    // only offers, and it is cleared from the first reset stage.
+
     cdu_reset_pipe u_reset (
         .clk          (clk),
         .rst_n        (rst_n),
-        .port_reset_n (port_reset_n),
+        .pin_reset_n  (pin_reset_n),
         .top_reset_n  (top_reset_n),
         .lane_reset_n (lane_reset_n),
         .reset_active (reset_active)
@@ -141,7 +151,7 @@ module fenugreek_cdu (
     cdu_reg_block u_regs (
         .clk                 (clk),
         .rst_n               (top_reset_n),
-        .port_reset_n        (port_reset_n),
+        .port_reset_n        (rst_n),
         .reset_active        (reset_active),
         .reg_req             (reg_req),
         .reg_we              (reg_we),
@@ -168,7 +178,7 @@ module fenugreek_cdu (
     cdu_dispatch u_dispatch (
         .clk              (clk),
         .rst_n            (top_reset_n),
-        .port_reset_n     (port_reset_n),
+        .port_reset_n     (rst_n),
         .scan_en          (scan_en),
         .reset_active     (reset_active),
         .env_valid_next   (env_valid_next),
@@ -184,7 +194,7 @@ module fenugreek_cdu (
     cdu_result_merge u_merge (
         .clk               (clk),
         .rst_n             (top_reset_n),
-        .port_reset_n      (port_reset_n),
+        .port_reset_n      (pin_reset_n),
         .reset_active      (reset_active),
         .lane_result_valid (lane_result_valid),
         .lane_result_ready (lane_result_ready),
@@ -199,7 +209,7 @@ module fenugreek_cdu (
     cdu_mesh_load u_load (
         .clk          (clk),
         .rst_n        (top_reset_n),
-        .port_reset_n (port_reset_n),
+        .port_reset_n (rst_n),
         .scan_en      (scan_en),
         .reset_active (reset_active),
         .load_valid   (load_valid),
@@ -236,6 +246,8 @@ module fenugreek_cdu (
         .env_req_addr        (env_req_addr[0]),
         .env_req_tag         (env_req_tag[0]),
         .env_req_credit      (env_req_credit[0]),
+        .env_rsp_next_valid  (env_rsp_next_valid[0]),
+        .env_rsp_next_tag    (env_rsp_next_tag[0]),
         .env_rsp_valid       (env_rsp_valid[0]),
         .env_rsp_tag         (env_rsp_tag[0]),
         .env_rsp_data        ({{(256-ENV_DATA_BITS){1'b0}}, env_rsp_data[0]}),
@@ -271,6 +283,8 @@ module fenugreek_cdu (
         .env_req_addr        (env_req_addr[1]),
         .env_req_tag         (env_req_tag[1]),
         .env_req_credit      (env_req_credit[1]),
+        .env_rsp_next_valid  (env_rsp_next_valid[1]),
+        .env_rsp_next_tag    (env_rsp_next_tag[1]),
         .env_rsp_valid       (env_rsp_valid[1]),
         .env_rsp_tag         (env_rsp_tag[1]),
         .env_rsp_data        ({{(256-ENV_DATA_BITS){1'b0}}, env_rsp_data[1]}),
@@ -306,6 +320,8 @@ module fenugreek_cdu (
         .env_req_addr        (env_req_addr[2]),
         .env_req_tag         (env_req_tag[2]),
         .env_req_credit      (env_req_credit[2]),
+        .env_rsp_next_valid  (env_rsp_next_valid[2]),
+        .env_rsp_next_tag    (env_rsp_next_tag[2]),
         .env_rsp_valid       (env_rsp_valid[2]),
         .env_rsp_tag         (env_rsp_tag[2]),
         .env_rsp_data        ({{(256-ENV_DATA_BITS){1'b0}}, env_rsp_data[2]}),
@@ -341,6 +357,8 @@ module fenugreek_cdu (
         .env_req_addr        (env_req_addr[3]),
         .env_req_tag         (env_req_tag[3]),
         .env_req_credit      (env_req_credit[3]),
+        .env_rsp_next_valid  (env_rsp_next_valid[3]),
+        .env_rsp_next_tag    (env_rsp_next_tag[3]),
         .env_rsp_valid       (env_rsp_valid[3]),
         .env_rsp_tag         (env_rsp_tag[3]),
         .env_rsp_data        ({{(256-ENV_DATA_BITS){1'b0}}, env_rsp_data[3]}),
@@ -456,6 +474,7 @@ module fenugreek_cdu (
         for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
             assign env_bank_grant[bank][lane]               = env_grant[lane][bank];
             assign env_bank_candidate[bank][12*lane +: 12]  = env_candidate[lane][12*bank +: 12];
+            assign lane_next_select[lane][bank]             = env_next_select[bank][lane];
             assign lane_bank_select[lane][bank]             = env_read_select[bank][lane];
         end
     end
@@ -481,6 +500,8 @@ module fenugreek_cdu (
         .load_write     (env_write[0]),
         .load_row       (write_row),
         .write_data     (write_data),
+        .next_select    (env_next_select[0]),
+        .next_tag       (env_next_tag[0]),
         .read_select    (env_read_select[0]),
         .read_tag       (env_read_tag[0]),
         .read_data      (env_read_data[0])
@@ -495,6 +516,8 @@ module fenugreek_cdu (
         .load_write     (env_write[1]),
         .load_row       (write_row),
         .write_data     (write_data),
+        .next_select    (env_next_select[1]),
+        .next_tag       (env_next_tag[1]),
         .read_select    (env_read_select[1]),
         .read_tag       (env_read_tag[1]),
         .read_data      (env_read_data[1])
@@ -509,6 +532,8 @@ module fenugreek_cdu (
         .load_write     (env_write[2]),
         .load_row       (write_row),
         .write_data     (write_data),
+        .next_select    (env_next_select[2]),
+        .next_tag       (env_next_tag[2]),
         .read_select    (env_read_select[2]),
         .read_tag       (env_read_tag[2]),
         .read_data      (env_read_data[2])
@@ -523,6 +548,8 @@ module fenugreek_cdu (
         .load_write     (env_write[3]),
         .load_row       (write_row),
         .write_data     (write_data),
+        .next_select    (env_next_select[3]),
+        .next_tag       (env_next_tag[3]),
         .read_select    (env_read_select[3]),
         .read_tag       (env_read_tag[3]),
         .read_data      (env_read_data[3])
@@ -541,6 +568,8 @@ module fenugreek_cdu (
         .load_write     (env_write[4]),
         .load_row       (write_row),
         .write_data     (write_data),
+        .next_select    (env_next_select[4]),
+        .next_tag       (env_next_tag[4]),
         .read_select    (env_read_select[4]),
         .read_tag       (env_read_tag[4]),
         .read_data      (env_read_data[4])
@@ -555,6 +584,8 @@ module fenugreek_cdu (
         .load_write     (env_write[5]),
         .load_row       (write_row),
         .write_data     (write_data),
+        .next_select    (env_next_select[5]),
+        .next_tag       (env_next_tag[5]),
         .read_select    (env_read_select[5]),
         .read_tag       (env_read_tag[5]),
         .read_data      (env_read_data[5])
@@ -569,6 +600,8 @@ module fenugreek_cdu (
         .load_write     (env_write[6]),
         .load_row       (write_row),
         .write_data     (write_data),
+        .next_select    (env_next_select[6]),
+        .next_tag       (env_next_tag[6]),
         .read_select    (env_read_select[6]),
         .read_tag       (env_read_tag[6]),
         .read_data      (env_read_data[6])
@@ -583,6 +616,8 @@ module fenugreek_cdu (
         .load_write     (env_write[7]),
         .load_row       (write_row),
         .write_data     (write_data),
+        .next_select    (env_next_select[7]),
+        .next_tag       (env_next_tag[7]),
         .read_select    (env_read_select[7]),
         .read_tag       (env_read_tag[7]),
         .read_data      (env_read_data[7])
@@ -601,6 +636,10 @@ module fenugreek_cdu (
         .load_write     (lib_write[0]),
         .load_row       (write_row),
         .write_data     (write_data),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .next_select    (),
+        .next_tag       (),
+        /* verilator lint_on PINCONNECTEMPTY */
         .read_select    (lib_read_select[0]),
         .read_tag       (lib_read_tag[0]),
         .read_data      (lib_read_data[0])
@@ -615,6 +654,10 @@ module fenugreek_cdu (
         .load_write     (lib_write[1]),
         .load_row       (write_row),
         .write_data     (write_data),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .next_select    (),
+        .next_tag       (),
+        /* verilator lint_on PINCONNECTEMPTY */
         .read_select    (lib_read_select[1]),
         .read_tag       (lib_read_tag[1]),
         .read_data      (lib_read_data[1])
@@ -625,39 +668,55 @@ module fenugreek_cdu (
     // ------------------------------------------------------------------
 
     cdu_return #(.DATA_BITS(ENV_DATA_BITS)) u_return0 (
-        .bank_select   (lane_bank_select[0]),
-        .bank_tag      (env_read_tag),
-        .bank_data     (env_read_data),
-        .env_rsp_valid (env_rsp_valid[0]),
-        .env_rsp_tag   (env_rsp_tag[0]),
-        .env_rsp_data  (env_rsp_data[0])
+        .bank_next_select   (lane_next_select[0]),
+        .bank_next_tag      (env_next_tag),
+        .bank_select        (lane_bank_select[0]),
+        .bank_tag           (env_read_tag),
+        .bank_data          (env_read_data),
+        .env_rsp_next_valid (env_rsp_next_valid[0]),
+        .env_rsp_next_tag   (env_rsp_next_tag[0]),
+        .env_rsp_valid      (env_rsp_valid[0]),
+        .env_rsp_tag        (env_rsp_tag[0]),
+        .env_rsp_data       (env_rsp_data[0])
     );
 
     cdu_return #(.DATA_BITS(ENV_DATA_BITS)) u_return1 (
-        .bank_select   (lane_bank_select[1]),
-        .bank_tag      (env_read_tag),
-        .bank_data     (env_read_data),
-        .env_rsp_valid (env_rsp_valid[1]),
-        .env_rsp_tag   (env_rsp_tag[1]),
-        .env_rsp_data  (env_rsp_data[1])
+        .bank_next_select   (lane_next_select[1]),
+        .bank_next_tag      (env_next_tag),
+        .bank_select        (lane_bank_select[1]),
+        .bank_tag           (env_read_tag),
+        .bank_data          (env_read_data),
+        .env_rsp_next_valid (env_rsp_next_valid[1]),
+        .env_rsp_next_tag   (env_rsp_next_tag[1]),
+        .env_rsp_valid      (env_rsp_valid[1]),
+        .env_rsp_tag        (env_rsp_tag[1]),
+        .env_rsp_data       (env_rsp_data[1])
     );
 
     cdu_return #(.DATA_BITS(ENV_DATA_BITS)) u_return2 (
-        .bank_select   (lane_bank_select[2]),
-        .bank_tag      (env_read_tag),
-        .bank_data     (env_read_data),
-        .env_rsp_valid (env_rsp_valid[2]),
-        .env_rsp_tag   (env_rsp_tag[2]),
-        .env_rsp_data  (env_rsp_data[2])
+        .bank_next_select   (lane_next_select[2]),
+        .bank_next_tag      (env_next_tag),
+        .bank_select        (lane_bank_select[2]),
+        .bank_tag           (env_read_tag),
+        .bank_data          (env_read_data),
+        .env_rsp_next_valid (env_rsp_next_valid[2]),
+        .env_rsp_next_tag   (env_rsp_next_tag[2]),
+        .env_rsp_valid      (env_rsp_valid[2]),
+        .env_rsp_tag        (env_rsp_tag[2]),
+        .env_rsp_data       (env_rsp_data[2])
     );
 
     cdu_return #(.DATA_BITS(ENV_DATA_BITS)) u_return3 (
-        .bank_select   (lane_bank_select[3]),
-        .bank_tag      (env_read_tag),
-        .bank_data     (env_read_data),
-        .env_rsp_valid (env_rsp_valid[3]),
-        .env_rsp_tag   (env_rsp_tag[3]),
-        .env_rsp_data  (env_rsp_data[3])
+        .bank_next_select   (lane_next_select[3]),
+        .bank_next_tag      (env_next_tag),
+        .bank_select        (lane_bank_select[3]),
+        .bank_tag           (env_read_tag),
+        .bank_data          (env_read_data),
+        .env_rsp_next_valid (env_rsp_next_valid[3]),
+        .env_rsp_next_tag   (env_rsp_next_tag[3]),
+        .env_rsp_valid      (env_rsp_valid[3]),
+        .env_rsp_tag        (env_rsp_tag[3]),
+        .env_rsp_data       (env_rsp_data[3])
     );
 
     // ------------------------------------------------------------------
@@ -701,6 +760,13 @@ module fenugreek_cdu (
 
         env_return_tag : assert property (@(posedge clk) disable iff (!top_reset_n || !reset_seen || reset_history != 3'b111)
             !env_rsp_valid[lane] || (env_rsp_tag[lane] == $past(granted_tag(env_grant[lane], env_candidate[lane]), 3)));
+
+        // The early valid matches the read register through a reset too
+        env_next_ahead : assert property (@(posedge clk) disable iff (!reset_seen)
+            env_rsp_valid[lane] == $past(env_rsp_next_valid[lane]));
+
+        env_next_tag_ahead : assert property (@(posedge clk) disable iff (!top_reset_n || !reset_seen || reset_history != 3'b111)
+            !env_rsp_valid[lane] || (env_rsp_tag[lane] == $past(env_rsp_next_tag[lane])));
 
         for (genvar bank = 0; bank < 2; bank++) begin : gen_lib_check
             lib_one_return : assert property (@(posedge clk) disable iff (!top_reset_n || !reset_seen || reset_history != 3'b111)

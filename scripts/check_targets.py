@@ -19,8 +19,6 @@ SLVT_SHARE_MAX     = 32.0
 CHANNEL_MAX_UM     = 10.0
 IR_TOTAL_MAX_PCT   = 3.0
 IR_SHARE_PCT       = {"cdu_lane": 1.0, "fenugreek_cdu": 2.0}
-UTILIZATION_PCT    = 53.0
-UTILIZATION_MARGIN = 1.0
 NODE_TESTS_MIN     = 2.5
 ROUND_TRIP_MAX     = 5
 
@@ -137,7 +135,9 @@ def main():
     attempt("slvt share cdu_lane", lambda: slvt("cdu_lane", arguments.lane_netlist))
     attempt("slvt share fenugreek_cdu", lambda: slvt("fenugreek_cdu", arguments.top_netlist))
 
-    # Lane utilization at the floorplan
+    # Lane utilization at the floorplan. The outline was fixed at RTL
+    # freeze from 53%, and the floorplan check holds the outline, so the
+    # starting utilization of a later netlist is recorded, not judged.
     def utilization():
         database = path(arguments.lane_floorplan)
         if not database.is_file():
@@ -146,9 +146,7 @@ def main():
                             {"FLOORPLAN_DB": str(database), "FLOORPLAN_ONLY": "utilization"},
                             r"^START_UTILIZATION ([\d.]+)$")
         value = float(found[0])
-        figure("lane utilization, floorplan", f"{value:.1f}%",
-               f"{UTILIZATION_PCT:.0f} +- {UTILIZATION_MARGIN:.0f}%",
-               verdict(abs(value - UTILIZATION_PCT) <= UTILIZATION_MARGIN))
+        figure("lane utilization, floorplan", f"{value:.1f}%", "recorded", "INFO")
 
     attempt("lane utilization, floorplan", utilization)
 

@@ -6,11 +6,6 @@ include  = "signoff/fenugreek_cdu.limits.toml"
 design   = "designs/fenugreek_cdu.json"
 patience = 6
 
-# Lane netlist for simulation at the top: the routed lane's view, or the
-# synthesized lane where no routed lane exists (continuous integration)
-[vars]
-lane_model = "build/cdu_lane/views/cdu_lane.v"
-
 [files]
 synth = "build/fenugreek_cdu/1_synth.v"
 odb   = "build/fenugreek_cdu/6_final.odb"
@@ -30,9 +25,6 @@ sdc  = ["constraints/fenugreek_cdu_shift.sdc"]
 name = "cdu_lane"
 lef  = "build/cdu_lane/views/cdu_lane.lef"
 gds  = "build/cdu_lane/6_final.gds"
-# The lane RTL's own checks fire before the first reset in a run from a
-# random start, so the top simulates the lane's netlist.
-model = ["$lane_model"]
 lib  = { slow = "build/cdu_lane/views/cdu_lane_ss.lib", typical = "build/cdu_lane/views/cdu_lane_tt.lib", fast = "build/cdu_lane/views/cdu_lane_ff.lib" }
 
 # Memories, at both levels

@@ -40,18 +40,31 @@ module fenugreek_cdu_tb;
   localparam int          READY_RANDOM     = 1;
   localparam int          READY_STALLS     = 2;
   localparam int          READY_NEVER      = 3;
+  localparam int          READY_ALTERNATE  = 4;
 
   localparam int          RESET_CYCLES     = 16;
+  // Cycle R is the first with rst_n low at the pin and E the first with
+  // it high again. The ports are closed from R + 2, the reset clears the
+  // lanes from R + 4, and the first access takes place in E + 5.
+  localparam int          RESET_QUIET      = 2;
   localparam int          RESET_REACH      = 4;
-  localparam int          RESET_SETTLE     = 5;
+  localparam int          RESET_OPEN       = 5;
   localparam int          ROUND_TRIP_LIMIT = 5;
 
   localparam int          MAX_QUERIES      = 16384;
+  localparam int          SPARE_QUERY      = MAX_QUERIES - 1;
+  localparam int          SPARE_WALKER     = MAX_QUERIES - 2;
   localparam int          MAX_CASE_QUERIES = 15360;
   localparam int          MAX_HITS         = 1 << 20;
   localparam logic [31:0] HIT_END          = 32'hFFFF_FFFF;
 
   localparam int          REG_TIMEOUT      = 64;
+
+  // The lane is built with the MULTIPLIERS value chosen at first
+  // synthesis (the specification, section 8.6)
+  localparam int          MULTIPLIERS      = 4;
+  localparam int          LINK_TRIANGLES   = 32;
+  localparam int          TESTER_WINDOW    = (36 + MULTIPLIERS - 1) / MULTIPLIERS;
 
   localparam logic [63:0] ANSWER_OUT_OF_RANGE = 64'h0000_0000_0003_0000;
   localparam logic [63:0] ANSWER_MISSING_LINK = 64'h0000_0000_0004_0000;
@@ -166,6 +179,7 @@ module fenugreek_cdu_tb;
   bit           settling = 1'b1;
 
   bit           drivers_enabled = 1'b1;
+  bit           stop_reads = 1'b0;
   bit           probe_queries = 1'b0;
   bit           probe_loads = 1'b0;
 
@@ -202,6 +216,7 @@ module fenugreek_cdu_tb;
   longint       free_node_sum = 0;
   bit           free_saturated = 1'b0;
   int           first_accept_cycle = -1;
+  int           last_accept_cycle = 0;
   int           last_result_cycle = 0;
   int           last_progress_cycle = 0;
   int           run_queries = 0;
@@ -213,6 +228,8 @@ module fenugreek_cdu_tb;
   int           stall_left = 0;
   bit           held_result_valid = 1'b0;
   logic [63:0]  held_result_data = '0;
+  int           query_waits = 0;
+  int           result_waits = 0;
 
   // load stream
   int           dma_source = SOURCE_RANDOM;
@@ -241,6 +258,23 @@ module fenugreek_cdu_tb;
   int           ack_cycle = 0;
   int           reg_hold_max = 2;
   bit           previous_ack = 1'b0;
+  bit           previous_req = 1'b0;
+  int           request_edge = -1;
+  int           release_edge = -1;
+  int           port_queries = 0;
+  int           port_results = 0;
+  int           queries_by_edge [4];
+  int           results_by_edge [4];
+  int           queries_due = 0;
+  int           results_due = 0;
+  bit           env_valid_model = 1'b0;
+  bit           ctrl_value = 1'b0;
+  int           ctrl_edge = -1;
+  int           ctrl_open_edge = -1;
+  int           accept_edge [0:65535];
+  bit           link_switch_armed = 1'b0;
+  int           link_switch_edge = -1;
+  int           link_switch_after = 0;
   logic [31:0]  previous_rdata = '0;
 
   // ----------------------------------------------------------------
@@ -324,6 +358,14 @@ module fenugreek_cdu_tb;
     load_credit = 0;
     query_allowed = 1'b0;
     held_result_valid = 1'b0;
+    port_queries = 0;
+    port_results = 0;
+    env_valid_model = 1'b0;
+    ctrl_edge = -1;
+    foreach (queries_by_edge[i]) begin
+      queries_by_edge[i] = 0;
+      results_by_edge[i] = 0;
+    end
   endfunction
 
   // ----------------------------------------------------------------
@@ -448,9 +490,9 @@ module fenugreek_cdu_tb;
     end
     if (rst_n && high_run == 1)
       release_cycle = cycle;
-    quiet    = armed && ((!rst_n && low_run > RESET_REACH) ||
-                         (rst_n && high_run <= RESET_SETTLE && last_low_run > RESET_REACH));
-    settling = !armed || !rst_n || high_run <= RESET_SETTLE;
+    quiet    = armed && ((!rst_n && low_run > RESET_QUIET) ||
+                         (rst_n && high_run <= RESET_OPEN + 1 && last_low_run > RESET_QUIET));
+    settling = !armed || !rst_n || high_run < RESET_OPEN;
 
     if (cycle > cycle_limit)
       bench_fail($sformatf("watchdog, run longer than %0d cycles", cycle_limit));
@@ -463,6 +505,27 @@ module fenugreek_cdu_tb;
         bench_fail($sformatf("output high during reset (query_ready %b load_ready %b reg_ack %b result_valid %b)",
                              query_ready, load_ready, reg_ack, result_valid));
 
+      // A request raised inside the pipeline is served in E + 5, so no
+      // acknowledge comes before E + 7, and one raised in E + 1 gets it then
+      if (rst_n && reg_ack && high_run < RESET_OPEN + 3 && last_low_run > RESET_QUIET)
+        bench_fail($sformatf("reg_ack in cycle E + %0d after the reset", high_run - 1));
+      if (rst_n && reg_ack && !previous_ack && request_mode == 2 && high_run != RESET_OPEN + 3)
+        bench_fail($sformatf("request raised in E + 1 acknowledged in E + %0d", high_run - 1));
+
+      // A CTRL write acts at the query and load ports in the cycle after
+      // its access, which is the cycle after the request is at the pin
+      if (reg_req && !previous_req && !settling && reg_we && reg_addr == REG_CTRL) begin
+        ctrl_edge      = cycle + 2;
+        ctrl_value     = reg_wdata[0];
+        ctrl_open_edge = reg_wdata[0] ? cycle + 2 : -1;
+      end
+      if (ctrl_edge >= 0 && cycle >= ctrl_edge) begin
+        env_valid_model = ctrl_value;
+        ctrl_edge       = -1;
+      end
+      if (reg_ack && !previous_ack && reg_we && reg_addr == REG_LINK_PRESENT && link_switch_armed)
+        link_switch_edge = cycle;
+
       // query taken, where a probe may still be taken before the reset
       // reaches the block and is then dropped by it
       if (query_valid && query_ready && offer_index < 0) begin
@@ -470,16 +533,18 @@ module fenugreek_cdu_tb;
           bench_fail("query taken while ENV_VALID is clear after reset");
         query_taken = 1'b1;
       end else if (query_valid && query_ready) begin
-        if (!query_allowed)
+        if (!query_allowed || !env_valid_model)
           bench_fail("query taken while ENV_VALID is clear");
         if (pending_index[offer_id] >= 0)
           bench_fail("query ID reused while in flight");
         pending_index[offer_id] = offer_index;
+        accept_edge[offer_id] = cycle;
         outstanding++;
         accepted_count++;
         run_queries++;
         if (first_accept_cycle < 0)
           first_accept_cycle = cycle;
+        last_accept_cycle = cycle;
         last_progress_cycle = cycle;
         query_taken = 1'b1;
       end
@@ -493,7 +558,19 @@ module fenugreek_cdu_tb;
         else begin
           if (verbose)
             $display("result %016h for query %0d of %s at cycle %0d", result_data, index, case_name, cycle);
-          reason = check_answer(index, id, result_data);
+          // Once LINK_PRESENT is cleared under a stream, a query taken from
+          // the first cycle of the write's reg_ack is a missing link, and
+          // one taken earlier may be either
+          if (link_switch_armed && link_switch_edge >= 0 && accept_edge[id] >= link_switch_edge) begin
+            link_switch_after++;
+            if (result_data != (ANSWER_MISSING_LINK | 64'(id)))
+              bench_fail($sformatf("query %0d taken after LINK_PRESENT was cleared answered %016h",
+                                   index, result_data));
+            reason = "";
+          end else if (link_switch_armed && result_data == (ANSWER_MISSING_LINK | 64'(id)))
+            reason = "";
+          else
+            reason = check_answer(index, id, result_data);
           if (reason != "")
             bench_fail($sformatf("case %s query %0d: %s, expected %016h got %016h",
                                  case_name, index, reason,
@@ -520,6 +597,8 @@ module fenugreek_cdu_tb;
       if (load_valid && load_ready) begin
         if (load_credit <= 0)
           bench_fail("load beat taken with no load beats remaining");
+        if (env_valid_model)
+          bench_fail("load beat taken while ENV_VALID is set");
         load_credit--;
         beats_taken++;
         load_taken = 1'b1;
@@ -537,10 +616,50 @@ module fenugreek_cdu_tb;
           bench_fail("reg_rdata changed while reg_ack was high");
       end
       held_result_valid = !settling && result_valid && !result_ready;
+
+      // transfers by cycle, for the counters
+      if (query_valid && query_ready)
+        port_queries++;
+      if (result_valid && result_ready)
+        port_results++;
+      queries_by_edge[cycle % 4] = port_queries;
+      results_by_edge[cycle % 4] = port_results;
+
+      // acknowledge three cycles after the request, released two after it,
+      // and a read of QUERIES or RESULTS counting transfers up to two
+      // cycles before the request
+      if (reg_req && !previous_req) begin
+        request_edge = settling ? -1 : cycle;
+        queries_due  = queries_by_edge[(cycle + 2) % 4];
+        results_due  = results_by_edge[(cycle + 2) % 4];
+      end
+      if (!reg_req && previous_req)
+        release_edge = settling ? -1 : cycle;
+      if (!settling && reg_ack && !previous_ack && request_edge >= 0) begin
+        if (cycle - request_edge != 3)
+          bench_fail($sformatf("reg_ack rose %0d cycles after reg_req", cycle - request_edge));
+        if (!reg_we && reg_addr == REG_QUERIES && reg_rdata != 32'(queries_due))
+          bench_fail($sformatf("QUERIES read %0d with %0d queries taken two cycles before the request",
+                               reg_rdata, queries_due));
+        if (!reg_we && reg_addr == REG_RESULTS && reg_rdata != 32'(results_due))
+          bench_fail($sformatf("RESULTS read %0d with %0d results taken two cycles before the request",
+                               reg_rdata, results_due));
+        request_edge = -1;
+      end
+      if (!settling && !reg_ack && previous_ack && release_edge >= 0) begin
+        if (cycle - release_edge != 2)
+          bench_fail($sformatf("reg_ack fell %0d cycles after reg_req", cycle - release_edge));
+        release_edge = -1;
+      end
+      if (!settling && query_valid && !query_ready && offer_index >= 0)
+        query_waits++;
+      if (!settling && result_valid && !result_ready)
+        result_waits++;
       held_result_data  = result_data;
     end
 
     previous_ack   = reg_ack;
+    previous_req   = reg_req;
     previous_rdata = reg_rdata;
   end
 
@@ -587,6 +706,7 @@ module fenugreek_cdu_tb;
       case (ready_mode)
         READY_ALWAYS: result_ready = 1'b1;
         READY_NEVER:  result_ready = 1'b0;
+        READY_ALTERNATE: result_ready = !result_ready;
         READY_RANDOM: result_ready = $urandom_range(99) < ready_percent;
         default: begin
           if (stall_left > 0) begin
@@ -615,7 +735,8 @@ module fenugreek_cdu_tb;
         load_valid = 1'b0;
         load_taken = 1'b0;
         dma_index++;
-        dma_left--;
+        if (dma_left > 0)
+          dma_left--;
       end
       if (load_valid && dma_left == 0 && !probe_loads)
         load_valid = 1'b0;
@@ -760,14 +881,17 @@ module fenugreek_cdu_tb;
     post_access(1'b0, address, value, $urandom_range(reg_hold_max), 1'b1, 1'b1);
   endtask
 
-  task automatic check_reset_values();
+  task automatic check_reset_values(input int queries, input logic [31:0] command);
     logic [9:0]  cleared [$];
     logic [31:0] data;
     int          elapsed;
-    cleared = '{REG_CTRL, REG_STATUS, REG_LOAD_CMD, REG_ENV_ROOT, REG_LINK_PRESENT, REG_QUERIES,
-                REG_RESULTS, REG_COLLISIONS, REG_NODE_TESTS, REG_TRI_TESTS, REG_FETCH_RT_MAX};
+    cleared = '{REG_CTRL, REG_STATUS, REG_ENV_ROOT, REG_LINK_PRESENT, REG_COLLISIONS, REG_NODE_TESTS,
+                REG_TRI_TESTS, REG_FETCH_RT_MAX};
     foreach (cleared[i])
       reg_expect(cleared[i], '0);
+    reg_expect(REG_QUERIES, 32'(queries));
+    reg_expect(REG_RESULTS, 32'(queries));
+    reg_expect(REG_LOAD_CMD, command);
     reg_expect(REG_ID, ID_VALUE);
     reg_read(REG_CYCLES, data);
     elapsed = cycle - release_cycle + 2;
@@ -808,20 +932,32 @@ module fenugreek_cdu_tb;
     send_list.delete();
   endtask
 
-  // Holds rst_n low for exactly length edges and returns after the
-  // fifth edge that sees it high, so the next negedge drives the first
-  // cycle in which the block may accept a transfer.
+  // Holds rst_n low for exactly length edges and returns at the end of
+  // cycle E + 3, so the next negedge puts a request at the pin in E + 4
+  // and its access in E + 5, the first cycle that takes one.
   task automatic pulse_reset(input int length, input bit random_inputs);
+    bit offered;
     @(negedge clk);
     probe_queries = 1'b1;
     probe_loads   = 1'b1;
+    query_flush   = 1'b1;
     rst_n = 1'b0;
     bench_reset = 1'b1;
     if (random_inputs)
       drivers_enabled = 1'b0;
-    repeat (length) begin
+    // A read is offered inside every reset that no access spans, and
+    // dropped before the release except where it is held across it
+    offered = !random_inputs && access_served == access_posted && length >= RESET_REACH + 5;
+    for (int edge_count = 0; edge_count < length; edge_count++) begin
       if (random_inputs)
         randomize_inputs();
+      if (offered && edge_count == RESET_REACH + 1) begin
+        reg_we   = 1'b0;
+        reg_addr = REG_ID;
+        reg_req  = 1'b1;
+      end
+      if (offered && edge_count == length - 3)
+        reg_req = 1'b0;
       @(negedge clk);
     end
     if (random_inputs) begin
@@ -847,12 +983,12 @@ module fenugreek_cdu_tb;
       reg_addr = REG_ID;
       reg_req  = 1'b1;
     end
-    repeat (RESET_SETTLE - 1) @(posedge clk);
+    repeat (RESET_OPEN - 2) @(posedge clk);
   endtask
 
   // A request held across a reset belongs to the dropped transfer, so no
-  // acknowledge may follow it until it falls. One raised inside the
-  // pipeline may be answered once the pipeline is over, or ignored.
+  // acknowledge may follow it until it falls. One raised in E + 1 is
+  // served once the ports open.
   task automatic finish_held_request();
     int waited;
     waited = 0;
@@ -862,6 +998,8 @@ module fenugreek_cdu_tb;
     end
     if (reg_ack && request_mode == 1)
       bench_fail("reg_ack for a request held across reset");
+    if (!reg_ack && request_mode == 2)
+      bench_fail("no reg_ack for a request raised in E + 1");
     if (reg_ack && reg_rdata != ID_VALUE)
       bench_fail($sformatf("read raised during the reset pipeline returned %08h", reg_rdata));
     @(negedge clk);
@@ -869,6 +1007,20 @@ module fenugreek_cdu_tb;
     while (reg_ack)
       @(posedge clk);
     request_mode = 0;
+  endtask
+
+  // First of two resets of the minimum length, gap cycles ahead of the
+  // second, which pulse_reset then gives
+  task automatic reset_ahead(input int gap);
+    @(negedge clk);
+    probe_queries = 1'b1;
+    probe_loads   = 1'b1;
+    query_flush   = 1'b1;
+    bench_reset   = 1'b1;
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (gap - 1) @(negedge clk);
   endtask
 
   task automatic random_start();
@@ -882,26 +1034,76 @@ module fenugreek_cdu_tb;
   endtask
 
   // Access in the first cycle after reset, then the reset values with
-  // a query and a load beat still offered.
+  // a query and a load beat still offered. Variant 2 sets ENV_VALID in
+  // that cycle with a query waiting, and variant 3 starts a load with
+  // beats waiting.
   task automatic after_reset(input int variant);
     logic [31:0] data;
     logic [31:0] root;
+    logic [31:0] command;
     bit          completed;
+    int          queries;
+    int          waited;
+    int          taken;
+    int          held;
+    held = request_mode;
     if (request_mode != 0)
       finish_held_request();
-    if (variant % 2 == 0) begin
-      register_access(1'b0, REG_ID, '0, 0, data, completed);
-      if (!completed || data != ID_VALUE)
-        bench_fail($sformatf("first read after reset returned %08h", data));
-    end else begin
-      root = 32'($urandom_range(1023, 1));
-      register_access(1'b1, REG_ENV_ROOT, root, 0, data, completed);
-      if (!completed)
-        bench_fail("first write after reset not completed");
-      reg_expect(REG_ENV_ROOT, root);
-      reg_write(REG_ENV_ROOT, '0);
-    end
-    check_reset_values();
+    queries = 0;
+    command = '0;
+    case (variant % 4)
+      0: begin
+        register_access(1'b0, REG_ID, '0, 0, data, completed);
+        if (!completed || data != ID_VALUE)
+          bench_fail($sformatf("first read after reset returned %08h", data));
+      end
+      1: begin
+        root = 32'($urandom_range(1023, 1));
+        register_access(1'b1, REG_ENV_ROOT, root, 0, data, completed);
+        if (!completed)
+          bench_fail("first write after reset not completed");
+        reg_expect(REG_ENV_ROOT, root);
+        reg_write(REG_ENV_ROOT, '0);
+      end
+      2: begin
+        query_words[SPARE_QUERY] = posed_query(0, 0, 0, 0);
+        answers[SPARE_QUERY]     = ANSWER_MISSING_LINK;
+        hit_first[SPARE_QUERY]   = 0;
+        hit_total[SPARE_QUERY]   = 0;
+        query_allowed = 1'b1;
+        probe_queries = 1'b0;
+        send_list.push_back(SPARE_QUERY);
+        register_access(1'b1, REG_CTRL, 32'h1, 0, data, completed);
+        if (!completed)
+          bench_fail("first ENV_VALID write after reset not completed");
+        wait_idle();
+        if (last_accept_cycle != ctrl_open_edge || (held == 0 && ctrl_open_edge != release_cycle + RESET_OPEN + 1))
+          bench_fail($sformatf("query waiting at reset taken in cycle E + %0d, ENV_VALID open from E + %0d",
+                               last_accept_cycle - release_cycle, ctrl_open_edge - release_cycle));
+        disable_queries();
+        queries = 1;
+      end
+      default: begin
+        command = load_command(MEM_NONE, $urandom_range(1023), 4);
+        taken = beats_taken;
+        load_credit = 4;
+        register_access(1'b1, REG_LOAD_CMD, command, 0, data, completed);
+        if (!completed)
+          bench_fail("first LOAD_CMD write after reset not completed");
+        waited = 0;
+        while (load_credit > 0) begin
+          @(posedge clk);
+          if (++waited > 64)
+            bench_fail("load beats not taken after the first LOAD_CMD after reset");
+        end
+        repeat (8) @(posedge clk);
+        if (beats_taken != taken + 4)
+          bench_fail($sformatf("%0d beats taken for a load of 4", beats_taken - taken));
+        reg_expect(REG_STATUS, '0);
+      end
+    endcase
+    check_reset_values(queries, command);
+
     probe_queries = 1'b0;
     probe_loads   = 1'b0;
   endtask
@@ -1256,6 +1458,21 @@ module fenugreek_cdu_tb;
                            lane_count, together, alone));
   endtask
 
+
+  // Sends every query of the case once for each lane, back to back, so
+  // that the lanes walk the same entries at once and contend at the banks
+  task automatic run_contended(input string name);
+    disable_queries();
+    wait_idle();
+    read_case(name);
+    load_mesh();
+    for (int i = 0; i < query_count; i++)
+      for (int copy = 0; copy < lane_count; copy++)
+        send_list.push_back(i);
+    wait_idle();
+    check_counters();
+  endtask
+
   // ----------------------------------------------------------------
   // Runs
   // ----------------------------------------------------------------
@@ -1308,6 +1525,78 @@ module fenugreek_cdu_tb;
         send_list.push_back(order[i]);
       wait_idle();
     end
+    check_counters();
+  endtask
+
+  // One query on an idle block, so one lane tests every pair of the
+  // general_pairs case. TRI_TESTS is read back to back between an eighth
+  // and seven eighths of the pairs, away from the transform and the first
+  // descent. With a pair started every window, the ack cycle less the
+  // window times TRI_TESTS spans under one window over all the reads, and
+  // a single pair that starts a window late widens the span to a window.
+  task automatic run_pair_rate();
+    logic [31:0] start_tests;
+    logic [31:0] end_tests;
+    logic [31:0] tests;
+    int          pairs;
+    int          low;
+    int          high;
+    int          polls;
+    int          samples;
+    int          first_tests;
+    int          first_cycle;
+    int          last_tests;
+    int          last_cycle;
+    int          residue;
+    int          residue_min;
+    int          residue_max;
+    bit          completed;
+    real         rate;
+    read_case("general_pairs");
+    load_mesh();
+    pairs = tri_entries * LINK_TRIANGLES;
+    reg_read(REG_TRI_TESTS, start_tests);
+    low  = int'(start_tests) + pairs / 8;
+    high = int'(start_tests) + 7 * pairs / 8;
+    send_range(0, 1);
+
+    polls   = 0;
+    samples = 0;
+    do begin
+      register_access(1'b0, REG_TRI_TESTS, '0, 0, tests, completed);
+      polls++;
+      if (!completed || polls > 8192)
+        bench_fail($sformatf("TRI_TESTS stopped at %0d before %0d", tests, high));
+      if (int'(tests) >= low && int'(tests) <= high) begin
+        residue = ack_cycle - TESTER_WINDOW * int'(tests);
+        if (samples == 0) begin
+          first_tests = int'(tests);
+          first_cycle = ack_cycle;
+          residue_min = residue;
+          residue_max = residue;
+        end
+        residue_min = residue < residue_min ? residue : residue_min;
+        residue_max = residue > residue_max ? residue : residue_max;
+        last_tests  = int'(tests);
+        last_cycle  = ack_cycle;
+        samples++;
+      end
+    end while (int'(tests) <= high);
+
+    wait_idle();
+    reg_read(REG_TRI_TESTS, end_tests);
+    if (end_tests - start_tests != 32'(pairs))
+      bench_fail($sformatf("%0d triangle-pair tests for the %0d general pairs", end_tests - start_tests, pairs));
+    if (last_tests - first_tests < pairs / 2)
+      bench_fail("pair rate window holds under half the pairs");
+    rate = real'(last_cycle - first_cycle) / real'(last_tests - first_tests);
+    $display("tester: %0d general pairs in %0d cycles on one lane, start phase spread %0d of %0d cycles",
+             last_tests - first_tests, last_cycle - first_cycle, residue_max - residue_min, TESTER_WINDOW);
+    $display("FIGURE triangle_pair_cycles %.3f", rate);
+    $display("FIGURE multipliers %0d", MULTIPLIERS);
+    if (residue_max - residue_min >= TESTER_WINDOW)
+      bench_fail($sformatf("back-to-back general pairs not started every %0d cycles (spread %0d over %0d reads)",
+                           TESTER_WINDOW, residue_max - residue_min, samples));
     check_counters();
   endtask
 
@@ -1378,6 +1667,7 @@ module fenugreek_cdu_tb;
     bit          completed;
     int          variant;
     int          offsets [$];
+    int          gaps [$];
     int          beats;
     int          waited;
 
@@ -1505,12 +1795,151 @@ module fenugreek_cdu_tb;
     send_range(0, query_count);
     wait_idle();
     check_counters();
+
+    // minimum-length resets from random traffic, alone and back to back
+    gaps = '{0, 1, 2, 3, 4, 5, 6, 8};
+    foreach (gaps[i]) begin
+      traffic_then_reset(gaps[i]);
+      after_reset(variant++);
+      restore_registers();
+      send_range(0, query_count);
+      wait_idle();
+      check_counters();
+    end
+
+    sweep_fetch_reset(variant);
     $display("reset: %0d resets of %0d cycles", reset_count, RESET_CYCLES);
+  endtask
+
+  // Queries with random result stalls and register reads on the port,
+  // then a reset of the minimum length after a random wait. A gap above
+  // 0 puts a second reset that many cycles after the first.
+  task automatic traffic_then_reset(input int gap);
+    logic [31:0] data;
+    bit          completed;
+    restore_registers();
+    ready_mode        = READY_RANDOM;
+    ready_percent     = 50;
+    query_gap_percent = 20;
+    send_range(0, query_count);
+    send_range(0, query_count);
+    stop_reads  = 1'b0;
+    cut_allowed = 1'b1;
+    fork
+      while (!stop_reads)
+        register_access(1'b0, 10'(32'(REG_QUERIES) + $urandom_range(6)), '0, $urandom_range(2), data, completed);
+      begin
+        repeat ($urandom_range(400, 20)) @(posedge clk);
+        stop_reads = 1'b1;
+        if (gap > 0)
+          reset_ahead(gap);
+        pulse_reset(RESET_CYCLES, 1'b0);
+      end
+    join
+    cut_allowed       = 1'b0;
+    ready_mode        = READY_ALWAYS;
+    query_gap_percent = 0;
+  endtask
+
+  // A query whose walk is one node pair, far above the smoke mesh, makes
+  // one environment fetch shortly before its answer. Resets swept over
+  // the cycles before the answer cut that fetch in each of its cycles.
+  task automatic sweep_fetch_reset(inout int variant);
+    int span;
+    int taken;
+    query_words[SPARE_WALKER] = posed_query(0, 0, 10000, 0);
+    answers[SPARE_WALKER]     = 64'(1) << 34;
+    hit_first[SPARE_WALKER]   = 0;
+    hit_total[SPARE_WALKER]   = 0;
+    restore_registers();
+    send_list.push_back(SPARE_WALKER);
+    wait_idle();
+    span = last_result_cycle - last_accept_cycle;
+    for (int offset = span - 20; offset <= span; offset++) begin
+      restore_registers();
+      taken = accepted_count;
+      send_list.push_back(SPARE_WALKER);
+      while (accepted_count == taken)
+        @(posedge clk);
+      repeat (offset) @(posedge clk);
+      pulse_reset(RESET_CYCLES, 1'b0);
+      after_reset(variant++);
+    end
+    restore_registers();
+    send_list.push_back(SPARE_WALKER);
+    send_range(0, query_count);
+    wait_idle();
+    check_counters();
+    $display("reset: fetch of a %0d-cycle query cut at offsets %0d to %0d", span, span - 20, span);
+  endtask
+
+  // The free query with the longest walk, and a query answered at once
+  function automatic int longest_walker();
+    int walker;
+    walker = -1;
+    for (int i = 0; i < query_count; i++)
+      if (answers[i][18:16] == 3'b000 && (walker < 0 || answers[i][49:34] > answers[walker][49:34]))
+        walker = i;
+    if (walker < 0)
+      bench_fail({"case ", case_name, " has no free query that walks"});
+    return walker;
+  endfunction
+
+  function automatic int missing_link_query();
+    for (int i = 0; i < query_count; i++)
+      if (answers[i][18])
+        return i;
+    bench_fail({"case ", case_name, " has no query with a missing link"});
+    return -1;
+  endfunction
+
+  // Groups of four queries with long walks in the slots of mask and
+  // missing-link answers in the others. The missing-link queries free
+  // their lanes at once, so whichever lanes take the walks hold off the
+  // query port while the others drain.
+  task automatic send_groups(input int walker, input int instant, input logic [3:0] mask, input int groups);
+    for (int group = 0; group < groups; group++)
+      for (int slot = 0; slot < lane_count; slot++)
+        send_list.push_back(mask[slot] ? walker : instant);
+  endtask
+
+  task automatic run_lane_backpressure();
+    logic [3:0] masks [$];
+    int         walker;
+    int         instant;
+    int         sent;
+    int         query_start;
+    int         result_start;
+    walker  = longest_walker();
+    instant = missing_link_query();
+    masks   = '{4'b1001, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0110};
+    query_gap_percent = 0;
+    foreach (masks[m]) begin
+      ready_mode    = (m == 0) ? READY_ALTERNATE : READY_STALLS;
+      ready_percent = 60;
+      query_start   = query_waits;
+      result_start  = result_waits;
+      sent          = accepted_count;
+      send_groups(walker, instant, masks[m], 6);
+      wait_idle();
+      if (accepted_count - sent != 6 * lane_count || delivered_count != accepted_count)
+        bench_fail($sformatf("mask %b: %0d queries taken and %0d answered of %0d sent", masks[m],
+                             accepted_count - sent, delivered_count - sent, 6 * lane_count));
+      $display("backpressure: mask %b, query_ready low in %0d offered cycles, results held %0d cycles",
+               masks[m], query_waits - query_start, result_waits - result_start);
+      if (query_waits == query_start || result_waits == result_start)
+        bench_fail($sformatf("mask %b held back neither the query nor the result port", masks[m]));
+    end
+    ready_mode = READY_ALWAYS;
+
+    // a duplicated result would arrive after its query was answered
+    repeat (400) @(posedge clk);
   endtask
 
   task automatic run_backpressure();
     read_case("smoke");
     load_mesh();
+    run_lane_backpressure();
     ready_mode = READY_STALLS;
     ready_percent = 40;
     query_gap_percent = 30;
@@ -1607,21 +2036,45 @@ module fenugreek_cdu_tb;
       reg_expect(REG_STATUS, '0);
     end
 
-    // ENV_VALID set in mid-load holds the beats back
-    load_credit = 8;
-    reg_write(REG_LOAD_CMD, load_command(MEM_NONE, 0, 8));
+    // LOAD_CMD during a load is refused and the load goes on unchanged
+    load_credit = 6;
+    reg_write(REG_LOAD_CMD, load_command(MEM_NONE, 10'h1F0, 6));
+    start_dma(SOURCE_RANDOM, 2, 0);
+    while (dma_left > 0)
+      @(posedge clk);
+    reg_write(REG_LOAD_CMD, load_command(MEM_NONE, 10'h0F, 40));
+    reg_expect(REG_STATUS, 32'h9);
+    reg_expect(REG_LOAD_CMD, load_command(MEM_NONE, 10'h1F0, 6));
+    start_dma(SOURCE_RANDOM, 40, 0);
+    while (load_credit > 0)
+      @(posedge clk);
+    repeat (24) @(posedge clk);
+    if (dma_left != 36)
+      bench_fail($sformatf("%0d beats taken after a refused LOAD_CMD, expected the 4 of the load under way",
+                           40 - dma_left));
+    stop_dma();
+    reg_expect(REG_STATUS, 32'h8);
+    reg_write(REG_STATUS, 32'h8);
+    reg_expect(REG_STATUS, '0);
+
+    // ENV_VALID set in mid-load holds the beats back from the cycle
+    // after its access, with beats offered all the while
+    load_credit = 64;
+    reg_write(REG_LOAD_CMD, load_command(MEM_NONE, 0, 64));
     start_dma(SOURCE_RANDOM, 3, 0);
     while (dma_left > 0)
       @(posedge clk);
+    load_gap_percent = 60;
+    start_dma(SOURCE_RANDOM, 61, 0);
     enable_queries();
     taken = beats_taken;
-    start_dma(SOURCE_RANDOM, 5, 0);
     repeat (24) @(posedge clk);
-    if (beats_taken != taken)
+    if (beats_taken != taken || dma_left == 0)
       bench_fail("load beat taken while ENV_VALID was set");
     reg_expect(REG_STATUS, 32'h1);
     disable_queries();
     wait_load(reset_count);
+    load_gap_percent = 0;
 
     // unmapped addresses, including every one-bit alias of a register
     reg_write(REG_ENV_ROOT, 32'h155);
@@ -1644,7 +2097,7 @@ module fenugreek_cdu_tb;
     end
     reg_expect(REG_CTRL, '0);
     reg_expect(REG_STATUS, '0);
-    reg_expect(REG_LOAD_CMD, load_command(MEM_NONE, 0, 8));
+    reg_expect(REG_LOAD_CMD, load_command(MEM_NONE, 0, 64));
     reg_expect(REG_ENV_ROOT, 32'h155);
     reg_expect(REG_LINK_PRESENT, 32'h5A);
     for (int i = 5; i < 10; i++)
@@ -1721,8 +2174,25 @@ module fenugreek_cdu_tb;
     reg_write(REG_STATUS, 32'h8);
     reg_expect(REG_STATUS, '0);
 
-    // missing link status
+    // LINK_PRESENT cleared while walks stream in
     enable_queries();
+    link_switch_edge  = -1;
+    link_switch_after = 0;
+    link_switch_armed = 1'b1;
+    taken = accepted_count;
+    for (int i = 0; i < 3 * lane_count; i++)
+      send_list.push_back(walker);
+    while (accepted_count < taken + 2)
+      @(posedge clk);
+    reg_write(REG_LINK_PRESENT, '0);
+    wait_idle();
+    link_switch_armed = 1'b0;
+    $display("registers: %0d of %0d queries taken after LINK_PRESENT was cleared", link_switch_after,
+             3 * lane_count);
+    if (link_switch_after == 0)
+      bench_fail("every query was taken before LINK_PRESENT was cleared");
+
+    // missing link status
     synthetic_count = 0;
     reg_write(REG_LINK_PRESENT, '0);
     for (int i = 0; i < query_count; i++)
@@ -1791,6 +2261,29 @@ module fenugreek_cdu_tb;
     wait_idle();
     check_counters();
     $display("reset_load: reset after %0d of %0d beats", target, total);
+    run_reload();
+  endtask
+
+  // Mesh A, then mesh B at the same entries with the same root, then a
+  // reset and mesh A again. Every query answers differently on the two
+  // meshes, so an entry kept by a lane from the earlier mesh shows.
+  task automatic run_reload();
+    string meshes [$];
+    meshes = '{"reload_a", "reload_b", "reload_a"};
+    foreach (meshes[i]) begin
+      if (i == 2) begin
+        pulse_reset(RESET_CYCLES, 1'b0);
+        after_reset(2);
+      end else begin
+        disable_queries();
+        wait_idle();
+      end
+      read_case(meshes[i]);
+      load_mesh();
+      run_every_lane(0, query_count);
+      check_counters();
+    end
+    $display("reset_load: %0d queries on each lane over two reloads", 3 * query_count);
   endtask
 
   // ----------------------------------------------------------------
@@ -1831,12 +2324,24 @@ module fenugreek_cdu_tb;
         // behind its own fetch, so a long quiet stretch is normal here
         hang_cycles = 150000;
         run_case_list('{"dense"}, READY_ALWAYS, 100, 0);
+        disable_queries();
+        wait_idle();
+        run_pair_rate();
       end
-      "two_banks":    run_case_list('{"two_banks", "end_cap"}, READY_ALWAYS, 100, 0);
+      "two_banks": begin
+        run_case_list('{"two_banks", "end_cap", "siblings"}, READY_ALWAYS, 100, 0);
+        run_contended("terrace");
+      end
       "hit_flush":    run_hit_flush();
       "range":        run_case_list('{"range", "wide"}, READY_RANDOM, 70, 10);
       "coplanar": begin
-        run_case_list('{"coplanar", "wide", "near_miss"}, READY_RANDOM, 80, 0);
+        run_case_list('{"coplanar", "wide", "near_miss", "graze"}, READY_RANDOM, 80, 0);
+        run_every_lane(0, query_count);
+        disable_queries();
+        wait_idle();
+        read_case("exact_dots");
+        load_mesh();
+        run_every_lane(0, query_count);
         disable_queries();
         wait_idle();
         build_wall_case();

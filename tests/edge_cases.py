@@ -1,13 +1,14 @@
 # ==================================================================
-# edge_cases.py  Bench cases at memory and geometry edges
+# edge_cases.py  Bench cases for edges, reloads and tester rate
 # ==================================================================
 
 import argparse
 import math
 import os
+import random
 import sys
 
-from model import cases, mesh, selfcheck, shapes, walk
+from model import cases, geometry, mesh, selfcheck, shapes, walk
 from model.cases import Case, forearm, plate, pose
 from model.shapes import axis_rotation, multiply, rotation_z
 
@@ -102,6 +103,241 @@ def near_miss():
 
 
 # ------------------------------------------------------------------
+# graze
+# ------------------------------------------------------------------
+
+GRAZE_PLANE = ((-8000, -8000, 1200), (8000, -8000, 2800), (0, 8000, 2000))
+GRAZE_SPOTS = [(0, 0, 2000), (-4000, 3000, 1600)]
+GRAZE_DEPTHS = [7, 6, 5, 3, 2, 1]
+
+
+# A tilted environment triangle, whose normal is rounded, and a link
+# triangle whose top corner lies 1 to 7 units under its plane. Within 3
+# units the side is undecided and the pair hits. From 5 to 7 units all
+# three corners are decided below the plane, and the pair misses. Every
+# sign sum of the top corner lies within 2^19 of zero, on either side of
+# the margin of the sign test.
+def graze():
+    environment = mesh.Environment([GRAZE_PLANE])
+    link = mesh.Link([(0, 0, 0), (400, 0, -300), (0, 400, -300)], [(0, 1, 2)] * 32)
+    queries = [pose(shapes.identity(), (x, y, z - depth), 0)
+               for x, y, z in GRAZE_SPOTS for depth in GRAZE_DEPTHS]
+    return Case("graze", environment, {0: link}, 0b1, queries)
+
+
+# ------------------------------------------------------------------
+# reload_a, reload_b
+# ------------------------------------------------------------------
+
+RELOAD_FIXED = ((-7000, 5000, 0), (-4000, 8000, 2500))
+RELOAD_FIRST = ((1000, -3500, 0), (4000, -500, 2000))
+RELOAD_SECOND = ((1000, 2500, 0), (4000, 5500, 2000))
+RELOAD_CORNER = (-9000, -9000)
+RELOAD_HEIGHTS = (1000, 1100)
+
+
+# Two meshes with the same entry numbers and root. One block moves between
+# them, and a flat triangle rises by 100, so every query answers differently
+# on each. A lane that kept an entry of the first mesh across the load would
+# walk old boxes. The first query crosses the first mesh's flat triangle and
+# passes beside the second's within its box. The last one tests the first
+# mesh's flat triangle and misses it, so a tester that kept that triangle
+# across the load would turn the first query on the second mesh to collide.
+def reload_mesh(name, moving, height):
+    x, y = RELOAD_CORNER
+    flat = ((x, y, height), (x + 4000, y, height), (x, y + 4000, height))
+    triangles = shapes.box(*RELOAD_FIXED) + shapes.box(*moving) + [flat]
+    environment = mesh.Environment(triangles)
+    level = shapes.identity()
+    sliver = mesh.Link([(0, 0, 0), (1000, 1000, 250), (1000, 900, 250)], [(0, 1, 2)] * 32)
+    queries = [pose(level, (x + 1500, y + 1500, 900), 2)]
+    for low, high in (RELOAD_FIRST, RELOAD_SECOND):
+        centre = tuple((a + b) // 2 for a, b in zip(low, high))
+        queries.append(pose(level, (centre[0] - 2250, centre[1], 1000), 0))
+        queries.append(pose(rotation_z(math.pi / 2), (centre[0], centre[1] - 2500, 1500), 0))
+        queries.append(pose(level, (centre[0] - 800, centre[1] + 300, 1200), 1))
+        queries.append(pose(level, (centre[0] - 5000, centre[1], 1000), 0))
+    queries.append(pose(level, (x - 200, y - 800, 860), 2))
+    links = {0: forearm(), 1: cases.wrist(), 2: sliver}
+    return Case(name, environment, links, 0b111, queries)
+
+
+def reload_a():
+    return reload_mesh("reload_a", RELOAD_FIRST, RELOAD_HEIGHTS[0])
+
+
+def reload_b():
+    return reload_mesh("reload_b", RELOAD_SECOND, RELOAD_HEIGHTS[1])
+
+
+# ------------------------------------------------------------------
+# general_pairs
+# ------------------------------------------------------------------
+
+PAIR_ORIGIN = (500, -700, 900)
+PAIR_LEVELS = 16
+
+
+# Horizontal environment triangles stacked through the upper half of a
+# vertical link triangle that every link leaf repeats. Each plane cuts the
+# other triangle, so no pair ends early, yet the two cuts lie apart in y
+# and every pair misses. The lane then tests 16 x 32 general pairs back to
+# back.
+def general_pairs():
+    x, y, z = PAIR_ORIGIN
+    triangles = []
+    for level in range(PAIR_LEVELS):
+        height = z + 50 + 6 * level
+        triangles.append(((x - 100, y + 100, height), (x + 100, y + 100, height),
+                          (x + 30, y + 140, height)))
+    environment = mesh.Environment(triangles)
+    link = mesh.Link([(0, -200, -200), (0, 200, -200), (0, 0, 200)], [(0, 1, 2)] * 32)
+    queries = [pose(shapes.identity(), PAIR_ORIGIN, 0)]
+    return Case("general_pairs", environment, {0: link}, 0b1, queries)
+
+
+# ------------------------------------------------------------------
+# siblings
+# ------------------------------------------------------------------
+
+class Renumbered:
+    """Environment whose node-pair entries are moved to new entry numbers."""
+
+    def __init__(self, environment, numbers):
+        self.source = environment.source
+        self.root = numbers[environment.root]
+        self.triangles = environment.triangles
+        self.nodes = {}
+        for entry, word in environment.nodes.items():
+            node = mesh.unpack_node(word)
+            children = node["children"]
+            if not node["leaf"]:
+                children = tuple(numbers[child] for child in children)
+            self.nodes[numbers[entry]] = mesh.node_word(*node["boxes"], *children, node["leaf"])
+
+    def node_image(self):
+        return [self.nodes.get(entry, 0) for entry in range(max(self.nodes) + 1)]
+
+    def triangle_image(self):
+        return [self.triangles.get(entry, 0) for entry in range(max(self.triangles) + 1)]
+
+
+# The children of internal node k get entries that differ in bit k % 10
+# alone, and the child that holds the bit alternates every ten nodes.
+# A pair popped while its sibling's entry is in flight then differs from
+# that fetch in one entry bit, for every bit and either value of it. With
+# a fixed bit, child 0 always holds it.
+def sibling_numbers(environment, fixed_bit=None):
+    internal = len(environment.node_entry)
+    numbers = {environment.node_entry[0]: 1023}
+    used = {1023}
+    for k in range(internal):
+        first, second = 2 * k + 1, 2 * k + 2
+        if second >= internal:
+            break
+        mask = 1 << (k % 10 if fixed_bit is None else fixed_bit)
+        clear = next(x for x in range(mesh.ENTRIES)
+                     if not x & mask and x not in used and x | mask not in used)
+        first_holds = (k // 10) % 2 == 1 if fixed_bit is None else True
+        pair = (clear | mask, clear) if first_holds else (clear, clear | mask)
+        numbers[environment.node_entry[first]] = pair[0]
+        numbers[environment.node_entry[second]] = pair[1]
+        used |= set(pair)
+    return numbers
+
+
+# The smoke mesh and queries, with its node pairs renumbered as above
+def siblings():
+    smoke = cases.smoke()
+    environment = Renumbered(smoke.environment, sibling_numbers(smoke.environment))
+    return Case("siblings", environment, smoke.links, smoke.link_present, smoke.queries)
+
+
+# ------------------------------------------------------------------
+# terrace
+# ------------------------------------------------------------------
+
+TERRACE_CELL = 1500
+TERRACE_QUERIES = 80
+
+
+# Flat square tiles on an 8 x 8 grid at heights of 0 to 1400 in steps of
+# 200, and a flat plate link posed between two heights. Node boxes span
+# several heights and overlap the plate, but no tile box does, so every
+# walk is long, tests no triangle pair and answers free. Sibling entries
+# differ in bit 1 alone, with child 0 holding it. Run on every lane at
+# once, the walks contend at the banks and fill the tags, and a child
+# often differs in that bit from an entry fetched under a high tag.
+def terrace():
+    tiles = []
+    for i in range(8):
+        for j in range(8):
+            x = -6000 + TERRACE_CELL * i
+            y = -6000 + TERRACE_CELL * j
+            height = 200 * ((3 * i + 5 * j) % 8)
+            side = TERRACE_CELL - 100
+            a, b = (x, y, height), (x + side, y, height)
+            c, d = (x + side, y + side, height), (x, y + side, height)
+            tiles += [(a, b, c), (a, c, d)]
+    grid = mesh.Environment(tiles)
+    environment = Renumbered(grid, sibling_numbers(grid, fixed_bit=1))
+
+    rng = random.Random(1)
+    queries = []
+    for _ in range(TERRACE_QUERIES):
+        turn = rotation_z(rng.uniform(-3.1, 3.1))
+        offset = (rng.randint(-4000, 4000), rng.randint(-4000, 4000), 100 + 200 * rng.randint(0, 6))
+        queries.append(pose(turn, offset, 0))
+    return Case("terrace", environment, {0: shapes.plate_link(14000, 7000)}, 0b1, queries)
+
+
+# ------------------------------------------------------------------
+# exact_dots
+# ------------------------------------------------------------------
+
+# Small pairs that a sign test with an exact normal ends as a miss, with
+# a sum under 196608, each listed with the normal that decides it. Each
+# pair would hit if that normal were taken as inexact, because the sum
+# then lies inside the margin. The first six are general pairs that end
+# at the first or the second test of CHECK_MIN_MAX.
+EXACT_PAIRS = [
+    (((2, 134, -12), (32, -32, 50), (137, 54, -62)),
+     ((97, -18, 18), (-37, -18, -25), (-135, 56, 12)), "first"),
+    (((84, 71, 126), (-94, -52, -143), (-26, 7, -41)),
+     ((115, 0, 7), (-15, 28, -14), (-3, -126, -136)), "first"),
+    (((53, -146, 128), (-7, 30, -18), (127, 47, 56)),
+     ((121, 120, 123), (88, -8, -105), (-58, 95, 138)), "first"),
+    (((-48, 39, 49), (116, 16, -101), (59, 26, -86)),
+     ((144, -117, -128), (3, 123, 10), (63, 2, 13)), "second"),
+    (((-67, -21, -146), (67, 139, -132), (38, 65, 55)),
+     ((-6, -141, -104), (-104, -148, 46), (-13, 87, -11)), "second"),
+    (((58, 137, -121), (122, 110, -74), (61, -12, -7)),
+     ((95, 6, -14), (101, -41, 105), (38, 90, -27)), "second"),
+    (((88, 41, -128), (-34, 124, -149), (95, -89, -47)),
+     ((-64, -63, 109), (-29, 54, -98), (47, 63, -33)), "environment"),
+    (((65, 4, 133), (-12, -136, -50), (-69, 150, 75)),
+     ((-58, -38, -58), (-129, 91, -35), (-66, -123, -82)), "link"),
+]
+EXACT_SPACING = 2000
+
+
+# Pair k sits at x = 2000 k, with link k holding its link triangle in
+# every leaf, so each query tests one environment triangle against 32
+# copies of one link triangle and answers free.
+def exact_dots():
+    triangles = []
+    links = {}
+    queries = []
+    for k, (env, link, _) in enumerate(EXACT_PAIRS):
+        offset = (EXACT_SPACING * k, 0, 0)
+        triangles.append(tuple(tuple(v + o for v, o in zip(vertex, offset)) for vertex in env))
+        links[k] = mesh.Link(list(link), [(0, 1, 2)] * 32)
+        queries.append(pose(shapes.identity(), offset, k))
+    environment = mesh.Environment(triangles)
+    return Case("exact_dots", environment, links, (1 << len(EXACT_PAIRS)) - 1, queries)
+
+
+# ------------------------------------------------------------------
 # Writing
 # ------------------------------------------------------------------
 
@@ -109,6 +345,13 @@ CASES = {
     "upper": upper,
     "end_cap": end_cap,
     "near_miss": near_miss,
+    "graze": graze,
+    "reload_a": reload_a,
+    "reload_b": reload_b,
+    "general_pairs": general_pairs,
+    "siblings": siblings,
+    "terrace": terrace,
+    "exact_dots": exact_dots,
 }
 
 
@@ -133,6 +376,85 @@ def confirm(case):
     return answers, problems
 
 
+# Properties that the bench relies on, beyond the answers themselves
+def general_only(case, answers):
+    images = case.images()
+    problems = []
+    for answer in answers:
+        if answer.triangle_pairs != PAIR_LEVELS * 32:
+            problems.append(f"{case.name}: {answer.triangle_pairs} pairs, not {PAIR_LEVELS} x 32")
+        pairs = walk.Walk(images, answer.posed)
+        for env_triangle, link_triangle, hit in answer.reached:
+            _, products = pairs.test((walk.TRIANGLE, env_triangle, link_triangle))
+            if hit or products != 36:
+                problems.append(f"{case.name}: pair ({env_triangle}, {link_triangle}) is not a general miss")
+    return problems
+
+
+def differs_from(other):
+    def check(case, answers):
+        other_answers, _ = confirm(CASES[other]())
+        return [f"{case.name} query {index} answers as in {other}"
+                for index, (one, two) in enumerate(zip(answers, other_answers))
+                if one.result_word() == two.result_word()]
+    return check
+
+
+def graze_sides(case, answers):
+    expected = [depth <= 3 for _ in GRAZE_SPOTS for depth in GRAZE_DEPTHS]
+    return [f"{case.name} query {index} answers collide {answer.collide}"
+            for index, (answer, collide) in enumerate(zip(answers, expected))
+            if answer.collide != collide]
+
+
+# CHECK_MIN_MAX with the normal of one of its tests taken as inexact
+def loose_check(loose):
+    def check(a1, b1, c1, a2, b2, c2):
+        normal, exact = geometry.rounded_cross(geometry.sub(a2, b1), geometry.sub(a1, b1))
+        if geometry.sign_test(geometry.sub(b2, b1), normal, exact and loose != "first") == 1:
+            return False
+        normal, exact = geometry.rounded_cross(geometry.sub(a2, a1), geometry.sub(c1, a1))
+        return geometry.sign_test(geometry.sub(c2, a1), normal, exact and loose != "second") != 1
+    return check
+
+
+def pair_test(env, link, loose=None):
+    env_normal, env_exact = geometry.plane(*env)
+    link_normal, link_exact = geometry.plane(*link)
+    kept = geometry.check_min_max
+    geometry.check_min_max = loose_check(loose)
+    try:
+        return geometry.triangle_test(env, env_normal, env_exact and loose != "environment",
+                                      link, link_normal, link_exact and loose != "link")
+    finally:
+        geometry.check_min_max = kept
+
+
+def free_only(case, answers):
+    return [f"{case.name} query {index} answers collide or tests a triangle pair"
+            for index, answer in enumerate(answers) if answer.collide or answer.triangle_pairs]
+
+
+def exact_sensitive(case, answers):
+    problems = [f"{case.name} query {index} answers collide"
+                for index, answer in enumerate(answers) if answer.collide]
+    for index, (env, link, normal) in enumerate(EXACT_PAIRS):
+        hit, _ = pair_test(env, link)
+        loose_hit, _ = pair_test(env, link, normal)
+        if hit or not loose_hit:
+            problems.append(f"{case.name}: pair {index} is not decided by the exact {normal} normal")
+    return problems
+
+
+PROPERTIES = {
+    "graze": graze_sides,
+    "reload_b": differs_from("reload_a"),
+    "general_pairs": general_only,
+    "exact_dots": exact_sensitive,
+    "terrace": free_only,
+}
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m tests.edge_cases")
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
@@ -143,6 +465,8 @@ def main(argv=None):
             parser.error(f"unknown case {name}")
         case = CASES[name]()
         answers, problems = confirm(case)
+        if name in PROPERTIES:
+            problems += PROPERTIES[name](case, answers)
         if problems:
             print("\n".join(problems), file=sys.stderr)
             return 1

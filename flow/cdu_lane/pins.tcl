@@ -109,7 +109,7 @@ place_pin -pin_name clk -layer M4 -pin_size [list $depth $width] \
 
 set lower [port_bits {
     env_req_valid env_req_addr* env_req_tag* env_req_credit
-    env_rsp_valid env_rsp_tag* env_rsp_data*
+    env_rsp_next_valid env_rsp_next_tag* env_rsp_valid env_rsp_tag* env_rsp_data*
     cfg_env_root* cfg_link_present*
     stat_node_test stat_tri_test stat_fetch_rt_valid stat_fetch_rt*
     scan_en scan_in* scan_out* rst_n
