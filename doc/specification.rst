@@ -1246,11 +1246,14 @@ poses each query's link, walks every reachable pair and gives the result word
 of each query. The mesh builder refuses zero-area triangles, more than 1024
 triangles and a hierarchy deeper than 10 levels. ``python3 -m model.cases``
 writes the test cases, and ``python3 -m model.selfcheck`` checks the model.
-Seven more cases are written by ``python3 -m tests.edge_cases``: three at the
+Ten more cases are written by ``python3 -m tests.edge_cases``: three at the
 edges of the memories and of the triangle test (upper, end_cap and
-near_miss), one in the margin branch of the coplanar test (graze), two meshes
-whose answers differ on every query (reload_a and reload_b), and 512 general
-triangle pairs for the tester rate (general_pairs). The generator
+near_miss), one in the margin branch of the coplanar test (graze), pairs
+that a sign test with an exact normal decides by a sum under 196608
+(exact_dots), the smoke mesh with sibling node pairs numbered one entry bit
+apart (siblings), a terraced mesh walked by every lane at once (terrace), two
+meshes whose answers differ on every query (reload_a and reload_b), and 512
+general triangle pairs for the tester rate (general_pairs). The generator
 checks every walked answer with exact arithmetic before it writes them.
 
 9.1 Case files
