@@ -9,9 +9,7 @@ TOP_RTL       ?= $(addprefix rtl/,fenugreek_cdu.sv cdu_reset_pipe.sv cdu_reg_blo
                  cdu_return.sv cdu_rotate_pick.sv cdu_sram_256x256.sv cdu_clock_gate.sv)
 # The lane's RTL is read so that its ports elaborate, and the lane
 # is then kept as a black box.
-TOP_LANE_RTL  ?= $(addprefix rtl/,cdu_lane.sv cdu_query_result.sv cdu_walk.sv cdu_pair_stack.sv \
-                 cdu_mul_pool.sv cdu_tri_round.sv cdu_tri_tester.sv cdu_transform.sv \
-                 cdu_sram_64x256.sv cdu_sram_256x32.sv)
+TOP_LANE_RTL  ?= $(filter-out $(TOP_RTL),$(LANE_RTL))
 TOP_VT        ?= LVT RVT SLVT
 TOP_VIEWS     ?= $(LANE_VIEWS)
 TOP_SDC       := constraints/fenugreek_cdu_func.sdc constraints/fenugreek_cdu_shift.sdc \
