@@ -119,7 +119,7 @@ S4  Reloading the mesh while a query runs    serious  A write to LOAD_CMD is ref
 =============================
 
 Later changes alter the reviewed design. They are listed below with the reason for each and
-the test or run that covers it. C4 and C8 to C12 are the changes that the RTL freeze of the
+the test or run that covers it. C4 and C8 to C13 are the changes that the RTL freeze of the
 specification, section 10, admits, each with the report, run or failing test that is its reason.
 
 === ============================================ ============================================ ==========================
@@ -142,17 +142,18 @@ C3  A FETCH_RT_MAX register and the lane status  The bound of 5 cycles is an exi
     port stat_fetch_rt report the environment    measured by the testbench, and the cycles of runs
     fetch round trip (IS 5, 8).                  a lane request and its return cannot be seen
                                                  at the top ports.
-C4  Admitted by the freeze. The top sends each   The workload run measured 1.02 node-pair     workload run figure (2.307
+C4  Admitted by the freeze. The top sends each   The workload run measured 1.02 node-pair     workload run figure (2.458
     environment return's tag one cycle ahead of  tests per cycle at commit 91386fa against    at 4 multipliers);
     its data (env_rsp_next_valid,                2.5. The corrected model (DS 9.3) finds the  model.predict --lane
     env_rsp_next_tag, from the banks' access     444-cycle transform and the 31-cycle         frozen
     registers). The walk tests, pushes and       triangle pair as the limits, and C4 alone
     issues the next child in the cycle of the    worth 0.97 to 1.05. Severity serious.
-    data, an 8-entry cache of returned entries
-    with a 2-entry local queue serves repeated
-    entries, and the pair stack holds 64 entries
-    in registers (DS 4.2, 4.3). Stack bound 117
-    entries.
+    data, a 6-entry cache of returned entries
+    with a 4-entry local queue serves repeated
+    entries, and the pair stack keeps its top 64
+    entries in registers (DS 4.2, 4.3). Stack
+    bound 125 entries with returns in order
+    (N1).
 C5  The register block captures the read data in The top's first placement missed 938 ps by   registers run; top
     its own register, and the reg_rdata pin      70 ps from the read multiplexer into the     placement
     register loads from it a cycle later, with   reg_rdata and reg_ack pin registers, about
@@ -201,6 +202,17 @@ C12 The transform poses and computes planes as   The transform took 444 cycles a
     waits in a register of its own, so the next  on it. Severity serious.
     query is taken and posed while the previous
     walk runs (DS 4.4).
+C13 The lane is reduced to fit the frozen        The first flow synthesis of C4 and C8 to C12 lane floorplan check;
+    outline. The tester registers 16-bit         gave 131,841 lane cells, a starting          workload, dense and
+    coordinates and only the 17-bit operand      utilization of 75.9% in the frozen lane      reset_load runs
+    differences, the transform keeps each        outline of 110.808 by 231.12 um, and global
+    selected triangle's normal and reads its     placement stopped with GPL-0301. A flow
+    corners again from the vertex store, the     synthesis of the reduced lane gave 111,527
+    stack's register cache is written in four    cells and 66.5%. Severity serious.
+    banks taken by the low bits of the slot, the
+    entry cache holds 6 entries in place of 8
+    and the local queue 4 in place of 2 (DS 4.2
+    to 4.5).
 === ============================================ ============================================ ==========================
 
 3 Review of the changes

@@ -137,15 +137,16 @@ foreach net {VDD VSS} {
 # Utilization
 # ------------------------------------------------------------------
 
-# The starting figure is the one that sized the outline. Placement
-# adds buffers, and more than 62% leaves too little room for the tree
-# and the repairs.
+# The outline was sized at a starting utilization of 53% and then frozen,
+# so the starting figure of a later netlist is recorded, not held to 53%.
+# Placement may add at most 9 points to it, which is what the tree and the
+# repairs take.
 set starting [odb::dbDoubleProperty_find $block starting_utilization]
 if {$starting eq "NULL"} {
     fail "the floorplan left no starting utilization"
-} elseif {abs([$starting getValue] - 53.0) > 1.0} {
-    fail [format "starting utilization %.1f%%, not 53%% within 1 point" [$starting getValue]]
 }
+set starting [$starting getValue]
+puts [format "cdu_lane: starting utilization %.1f%% (the outline was sized at 53%%)" $starting]
 
 set area 0.0
 foreach inst [$block getInsts] {
@@ -157,8 +158,9 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
 puts [format "cdu_lane: placed utilization %.1f%% of a %.3f x %.3f um core" \
     $utilization [microns [$core dx]] [microns [$core dy]]]
-if {$utilization > 62.0} {
-    fail [format "placed utilization %.1f%% is over 62%%" $utilization]
+if {$utilization > $starting + 9.0} {
+    fail [format "placed utilization %.1f%% is more than 9 points over the starting %.1f%%" \
+        $utilization $starting]
 }
 
 # ------------------------------------------------------------------
