@@ -119,7 +119,7 @@ S4  Reloading the mesh while a query runs    serious  A write to LOAD_CMD is ref
 =============================
 
 Later changes alter the reviewed design. They are listed below with the reason for each and
-the test or run that covers it. C4 and C8 to C13 are the changes that the RTL freeze of the
+the test or run that covers it. C4 and C8 to C14 are the changes that the RTL freeze of the
 specification, section 10, admits, each with the report, run or failing test that is its reason.
 
 === ============================================ ============================================ ==========================
@@ -213,6 +213,15 @@ C13 The lane is reduced to fit the frozen        The first flow synthesis of C4 
     entry cache holds 6 entries in place of 8
     and the local queue 4 in place of 2 (DS 4.2
     to 4.5).
+C14 Timing round of the lane. The walk's return  The first global placement of the changed    lane global placement
+    cycle, the stack cache writes and the        lane (run 17) misses 938 ps by 650.6 ps at   slack (run 17 and the next
+    transform's node-write arbitration are split SS on 2,981 endpoints: 1,527 ps from         run); every bench run
+    by registers, with the tag-indexed state     u_walk.response_tag through the entry cache
+    looked up from the early tag, so that no     lookup and the walk's decision to the stack
+    path from a return to the stack or the       cache, 440 ps over on the tag state, 275 ps
+    transform crosses the whole decision in one  over from u_walk.stage_source into the
+    cycle (DS 4.2 to 4.4).                       transform. Review finding N3 had estimated
+                                                 125 ps. Severity serious.
 === ============================================ ============================================ ==========================
 
 3 Review of the changes
@@ -239,16 +248,20 @@ N1  A mesh whose boxes all overlap, 10       moderate Open. Replace the derivati
     next return's pushes. The bound that the
     no-deadlock argument rests on is
     therefore unproven.
-N2  DS 4.2 lets a transform node write take  serious  Open. The model gives 2.52 to 2.53 at 6  workload run figure
-    the posed node macro ahead of a held              and 8 multipliers with held pairs ahead
-    pair. The model gives 2.31 to 2.40 at 4           of node writes and 8 library credits,
-    to 8 multipliers for that rule, and the           about 1% above the goal. Not built in
-    workload run measures 2.310 at 4, so 2.5          this revision.
-    is out of reach as specified. The
-    predictions above 2.5 in DS 9.3 rest on
-    a tester at 32 products a pair and a
-    second node-write port, which the
-    requirements' macro list does not allow.
+N2  DS 4.2 lets a transform node write take  serious  Open. Trials in the RTL at 4             workload run figure; RTL
+    the posed node macro ahead of a held              multipliers: held pairs ahead of node    trials of the bench at 4
+    pair. The model gives 2.31 to 2.40 at 4           writes 2.328, because the transform is   and 6 multipliers
+    to 8 multipliers for that rule, and the           as long as the walk and its starved
+    workload run measures 2.310 at 4, so 2.5          refit writes stall the planes. A 6-entry
+    is out of reach as specified. The                 local queue with an 8-entry cache 2.496,
+    predictions above 2.5 in DS 9.3 rest on           and with node writes that displace a
+    a tester at 32 products a pair and a              held pair only when 4 boxes wait 2.526,
+    second node-write port, which the                 for 3.1% more lane area and a larger
+    requirements' macro list does not allow.          lookup on the path of N3. 6 multipliers
+                                                      2.531 to 2.606, for 4.7 to 7.0% more
+                                                      area. Not built, because the lane misses
+                                                      timing on that path (C14) and fills its
+                                                      outline.
 N3  The data cycle runs from the posed node  moderate Open. To be judged on the lane's timing  lane setup at SS on the
     macro through the box compares, the               at SS, with SLVT cells on the path or    paths from the node macro
     choice of the last overlapping child,             the decision moved a cycle later.

@@ -394,8 +394,9 @@ E, L            triangle pair (child i, 2l+1+j-31) for each overlapping (i, j)
 
 Pushes within one cycle are made in order of ``(i, j)``: (0,0), (0,1), (1,0),
 (1,1), so that the last one is popped first. A pair of the local queue is
-tested in a cycle without a return, from the held copy of its entry, with its
-link node read in the cycle before. A pair that waits on a fetch becomes held
+tested in a cycle without a return. Its link node and the held copy of its
+entry are both read in the cycle before, and the entry stays pinned in the
+cache until the test. A pair that waits on a fetch becomes held
 when that fetch returns. A posed node write of the transform takes the macro
 ahead of a held pair, and a return always takes it first.
 
@@ -410,11 +411,13 @@ therefore come from fetches of the running query, which cannot meet a mesh
 load, because LOAD_CMD is refused while any query is unanswered (interface
 specification, section 4).
 
-A return whose tag did not arrive one cycle ahead is late. Its link node is
-read in its data cycle and it is tested in the next cycle from a delayed copy
-of the data, so a walk with ``env_rsp_next_valid`` held low is correct and one
-cycle slower at each level. The lane checks that ``env_rsp_valid`` in a cycle
-equals ``env_rsp_next_valid`` in the cycle before, with the tag.
+The tag table is read with the early tag, and the entry, link node, issue
+time and discard mark of a return are registered in the cycle before its data.
+Every return must therefore follow its early tag, and the lane checks that
+``env_rsp_valid`` in a cycle equals ``env_rsp_next_valid`` in the cycle before,
+with the tag. A live return that did not start a test in its early cycle is
+late. Its link node is read in its data cycle, and it is tested in the next
+cycle while the lane's test data register keeps its data.
 
 The walk ends free when the stack, the local queue, the test stage, the
 triangle queue and the tester are empty and no node fetch of the walk is
@@ -446,7 +449,12 @@ siblings under later pushes, so this bound is not proved (review finding N1).
 
 The stack keeps its top in a 64-entry register cache of four banks, taken by
 the low two bits of the slot, so the up to four pushes of a cycle, which go to
-consecutive slots, each write a different bank. Entries spill to the
+consecutive slots, each write a different bank. The walk never pops the stack
+in a cycle with pushes, because the pop of that cycle takes the last push, and
+the lane checks this (``push_with_pop``). The pushes of a cycle are therefore
+placed above the top pointer without waiting for the pop decision. They are
+registered and written to the cache in the next cycle, and the entry that ends
+on top is read from that register until then. Entries spill to the
 256-entry SRAM, one a cycle, while the cache holds more than 8, and are filled
 back while it holds fewer than 4. A fill takes only a slot that no pending test
 has reserved. The capacity of 320 entries is above the bound, so the
@@ -1246,15 +1254,24 @@ poses each query's link, walks every reachable pair and gives the result word
 of each query. The mesh builder refuses zero-area triangles, more than 1024
 triangles and a hierarchy deeper than 10 levels. ``python3 -m model.cases``
 writes the test cases, and ``python3 -m model.selfcheck`` checks the model.
-Ten more cases are written by ``python3 -m tests.edge_cases``: three at the
-edges of the memories and of the triangle test (upper, end_cap and
+Twelve more cases are written by ``python3 -m tests.edge_cases``: three at
+the edges of the memories and of the triangle test (upper, end_cap and
 near_miss), one in the margin branch of the coplanar test (graze), pairs
 that a sign test with an exact normal decides by a sum under 196608
 (exact_dots), the smoke mesh with sibling node pairs numbered one entry bit
 apart (siblings), a terraced mesh walked by every lane at once (terrace), two
-meshes whose answers differ on every query (reload_a and reload_b), and 512
-general triangle pairs for the tester rate (general_pairs). The generator
-checks every walked answer with exact arithmetic before it writes them.
+meshes whose answers differ on every query (reload_a and reload_b), 512
+general triangle pairs for the tester rate (general_pairs), 64 general pairs
+on two environment triangles in one bank, tested by every lane at once
+(held_pairs), and a mesh in which every node box overlaps every link box,
+whose walks fill each pair stack far beyond its register cache when every
+lane walks it at once (deep_stack). The generator checks every walked answer
+with exact arithmetic before it writes them.
+
+Because a lane that holds both triangles of held_pairs fetches no more, each
+lane starts a pair in every window whatever the other lanes fetch. The
+testbench therefore checks that, over any whole number of windows in which
+all four lanes test these pairs, TRI_TESTS rises by exactly four a window.
 
 9.1 Case files
 --------------

@@ -61,12 +61,18 @@ module cdu_entry_cache #(
         end
     end
 
-    // Oldest unpinned slot in turn from the replacement pointer
+    // Oldest unpinned slot in turn from the replacement pointer. Each
+    // pointer value gets its own fixed priority order, so the pins pass
+    // one encoder and a pointer mux rather than a chain of wrapped adds.
     always_comb begin
         victim = next_victim;
-        for (int k = SLOTS - 1; k >= 0; k--) begin
-            if (!pinned[slot_wrap(4'(next_victim) + 4'(k))]) begin
-                victim = slot_wrap(4'(next_victim) + 4'(k));
+        for (int first = 0; first < SLOTS; first++) begin
+            if (next_victim == 3'(first)) begin
+                for (int k = SLOTS - 1; k >= 0; k--) begin
+                    if (!pinned[(first + k) % SLOTS]) begin
+                        victim = 3'((first + k) % SLOTS);
+                    end
+                end
             end
         end
     end
@@ -96,29 +102,34 @@ module cdu_entry_cache #(
     // Lookups
     // ------------------------------------------------------------------
 
-    // Lookups see the cache as it stands after this cycle's fill
-    logic [SLOTS-1:0] view_valid;
-    logic [9:0]       view_entry [SLOTS];
+    // Lookups see the cache as it stands after this cycle's fill. The
+    // fill is compared on its own, beside the stored slots, so that the
+    // fill slot only masks the slot it replaces and is not in series
+    // with the compares.
+    logic [SLOTS-1:0] replaced;
+    logic [SLOTS-1:0] stored_hit [LOOKUPS];
+    logic [LOOKUPS-1:0] fill_hit;
 
     always_comb begin
         for (int i = 0; i < SLOTS; i++) begin
-            view_valid[i] = valid[i];
-            view_entry[i] = entry[i];
-            if (fill_valid && (fill_slot == 3'(i))) begin
-                view_valid[i] = 1'b1;
-                view_entry[i] = fill_entry;
+            replaced[i] = fill_valid && (fill_slot == 3'(i));
+        end
+        for (int l = 0; l < LOOKUPS; l++) begin
+            fill_hit[l] = fill_valid && (fill_entry == lookup_entry[10*l +: 10]);
+            for (int i = 0; i < SLOTS; i++) begin
+                stored_hit[l][i] = valid[i] && (entry[i] == lookup_entry[10*l +: 10]);
             end
         end
     end
 
+    // An entry is held in at most one slot, so the hits are one-hot
     always_comb begin
         for (int l = 0; l < LOOKUPS; l++) begin
-            lookup_hit[l]        = 1'b0;
-            lookup_slot[3*l +: 3] = 3'd0;
+            lookup_hit[l]         = fill_hit[l] || |(stored_hit[l] & ~replaced);
+            lookup_slot[3*l +: 3] = fill_hit[l] ? fill_slot : 3'd0;
             for (int i = 0; i < SLOTS; i++) begin
-                if (view_valid[i] && (view_entry[i] == lookup_entry[10*l +: 10])) begin
-                    lookup_hit[l]         = 1'b1;
-                    lookup_slot[3*l +: 3] = 3'(i);
+                if (stored_hit[l][i] && !replaced[i]) begin
+                    lookup_slot[3*l +: 3] = lookup_slot[3*l +: 3] | 3'(i);
                 end
             end
         end

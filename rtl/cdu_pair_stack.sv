@@ -31,13 +31,14 @@ module cdu_pair_stack (
     // State
     // ------------------------------------------------------------------
 
-    logic [15:0] cache [ENTRIES];
-    logic [5:0]  top;
-    logic [5:0]  top_index;
-    logic [5:0]  bottom;
-    logic [6:0]  count;
-    logic [8:0]  spill_count;
-    logic        fill_pending;
+    logic [15:0]        cache [ENTRIES];
+    logic [5:0]         top;
+    logic [ENTRIES-1:0] top_select;
+    logic [5:0]         bottom;
+    logic [6:0]         count;
+    logic [8:0]         spill_count;
+    logic               fill_pending;
+    logic               take_one;
 
     logic        spill;
     logic        fill_issue;
@@ -50,7 +51,7 @@ module cdu_pair_stack (
     /* verilator lint_on UNUSEDSIGNAL */
     logic [7:0]  memory_addr;
 
-    // Cache slot arithmetic, offsets -1 to 4
+    // Cache slot arithmetic, offsets -1 and 1
     function automatic logic [5:0] slot_add(input logic [5:0] base, input logic signed [3:0] offset);
         return base + 6'($signed(offset));
     endfunction
@@ -60,7 +61,6 @@ module cdu_pair_stack (
     // ------------------------------------------------------------------
 
     assign top_valid  = (count != 7'd0);
-    assign top_data   = cache[top_index];
     assign free_slots = 7'(ENTRIES) - count - {6'd0, fill_pending};
     assign empty      = (count == 7'd0) && (spill_count == 9'd0) && !fill_pending;
 
@@ -108,23 +108,41 @@ module cdu_pair_stack (
     // Cache writes
     // ------------------------------------------------------------------
 
-    // The pushes of a cycle land in consecutive slots, so each bank (slot
-    // bits 1:0) takes at most one of them. A pop and pushes in one cycle
-    // reuse the popped slot for the first push.
-    logic [5:0]  push_base;
+    // The pushes of a cycle are registered and written in the next cycle,
+    // so the bank decode is not in the walk's test cycle. The walk never
+    // pops in a cycle with pushes, so the first push goes to the slot
+    // above the top and the writes do not wait for the pop decision.
+    logic [2:0]  write_count;
+    logic [63:0] write_data;
+    logic [5:0]  write_base;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || clear) begin
+            write_count <= 3'd0;
+        end
+        else begin
+            write_count <= push_count;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_data <= push_data;
+        write_base <= top;
+    end
+
+    // The writes of a cycle land in consecutive slots, so each bank (slot
+    // bits 1:0) takes at most one of them.
     logic [1:0]  push_index [4];
     logic        bank_write [4];
     logic [3:0]  bank_row [4];
     logic [15:0] bank_data [4];
 
-    assign push_base = pop ? slot_add(top, -4'sd1) : top;
-
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            push_index[b] = 2'(b) - push_base[1:0];
-            bank_write[b] = push_count > {1'b0, push_index[b]};
-            bank_row[b]   = push_base[5:2] + 4'(2'(b) < push_base[1:0]);
-            bank_data[b]  = push_data[16*push_index[b] +: 16];
+            push_index[b] = 2'(b) - write_base[1:0];
+            bank_write[b] = write_count > {1'b0, push_index[b]};
+            bank_row[b]   = write_base[5:2] + 4'(2'(b) < write_base[1:0]);
+            bank_data[b]  = write_data[16*push_index[b] +: 16];
         end
     end
 
@@ -140,32 +158,120 @@ module cdu_pair_stack (
     end
 
     // ------------------------------------------------------------------
+    // Top entry
+    // ------------------------------------------------------------------
+
+    // A push that ends on top is still on its way to the cache in the
+    // next cycle, so it is kept here for that cycle's read. Of the pushes
+    // of a cycle, the last one ends on top, or the one below it when the
+    // walk takes the last one at once.
+    logic        pushed_top_valid;
+    logic [15:0] pushed_top;
+    logic [15:0] pushed_last;
+    logic [15:0] pushed_below;
+
+    always_comb begin
+        pushed_last  = push_data[15:0];
+        pushed_below = push_data[15:0];
+        for (int s = 1; s < 4; s++) begin
+            if (push_count == 3'(s + 1)) begin
+                pushed_last  = push_data[16*s +: 16];
+                pushed_below = push_data[16*(s - 1) +: 16];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || clear) begin
+            pushed_top_valid <= 1'b0;
+        end
+        else if (take_one) begin
+            pushed_top_valid <= (push_count >= 3'd2);
+        end
+        else begin
+            pushed_top_valid <= (push_count != 3'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take_one) begin
+            pushed_top <= pushed_below;
+        end
+        else begin
+            pushed_top <= pushed_last;
+        end
+    end
+
+    // The top slot is also kept one-hot, so the top entry is an AND-OR
+    // of the cache rows and not a 64-way mux on a pointer of high fanout.
+    logic [15:0] cached_top;
+
+    always_comb begin
+        cached_top = 16'd0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            cached_top = cached_top | (cache[i] & {16{top_select[i]}});
+        end
+    end
+
+    assign top_data = pushed_top_valid ? pushed_top : cached_top;
+
+    // ------------------------------------------------------------------
     // Pointers and counts
     // ------------------------------------------------------------------
 
-    logic signed [3:0] top_step;
+    // The pushes move the pointers first, and the one entry that the walk
+    // takes (a pop or the top push) is subtracted last, because it is the
+    // latest input of the cycle.
+    logic [5:0]         top_pushed;
+    logic [5:0]         top_taken;
+    logic [6:0]         count_pushed;
+    logic [6:0]         count_taken;
+    logic [ENTRIES-1:0] select_pushed;
+    logic [ENTRIES-1:0] select_taken;
 
-    assign top_step = $signed({1'b0, push_count}) - $signed({3'b000, push_taken}) - $signed({3'b000, pop});
+    assign take_one     = push_taken || pop;
+    assign top_pushed   = top + 6'(push_count);
+    assign top_taken    = top_pushed - 6'd1;
+    assign count_pushed = count + 7'(push_count) - 7'(spill) + 7'(fill_write);
+    assign count_taken  = count_pushed - 7'd1;
+    assign select_taken = {select_pushed[0], select_pushed[ENTRIES-1:1]};
+
+    always_comb begin
+        case (push_count)
+            3'd1    : select_pushed = {top_select[ENTRIES-2:0], top_select[ENTRIES-1]};
+            3'd2    : select_pushed = {top_select[ENTRIES-3:0], top_select[ENTRIES-1:ENTRIES-2]};
+            3'd3    : select_pushed = {top_select[ENTRIES-4:0], top_select[ENTRIES-1:ENTRIES-3]};
+            3'd4    : select_pushed = {top_select[ENTRIES-5:0], top_select[ENTRIES-1:ENTRIES-4]};
+            default : select_pushed = top_select;
+        endcase
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n || clear) begin
             top          <= 6'd0;
-            top_index    <= 6'(ENTRIES - 1);
+            top_select   <= {1'b1, {(ENTRIES - 1){1'b0}}};
             bottom       <= 6'd0;
             count        <= 7'd0;
             spill_count  <= 9'd0;
             fill_pending <= 1'b0;
         end
         else begin
-            top       <= slot_add(top, top_step);
-            top_index <= slot_add(top_index, top_step);
+            if (take_one) begin
+                top        <= top_taken;
+                top_select <= select_taken;
+                count      <= count_taken;
+            end
+            else begin
+                top        <= top_pushed;
+                top_select <= select_pushed;
+                count      <= count_pushed;
+            end
             if (spill) begin
                 bottom <= slot_add(bottom, 4'sd1);
             end
             else if (fill_write) begin
                 bottom <= fill_slot;
             end
-            count        <= count + 7'(push_count) - 7'(push_taken) - 7'(pop) - 7'(spill) + 7'(fill_write);
             spill_count  <= spill_count + 9'(spill) - 9'(fill_issue);
             fill_pending <= fill_issue;
         end
@@ -206,6 +312,12 @@ module cdu_pair_stack (
 
     pop_when_empty : assert property (@(posedge clk) disable iff (checks_off || clear)
         !pop || top_valid);
+
+    push_with_pop : assert property (@(posedge clk) disable iff (checks_off || clear)
+        !pop || (push_count == 3'd0));
+
+    pop_and_take : assert property (@(posedge clk) disable iff (checks_off || clear)
+        !(pop && push_taken));
 
     push_too_many : assert property (@(posedge clk) disable iff (checks_off || clear)
         push_count <= 3'd4);

@@ -416,14 +416,70 @@ module cdu_transform #(
     logic [5:0]   written;
     logic [5:0]   leaves;
     logic         buffer_full;
+    logic         triangle_written;
     logic         leaf_full;
     logic         select;
     logic [4:0]   select_triangle;
     logic [14:0]  select_indices;
+    logic         select_ready;
+    logic [4:0]   select_following;
 
-    assign buffer_full     = (selected - written) == 6'(DEPTH);
+    // The buffer count is kept as a flag, so the select does not wait for
+    // the subtract of the two counters. At most one triangle enters and
+    // one leaves in a cycle.
+    logic [5:0] buffered;
+
+    assign buffered = selected - written;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || start) begin
+            buffer_full <= 1'b0;
+        end
+        else begin
+            buffer_full <= ((buffered == 6'(DEPTH)) && (select == triangle_written))
+                        || ((buffered == 6'(DEPTH - 1)) && select && !triangle_written);
+        end
+    end
     assign select_triangle = selected[4:0];
-    assign select_indices  = triangle_index[select_triangle];
+    assign select_following = selected[4:0] + 5'd1;
+
+    // The indices of the triangle to select are read a cycle ahead, so
+    // the vertex reads start from a register. Both the current and the
+    // following triangle are read, and the select only picks one of the
+    // two. A triangle word that lands in the cycle of the read is taken
+    // from the return itself.
+    logic [1:0]  select_landing;
+    logic [14:0] select_landed [2];
+    logic [4:0]  select_candidate [2];
+
+    assign select_candidate[0] = select_triangle;
+    assign select_candidate[1] = select_following;
+
+    always_comb begin
+        for (int c = 0; c < 2; c++) begin
+            select_landing[c] = triangle_ready[select_candidate[c]];
+            select_landed[c]  = triangle_index[select_candidate[c]];
+            for (int b = 0; b < 2; b++) begin
+                if (return_valid[b] && (return_tag[b] == {1'b1, select_candidate[c]})) begin
+                    select_landing[c] = 1'b1;
+                    select_landed[c]  = return_triangle[b];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        select_indices <= select_landed[select];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || start) begin
+            select_ready <= 1'b0;
+        end
+        else begin
+            select_ready <= select_landing[select];
+        end
+    end
 
     // Posing and selection never overlap, so they share two read ports
     always_comb begin
@@ -474,7 +530,7 @@ module cdu_transform #(
 
     assign select = (state == PLANE)
                  && (selected != 6'(TRIANGLES))
-                 && triangle_ready[select_triangle]
+                 && select_ready
                  && !buffer_full
                  && !leaf_full
                  && load_free;
@@ -623,13 +679,24 @@ module cdu_transform #(
     logic [2:0]   write_slot;
     logic [5:0]   loaded;
     logic         stage_load;
-    logic         triangle_written;
     logic [14:0]  stage_indices;
+    logic [4:0]   load_following;
     logic [143:0] stage_corners;
 
-    assign stage_indices    = triangle_index[loaded[4:0]];
+    assign load_following   = loaded[4:0] + 5'd1;
     assign triangle_written = ptri_wr_en && ptri_wr_grant;
     assign stage_load       = plane_phase && (loaded < selected) && ((loaded == written) || triangle_written);
+
+    // Read a cycle ahead like the select indices. A loaded triangle was
+    // selected at least a cycle before, so its index is stable by then.
+    always_ff @(posedge clk) begin
+        if (stage_load) begin
+            stage_indices <= triangle_index[load_following];
+        end
+        else begin
+            stage_indices <= triangle_index[loaded[4:0]];
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (stage_load) begin
@@ -698,6 +765,43 @@ module cdu_transform #(
         end
     end
 
+    // The oldest leaf box is kept in its own register, so the refit
+    // union does not wait for the queue read select. A push lands at the
+    // head only when the queue is empty at the time.
+    logic [95:0] leaf_head;
+    logic [2:0]  leaf_following;
+    logic        leaf_waiting;
+
+    // The queue holds a leaf while leaves is below boxes. A flag keeps
+    // that compare out of the refit enables.
+    always_ff @(posedge clk) begin
+        if (!rst_n || start) begin
+            leaf_waiting <= 1'b0;
+        end
+        else if (take_leaf) begin
+            leaf_waiting <= (boxes + 6'(leaf_push)) > (leaves + 6'd1);
+        end
+        else begin
+            leaf_waiting <= (boxes + 6'(leaf_push)) > leaves;
+        end
+    end
+
+    assign leaf_following = leaves[2:0] + 3'd1;
+
+    always_ff @(posedge clk) begin
+        if (take_leaf) begin
+            if (leaf_push && (boxes == leaves + 6'd1)) begin
+                leaf_head <= leaf_box;
+            end
+            else begin
+                leaf_head <= leaf_queue[leaf_following];
+            end
+        end
+        else if (leaf_push && (boxes == leaves)) begin
+            leaf_head <= leaf_box;
+        end
+    end
+
     assign leaf_full = (6'(boxes) + 6'(leaf_push) - leaves) >= 6'(DEPTH);
 
     // The node in work is the climbing one, or else the next leaf
@@ -708,10 +812,10 @@ module cdu_transform #(
     logic [5:0]  work_parent;
     logic        node_written;
 
-    assign work_valid  = refit_active || (plane_phase && (leaves < boxes));
+    assign work_valid  = refit_active || (plane_phase && leaf_waiting);
     assign work_node   = refit_active ? refit_node : 6'd31 + leaves;
     assign work_level  = refit_active ? refit_level : 3'd5;
-    assign work_box    = refit_active ? refit_box : leaf_queue[leaves[2:0]];
+    assign work_box    = refit_active ? refit_box : leaf_head;
     assign work_parent = (work_node >> 1) - 6'd1;
     assign parent      = work_parent[4:0];
 
@@ -722,7 +826,7 @@ module cdu_transform #(
         end
     end
 
-    assign take_leaf     = plane_phase && !refit_active && (leaves < boxes) && (work_node[0] || node_written);
+    assign take_leaf     = plane_phase && !refit_active && leaf_waiting && (work_node[0] || node_written);
     assign pnode_wr_en   = work_valid && !work_node[0];
     assign pnode_wr_row  = {xf_half, parent};
     assign pnode_wr_data = {64'd0, work_box, pending[work_level]};

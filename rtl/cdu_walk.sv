@@ -60,10 +60,6 @@ module cdu_walk (
     localparam int         LOCAL_BITS  = $clog2(LOCAL_DEPTH + 1);
     localparam int         LOCAL_INDEX = $clog2(LOCAL_DEPTH);
 
-    localparam logic [1:0] SOURCE_RETURN  = 2'd0;
-    localparam logic [1:0] SOURCE_LATE    = 2'd1;
-    localparam logic [1:0] SOURCE_HELD    = 2'd2;
-
     // ------------------------------------------------------------------
     // Walk control
     // ------------------------------------------------------------------
@@ -132,7 +128,6 @@ module cdu_walk (
     logic [3:0]   early_tag;
     logic         response_valid;
     logic [3:0]   response_tag;
-    logic [212:0] response_data;
     logic [15:0]  outstanding;
     logic         response_clock;
 
@@ -161,8 +156,7 @@ module cdu_walk (
     );
 
     always_ff @(posedge response_clock) begin
-        response_tag  <= env_rsp_tag;
-        response_data <= env_rsp_data[212:0];
+        response_tag <= env_rsp_tag;
     end
 
     // ------------------------------------------------------------------
@@ -223,13 +217,40 @@ module cdu_walk (
 
     assign env_req_tag_next = issue_tester ? TESTER_TAG : node_tag;
 
+    // A request's table row is written one cycle after its issue, from
+    // these registers, to keep the walk's decision off the row enables.
+    // No return can read the row that early, and the in-flight compare
+    // of that cycle takes the entry from here.
+    logic       issued_valid;
+    logic       issued_node;
+    logic [3:0] issued_tag;
+    logic [9:0] issued_entry;
+    logic [4:0] issued_link;
+
     always_ff @(posedge clk) begin
-        if (issue_node) begin
-            tag_entry[node_tag] <= issue_entry;
-            tag_link[node_tag]  <= issue_link;
+        if (!rst_n) begin
+            issued_valid <= 1'b0;
+            issued_node  <= 1'b0;
         end
-        if (issue_node || issue_tester) begin
-            tag_time[env_req_tag_next] <= cycle_stamp + 7'd1;
+        else begin
+            issued_valid <= issue_node || issue_tester;
+            issued_node  <= issue_node;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        issued_tag   <= env_req_tag_next;
+        issued_entry <= issue_entry;
+        issued_link  <= issue_link;
+    end
+
+    always_ff @(posedge clk) begin
+        if (issued_node) begin
+            tag_entry[issued_tag] <= issued_entry;
+            tag_link[issued_tag]  <= issued_link;
+        end
+        if (issued_valid) begin
+            tag_time[issued_tag] <= cycle_stamp;
         end
     end
 
@@ -283,22 +304,38 @@ module cdu_walk (
     logic [6:0]   response_time;
     logic         early_live;
     logic         stage_valid;
-    logic [1:0]   stage_source;
     logic [3:0]   stage_tag;
     logic         on_time;
     logic         late;
 
-    assign response_node  = response_valid && (response_tag != TESTER_TAG);
-    assign response_live  = response_node && !discard[response_tag] && walking && !restart;
-    assign response_entry = tag_entry[response_tag];
-    assign response_link  = tag_link[response_tag];
-    assign response_time  = tag_time[response_tag];
+    logic         response_discard;
+    logic         response_tester;
+    logic [14:0]  response_hit;
+    logic         stage_return;
+
+    // The tag table is read with the early tag, one cycle ahead of the
+    // data. The return's tag equals it, so the data cycle keeps only the
+    // data compares. An outstanding tag is never reissued before it
+    // returns, so its table row cannot change in between.
+    always_ff @(posedge clk) begin
+        response_entry   <= tag_entry[early_tag];
+        response_link    <= tag_link[early_tag];
+        response_time    <= tag_time[early_tag];
+        response_tester  <= (early_tag == TESTER_TAG);
+        response_discard <= discard[early_tag] || (restart && (early_tag != TESTER_TAG) && outstanding[early_tag]);
+        for (int t = 0; t < 15; t++) begin
+            response_hit[t] <= early_valid && (early_tag == 4'(t));
+        end
+    end
+
+    assign response_node  = response_valid && !response_tester;
+    assign response_live  = response_node && !response_discard && walking && !restart;
 
     // A return is tested in its own cycle when its early tag came one
     // cycle ahead and the link node was read then. Otherwise it is late
     // and is tested in the next cycle from the delayed copy.
     assign early_live = early_valid && (early_tag != TESTER_TAG) && !discard[early_tag] && walking && !restart;
-    assign on_time    = stage_valid && (stage_source == SOURCE_RETURN) && response_valid && (response_tag == stage_tag);
+    assign on_time    = stage_valid && stage_return && response_valid && (response_tag == stage_tag);
     assign late       = response_live && !on_time;
 
     // ------------------------------------------------------------------
@@ -331,31 +368,32 @@ module cdu_walk (
     // Delayed return
     // ------------------------------------------------------------------
 
-    logic [212:0] delayed_data;
-    logic         delayed_clock;
+    logic [212:0] tester_data;
+    logic         tester_clock;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             tf_rsp_valid <= 1'b0;
         end
         else begin
-            tf_rsp_valid <= response_valid && (response_tag == TESTER_TAG);
+            tf_rsp_valid <= response_valid && response_tester;
         end
     end
 
-    // The copy serves the tester's triangle and a late node return
-    cdu_clock_gate u_delayed_gate (
+    // The tester's triangle lands here from the port, beside the test
+    // data register, and stays until the tester takes it.
+    cdu_clock_gate u_tester_gate (
         .clk         (clk),
-        .enable      (response_valid),
+        .enable      (early_valid && (early_tag == TESTER_TAG)),
         .test_enable (scan_en),
-        .gated_clk   (delayed_clock)
+        .gated_clk   (tester_clock)
     );
 
-    always_ff @(posedge delayed_clock) begin
-        delayed_data <= response_data;
+    always_ff @(posedge tester_clock) begin
+        tester_data <= env_rsp_data[212:0];
     end
 
-    assign tf_rsp_data = {43'd0, delayed_data};
+    assign tf_rsp_data = {43'd0, tester_data};
 
     // ------------------------------------------------------------------
     // Local queue
@@ -394,7 +432,6 @@ module cdu_walk (
     logic        held_ready;
     logic [9:0]  stage_entry;
     logic [4:0]  stage_link;
-    logic [2:0]  stage_slot;
     logic        stage_hold;
 
     // Node macro read, one cycle ahead of the test: an early tag first,
@@ -438,29 +475,26 @@ module cdu_walk (
     end
 
     always_ff @(posedge clk) begin
+        stage_return <= early_live;
         if (early_live) begin
-            stage_source <= SOURCE_RETURN;
             stage_tag    <= early_tag;
             stage_entry  <= tag_entry[early_tag];
             stage_link   <= tag_link[early_tag];
         end
         else if (late) begin
-            stage_source <= SOURCE_LATE;
             stage_tag    <= response_tag;
             stage_entry  <= response_entry;
             stage_link   <= response_link;
         end
         else begin
-            stage_source <= SOURCE_HELD;
             stage_tag    <= 4'd0;
             stage_entry  <= local_entry[local_pick];
             stage_link   <= local_link[local_pick];
-            stage_slot   <= local_slot[local_pick];
         end
     end
 
     // A late or held pair has left its counter but is not yet tested
-    assign stage_hold = stage_valid && (stage_source != SOURCE_RETURN);
+    assign stage_hold = stage_valid && !stage_return;
 
     // ------------------------------------------------------------------
     // Entry cache
@@ -472,22 +506,11 @@ module cdu_walk (
     logic [11:0]  lookup_slot;
     logic [212:0] held_data;
     logic [212:0] test_data;
+    logic         test_clock;
     logic         test_valid;
 
     // Returns of the running walk fill the cache
     assign fill_valid = response_live;
-
-    always_comb begin
-        pinned = '0;
-        for (int q = 0; q < LOCAL_DEPTH; q++) begin
-            if (local_valid[q] && local_held[q]) begin
-                pinned[local_slot[q]] = 1'b1;
-            end
-        end
-        if (stage_valid && (stage_source == SOURCE_HELD)) begin
-            pinned[stage_slot] = 1'b1;
-        end
-    end
 
     cdu_entry_cache #(
         .SLOTS (CACHE_SLOTS)
@@ -498,25 +521,40 @@ module cdu_walk (
         .clear        (restart),
         .fill_valid   (fill_valid),
         .fill_entry   (response_entry),
-        .fill_data    (response_data),
+        .fill_data    (test_data),
         .fill_slot    (fill_slot),
         .pinned       (pinned),
         .lookup_entry (lookup_entry),
         .lookup_hit   (lookup_hit),
         .lookup_slot  (lookup_slot),
-        .read_slot    (stage_slot),
+        .read_slot    (local_slot[local_pick]),
         .read_data    (held_data)
     );
 
-    always_comb begin
-        case (stage_source)
-            SOURCE_RETURN : test_data = response_data;
-            SOURCE_LATE   : test_data = delayed_data;
-            default       : test_data = held_data;
-        endcase
+    // One register holds the entry under test: the port for a return, or
+    // the cache entry of a held pair, loaded in its node read cycle. That
+    // cycle has no live early tag, and the tester's returns land in their
+    // own register, so no other return needs it in the test cycle.
+    // A late return keeps the register for one more cycle. The select is
+    // known early, so the port keeps its budget and the box tests see no
+    // mux.
+    cdu_clock_gate u_test_gate (
+        .clk         (clk),
+        .enable      (local_take || ((outstanding != 16'd0) && !late)),
+        .test_enable (scan_en),
+        .gated_clk   (test_clock)
+    );
+
+    always_ff @(posedge test_clock) begin
+        if (local_take) begin
+            test_data <= held_data;
+        end
+        else begin
+            test_data <= env_rsp_data[212:0];
+        end
     end
 
-    assign test_valid = stage_valid && !restart && ((stage_source != SOURCE_RETURN) || on_time);
+    assign test_valid = stage_valid && !restart && (!stage_return || on_time);
 
     // ------------------------------------------------------------------
     // Box tests
@@ -578,15 +616,21 @@ module cdu_walk (
     logic [3:0]  flight_tag [4];
     logic [3:0]  flight_hit;
 
+    logic [9:0]  flight_entry [15];
+
     always_comb begin
         for (int t = 0; t < 15; t++) begin
-            in_flight[t] = outstanding[t] && !discard[t] && !(response_valid && (response_tag == 4'(t)));
+            flight_entry[t] = tag_entry[t];
+            if (issued_node && (issued_tag == 4'(t))) begin
+                flight_entry[t] = issued_entry;
+            end
+            in_flight[t] = outstanding[t] && !discard[t] && !response_hit[t];
         end
         for (int l = 0; l < 4; l++) begin
             flight_hit[l] = 1'b0;
             flight_tag[l] = 4'd0;
             for (int t = 0; t < 15; t++) begin
-                if (in_flight[t] && (tag_entry[t] == lookup_entry[10*l +: 10])) begin
+                if (in_flight[t] && (flight_entry[t] == lookup_entry[10*l +: 10])) begin
                     flight_hit[l] = 1'b1;
                     flight_tag[l] = 4'(t);
                 end
@@ -645,11 +689,10 @@ module cdu_walk (
     // Dense list of the chosen pairs, the last one on top
     logic [24:0] chosen [4];
     logic [2:0]  chosen_count;
-    logic [24:0] chosen_last;
+    logic [3:0]  last_pick;
 
     always_comb begin
         chosen_count = 3'd0;
-        chosen_last  = 25'd0;
         for (int k = 0; k < 4; k++) begin
             chosen[k] = 25'd0;
         end
@@ -657,8 +700,15 @@ module cdu_walk (
             if (candidate_valid[k]) begin
                 chosen[chosen_count[1:0]] = candidate[k];
                 chosen_count              = chosen_count + 3'd1;
-                chosen_last               = candidate[k];
             end
+        end
+    end
+
+    // The last chosen pair is picked one-hot, so the box results reach
+    // the pop decision through a single AND-OR.
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            last_pick[k] = candidate_valid[k] && ((candidate_valid >> (k + 1)) == 4'd0);
         end
     end
 
@@ -691,9 +741,16 @@ module cdu_walk (
     assign reserved_slots = {pending[4:0], 2'b00};
     assign reservation_ok = {1'b0, stack_free_slots} >= ({pending, 2'b00} + 8'd4);
 
-    assign pop_from_tests = (chosen_count != 3'd0);
+    assign pop_from_tests = (candidate_valid != 4'd0);
     assign pop_valid      = pop_from_tests || (stack_top_valid && walking && !restart && !root_pending);
-    assign pop_word       = pop_from_tests ? chosen_last : {lookup_word[3][24:16], stack_top};
+
+    always_comb begin
+        pop_word = pop_from_tests ? 25'd0 : {lookup_word[3][24:16], stack_top};
+        for (int k = 0; k < 4; k++) begin
+            pop_word = pop_word | (candidate[k] & {25{last_pick[k]}});
+        end
+    end
+
     assign pop_triangle   = pop_word[15];
     assign pop_held       = pop_word[24];
     assign pop_in_flight  = pop_word[20];
@@ -810,6 +867,33 @@ module cdu_walk (
             else begin
                 local_valid[q] <= next_valid[q];
             end
+        end
+    end
+
+    // Cache slots in use by held pairs of the queue and of the test stage.
+    // They are registered from the queue update, so the cache victim does
+    // not wait for a decode of the queue. A taken pair keeps its pin in
+    // the test stage.
+    logic [CACHE_SLOTS-1:0] pinned_next;
+
+    always_comb begin
+        pinned_next = '0;
+        for (int q = 0; q < LOCAL_DEPTH; q++) begin
+            if (local_valid[q] && keep_held[q]) begin
+                pinned_next[keep_slot[q]] = 1'b1;
+            end
+        end
+        if (local_insert && insert_held && (position != LOCAL_BITS'(LOCAL_DEPTH))) begin
+            pinned_next[insert_slot] = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || restart) begin
+            pinned <= '0;
+        end
+        else begin
+            pinned <= pinned_next;
         end
     end
 
