@@ -464,35 +464,44 @@ detail $wrong_side
 
 source [file join [file dirname [info script]] scan_trace.tcl]
 
-proc driven_from {net port} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq $port} {
-                return 1
-            }
+# SE pins reached from the scan_en port through buffers and
+# inverters, as a dict of instance name to the number of inversions
+proc scan_enable_loads {block} {
+    set loads [dict create]
+    set bterm [$block findBTerm scan_en]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return $loads
+    }
+    set queue [list [list [$bterm getNet] 0]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net inversions
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getId]]} {
+            continue
         }
-        set driver NULL
+        dict set seen [$net getId] 1
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
             }
-        }
-        if {$driver eq "NULL" || ![scan_is_repeater [$driver getMaster]]} {
-            return 0
-        }
-        set net NULL
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[scan_is_repeater $master] && [scan_output_net $inst] ne "NULL"} {
+                set inverting [string match INV* [$master getName]]
+                lappend queue [list [scan_output_net $inst] [expr {$inversions + $inverting}]]
+            } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+                dict set loads [$inst getName] $inversions
             }
         }
     }
-    return 0
+    return $loads
 }
 
 set chain_errors {}
 set plain_flops  {}
 set unstitched   0
+set enable_loads [scan_enable_loads $block]
 foreach inst $flops {
     set si [$inst findITerm SI]
     set se [$inst findITerm SE]
@@ -503,8 +512,21 @@ foreach inst $flops {
     if {[$si getNet] eq "NULL"} {
         incr unstitched
     }
-    if {![driven_from [$se getNet] scan_en]} {
+    if {![dict exists $enable_loads [$inst getName]]} {
         lappend chain_errors "[$inst getName]: SE is not driven from scan_en"
+    } elseif {[dict get $enable_loads [$inst getName]] % 2} {
+        lappend chain_errors "[$inst getName]: SE takes scan_en inverted"
+    }
+}
+
+# Clock gates take scan_en as their test enable
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        if {![dict exists $enable_loads [$inst getName]]} {
+            lappend chain_errors "[$inst getName]: clock gate SE is not driven from scan_en"
+        } elseif {[dict get $enable_loads [$inst getName]] % 2} {
+            lappend chain_errors "[$inst getName]: clock gate SE takes scan_en inverted"
+        }
     }
 }
 

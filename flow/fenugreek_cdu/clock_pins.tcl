@@ -15,6 +15,8 @@ top_layers
 set block [ord::get_db_block]
 set vt_tag [string map {VT ""} [lindex $vts 0]]
 set delay_buffer BUFx4_ASAP7_75t_$vt_tag
+set stub_buffer  BUFx8_ASAP7_75t_$vt_tag
+set trunk_buffer BUFx16f_ASAP7_75t_$vt_tag
 set sram_buffer  BUFx8_ASAP7_75t_$vt_tag
 set gate_buffer  BUFx4_ASAP7_75t_$vt_tag
 
@@ -25,39 +27,61 @@ proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-proc um_distance {x0 y0 x1 y1} {
-    return [ord::dbu_to_microns [expr {abs($x0 - $x1) + abs($y0 - $y1)}]]
+proc clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
 }
 
-# A buffer made in the database beside a pin, between a net and the pin
-proc pin_buffer {name master iterm source} {
+proc new_buffer {name master x y input output} {
     global block
-    lassign [$iterm getAvgXY] ok x y
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation $x [expr {$y - [ord::microns_to_dbu 0.135]}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $net
-    [$inst findITerm Y] connect $net
-    [$inst findITerm A] connect $source
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
     foreach supply {VDD VSS} {
         [$inst findITerm $supply] connect [$block findNet $supply]
     }
     return $inst
 }
 
-# One delay buffer more in front of a clock buffer
+# A buffer made in the database beside a pin, between a net and the pin
+proc pin_buffer {name master iterm source} {
+    lassign [$iterm getAvgXY] ok x y
+    set net [clock_net ${name}_net]
+    $iterm disconnect
+    $iterm connect $net
+    return [new_buffer $name $master $x $y $source $net]
+}
+
+# One delay buffer more in front of a clock buffer, and the last one
+# taken out again
 proc add_delay {driver} {
     global delay_buffer
     set input [$driver findITerm A]
-    set source [$input getNet]
     set count 0
     while {[[ord::get_db_block] findInst [$driver getName]_delay$count] ne "NULL"} {
         incr count
     }
-    return [pin_buffer [$driver getName]_delay$count $delay_buffer $input $source]
+    return [pin_buffer [$driver getName]_delay$count $delay_buffer $input [$input getNet]]
+}
+
+proc remove_delay {driver} {
+    set input [$driver findITerm A]
+    set delay [[$input getNet] getFirstOutput]
+    if {$delay eq "NULL" || ![string match "[$driver getName]_delay*" [[$delay getInst] getName]]} {
+        return 0
+    }
+    set delay [$delay getInst]
+    set net [$input getNet]
+    set source [[$delay findITerm A] getNet]
+    $input disconnect
+    $input connect $source
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    return 1
 }
 
 # ------------------------------------------------------------------
@@ -69,7 +93,7 @@ if {$core_tap eq "NULL"} {
     error "fenugreek_cdu: the tree stage left no central tap"
 }
 set side_taps {}
-foreach side {port west east} {
+foreach side {port west east regs} {
     set tap [$block findInst clk_tap_$side]
     if {$tap ne "NULL"} {
         lappend side_taps $side $tap
@@ -84,9 +108,6 @@ foreach index {0 1 2 3} {
     lappend lanes u_lane$index $tap
 }
 
-# Registers of the core tap's tree without a clock gate, which the
-# tree builder balanced, and those of each gated tree and of the port
-# column
 set gates {}
 set srams {}
 foreach inst [$block getInsts] {
@@ -94,6 +115,42 @@ foreach inst [$block getInsts] {
         ICG*             { lappend gates $inst }
         fakeram7_256x256 { lappend srams $inst }
     }
+}
+
+set trunk {}
+for {set index 0} {[set repeater [$block findInst clk_trunk$index]] ne "NULL"} {incr index} {
+    lassign [$repeater getLocation] x y
+    lappend trunk [list $x $y [[$repeater findITerm Y] getNet]]
+}
+if {![llength $trunk]} {
+    error "fenugreek_cdu: the tree stage left no clock trunk"
+}
+
+# A tree buffer left without loads is taken out, and so on up the tree
+proc prune_clock_buffers {net} {
+    while {$net ne "NULL" && ![llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm getIoType}] OUTPUT]] &&
+           ![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return
+        }
+        set inst [$driver getInst]
+        set next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+proc nearest_trunk {x} {
+    global trunk
+    set best [lindex $trunk 0]
+    foreach station $trunk {
+        if {abs([lindex $station 0] - $x) < abs([lindex $best 0] - $x)} {
+            set best $station
+        }
+    }
+    return $best
 }
 
 proc tree_registers {net} {
@@ -125,275 +182,285 @@ proc group_mean {pins} {
     return [mean [lmap pin $pins {arrival $pin}]]
 }
 
-set core_pins [tree_registers [[$core_tap findITerm Y] getNet]]
-foreach {side tap} $side_taps {
-    set side_pins($side) [tree_registers [[$tap findITerm Y] getNet]]
+# ------------------------------------------------------------------
+# Stray sinks
+# ------------------------------------------------------------------
+
+# A register that the tree builder left at the end of a long wire
+# (u_load.beat_data[168], 149 ps of slew and 56 ps after the mean) is
+# moved to the nearest leaf buffer of its own tree, if that is nearer
+# than its driver.
+set slew_limit 50.0
+
+proc tree_root {inst} {
+    while {[string match BUF* [[$inst getMaster] getName]] && ![string match clk_tap_* [$inst getName]]} {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+    }
+    return [$inst getName]
 }
-foreach gate $gates {
-    set gate_pins($gate) [tree_registers [[$gate findITerm GCLK] getNet]]
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [set net [[$inst findITerm Y] getNet]] eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            dict lappend leaves [tree_root $inst] $inst
+            break
+        }
+    }
 }
-puts [format "fenugreek_cdu: %d ungated core registers, %d on side taps, %d clock gates" \
-    [llength $core_pins] [llength [concat {*}[lmap {side tap} $side_taps {set side_pins($side)}]]] [llength $gates]]
 
 estimate_parasitics -placement
-set reference [group_mean $core_pins]
-puts [format "fenugreek_cdu: ungated core registers at %.1f ps after the tree" $reference]
+set strays 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] ||
+        [get_property [get_pins [$inst getName]/CLK] slew_max_rise] <= $slew_limit} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    set driver [[[$clock getNet] getFirstOutput] getInst]
+    if {![dict exists $leaves [tree_root $driver]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] best_x best_y
+    set best $driver
+    set best_distance [expr {abs($best_x - $x) + abs($best_y - $y)}]
+    foreach leaf [dict get $leaves [tree_root $driver]] {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best ne $driver} {
+        $clock disconnect
+        $clock connect [[$best findITerm Y] getNet]
+        incr strays
+    }
+}
+puts "fenugreek_cdu: $strays registers moved to a nearer leaf buffer of their tree"
+
+set core_pins [tree_registers [[$core_tap findITerm Y] getNet]]
+puts [format "fenugreek_cdu: %d ungated core registers, %d clock gates, %d SRAMs" \
+    [llength $core_pins] [llength $gates] [llength $srams]]
+
+proc item_arrival {name pins} {
+    global insertion
+    set value [group_mean $pins]
+    if {[string match u_lane* $name]} {
+        set value [expr {$value + $insertion}]
+    }
+    return $value
+}
+
+proc delay_count {tap} {
+    set count 0
+    while {[[ord::get_db_block] findInst [$tap getName]_delay$count] ne "NULL"} {
+        incr count
+    }
+    return $count
+}
+
+set items {}
+foreach {lane tap} $lanes {
+    lappend items $lane [list $tap [list $lane/clk] 0.0]
+}
+foreach {side tap} $side_taps {
+    lappend items clk_tap_$side [list $tap [tree_registers [[$tap findITerm Y] getNet]] 0.0]
+}
 
 # ------------------------------------------------------------------
 # Central tap delay
 # ------------------------------------------------------------------
 
-# The latest lane, with no delay in its tap, sets the latency of the
-# top. Where it comes after the core registers, delay buffers go in
-# front of the central tap until they meet. The first buffer measures
-# the delay of one.
+# The lanes, with no delay in their taps, set the latency of the top.
+# Delay buffers go in front of the central tap until the core
+# registers meet the latest of them. The first buffer measures the
+# delay of one.
+set tolerance  8.0
 set per_buffer 18.0
+estimate_parasitics -placement
 for {set round 0} {$round < 12} {incr round} {
+    set reference [group_mean $core_pins]
     set latest -1e9
-    foreach {lane tap} $lanes {
-        set latest [expr {max($latest, [arrival $lane/clk] + $insertion)}]
+    foreach {name item} $items {
+        lassign $item tap pins lead
+        set latest [expr {max($latest, [item_arrival $name $pins] + $lead - $reference)}]
     }
-    set late [expr {$latest - $reference}]
-    if {$late < 5.0} {
+    if {$latest < $tolerance} {
         break
     }
-    set count [expr {$round ? max(1, int($late / $per_buffer)) : 1}]
-    set before $reference
+    set count [expr {$round ? max(1, int(($latest - $tolerance / 2) / $per_buffer)) : 1}]
     for {set step 0} {$step < $count} {incr step} {
         add_delay $core_tap
     }
     estimate_parasitics -placement
-    set reference [group_mean $core_pins]
-    set per_buffer [expr {max(5.0, ($reference - $before) / $count)}]
-    puts [format "fenugreek_cdu: %d delay buffers at the central tap, core registers at %.1f ps, latest lane at %.1f ps" \
-        $count $reference $latest]
+    set per_buffer [expr {max(8.0, ([group_mean $core_pins] - $reference) / $count)}]
+    puts [format "fenugreek_cdu: %d delay buffers at the central tap, core registers at %.1f ps, latest tap %+.1f ps" \
+        $count [group_mean $core_pins] $latest]
 }
 
 # ------------------------------------------------------------------
-# Clock gates and SRAMs on the core tree
+# Gate and SRAM taps
 # ------------------------------------------------------------------
 
-# Each clock gate and each SRAM takes a buffer of its own, fed from the
-# net of the core tree whose arrival brings it nearest its target. The
-# gated registers are aimed at the ungated ones. The SRAMs are aimed 30
-# ps ahead of them, because their inputs need 50 ps of hold at every
-# corner and their read paths are the longer ones.
-set sram_lead 30.0
+# Each clock gate and each SRAM hangs on a tap of its own: a stub
+# buffer beside the central tap, a wire to a driver at its clock pin,
+# and delay buffers in front of the stub. The stub keeps the load of
+# the feed small, and the wire between stub and driver is not a leaf
+# net, so it is routed on M6 and M7. Fed from nets of the core tree
+# instead, the gates behind 256 registers came 45 to 58 ps late and the
+# SRAMs 55 to 110 ps after their aim, because the feeds loaded the tree
+# that they were measured against.
+#
+# The stubs are fed behind the central tap's delay buffers, through a
+# buffer of their own that keeps their load off the core tree's input
+# (unbuffered, they made the core registers 50 ps later). A tap that is
+# late from there moves to the trunk, ahead of them.
+lassign [$core_tap getLocation] feed_x feed_y
+set feed [clock_net clk_tap_feed_net]
+new_buffer clk_tap_feed $trunk_buffer $feed_x [expr {$feed_y - [ord::microns_to_dbu 1.08]}] \
+    [[$core_tap findITerm A] getNet] $feed
 
-set candidates {}
-set nets [list [[$core_tap findITerm Y] getNet]]
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] ok x y
-    lappend candidates [list $net $x $y [get_full_name [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm A] getNet] eq $net &&
-            [[$inst findITerm Y] getNet] ne "NULL"} {
-            lappend nets [[$inst findITerm Y] getNet]
-        }
+# The SRAMs are aimed sram_lead ps ahead of the registers, because
+# their inputs need 50 ps of hold at every corner, while their address
+# and write paths have several hundred ps of setup slack to give.
+set sram_lead 60.0
+
+foreach inst [concat $gates $srams] {
+    set name [$inst getName]
+    regsub -all {[.]} $name {_} base
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set iterm [$inst findITerm CLK]
+        set master $gate_buffer
+        set pins [tree_registers [[$inst findITerm GCLK] getNet]]
+        set lead 0.0
+    } else {
+        set iterm [$inst findITerm clk]
+        set master $sram_buffer
+        set pins [list $name/clk]
+        set lead $sram_lead
     }
-}
-puts "fenugreek_cdu: [llength $candidates] nets of the core tree to feed gates and SRAMs"
-
-set items {}
-foreach gate $gates {
-    set name [$gate getName]
-    regsub -all {[.]} ${name}_clkbuf {_} buffer_name
-    set offset [expr {[group_mean $gate_pins($gate)] - [arrival $name/CLK] + 20.0}]
-    set buffer [pin_buffer $buffer_name $gate_buffer [$gate findITerm CLK] [[$core_tap findITerm Y] getNet]]
-    lappend items [dict create name $name buffer $buffer lead 0.0 offset $offset pins $gate_pins($gate) \
-        tried {} results {}]
-}
-foreach sram $srams {
-    set name [$sram getName]
-    regsub -all {[.]} ${name}_clkbuf {_} buffer_name
-    set buffer [pin_buffer $buffer_name $sram_buffer [$sram findITerm clk] [[$core_tap findITerm Y] getNet]]
-    lappend items [dict create name $name buffer $buffer lead $sram_lead offset 25.0 pins [list $name/clk] \
-        tried {} results {}]
-}
-
-proc predicted {candidate buffer offset} {
-    lassign $candidate net x y driver
-    lassign [$buffer getLocation] bx by
-    return [expr {[arrival $driver] + 0.3 * [um_distance $x $y $bx $by] + $offset}]
-}
-
-# The choice aims aim_early ps ahead of the target, and delay buffers
-# close the rest, since a delay can only be added. Only nets whose
-# driver lies within reach um are taken. A net 170 um away left an
-# SRAM 139 ps late after its delay buffers.
-set aim_early 15.0
-set reach     80.0
-
-proc choose {item reference} {
-    global candidates aim_early reach
-    set best ""
-    set best_cost 1e12
-    set target [expr {$reference - [dict get $item lead] - $aim_early}]
-    lassign [[dict get $item buffer] getLocation] bx by
-    foreach candidate $candidates {
-        if {[lindex $candidate 0] in [dict get $item tried]} {
-            continue
-        }
-        if {[um_distance [lindex $candidate 1] [lindex $candidate 2] $bx $by] > $reach} {
-            continue
-        }
-        set cost [expr {abs([predicted $candidate [dict get $item buffer] [dict get $item offset]] - $target)}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $candidate
-        }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        prune_clock_buffers $old
     }
-    return $best
+    set wire [clock_net ${base}_tap_net]
+    set stub [new_buffer ${base}_tap $stub_buffer $feed_x [expr {$feed_y - [ord::microns_to_dbu 2.16]}] $feed $wire]
+    pin_buffer ${base}_clkbuf $master $iterm $wire
+    lappend items $name [list $stub $pins $lead]
 }
-
-proc feed {item candidate} {
-    set input [[dict get $item buffer] findITerm A]
-    $input disconnect
-    $input connect [lindex $candidate 0]
-}
-
-# Every item moves in each round, and one timing update serves them all.
-set chosen {}
-foreach item $items {
-    set candidate [choose $item $reference]
-    if {$candidate eq ""} {
-        set candidate [list [[$core_tap findITerm Y] getNet]]
-    }
-    feed $item $candidate
-    dict set item current $candidate
-    dict lappend item tried [lindex $candidate 0]
-    lappend chosen $item
-}
-set items $chosen
-for {set round 0} {$round < 10} {incr round} {
-    estimate_parasitics -placement
-    set reference [group_mean $core_pins]
-    set moved 0
-    set next {}
-    foreach item $items {
-        set measured [group_mean [dict get $item pins]]
-        set error [expr {$measured - ($reference - [dict get $item lead] - $aim_early)}]
-        dict lappend item results [list [expr {$error > 0 ? 2 * $error : -$error}] [dict get $item current]]
-        if {abs($error) >= 8.0 && [llength [dict get $item tried]] < 10} {
-            set candidate [dict get $item current]
-            dict set item offset [expr {[dict get $item offset] + $measured - \
-                [predicted $candidate [dict get $item buffer] [dict get $item offset]]}]
-            set candidate [choose $item $reference]
-            if {$candidate ne ""} {
-                feed $item $candidate
-                dict set item current $candidate
-                dict lappend item tried [lindex $candidate 0]
-                incr moved
-            }
-        }
-        lappend next $item
-    }
-    set items $next
-    if {!$moved} {
-        break
-    }
-}
-
-# The best try of each is kept.
-foreach item $items {
-    set best [lindex [lsort -real -index 0 [dict get $item results]] 0]
-    if {[lindex $best 1] ne [dict get $item current]} {
-        feed $item [lindex $best 1]
-    }
-}
-estimate_parasitics -placement
-set reference [group_mean $core_pins]
-
-# An item still late is fed from the central tap's own net, the
-# earliest point of the core tree, and delayed from there.
-set root [list [[$core_tap findITerm Y] getNet]]
-set late 0
-foreach item $items {
-    if {[group_mean [dict get $item pins]] - ($reference - [dict get $item lead]) > 8.0} {
-        feed $item $root
-        incr late
-    }
-}
-if {$late} {
-    estimate_parasitics -placement
-    set reference [group_mean $core_pins]
-    puts "fenugreek_cdu: $late gates and SRAMs moved to the central tap's net"
-}
-
-# Delay buffers in front of each gate's or SRAM's own buffer while it
-# is more than 8 ps early. Each round is legalized before it is
-# measured: a chain stacked on an SRAM's clock pin and spread by the
-# legalizer afterwards came up to 169 ps late.
 legalize_fenced
+
+# Feed of a stub moved to the trunk repeater nearest its pin
+proc to_trunk {stub} {
+    global feed
+    set input [$stub findITerm A]
+    if {[$input getNet] ne $feed} {
+        return 0
+    }
+    set driver [[[[$stub findITerm Y] getNet] getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    lassign [nearest_trunk $x] trunk_x trunk_y trunk_net
+    $input disconnect
+    $input connect $trunk_net
+    $stub setLocation $trunk_x [expr {$trunk_y - [ord::microns_to_dbu 4.32]}]
+    return 1
+}
+
+# ------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------
+
+# Every tap is brought within a band of the ungated core registers by
+# delay buffers in front of it. A late tap loses a delay buffer, or
+# else moves to the trunk, or else delays the central tap. One buffer
+# is worth about 26 ps, so the band is kept wider than half of that,
+# or taps swing about their aim from round to round.
+for {set round 0} {$round < 16} {incr round} {
+    estimate_parasitics -placement
+    set reference [group_mean $core_pins]
+    set band [expr {max($tolerance, 0.6 * $per_buffer)}]
+    set errors {}
+    set latest 0.0
+    set changed 0
+    foreach {name item} $items {
+        lassign $item tap pins lead
+        set error [expr {[item_arrival $name $pins] + $lead - $reference}]
+        if {$error > $band} {
+            if {[remove_delay $tap]} {
+                puts [format "fenugreek_cdu: %-32s %+6.1f ps, one delay buffer taken out" $name $error]
+                incr changed
+                set error 0.0
+            } elseif {[to_trunk $tap]} {
+                puts [format "fenugreek_cdu: %-32s %+6.1f ps, fed from the trunk" $name $error]
+                incr changed
+                set error 0.0
+            } else {
+                set latest [expr {max($latest, $error)}]
+            }
+        }
+        lappend errors $name $error
+    }
+    if {$latest > $band} {
+        set count [expr {max(1, int($latest / $per_buffer + 0.5))}]
+        for {set step 0} {$step < $count} {incr step} {
+            add_delay $core_tap
+        }
+        legalize_fenced
+        puts [format "fenugreek_cdu: round %d, %d delay buffers at the central tap, latest tap %+.1f ps" \
+            $round $count $latest]
+        continue
+    }
+    set added 0
+    foreach {name error} $errors {
+        if {$error < -$band} {
+            set count [expr {max(1, int(-$error / $per_buffer + 0.5))}]
+            for {set step 0} {$step < $count} {incr step} {
+                add_delay [lindex [dict get $items $name] 0]
+            }
+            incr added $count
+        }
+    }
+    puts [format "fenugreek_cdu: round %d, core registers at %.1f ps, %d delay buffers added, %.1f ps each" \
+        $round $reference $added $per_buffer]
+    if {!$added && !$changed} {
+        break
+    }
+    legalize_fenced
+    if {$added} {
+        estimate_parasitics -placement
+        set moved 0.0
+        foreach {name error} $errors {
+            if {$error < -$band} {
+                lassign [dict get $items $name] tap pins lead
+                set moved [expr {$moved + [item_arrival $name $pins] + $lead - [group_mean $core_pins] - $error}]
+            }
+        }
+        set per_buffer [expr {min(30.0, max(8.0, $moved / $added))}]
+    }
+}
+
 estimate_parasitics -placement
 set reference [group_mean $core_pins]
-for {set round 0} {$round < 12} {incr round} {
-    set added 0
-    foreach item $items {
-        set early [expr {$reference - [dict get $item lead] - [group_mean [dict get $item pins]]}]
-        if {$early > 8.0} {
-            set count [expr {max(1, int(($early - 4.0) / $per_buffer))}]
-            for {set step 0} {$step < $count} {incr step} {
-                add_delay [dict get $item buffer]
-            }
-            incr added $count
-        }
+foreach {name item} $items {
+    lassign $item tap pins lead
+    set source [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+    while {[string match "[$tap getName]_delay*" [$source getName]]} {
+        set source [[[[$source findITerm A] getNet] getFirstOutput] getInst]
     }
-    if {!$added} {
-        break
-    }
-    legalize_fenced
-    estimate_parasitics -placement
-    set reference [group_mean $core_pins]
-}
-
-foreach item $items {
-    puts [format "fenugreek_cdu: %-32s fed from %-28s %+6.1f ps from its target, %d tries" \
-        [dict get $item name] [[[[dict get $item buffer] findITerm A] getNet] getName] \
-        [expr {[group_mean [dict get $item pins]] - $reference + [dict get $item lead]}] \
-        [llength [dict get $item results]]]
-}
-
-# ------------------------------------------------------------------
-# Lane and side tap delays
-# ------------------------------------------------------------------
-
-# Each lane's registers, at its tap's arrival plus its insertion delay,
-# and the registers of the side taps are brought within 8 ps of their
-# target by delay buffers in front of their taps. The lanes are aimed
-# lane_lag ps after the core registers, because the leaf trees gained
-# 43 ps at global route while the trunk and the lane taps did not, and
-# left the lanes 32 to 57 ps early there.
-set lane_lag 40.0
-for {set round 0} {$round < 16} {incr round} {
-    set added 0
-    foreach {name tap measured lag} [concat \
-            [join [lmap {lane tap} $lanes {list $lane $tap [expr {[arrival $lane/clk] + $insertion}] $lane_lag}]] \
-            [join [lmap {side tap} $side_taps {list $side $tap [group_mean $side_pins($side)] 0.0}]]] {
-        set early [expr {$reference + $lag - $measured}]
-        if {$early > 8.0} {
-            set count [expr {max(1, int(($early - 4.0) / $per_buffer))}]
-            for {set step 0} {$step < $count} {incr step} {
-                add_delay $tap
-            }
-            incr added $count
-        }
-    }
-    if {!$added} {
-        break
-    }
-    legalize_fenced
-    estimate_parasitics -placement
-    set reference [group_mean $core_pins]
-}
-foreach {lane tap} $lanes {
-    puts [format "fenugreek_cdu: %s tap at %.1f ps, registers at %.1f ps, %+.1f ps from the core registers" \
-        $lane [arrival $lane/clk] [expr {[arrival $lane/clk] + $insertion}] \
-        [expr {[arrival $lane/clk] + $insertion - $reference}]]
+    set source [$source getName]
+    puts [format "fenugreek_cdu: %-32s %+6.1f ps from its aim, %d delay buffers, fed from %s" $name \
+        [expr {[item_arrival $name $pins] + $lead - $reference}] [delay_count $tap] $source]
 }
 
 # ------------------------------------------------------------------

@@ -151,17 +151,30 @@ foreach iterm [dict get $sinks lane] {
 # The registers of the port column hang on a tap of their own, as do
 # any in the channels beside the end lanes, and every other register
 # and clock gate on the central tap. These nets get their leaf trees
-# from the tree builder. A register in a channel on the central tree
-# came at the end of a long leaf wire (146 ps of clock slew).
+# from the tree builder, and the clock-pin stage moves the gates to
+# taps of their own. A register in a channel on the central tree came
+# at the end of a long leaf wire (146 ps of clock slew).
+#
+# The fenced register block has a tap of its own as well. It packs
+# 324 flip-flops into 17 by 63 um, and on the central tree its
+# registers came 45 ps after the tree's mean.
 set centre_station [nearest_station [expr {($region_x0 + $region_x1) / 2}]]
 set core_tap [clock_buffer clk_tap_core $tap_buffer $trunk_x($centre_station) \
     [expr {$trunk_y - 2.16}] $trunk($centre_station)]
 
+foreach iterm [dict get $sinks gate] {
+    $iterm connect $core_tap
+}
+
 set side_taps [dict create]
-foreach iterm [concat [dict get $sinks register] [dict get $sinks gate]] {
-    lassign [[$iterm getInst] getLocation] x y
+foreach iterm [dict get $sinks register] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
     set x [ord::dbu_to_microns $x]
-    if {$x < $lane_x0(0)} {
+    if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "register_block"} {
+        set side regs
+        set station [nearest_station $x]
+    } elseif {$x < $lane_x0(0)} {
         set side port
         set station 0
     } elseif {$x < $lane_x0(1)} {

@@ -107,7 +107,15 @@ puts "fenugreek_cdu: [llength $lane_blocks] lanes routed with M5 blocked by the 
 # stacks, which the router already counts.
 set_global_routing_layer_adjustment M2-M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.0
-global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# The worst tenth of the nets by slack get their layers by resistance.
+# Left to the congestion cost alone, the long lane and register buses
+# took about 100 ps for each 107 um repeater span, where M6 gives 62 ps
+# for 100 um. On the same database this took the worst slack from -117
+# to -78 ps and the lane port groups over budget from 28 to 20. The
+# layer assignment runs on one thread and adds about 15 minutes.
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose \
+    -resistance_aware -critical_nets_percentage 10
 
 # ------------------------------------------------------------------
 # Timing on global-route parasitics
@@ -117,6 +125,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 # after the tree.
 estimate_parasitics -global_routing
 top_report "after global route"
+puts "fenugreek_cdu: [llength [insts_named hold]] hold buffers"
 report_clock_skew
 clock_report "at global route"
 path_classes

@@ -104,16 +104,21 @@ proc place_span {edge names from to} {
 # ------------------------------------------------------------------
 
 # Query, result and load pins span the central region between the
-# channels, over the dispatch, merge and load units in the bands.
+# channels, over the dispatch, merge and load units in the bands. The
+# result pins stand in the middle of the south edge, between the two
+# halves of the query data, so that the merge sits midway between the
+# lanes. At the east end of the edge they drew the merge to x = 610 um,
+# and lane 1's result select ran 360 um out to the lane and back
+# (-117 ps at global route).
 set lane1 [[$block findInst u_lane1] getBBox]
 set lane2 [[$block findInst u_lane2] getBBox]
 set region_x0 [expr {[ord::dbu_to_microns [$lane1 xMax]] + 10.0}]
 set region_x1 [expr {[ord::dbu_to_microns [$lane2 xMin]] - 10.0}]
 
-set south [port_bits {
-    query_valid query_ready query_data*
-    result_valid result_ready result_data*
-}]
+set query [port_bits {query_valid query_ready query_data*}]
+set half  [expr {[llength $query] / 2}]
+set south [concat [lrange $query 0 [expr {$half - 1}]] \
+    [port_bits {result_valid result_ready result_data*}] [lrange $query $half end]]
 place_span south $south $region_x0 $region_x1
 
 set north [port_bits {load_valid load_ready load_data*}]

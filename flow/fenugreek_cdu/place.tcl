@@ -80,13 +80,16 @@ if {[llength $members] < 100} {
     error "fenugreek_cdu: only [llength $members] register-block flip-flops found"
 }
 
-# Logic whose every load is already in the fence joins it, a few
-# levels back from the flip-flops. The scan input is left out.
+# Logic whose every load is already in the fence joins it, back to
+# the cone's inputs. The scan input is left out. The event counters'
+# carry chains run 17 gates deep, and with six levels the rest of each
+# chain stayed in the channel between lanes 0 and 1, 130 um from its
+# counter (-168 ps after the setup repair).
 set inside [dict create]
 foreach inst $members {
     dict set inside [$inst getName] 1
 }
-for {set level 0} {$level < 6} {incr level} {
+for {set level 0} {$level < 64} {incr level} {
     set added {}
     foreach inst $members {
         foreach iterm [$inst getITerms] {
