@@ -376,10 +376,11 @@ The top sends the tag of each return one cycle ahead of its data
 the next cycle, reads the link node of the walked half from the posed node
 macro. In the cycle in which the environment data is in the lane's input
 register, the four box tests of child ``i`` of the environment entry against
-child ``j`` of the link node are made and the overlapping child pairs are
-pushed. The pop of that cycle takes the last of them, so the fetch of a child
-leaves the lane's request register in the cycle after its parent's data
-arrived, six cycles after the parent's request without contention. With
+child ``j`` of the link node are made and their results are registered. In the
+next cycle, the decision stage, the overlapping child pairs are pushed and the
+pop of that cycle takes the last of them. The fetch of a child therefore
+leaves the lane's request register two cycles after its parent's data
+arrived, seven cycles after the parent's request without contention. With
 ``E`` the entry's leaf bit and ``L`` true for link nodes 15..30, the pushes are
 as follows.
 
@@ -398,7 +399,8 @@ tested in a cycle without a return. Its link node and the held copy of its
 entry are both read in the cycle before, and the entry stays pinned in the
 cache until the test. A pair that waits on a fetch becomes held
 when that fetch returns. A posed node write of the transform takes the macro
-ahead of a held pair, and a return always takes it first.
+ahead of a held pair, and a return always takes it first. A write also waits
+in a cycle whose early tag reads nothing, such as the tester's.
 
 The entry cache holds the 6 environment node-pair entries (bits 212:0) that
 returned last. Every return of the running walk fills it, and an entry that is
@@ -419,19 +421,21 @@ with the tag. A live return that did not start a test in its early cycle is
 late. Its link node is read in its data cycle, and it is tested in the next
 cycle while the lane's test data register keeps its data.
 
-The walk ends free when the stack, the local queue, the test stage, the
-triangle queue and the tester are empty and no node fetch of the walk is
-outstanding. It ends collide at the first hit. Each node pair tested, from a
-return or from the cache, counts as one node-pair test.
+The walk ends free when the stack, the local queue, the test and decision
+stages, the triangle queue and the tester are empty and no node fetch of the
+walk is outstanding. It ends collide at the first hit. Each node pair tested,
+from a return or from the cache, counts as one node-pair test.
 
-The box-test stage never stalls. A test is pending for each node fetch of the
-walk that is outstanding, each pair of the local queue, and a late or held
-pair in the test stage. A fetch or an entry to the local queue is made only
-while the stack has four free slots for each pending test, the new one
-included. Of the 16 tags and 8 station credits, one tag and one credit are kept
-for the triangle tester, which has at most one fetch outstanding. Tags are
-freed only when their data returns. At a hit, the tags still outstanding are
-marked to be discarded, and the stack, both queues, the test stage and the
+The box-test and decision stages never stall. A test is pending for each node
+fetch of the walk that is outstanding, each pair of the local queue, a late or
+held pair in the test stage, and the pair in the decision stage. A fetch or an
+entry to the local queue is made only while the stack has four free slots for
+each pending test, the new one included. Of the 16 tags and 8 station credits,
+one tag and one credit are kept for the triangle tester, which has at most one
+fetch outstanding. A tester fetch is issued in the cycle after its request is
+first seen, and no node pair is fetched in that cycle. Tags are freed only when
+their data returns. At a hit, the tags still outstanding are marked to be
+discarded, and the stack, both queues, the test and decision stages and the
 entry cache are flushed. The transform is not.
 
 4.3 Stack depth
@@ -442,10 +446,11 @@ The environment hierarchy is at most 10 levels deep, since it holds at most
 least one of the two, so a path from the root is at most 15 pops long, and each
 pop leaves at most three siblings on the stack. Each of the at most 15 node
 fetches outstanding and the 4 pairs of the local queue can add four entries
-when tested, and a late or held pair in the test stage four more. The stack
-therefore never holds more than 15*3 + 19*4 + 4 = 125 entries, when its
-returns come back in order. Out-of-order returns across banks can leave more
-siblings under later pushes, so this bound is not proved (review finding N1).
+when tested, and a late or held pair in the test stage and the pair in the
+decision stage four more each. The stack therefore never holds more than
+15*3 + 19*4 + 2*4 = 129 entries, when its returns come back in order. Out-of-order
+returns across banks can leave more siblings under later pushes, so this bound
+is not proved (review finding N1).
 
 The stack keeps its top in a 64-entry register cache of four banks, taken by
 the low two bits of the slot, so the up to four pushes of a cycle, which go to
@@ -454,12 +459,15 @@ in a cycle with pushes, because the pop of that cycle takes the last push, and
 the lane checks this (``push_with_pop``). The pushes of a cycle are therefore
 placed above the top pointer without waiting for the pop decision. They are
 registered and written to the cache in the next cycle, and the entry that ends
-on top is read from that register until then. Entries spill to the
-256-entry SRAM, one a cycle, while the cache holds more than 8, and are filled
-back while it holds fewer than 4. A fill takes only a slot that no pending test
-has reserved. The capacity of 320 entries is above the bound, so the
-reservation rule can always make the fetch of the top node pair, and the walk
-cannot stop with a node pair on the stack that it may not fetch.
+on top is read from that register until then. The top entry of the cache is
+also kept in a register. In every cycle the entry below the top is read in
+advance, with this cycle's writes and fill applied, and the pop only selects it
+for that register. Entries spill to the 256-entry SRAM, one a cycle, while the
+cache holds more than 8, and are filled back while it holds fewer than 4. A
+fill takes only a slot that no pending test has reserved. The capacity of 320
+entries is above the bound, so the reservation rule can always make the fetch
+of the top node pair, and the walk cannot stop with a node pair on the stack
+that it may not fetch.
 
 4.4 Transform
 -------------
@@ -1254,19 +1262,20 @@ poses each query's link, walks every reachable pair and gives the result word
 of each query. The mesh builder refuses zero-area triangles, more than 1024
 triangles and a hierarchy deeper than 10 levels. ``python3 -m model.cases``
 writes the test cases, and ``python3 -m model.selfcheck`` checks the model.
-Twelve more cases are written by ``python3 -m tests.edge_cases``: three at
+Fourteen more cases are written by ``python3 -m tests.edge_cases``: three at
 the edges of the memories and of the triangle test (upper, end_cap and
-near_miss), one in the margin branch of the coplanar test (graze), pairs
-that a sign test with an exact normal decides by a sum under 196608
-(exact_dots), the smoke mesh with sibling node pairs numbered one entry bit
-apart (siblings), a terraced mesh walked by every lane at once (terrace), two
-meshes whose answers differ on every query (reload_a and reload_b), 512
-general triangle pairs for the tester rate (general_pairs), 64 general pairs
-on two environment triangles in one bank, tested by every lane at once
-(held_pairs), and a mesh in which every node box overlaps every link box,
-whose walks fill each pair stack far beyond its register cache when every
-lane walks it at once (deep_stack). The generator checks every walked answer
-with exact arithmetic before it writes them.
+near_miss), near_miss turned into the plane x = 3000 (side_miss), one in the
+margin branch of the coplanar test (graze), one coplanar hit followed by 31
+coplanar misses (lone_hit), pairs that a sign test with an exact normal
+decides by a sum under 196608 (exact_dots), the smoke mesh with sibling node
+pairs numbered one entry bit apart (siblings), a terraced mesh walked by
+every lane at once (terrace), two meshes whose answers differ on every query
+(reload_a and reload_b), 512 general triangle pairs for the tester rate
+(general_pairs), 64 general pairs on two environment triangles in one bank,
+tested by every lane at once (held_pairs), and a mesh in which every node box
+overlaps every link box, whose walks fill each pair stack far beyond its
+register cache when every lane walks it at once (deep_stack). The generator
+checks every walked answer with exact arithmetic before it writes them.
 
 Because a lane that holds both triangles of held_pairs fetches no more, each
 lane starts a pair in every window whatever the other lanes fetch. The

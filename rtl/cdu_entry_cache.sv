@@ -13,6 +13,7 @@ module cdu_entry_cache #(
 
     input  logic                   fill_valid,
     input  logic [9:0]             fill_entry,
+    input  logic [9:0]             next_fill_entry,
     input  logic [212:0]           fill_data,
     output logic [2:0]             fill_slot,
     input  logic [SLOTS-1:0]       pinned,
@@ -42,9 +43,29 @@ module cdu_entry_cache #(
         return (value >= 4'(SLOTS)) ? 3'(value - 4'(SLOTS)) : 3'(value);
     endfunction
 
+    // The slot that already holds a return's entry is found one cycle
+    // ahead, from the row that the early tag reads, so the fill slot and
+    // the lookups behind it do not wait for this compare. The cycle's own
+    // fill and clear are applied first, because the next fill sees them.
+    logic [SLOTS-1:0] present_next;
+
     always_comb begin
         for (int i = 0; i < SLOTS; i++) begin
-            present[i] = valid[i] && (entry[i] == fill_entry);
+            if (fill_valid && (fill_slot == 3'(i))) begin
+                present_next[i] = (fill_entry == next_fill_entry);
+            end
+            else begin
+                present_next[i] = valid[i] && (entry[i] == next_fill_entry);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || clear) begin
+            present <= '0;
+        end
+        else begin
+            present <= present_next;
         end
     end
 
@@ -190,5 +211,16 @@ module cdu_entry_cache #(
     // always finds a slot that no waiting pair reads.
     victim_unpinned : assert property (@(posedge clk) disable iff (checks_off || clear)
         !fill_valid || refill || !pinned[victim]);
+
+    logic [SLOTS-1:0] present_now;
+
+    always_comb begin
+        for (int i = 0; i < SLOTS; i++) begin
+            present_now[i] = valid[i] && (entry[i] == fill_entry);
+        end
+    end
+
+    present_stale : assert property (@(posedge clk) disable iff (checks_off)
+        !fill_valid || (present == present_now));
 
 endmodule

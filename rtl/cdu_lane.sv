@@ -114,6 +114,7 @@ module cdu_lane #(
     logic                    xf_out_of_range;
 
     logic                    node_rd_en;
+    logic                    node_rd_return;
     logic [5:0]              node_rd_row;
     logic [255:0]            node_rd_data;
     logic                    pnode_wr_en;
@@ -189,6 +190,7 @@ module cdu_lane #(
         .env_rsp_tag         (env_rsp_tag),
         .env_rsp_data        (env_rsp_data),
         .node_rd_en          (node_rd_en),
+        .node_rd_return      (node_rd_return),
         .node_rd_row         (node_rd_row),
         .node_rd_data        (node_rd_data),
         .node_write_waiting  (pnode_wr_en),
@@ -371,7 +373,11 @@ module cdu_lane #(
     // Posed link macros
     // ------------------------------------------------------------------
 
-    // Reads always win, and a write waits for a cycle without one
+    // Reads always win, and a write waits for a cycle without one. A held
+    // pair never reads while a write waits, so the grant looks only at the
+    // returns, and the transform's request does not loop through the walk.
+    // Every early tag holds the write off, even one that reads nothing, to
+    // keep the tag table read out of the grant.
     logic       node_ce;
     logic       node_we;
     logic [5:0] node_addr;
@@ -379,7 +385,7 @@ module cdu_lane #(
     logic       tri_we;
     logic [5:0] tri_addr;
 
-    assign pnode_wr_grant = !node_rd_en;
+    assign pnode_wr_grant = !node_rd_return;
     assign node_we        = pnode_wr_en && pnode_wr_grant;
     assign node_ce        = node_rd_en || node_we;
     assign node_addr      = node_rd_en ? node_rd_row : pnode_wr_row;

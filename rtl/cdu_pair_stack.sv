@@ -202,14 +202,63 @@ module cdu_pair_stack (
         end
     end
 
-    // The top slot is also kept one-hot, so the top entry is an AND-OR
-    // of the cache rows and not a 64-way mux on a pointer of high fanout.
-    logic [15:0] cached_top;
+    // The cached top entry is a register, loaded with the entry that is on
+    // top in the next cycle. The entry below the top is read in advance,
+    // so the pop only selects between two values at the register. Both
+    // reads see this cycle's cache writes and fill.
+    logic [15:0]        cached_top;
+    logic [15:0]        staying_top;
+    logic [15:0]        below_top;
+    logic [15:0]        below_cached;
+    logic [ENTRIES-1:0] below_select;
+    logic [5:0]         top_slot;
+    logic [5:0]         below_slot;
+    logic [5:0]         below_offset;
+    logic               below_written;
+
+    assign top_slot      = top - 6'd1;
+    assign below_slot    = top - 6'd2;
+    assign below_select  = {top_select[0], top_select[ENTRIES-1:1]};
+    assign below_offset  = below_slot - write_base;
+    assign below_written = {3'd0, write_count} > below_offset;
 
     always_comb begin
-        cached_top = 16'd0;
+        below_cached = 16'd0;
         for (int i = 0; i < ENTRIES; i++) begin
-            cached_top = cached_top | (cache[i] & {16{top_select[i]}});
+            below_cached = below_cached | (cache[i] & {16{below_select[i]}});
+        end
+    end
+
+    always_comb begin
+        if (below_written) begin
+            below_top = write_data[16*below_offset[1:0] +: 16];
+        end
+        else if (fill_write && (fill_slot == below_slot)) begin
+            below_top = memory_rdata[15:0];
+        end
+        else begin
+            below_top = below_cached;
+        end
+    end
+
+    always_comb begin
+        if (pushed_top_valid) begin
+            staying_top = pushed_top;
+        end
+        else if (fill_write && (fill_slot == top_slot)) begin
+            staying_top = memory_rdata[15:0];
+        end
+        else begin
+            staying_top = cached_top;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            cached_top <= below_top;
+        end
+        else begin
+            cached_top <= staying_top;
         end
     end
 
@@ -321,5 +370,8 @@ module cdu_pair_stack (
 
     push_too_many : assert property (@(posedge clk) disable iff (checks_off || clear)
         push_count <= 3'd4);
+
+    cached_top_stale : assert property (@(posedge clk) disable iff (checks_off || clear)
+        !top_valid || pushed_top_valid || (cached_top == cache[top_slot]));
 
 endmodule

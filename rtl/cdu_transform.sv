@@ -368,18 +368,23 @@ module cdu_transform #(
     logic [2:0]         outside;
     logic [4:0]         posed_count;
 
+    // The translation and the rounding half enter the sum as one operand
+    // ({translation, 14'h2000}), so the posed vertex needs no adder behind
+    // the sum register. The shift then gives the same value as a separate
+    // add of the translation after rounding.
     always_ff @(posedge clk) begin
         for (int k = 0; k < 3; k++) begin
             pose_sum[k] <= 35'($signed(pose_product[sum_ready_parity][3*k]))
                          + 35'($signed(pose_product[sum_ready_parity][3*k+1]))
-                         + 35'($signed(pose_product[sum_ready_parity][3*k+2]));
+                         + 35'($signed(pose_product[sum_ready_parity][3*k+2]))
+                         + 35'($signed({xf_translation[16*k +: 16], 14'h2000}));
         end
     end
 
     // The sum is kept at full width, so an out-of-range vertex never wraps back in
     always_comb begin
         for (int k = 0; k < 3; k++) begin
-            posed[k]   = 22'($signed(xf_translation[16*k +: 16])) + 22'((pose_sum[k] + 35'sd8192) >>> 14);
+            posed[k]   = 22'(pose_sum[k] >>> 14);
             outside[k] = (posed[k] < -22'sd32768) || (posed[k] > 22'sd32767);
         end
         posed_vertex = {posed[2][15:0], posed[1][15:0], posed[0][15:0]};

@@ -30,6 +30,7 @@ module cdu_walk (
     /* verilator lint_on UNUSEDSIGNAL */
 
     output logic         node_rd_en,
+    output logic         node_rd_return,
     output logic [5:0]   node_rd_row,
     input  logic [255:0] node_rd_data,
     input  logic         node_write_waiting,
@@ -176,6 +177,7 @@ module cdu_walk (
     logic [3:0]  node_tag;
     logic        issue_node;
     logic        issue_tester;
+    logic        tester_slot;
     logic [9:0]  issue_entry;
     logic [4:0]  issue_link;
 
@@ -215,7 +217,7 @@ module cdu_walk (
 
     logic [3:0] env_req_tag_next;
 
-    assign env_req_tag_next = issue_tester ? TESTER_TAG : node_tag;
+    assign env_req_tag_next = tester_slot ? TESTER_TAG : node_tag;
 
     // A request's table row is written one cycle after its issue, from
     // these registers, to keep the walk's decision off the row enables.
@@ -283,7 +285,7 @@ module cdu_walk (
     end
 
     always_ff @(posedge clk) begin
-        if (issue_tester) begin
+        if (tester_slot) begin
             env_req_addr <= {1'b1, tf_entry};
             env_req_tag  <= TESTER_TAG;
         end
@@ -451,7 +453,8 @@ module cdu_walk (
 
     assign local_take = !early_live && !late && held_ready && !restart && !node_write_waiting;
 
-    assign node_rd_en  = early_live || late || local_take;
+    assign node_rd_en     = early_live || late || local_take;
+    assign node_rd_return = early_valid || late;
 
     always_comb begin
         if (early_live) begin
@@ -509,35 +512,44 @@ module cdu_walk (
     logic         test_clock;
     logic         test_valid;
 
-    // Returns of the running walk fill the cache
-    assign fill_valid = response_live;
+    // Returns of the running walk fill the cache. The restart is left out
+    // because it clears the cache and the queues in the same cycle, and
+    // it would otherwise head the lookup and pop decision path.
+    assign fill_valid = response_node && !response_discard && walking;
 
     cdu_entry_cache #(
         .SLOTS (CACHE_SLOTS)
     ) u_entry_cache (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .clear        (restart),
-        .fill_valid   (fill_valid),
-        .fill_entry   (response_entry),
-        .fill_data    (test_data),
-        .fill_slot    (fill_slot),
-        .pinned       (pinned),
-        .lookup_entry (lookup_entry),
-        .lookup_hit   (lookup_hit),
-        .lookup_slot  (lookup_slot),
-        .read_slot    (local_slot[local_pick]),
-        .read_data    (held_data)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .clear           (restart),
+        .fill_valid      (fill_valid),
+        .fill_entry      (response_entry),
+        .next_fill_entry (tag_entry[early_tag]),
+        .fill_data       (test_data),
+        .fill_slot       (fill_slot),
+        .pinned          (pinned),
+        .lookup_entry    (lookup_entry),
+        .lookup_hit      (lookup_hit),
+        .lookup_slot     (lookup_slot),
+        .read_slot       (local_slot[local_pick]),
+        .read_data       (held_data)
     );
 
     // One register holds the entry under test: the port for a return, or
     // the cache entry of a held pair, loaded in its node read cycle. That
     // cycle has no live early tag, and the tester's returns land in their
     // own register, so no other return needs it in the test cycle.
-    // A late return keeps the register for one more cycle. The select is
-    // known early, so the port keeps its budget and the box tests see no
-    // mux.
+    // A late return keeps the register for one more cycle. The select
+    // leaves out the posed node write and the restart, which arrive late
+    // from the transform and the query port. A held pair that one of them
+    // stops loads the register in a cycle without a live early tag, so no
+    // test or fill needs the port data then.
+    logic held_load;
+
+    assign held_load = held_ready && !(early_valid && (early_tag != TESTER_TAG) && !discard[early_tag] && walking);
+
     cdu_clock_gate u_test_gate (
         .clk         (clk),
         .enable      (local_take || ((outstanding != 16'd0) && !late)),
@@ -546,7 +558,7 @@ module cdu_walk (
     );
 
     always_ff @(posedge test_clock) begin
-        if (local_take) begin
+        if (held_load) begin
             test_data <= held_data;
         end
         else begin
@@ -586,6 +598,38 @@ module cdu_walk (
     end
 
     // ------------------------------------------------------------------
+    // Decision stage
+    // ------------------------------------------------------------------
+
+    // The box results are registered, and the pushes and the pop of a
+    // test are decided in the next cycle. The node macro output and the
+    // compares then stay out of the stack and tag updates.
+    logic        decide_valid;
+    logic [3:0]  decide_overlap;
+    logic        decide_leaf;
+    logic [9:0]  decide_child [2];
+    logic [9:0]  decide_entry;
+    logic [4:0]  decide_link;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || restart) begin
+            decide_valid <= 1'b0;
+        end
+        else begin
+            decide_valid <= test_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        decide_overlap  <= overlap;
+        decide_leaf     <= test_data[212];
+        decide_child[0] <= test_data[201:192];
+        decide_child[1] <= test_data[211:202];
+        decide_entry    <= stage_entry;
+        decide_link     <= stage_link;
+    end
+
+    // ------------------------------------------------------------------
     // Child pairs
     // ------------------------------------------------------------------
 
@@ -595,20 +639,19 @@ module cdu_walk (
     logic [4:0]  link_child [2];
     logic [3:0]  link_triangle;
 
-    assign env_leaf      = test_data[212];
-    assign link_leaf     = (stage_link >= 5'd15);
-    assign env_child[0]  = test_data[201:192];
-    assign env_child[1]  = test_data[211:202];
-    assign link_child[0] = {stage_link[3:0], 1'b1};
-    assign link_child[1] = {stage_link[3:0], 1'b0} + 5'd2;
-    assign link_triangle = 4'(stage_link - 5'd15);
+    assign env_leaf      = decide_leaf;
+    assign link_leaf     = (decide_link >= 5'd15);
+    assign env_child[0]  = decide_child[0];
+    assign env_child[1]  = decide_child[1];
+    assign link_child[0] = {decide_link[3:0], 1'b1};
+    assign link_child[1] = {decide_link[3:0], 1'b0} + 5'd2;
+    assign link_triangle = 4'(decide_link - 5'd15);
 
-    // Entries that a child pair or the stack top can name, looked up in
-    // parallel with the box tests
+    // Entries that a child pair or the stack top can name
     logic [15:0] stack_top;
     logic        stack_top_valid;
 
-    assign lookup_entry = {stack_top[14:5], stage_entry, env_child[1], env_child[0]};
+    assign lookup_entry = {stack_top[14:5], decide_entry, env_child[1], env_child[0]};
 
     // A candidate carries, above its 16-bit pair, whether its entry is
     // held (with the slot) or in flight (with the tag).
@@ -657,31 +700,31 @@ module cdu_walk (
         case ({env_leaf, link_leaf})
             2'b00 : begin
                 for (int k = 0; k < 4; k++) begin
-                    candidate_valid[k] = overlap[k];
+                    candidate_valid[k] = decide_overlap[k];
                     candidate[k]       = lookup_word[k / 2] | {9'd0, 1'b0, env_child[k / 2], link_child[k % 2]};
                 end
             end
             2'b01 : begin
                 for (int i = 0; i < 2; i++) begin
-                    candidate_valid[i] = overlap[2*i] || overlap[2*i + 1];
-                    candidate[i]       = lookup_word[i] | {9'd0, 1'b0, env_child[i], stage_link};
+                    candidate_valid[i] = decide_overlap[2*i] || decide_overlap[2*i + 1];
+                    candidate[i]       = lookup_word[i] | {9'd0, 1'b0, env_child[i], decide_link};
                 end
             end
             2'b10 : begin
                 for (int j = 0; j < 2; j++) begin
-                    candidate_valid[j] = overlap[j] || overlap[2 + j];
-                    candidate[j]       = lookup_word[2] | {9'd0, 1'b0, stage_entry, link_child[j]};
+                    candidate_valid[j] = decide_overlap[j] || decide_overlap[2 + j];
+                    candidate[j]       = lookup_word[2] | {9'd0, 1'b0, decide_entry, link_child[j]};
                 end
             end
             default : begin
                 // Link triangle 2l+1+j-31 of leaf node l
                 for (int k = 0; k < 4; k++) begin
-                    candidate_valid[k] = overlap[k];
+                    candidate_valid[k] = decide_overlap[k];
                     candidate[k]       = {9'd0, 1'b1, env_child[k / 2], link_triangle, 1'(k % 2)};
                 end
             end
         endcase
-        if (!test_valid) begin
+        if (!decide_valid) begin
             candidate_valid = 4'd0;
         end
     end
@@ -735,14 +778,15 @@ module cdu_walk (
     logic        take_fetch;
     logic        taken;
 
-    // Pending tests: node fetches of this walk, local pairs, and a late
-    // or held pair in the test stage. Each keeps four stack slots free.
-    assign pending        = 6'(reserved) + 6'(local_count) + 6'(stage_hold);
+    // Pending tests: node fetches of this walk, local pairs, a late or
+    // held pair in the test stage, and the pair in the decision stage.
+    // Each keeps four stack slots free.
+    assign pending        = 6'(reserved) + 6'(local_count) + 6'(stage_hold) + 6'(decide_valid);
     assign reserved_slots = {pending[4:0], 2'b00};
     assign reservation_ok = {1'b0, stack_free_slots} >= ({pending, 2'b00} + 8'd4);
 
     assign pop_from_tests = (candidate_valid != 4'd0);
-    assign pop_valid      = pop_from_tests || (stack_top_valid && walking && !restart && !root_pending);
+    assign pop_valid      = !restart && (pop_from_tests || (stack_top_valid && walking && !root_pending));
 
     always_comb begin
         pop_word = pop_from_tests ? 25'd0 : {lookup_word[3][24:16], stack_top};
@@ -755,7 +799,20 @@ module cdu_walk (
     assign pop_held       = pop_word[24];
     assign pop_in_flight  = pop_word[20];
 
+    // A tester fetch is issued in the cycle after its request is first
+    // seen, which is kept free of node fetches. The node fetch decision
+    // then does not wait for the tester's request logic.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tester_slot <= 1'b0;
+        end
+        else begin
+            tester_slot <= tf_valid && !issue_tester && !flush;
+        end
+    end
+
     assign issue_tester = tf_valid
+                       && tester_slot
                        && !outstanding[TESTER_TAG]
                        && (credits_free != 4'd0)
                        && !flush;
@@ -778,7 +835,7 @@ module cdu_walk (
                      && reservation_ok
                      && node_tag_free
                      && (credits_free >= 4'd2)
-                     && !issue_tester;
+                     && !tester_slot;
 
     assign taken       = take_triangle || take_local || take_fetch;
     assign issue_node  = take_fetch;
@@ -1013,7 +1070,8 @@ module cdu_walk (
                     && tester_idle
                     && (reserved == 5'd0)
                     && (local_count == '0)
-                    && !stage_valid;
+                    && !stage_valid
+                    && !decide_valid;
 
     assign walk_end_free = walk_idle && end_seen && !walk_hit;
 

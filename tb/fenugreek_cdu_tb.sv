@@ -1489,6 +1489,30 @@ module fenugreek_cdu_tb;
     check_counters();
   endtask
 
+  // Each lane has its own tester, so the cases of the coplanar branch
+  // and the exact sign test are run on every lane
+  task automatic run_coplanar();
+    string names [$];
+    run_case_list('{"coplanar", "wide", "near_miss", "graze"}, READY_RANDOM, 80, 0);
+    run_every_lane(0, query_count);
+
+    names = '{"coplanar", "wide", "side_miss", "lone_hit", "exact_dots"};
+    foreach (names[i]) begin
+      disable_queries();
+      wait_idle();
+      read_case(names[i]);
+      load_mesh();
+      run_every_lane(0, query_count);
+    end
+
+    disable_queries();
+    wait_idle();
+    build_wall_case();
+    load_mesh();
+    run_every_lane(0, query_count);
+    check_counters();
+  endtask
+
   // A hit with fetches in flight, followed on the same lane by a query
   // with another answer. Which lane takes a query is not visible, so the
   // collide and free queries are sent in several orders and groupings.
@@ -1597,6 +1621,73 @@ module fenugreek_cdu_tb;
     if (residue_max - residue_min >= TESTER_WINDOW)
       bench_fail($sformatf("back-to-back general pairs not started every %0d cycles (spread %0d over %0d reads)",
                            TESTER_WINDOW, residue_max - residue_min, samples));
+    check_counters();
+  endtask
+
+  // Four copies of the held_pairs query, one on each lane. Once a lane
+  // holds its two environment triangles it fetches nothing more, so it
+  // starts a pair in every window whatever the other lanes fetch, and
+  // between two reads a whole number of windows apart TRI_TESTS rises by
+  // exactly one per lane and window.
+  task automatic run_held_rate();
+    int          read_cycles [$];
+    int          read_counts [$];
+    logic [31:0] start_tests;
+    logic [31:0] end_tests;
+    logic [31:0] tests;
+    int          env_triangles;
+    int          pairs;
+    int          low;
+    int          high;
+    int          polls;
+    int          span;
+    int          spans;
+    bit          completed;
+    read_case("held_pairs");
+    load_mesh();
+    env_triangles = 0;
+    for (int i = 0; i < tri_entries; i++)
+      if (env_tris[i] != '0)
+        env_triangles++;
+    pairs = lane_count * env_triangles * LINK_TRIANGLES;
+    reg_read(REG_TRI_TESTS, start_tests);
+    low  = int'(start_tests) + pairs / 8;
+    high = int'(start_tests) + 7 * pairs / 8;
+    for (int copy = 0; copy < lane_count; copy++)
+      send_list.push_back(0);
+
+    polls = 0;
+    do begin
+      register_access(1'b0, REG_TRI_TESTS, '0, 0, tests, completed);
+      polls++;
+      if (!completed || polls > 8192)
+        bench_fail($sformatf("TRI_TESTS stopped at %0d before %0d", tests, high));
+      if (int'(tests) >= low && int'(tests) <= high) begin
+        read_cycles.push_back(ack_cycle);
+        read_counts.push_back(int'(tests));
+      end
+    end while (int'(tests) <= high);
+
+    wait_idle();
+    reg_read(REG_TRI_TESTS, end_tests);
+    if (end_tests - start_tests != 32'(pairs))
+      bench_fail($sformatf("%0d triangle-pair tests for the %0d held pairs", end_tests - start_tests, pairs));
+
+    spans = 0;
+    foreach (read_cycles[i])
+      for (int j = i + 1; j < read_cycles.size(); j++) begin
+        span = read_cycles[j] - read_cycles[i];
+        if (span % TESTER_WINDOW == 0) begin
+          spans++;
+          if (read_counts[j] - read_counts[i] != lane_count * span / TESTER_WINDOW)
+            bench_fail($sformatf("TRI_TESTS rose by %0d in %0d windows on %0d lanes with held triangles",
+                                 read_counts[j] - read_counts[i], span / TESTER_WINDOW, lane_count));
+        end
+      end
+    $display("tester: %0d held pairs on %0d lanes, %0d read intervals of whole windows checked", pairs,
+             lane_count, spans);
+    if (spans < 16)
+      bench_fail($sformatf("only %0d reads of TRI_TESTS a whole number of windows apart", spans));
     check_counters();
   endtask
 
@@ -2327,28 +2418,18 @@ module fenugreek_cdu_tb;
         disable_queries();
         wait_idle();
         run_pair_rate();
+        disable_queries();
+        wait_idle();
+        run_held_rate();
       end
       "two_banks": begin
         run_case_list('{"two_banks", "end_cap", "siblings"}, READY_ALWAYS, 100, 0);
         run_contended("terrace");
+        run_contended("deep_stack");
       end
       "hit_flush":    run_hit_flush();
       "range":        run_case_list('{"range", "wide"}, READY_RANDOM, 70, 10);
-      "coplanar": begin
-        run_case_list('{"coplanar", "wide", "near_miss", "graze"}, READY_RANDOM, 80, 0);
-        run_every_lane(0, query_count);
-        disable_queries();
-        wait_idle();
-        read_case("exact_dots");
-        load_mesh();
-        run_every_lane(0, query_count);
-        disable_queries();
-        wait_idle();
-        build_wall_case();
-        load_mesh();
-        run_every_lane(0, query_count);
-        check_counters();
-      end
+      "coplanar":     run_coplanar();
       "reset_load":   run_reset_load();
       default:        bench_fail({"unknown test ", test_name});
     endcase

@@ -93,13 +93,53 @@ def near_miss():
         triangles.append(tuple((x + corners[i][0], y + corners[i][1], NEAR_HEIGHT) for i in order))
     environment = mesh.Environment(triangles)
 
-    queries = []
-    for degrees, flipped, translation in NEAR_POSES:
-        matrix = rotation_z(math.radians(degrees))
-        if flipped:
-            matrix = multiply(matrix, axis_rotation((1, 0, 0), math.pi))
-        queries.append(pose(matrix, translation, 0))
+    queries = [pose(near_matrix(degrees, flipped), translation, 0)
+               for degrees, flipped, translation in NEAR_POSES]
     return Case("near_miss", environment, {0: plate()}, 0b1, queries)
+
+
+def near_matrix(degrees, flipped):
+    matrix = rotation_z(math.radians(degrees))
+    if flipped:
+        matrix = multiply(matrix, axis_rotation((1, 0, 0), math.pi))
+    return matrix
+
+
+# ------------------------------------------------------------------
+# side_miss
+# ------------------------------------------------------------------
+
+# The near_miss scene turned a quarter turn about y, into the plane
+# x = 3000. The environment normals then lie along x, so the coplanar
+# branch drops x and projects on y and z. The quarter turn is exact in
+# Q1.14, so the posed plates stay in the plane.
+def side_miss():
+    turn = axis_rotation((0, 1, 0), math.pi / 2)
+    triangles = [tuple(shapes.apply(turn, vertex) for vertex in triangle)
+                 for triangle in near_miss().environment.source]
+    queries = [pose(multiply(turn, near_matrix(degrees, flipped)), shapes.apply(turn, translation), 0)
+               for degrees, flipped, translation in NEAR_POSES]
+    return Case("side_miss", mesh.Environment(triangles), {0: plate()}, 0b1, queries)
+
+
+# ------------------------------------------------------------------
+# lone_hit
+# ------------------------------------------------------------------
+
+LONE_HEIGHT = 2500
+
+
+# A link in the plane of one environment triangle. Link triangle 31 lies
+# inside the environment triangle, and the other 31 are copies of one
+# triangle beyond its long edge but inside its box. Every pair therefore
+# runs the coplanar branch, and only the first pair that the walk sends
+# to the tester hits, with 31 coplanar pairs queued behind it.
+def lone_hit():
+    environment = mesh.Environment([((0, 0, LONE_HEIGHT), (4000, 0, LONE_HEIGHT), (0, 4000, LONE_HEIGHT))])
+    vertices = [(3300, 3300, 0), (3600, 3300, 0), (3300, 3600, 0), (300, 300, 0), (600, 300, 0), (300, 600, 0)]
+    triangles = [(0, 1, 2)] * 31 + [(3, 4, 5)]
+    queries = [pose(shapes.identity(), (0, 0, LONE_HEIGHT), 0)]
+    return Case("lone_hit", environment, {0: mesh.Link(vertices, triangles)}, 0b1, queries)
 
 
 # ------------------------------------------------------------------
@@ -178,22 +218,39 @@ PAIR_ORIGIN = (500, -700, 900)
 PAIR_LEVELS = 16
 
 
+def pair_case(name, levels, triangle_stride=1):
+    x, y, z = PAIR_ORIGIN
+    triangles = []
+    for level in range(levels):
+        height = z + 50 + 6 * level
+        triangles.append(((x - 100, y + 100, height), (x + 100, y + 100, height),
+                          (x + 30, y + 140, height)))
+    environment = mesh.Environment(triangles, triangle_stride=triangle_stride)
+    link = mesh.Link([(0, -200, -200), (0, 200, -200), (0, 0, 200)], [(0, 1, 2)] * 32)
+    queries = [pose(shapes.identity(), PAIR_ORIGIN, 0)]
+    return Case(name, environment, {0: link}, 0b1, queries)
+
+
 # Horizontal environment triangles stacked through the upper half of a
 # vertical link triangle that every link leaf repeats. Each plane cuts the
 # other triangle, so no pair ends early, yet the two cuts lie apart in y
 # and every pair misses. The lane then tests 16 x 32 general pairs back to
 # back.
 def general_pairs():
-    x, y, z = PAIR_ORIGIN
-    triangles = []
-    for level in range(PAIR_LEVELS):
-        height = z + 50 + 6 * level
-        triangles.append(((x - 100, y + 100, height), (x + 100, y + 100, height),
-                          (x + 30, y + 140, height)))
-    environment = mesh.Environment(triangles)
-    link = mesh.Link([(0, -200, -200), (0, 200, -200), (0, 0, 200)], [(0, 1, 2)] * 32)
-    queries = [pose(shapes.identity(), PAIR_ORIGIN, 0)]
-    return Case("general_pairs", environment, {0: link}, 0b1, queries)
+    return pair_case("general_pairs", PAIR_LEVELS)
+
+
+# ------------------------------------------------------------------
+# held_pairs
+# ------------------------------------------------------------------
+
+# The two lowest general_pairs triangles, placed at entries 0 and 4 so
+# that both sit in triangle bank 0. Each walk has 64 general pairs on
+# these two triangles alone. Once the tester holds both it fetches
+# nothing more, so a lane starts a pair in every window even while the
+# other lanes walk the same mesh.
+def held_pairs():
+    return pair_case("held_pairs", 2, triangle_stride=4)
 
 
 # ------------------------------------------------------------------
@@ -292,6 +349,36 @@ def terrace():
 
 
 # ------------------------------------------------------------------
+# deep_stack
+# ------------------------------------------------------------------
+
+STACK_TRIANGLES = 512
+STACK_HEIGHT = 2000
+STACK_QUERIES = 8
+
+
+# Large horizontal triangles lie alternately 5 units above and below a
+# small flat link triangle that every link leaf repeats. Each triangle is
+# 4 units further along x than the one before, so the hierarchy is split
+# on x and every two siblings lie on either side of the link. Every
+# environment node box then overlaps every link box and no triangle box
+# does, so a walk tests the whole node-pair tree and no triangle pair.
+# With four lanes walking it at once, the fetches wait long enough for
+# each pair stack to grow far past its 64-entry register cache, and every
+# walk fills the cache back from the spill macro many times.
+def deep_stack():
+    triangles = []
+    for k in range(STACK_TRIANGLES):
+        x = -8000 + 4 * k
+        z = STACK_HEIGHT + (5 if k % 2 else -5)
+        triangles.append(((x, -8000, z), (x + 12000, -8000, z), (x, 8000, z)))
+    environment = mesh.Environment(triangles)
+    link = mesh.Link([(0, 0, 0), (300, 0, 0), (0, 300, 0)], [(0, 1, 2)] * 32)
+    queries = [pose(shapes.identity(), (100 * k, 0, STACK_HEIGHT), 0) for k in range(STACK_QUERIES)]
+    return Case("deep_stack", environment, {0: link}, 0b1, queries)
+
+
+# ------------------------------------------------------------------
 # exact_dots
 # ------------------------------------------------------------------
 
@@ -345,12 +432,16 @@ CASES = {
     "upper": upper,
     "end_cap": end_cap,
     "near_miss": near_miss,
+    "side_miss": side_miss,
+    "lone_hit": lone_hit,
     "graze": graze,
     "reload_a": reload_a,
     "reload_b": reload_b,
     "general_pairs": general_pairs,
+    "held_pairs": held_pairs,
     "siblings": siblings,
     "terrace": terrace,
+    "deep_stack": deep_stack,
     "exact_dots": exact_dots,
 }
 
@@ -380,9 +471,10 @@ def confirm(case):
 def general_only(case, answers):
     images = case.images()
     problems = []
+    levels = len(case.environment.source)
     for answer in answers:
-        if answer.triangle_pairs != PAIR_LEVELS * 32:
-            problems.append(f"{case.name}: {answer.triangle_pairs} pairs, not {PAIR_LEVELS} x 32")
+        if answer.triangle_pairs != levels * 32:
+            problems.append(f"{case.name}: {answer.triangle_pairs} pairs, not {levels} x 32")
         pairs = walk.Walk(images, answer.posed)
         for env_triangle, link_triangle, hit in answer.reached:
             _, products = pairs.test((walk.TRIANGLE, env_triangle, link_triangle))
@@ -430,6 +522,39 @@ def pair_test(env, link, loose=None):
         geometry.check_min_max = kept
 
 
+# Free, and every reached pair decided by the coplanar branch projecting on
+# y and z
+def coplanar_on_x(case, answers):
+    images = case.images()
+    problems = [f"{case.name} query {index} answers collide"
+                for index, answer in enumerate(answers) if answer.collide]
+    for index, answer in enumerate(answers):
+        if not answer.reached:
+            problems.append(f"{case.name} query {index} reaches no triangle pair")
+        pairs = walk.Walk(images, answer.posed)
+        for env_triangle, link_triangle, _ in answer.reached:
+            _, normal, _ = images.triangle(env_triangle)
+            _, products = pairs.test((walk.TRIANGLE, env_triangle, link_triangle))
+            if products != 54 or abs(normal[0]) <= max(abs(normal[1]), abs(normal[2])):
+                problems.append(f"{case.name}: pair ({env_triangle}, {link_triangle}) is not coplanar across x")
+    return problems
+
+
+# One hit, and every pair decided by the coplanar branch
+def one_coplanar_hit(case, answers):
+    images = case.images()
+    problems = []
+    for index, answer in enumerate(answers):
+        if len(answer.hits) != 1:
+            problems.append(f"{case.name} query {index} has {len(answer.hits)} hits, not one")
+        pairs = walk.Walk(images, answer.posed)
+        for env_triangle, link_triangle, _ in answer.reached:
+            _, products = pairs.test((walk.TRIANGLE, env_triangle, link_triangle))
+            if products != 54:
+                problems.append(f"{case.name}: pair ({env_triangle}, {link_triangle}) is not coplanar")
+    return problems
+
+
 def free_only(case, answers):
     return [f"{case.name} query {index} answers collide or tests a triangle pair"
             for index, answer in enumerate(answers) if answer.collide or answer.triangle_pairs]
@@ -448,10 +573,14 @@ def exact_sensitive(case, answers):
 
 PROPERTIES = {
     "graze": graze_sides,
+    "side_miss": coplanar_on_x,
+    "lone_hit": one_coplanar_hit,
     "reload_b": differs_from("reload_a"),
     "general_pairs": general_only,
+    "held_pairs": general_only,
     "exact_dots": exact_sensitive,
     "terrace": free_only,
+    "deep_stack": free_only,
 }
 
 
