@@ -152,7 +152,7 @@ C4  Admitted by the freeze. The top sends each   The workload run measured 1.02 
     with a 4-entry local queue serves repeated
     entries, and the pair stack keeps its top 64
     entries in registers (DS 4.2, 4.3). Stack
-    bound 125 entries with returns in order
+    bound 129 entries with returns in order
     (N1).
 C5  The register block captures the read data in The top's first placement missed 938 ps by   registers run; top
     its own register, and the reg_rdata pin      70 ps from the read multiplexer into the     placement
@@ -213,15 +213,20 @@ C13 The lane is reduced to fit the frozen        The first flow synthesis of C4 
     entry cache holds 6 entries in place of 8
     and the local queue 4 in place of 2 (DS 4.2
     to 4.5).
-C14 Timing round of the lane. The walk's return  The first global placement of the changed    lane global placement
-    cycle, the stack cache writes and the        lane (run 17) misses 938 ps by 650.6 ps at   slack (run 17 and the next
-    transform's node-write arbitration are split SS on 2,981 endpoints: 1,527 ps from         run); every bench run
-    by registers, with the tag-indexed state     u_walk.response_tag through the entry cache
-    looked up from the early tag, so that no     lookup and the walk's decision to the stack
-    path from a return to the stack or the       cache, 440 ps over on the tag state, 275 ps
-    transform crosses the whole decision in one  over from u_walk.stage_source into the
-    cycle (DS 4.2 to 4.4).                       transform. Review finding N3 had estimated
-                                                 125 ps. Severity serious.
+C14 Timing round of the lane, in two parts. The  The first global placement of the changed    lane global placement
+    tag state is read with the registered early  lane (run 17) misses 938 ps by 650.6 ps at   slack (runs 17 and 19);
+    tag, returns land in one test-data register, SS on 2,981 endpoints: 1,527 ps from         every bench run;
+    and the transform's node-write grant no      u_walk.response_tag through the entry cache  assertions push_with_pop,
+    longer depends on the walk's decision. The   lookup and the walk's decision to the stack  pop_and_take,
+    four box results are registered and the walk cache, 440 ps over on the tag state, 275 ps  cached_top_stale,
+    decides its pushes, pop, lookups and fetch a over from u_walk.stage_source into the       present_stale
+    cycle later, so a child fetch leaves 7       transform. Review finding N3 had estimated
+    cycles after its parent's request in place   125 ps. After the first part the lane misses
+    of 6. The stack keeps its top entry in a     by 319.8 ps and after the second by 246.1 ps
+    register with the entry below read ahead,    at global placement, for a workload figure
+    and a tester fetch takes a slot of its own   of 2.432 against 2.458. Severity serious.
+    (DS 4.2 to 4.4). Stack bound 129 entries
+    with returns in order.
 === ============================================ ============================================ ==========================
 
 3 Review of the changes

@@ -66,31 +66,38 @@ nearest the mean clock arrival (``-reference_pin``), as in sign-off.
 
 The outline frozen at RTL freeze is 923.24 by 231.12 um, a die area of
 213,379 um² (design specification, section 8.1). It keeps the 4:1 ratio of the
-slot and holds four lanes of 110.81 um. The layouts handed over with this
-revision are still drawn at 1,006.128 by 194.4 um with lanes of 131.544 um,
-and their partitions are listed below, with x in um from the west edge.
+slot and holds four lanes of 110.808 by 231.12 um. The committed flow draws
+both levels in it up to global route (runs 15, 16 and 18), with the
+partitions listed below, x in um from the west edge.
 
-============== ========== ========== =========== ======================================
-Partition      x from     x to       Orientation Contents
-============== ========== ========== =========== ======================================
-port column    0          10.368                 west-edge pin registers
-``u_lane0``    10.368     141.912    R0          lane
-channel        141.912    151.632                repeaters and clock buffers
-``u_lane1``    151.632    283.176    R0          lane
-central region 283.176    733.104                channels at both ends, ten 256x256
-and channels                                     banks from x 384.912 to 632.434,
-                                                 crossbar, dispatch, merge, mesh
-                                                 load, register block
-``u_lane2``    733.104    864.648    MY          lane
-channel        864.648    874.368                repeaters and clock buffers
-``u_lane3``    874.368    1,005.912  MY          lane
-============== ========== ========== =========== ======================================
+============== ======= ======= =========== ======================================
+Partition      x from  x to    Orientation Contents
+============== ======= ======= =========== ======================================
+port column    0       9.936               register-port input registers
+``u_lane0``    9.936   120.744 R0          lane
+channel        120.744 130.464             repeaters and clock taps
+``u_lane1``    130.464 241.272 R0          lane
+channel        241.272 251.272             repeaters and clock taps
+central region 251.272 681.632             ten 256x256 banks from x 343.008 to
+                                           590.530, crossbar, dispatch, merge,
+                                           mesh load, register block
+channel        681.632 691.632             repeaters and clock taps
+``u_lane2``    691.632 802.440 MY          lane
+channel        802.440 812.160             repeaters and clock taps
+``u_lane3``    812.160 922.968 MY          lane
+============== ======= ======= =========== ======================================
+
+The views handed over with this revision are still those of the earlier
+layout, 1,006.128 by 194.4 um with lanes of 131.544 um (runs 06 to 11). They
+are replaced when the frozen outline is routed.
 
 Every lane spans the full height. Lanes 2 and 3 are mirrored about their
-vertical axis, so the fetch edge of every lane faces the banks. The strip
-abstract blocks every layer from M1 to M9 over the whole outline, because the
-top routes signals on M1 to M7 over the lanes as well and owns M8 and M9 for
-its supply. No chip wire may cross the strip.
+vertical axis, so the fetch edge of every lane faces the banks. Lane origins
+lie on a 0.432 um grid, and the port column and every channel between
+partitions are at most 10 um wide (design specification, section 7.1). The
+strip abstract blocks every layer from M1 to M9 over the whole outline,
+because the top routes signals on M1 to M7 over the lanes as well and owns M8
+and M9 for its supply. No chip wire may cross the strip.
 
 4 Pins
 ======
@@ -99,28 +106,38 @@ The pin orders of both levels are committed in ``pins/``, one file a level,
 with one line a pin giving its name, layer, edge and offset. The offset is the
 distance in um from the south-west corner of the level's own outline to the
 pin's centre along its edge, so lanes 2 and 3 show their east pins on the
-west side once placed. The pins of each edge are summarized below, from the
-present layouts.
+west side once placed. The committed files are those of the frozen outline,
+and the pins of each edge are summarized below from them (design
+specification, sections 7.3 and 7.4).
 
 ============= ====== ===== ======== ==================================================
 Level         Edge   Layer Pins     Ports
 ============= ====== ===== ======== ==================================================
-fenugreek_cdu west   M4    120      ``clk``, ``rst_n``, ``scan_*``, ``reg_*``
-fenugreek_cdu south  M5    324      ``query_*`` and ``result_*``, x 385.3 to 632.1 um
-fenugreek_cdu north  M5    258      ``load_*``, x 385.4 to 631.9 um
+fenugreek_cdu west   M4    120      ``clk``, ``rst_n``, ``scan_*``, ``reg_*``,
+                                    y 3.372 to 228.396 um
+fenugreek_cdu south  M5    324      ``query_*``, x 252.636 to 422.220 um and
+                                    511.548 to 681.132 um, ``result_*``, x 423.276
+                                    to 509.580 um
+fenugreek_cdu north  M5    258      ``load_*``, x 252.780 to 680.988 um
 fenugreek_cdu east   none  0
-cdu_lane      east   M4    853      fetch, configuration, status, clock, reset, scan
+cdu_lane      east   M4    858      fetch, library, configuration, status, clock,
+                                    reset, scan
 cdu_lane      south  M5    324      ``query_*`` and ``result_*``
 ============= ====== ===== ======== ==================================================
 
-The clock pin ``clk`` is at y = 97.212 um on the west edge, and ``rst_n`` at
-y = 99.804 um. ``make pin-orders-check`` lists the pins again from the pin
-stage's database of each level (``2_2_pins`` for the lane and ``2_3_pins``
-for the top, the earliest databases that hold the final pins) and fails on any
-difference from the committed files. ``make handoff`` makes the same
+The clock pin ``clk`` is at y = 115.548 um on the west edge, and ``rst_n`` at
+y = 118.284 um. The result pins stand in the middle of the south edge, between
+the two halves of the query data (run 18).
+
+``make pin-orders-check`` lists the pins again from the pin stage's database
+of each level (``2_2_pins`` for the lane and ``2_3_pins`` for the top, the
+earliest databases that hold the final pins) and fails on any difference from
+the committed files. ``make handoff`` makes the same
 comparison on the final databases. After a deliberate change of pins,
 ``make pin-orders`` rewrites the committed files (``make pin-orders-cdu_lane``
-the lane's alone). The pins will move when the frozen outline is drawn.
+the lane's alone). The views of this revision were written in the earlier
+layout, so their pins differ from the committed files until the frozen outline
+is routed.
 
 5 Clock
 =======
@@ -134,27 +151,40 @@ jitter of the clock delivered to the pin.
 The port delays of section 9 count from the mean clock arrival at the top's
 registers and not from the clock pin. A chip register that exchanges data with
 the strip must therefore be clocked as late as that mean, or the difference
-comes out of the port budget. The latencies measured so far are listed below.
+comes out of the port budget.
 
-=================================================== ======================== ====== ==========
-Latency                                             SS                       TT     FF
-=================================================== ======================== ====== ==========
-``clk`` pin to the top's registers, mean            871.8 ps (run 11)        open   open
-``clk`` pin to each lane's flip-flops, mean         727.6 to 777.5 ps        open   481.5 to
-                                                    (run 12)                        525.7 ps
-                                                                                    (run 12)
-lane clock pin to its own flip-flops (lane view)    215.5 ps (run 10)        open   open
-=================================================== ======================== ====== ==========
+The clock enters at mid-height of the west edge and runs east on a trunk of
+eight repeaters at that height. Each lane has a tap in the channel at its
+clock pin, delayed so that the lane's flip-flops, behind the lane's own
+insertion delay, are clocked at the mean latency of the top's registers. The
+top's registers, every clock gate and every SRAM hang on taps of their own,
+and the SRAMs are clocked 60 ps before that mean (design specification,
+section 7.6).
 
-The top drives the clock pin of each lane late enough that the lane's
-flip-flops, behind their own insertion delay, are clocked at the mean latency
-of the top's registers. In run 10 the four lanes ended -9.8, +1.0, +14.8 and
--4.0 ps from that mean. Run 11 measured a spread of 449.1 ps across the top's
-registers. The clock tree was rebuilt in run 13, which feeds the lanes from the
-clock port's net, and at global route lanes 2 and 3 came 34 and 78 ps after the
-registers. That tree is not yet routed, so every latency above is to be filled
-again from the closed layout, and the TT and FF figures of the top have no run
-yet.
+The latencies measured so far are listed below. The frozen outline has been
+timed only at global route (run 18), and the routed figures are those of the
+earlier layout of the views handed over.
+
+================================= ===================== ================= =============
+Latency                           Frozen outline, SS,   Earlier layout,   Earlier
+                                  global route (run 18) routed, SS        layout,
+                                                                          routed, FF
+================================= ===================== ================= =============
+``clk`` pin to the top's          732.5 ps              871.8 ps          open
+registers, mean                                         (run 11)
+``clk`` pin to each lane's        -7.9 to +6.2 ps from  727.6 to 777.5 ps 481.5 to
+flip-flops, mean                  the top's mean        (run 12)          525.7 ps
+                                                                          (run 12)
+lane clock pin to its own         272.7 ps, trial lane  215.5 ps (run 10) open
+flip-flops (lane view)            view
+top port registers, worst from    +48.6 ps              144.9 ps (run 11) open
+the mean
+================================= ===================== ================= =============
+
+In run 18 the top's registers lie within 41.4 ps of each other from the 5th to
+the 95th percentile. Every latency of the frozen outline is to be filled again
+from its routed layout, and the TT and FF figures of the top's registers have
+no run yet.
 
 6 Reset
 =======
@@ -191,26 +221,31 @@ is set.
 =======
 
 The block has one supply pair, VDD and VSS, which enters on the top's M8 and
-M9 straps. The straps are listed below, from the top's grid and its abstract.
+M9 straps. The straps that the committed flow draws (runs 16 and 18) are
+listed below.
 
 ===== =========== ========== ========== =========== =========================
 Layer Direction   Width (um) Pitch (um) Offset (um) Straps of each net
 ===== =========== ========== ========== =========== =========================
-M9    north-south 1.6        21.6       5.4         47, over the whole height
-M8    east-west   1.6        21.6       3.24        across the whole width
+M9    north-south 1.6        10.8       5.4         85, over the whole height
+M8    east-west   1.6        10.8       3.24        21, across the whole width
 ===== =========== ========== ========== =========== =========================
+
+The views of this revision carry the earlier grid, with both layers at a pitch
+of 21.6 um and 47 M9 straps of each net (run 11).
 
 The chip grid must join the M9 straps of both nets. The abstract also lists
 the top's M1 and M2 rails under the supply pins, which must not be used for
 the connection. Each lane's supply pins are its own M5 straps, joined to the
-M8 straps by via stacks inside the strip.
+M8 straps by via stacks inside the strip, one every 10.8 um along each strap.
 
-The current per strap follows from the whole strip's power at 938 ps in the
-top's sign-off (run 11), 321.7 mW, of which 309.0 mW is in the lanes and
-SRAMs, at the nominal 0.7 V on which the drop figures are based::
+The current per strap of the committed grid follows from the whole strip's
+power at 938 ps in the top's sign-off (run 11), 321.7 mW, of which 309.0 mW
+is in the lanes and SRAMs, at the nominal 0.7 V on which the drop figures are
+based::
 
-   current per net     321.7 mW / 0.7 V       = 459.6 mA
-   current per strap   459.6 mA / 47 M9 straps =   9.8 mA
+   current per net     321.7 mW / 0.7 V        = 459.6 mA
+   current per strap   459.6 mA / 85 M9 straps =   5.4 mA
 
 This assumes that every M9 strap is fed. For IR analysis each SRAM draws its
 full-load power of 10 mW (256x256), 4 mW (64x256) or 1.5 mW (256x32). The
@@ -228,8 +263,9 @@ top, M8 and M9 at 10.8 um (trial)   4.59% in all, top cells 0.91% 14
 =================================== ============================= ======
 
 The top misses its 2% share. The worst points of run 11 are the lanes, whose
-44.7 mW each the solver takes in at one point. The denser grid of run 14 is a
-trial outside the flow, so the straps listed above are those handed over.
+44.7 mW each the solver takes in at one point. The committed flow draws the
+denser grid of the run 14 trial from run 16 on, and its drop has not yet been
+analysed.
 
 8 Timing views
 ==============
@@ -365,9 +401,10 @@ yet routed.
 
 The items below are open in the views of this revision.
 
-* The layouts are drawn at 1,006.128 by 194.4 um. The frozen outline of
-  923.24 by 231.12 um is not yet drawn, so the abstract, the GDS and the pin
-  orders will change with it.
+* The views are drawn at 1,006.128 by 194.4 um. The frozen outline of
+  923.24 by 231.12 um is drawn by the committed flow only up to global route
+  (runs 15, 16 and 18), so the abstract and the GDS will change with it. The
+  committed pin orders are already those of the frozen outline.
 * Flat timing across both levels fails in func mode by 751.4 ps of setup at SS
   and 315.6 ps of hold, and in shift mode by 176.0 ps of hold at SS and
   181.1 ps at FF (run 12). The budgets of 21 of the 28 lane port groups are
@@ -376,7 +413,7 @@ The items below are open in the views of this revision.
   port registers 144.9 ps from the mean clock arrival against 46.9 ps (run 11).
   The lane's sign-off fails setup by 15.2 ps (run 08).
 * The clock latency at the top's registers at TT and FF, and every latency of
-  the rebuilt clock tree of run 13, are to be filled from the closed layout.
+  the clock distribution of run 18, are to be filled from the closed layout.
 * The top drops 8.03% against its 2% share of the IR-drop limit (run 11).
 * The SRAM models have no layout, and every figure that involves an SRAM
   rests on a typical-only model and is an estimate.

@@ -760,138 +760,416 @@ so the top has 20 chains. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 7.1 Strip
 ---------
 
-The strip is 780 um wide and 195 um high, in the 4:1 ratio of its slot between
-the planner CPU cluster (south) and the NoC and memory-controller row (north).
-Every partition spans the full height. The partitions are placed west to east as
-listed below, with x in um from the west edge. The widths are derived in section
-8.1 and remain estimates until RTL freeze, when the outline is fixed from the
-lane area measured at first synthesis.
+The strip is drawn in the outline fixed at RTL freeze, 923.24 um wide and
+231.12 um high (section 8.1), in its slot between the planner CPU cluster
+(south) and the NoC and memory-controller row (north). Every partition spans
+the full height. The partitions are placed west to east as listed below, with
+x in um from the west edge, as the committed flow draws them (runs 16 and 18).
 
-============== ====== ====== ===== =========== =====================================
-Partition      x from x to   Width Orientation Contents
-============== ====== ====== ===== =========== =====================================
-port column    0      10     10                registers of the west-edge pins
-u_lane0        10     85     75    R0          lane
-channel        85     95     10                repeaters and clock buffers
-u_lane1        95     170    75    R0          lane
-channel        170    180    10                repeaters and clock buffers
-central region 180    610    430               banks, crossbar, dispatch, merge,
-                                               mesh load, register block
-channel        610    620    10                repeaters and clock buffers
-u_lane2        620    695    75    MY          lane
-channel        695    705    10                repeaters and clock buffers
-u_lane3        705    780    75    MY          lane
-============== ====== ====== ===== =========== =====================================
+============== ======= ======= ======= =========== ======================================
+Partition      x from  x to    Width   Orientation Contents
+============== ======= ======= ======= =========== ======================================
+port column    0       9.936   9.936               register-port input registers, clock
+                                                   trunk
+``u_lane0``    9.936   120.744 110.808 R0          lane
+channel        120.744 130.464 9.720               repeaters, clock taps
+``u_lane1``    130.464 241.272 110.808 R0          lane
+channel        241.272 251.272 10.000              repeaters, clock taps
+central region 251.272 681.632 430.360             banks, crossbar, dispatch, merge,
+                                                   mesh load, register block
+channel        681.632 691.632 10.000              repeaters, clock taps
+``u_lane2``    691.632 802.440 110.808 MY          lane
+channel        802.440 812.160 9.720               repeaters, clock taps
+``u_lane3``    812.160 922.968 110.808 MY          lane
+============== ======= ======= ======= =========== ======================================
 
-Lanes 2 and 3 are mirrored about their vertical axis, so that the fetch edge of
-every lane faces the banks and one set of lane port budgets serves all four
-placements. The channels hold only repeaters and clock buffers.
+The last 0.272 um east of ``u_lane3`` stays empty. Lanes 2 and 3 are mirrored
+about their vertical axis, so that the fetch edge of every lane faces the
+banks and one set of lane port budgets serves all four placements.
+
+Every lane origin lies on a 0.432 um grid, a whole number of sites (8) and of
+M5 pitches (9), so an upright and a mirrored lane put their pins and sites on
+the same tracks. Each origin is snapped towards its neighbour across the
+channel: lane 0 towards the west edge, lane 1 towards lane 0, lane 2 towards
+lane 3 and lane 3 towards lane 2. The port column and the channels between
+lanes 0 and 1 and between lanes 2 and 3 are therefore at most 10 um by
+construction, and the macro stage stops if one of them is wider. The central
+region takes what is left between the 10 um channels beside lanes 1 and 2.
+
+The channels carry no placement blockage. The global placer counts even a soft
+blockage as fixed area, which leaves the tie cells and repeaters at the fetch
+pins of lanes 0 and 3 without room, and the placement diverges. Top logic can
+therefore spread into the channels. The plain channel, which must be at most
+10 um wide, is the gap between partitions that holds no top logic other than
+repeaters, clock buffers and taps. The project's channel check measured the
+widths below on the database of run 18.
+
+================================ ========
+Plain channel                    Width
+================================ ========
+port column logic to ``u_lane0`` 4.968 um
+``u_lane0`` to ``u_lane1``       9.720 um
+``u_lane1`` to central logic     2.160 um
+central logic to ``u_lane2``     2.160 um
+``u_lane2`` to ``u_lane3``       9.720 um
+================================ ========
+
+The first plan drew a strip of 780 by 195 um with lanes of 75 um. The lanes
+are 110.808 um wide because the first synthesis measured about three times the
+estimated lane cells, and the strip was made taller with them to keep its 4:1
+ratio (section 8.1, run 15). The port column and the two lane channels are
+9.936 and 9.72 um rather than 10 um, because lane origins snapped away from
+their neighbours gave channels of 10.37 and 10.15 um (run 16).
 
 7.2 Central region
 ------------------
 
-The central region is divided into three bands and two macro rows. Its rows are
-listed below, with y in um from the south edge.
+The central region holds the ten 256x256 macros in two rows of five columns,
+with three bands of logic across its full width. Its rows are listed below,
+with y in um from the south edge.
 
-=========== ====== ====== ===========================================================
-Row         y from y to   Contents
-=========== ====== ====== ===========================================================
-south band  0      12     dispatch, result merge, query and result port registers
-south row   12     96     node banks 0 to 3, library bank 0
-middle band 96     101    request stations, match, grant registers
-north row   101    185    triangle banks 0 to 3, library bank 1
-north band  185    195    mesh load path, load port registers
-=========== ====== ====== ===========================================================
+=========== ======= ======= ======= ==================================================
+Row         y from  y to    Height  Contents
+=========== ======= ======= ======= ==================================================
+south band  0       21.600  21.600  query pin registers, dispatch, result merge,
+                                    environment request stations, match, grant
+                                    registers of the eight environment banks
+south row   21.600  105.600 84.000  node banks 0 to 3, library bank 0, environment
+                                    read registers in the pin channels
+middle band 105.600 125.304 19.704  library request stations and grant registers,
+                                    register block fence at the west end
+north row   125.304 209.304 84.000  triangle banks 0 to 3, library bank 1
+north band  209.304 231.120 21.816  mesh load path and its pin registers
+=========== ======= ======= ======= ==================================================
 
-The ten 256x256 macros stand in five columns at the centre of the region. Each
-macro has all its pins on its west edge, with the read data in the lower 37 um
-and the address and control pins in the top 5 um. Neighbouring columns are
-therefore turned to face each other across a 20 um pin channel, which holds the
-bank wrappers, their read registers and the return select. The north row is
-flipped about the horizontal axis, so that the address pins of both rows face
-the middle band. The columns are listed below.
+The two 84 um rows leave 63.12 um to the bands. The south band is set to 21.6
+um and the north band to 21.84 um, and row origins lie on a 2.16 um grid of
+whole rows and M4 tracks, so the middle band takes the remaining 19.68 um. The
+macro placer sets the north row 0.024 um above its requested origin of 125.28
+um, so the bands are drawn at 21.6, 19.704 and 21.816 um. Rows are cut back
+1.296 um east and west and 1.08 um north and south of every macro.
 
-=========== ====== ====== ============== ================ =========== =========
-Column      x from x to   South row      North row        Orientation Pins face
-=========== ====== ====== ============== ================ =========== =========
-A           272    305    node bank 0    triangle bank 0  MY, R180    east
-channel AB  305    325    pin channel    pin channel
-B           325    358    node bank 1    triangle bank 1  R0, MX      west
-channel C   368    388    pin channel    pin channel
-C           388    421    library bank 0 library bank 1   R0, MX      west
-D           431    464    node bank 2    triangle bank 2  MY, R180    east
-channel DE  464    484    pin channel    pin channel
-E           484    517    node bank 3    triangle bank 3  R0, MX      west
-=========== ====== ====== ============== ================ =========== =========
+Each macro has all its pins on its west edge, with the read data in the lower
+37 um and the address and control pins in the top 5 um. Neighbouring columns
+are therefore turned to face each other across a pin channel, and the north
+row is flipped about the horizontal axis, so that the address pins of both
+rows face the middle band. The cluster is centred in the central region on the
+0.432 um grid, which leaves about 91 um for logic at each end. The columns are
+listed below, with x in um.
 
-The four environment request stations, the four library request stations and
-the match sit together in channel C and the middle band next to it, within
-100 um of every grant register. They are placed together because the match needs the
-waiting requests of all four lanes in fetch cycle 2. With stations at both ends
-of the cluster, cycle 2 would cross the cluster twice and miss at SS (section
-8.3).
+================== ======= ======= ============== =============== =========== =========
+Column             x from  x to    South row      North row       Orientation Pins face
+================== ======= ======= ============== =============== =========== =========
+A                  343.008 376.258 node bank 0    triangle bank 0 MY, R180    east
+pin channel AB     376.258 396.576
+B                  396.576 429.826 node bank 1    triangle bank 1 R0, MX      west
+channel C          429.826 460.080
+C                  460.080 493.330 library bank 0 library bank 1  R0, MX      west
+backs of C and D   493.330 503.712
+D                  503.712 536.962 node bank 2    triangle bank 2 MY, R180    east
+pin channel DE     536.962 557.280
+E                  557.280 590.530 node bank 3    triangle bank 3 R0, MX      west
+================== ======= ======= ============== =============== =========== =========
 
-Each lane has one return bus, which runs east-west along the cluster on M6. The
-read register of every environment bank joins each of the four buses through
-AND-OR gates in its pin channel, so a column boundary carries the four lane
-buses and not the output of each bank. The two library banks drive one bus
-each from channel C, broadcast west to lanes 0 and 1 and east to lanes 2 and 3.
+Apart from the register block, the units of the central region are placed by
+the timing-driven global placer with no region. Their registers stand as
+listed below in the database of run 18, as the 5th to 95th percentile of their
+x and y in um. The register block is given by its fence.
 
-The register block is placed west of the cluster (x 180 to 272), near the
-west-edge pins. No fence holds it there in the current flow, because a fence
-made the global placer diverge with the lane at its measured width (run 04),
-so its flip-flops now sit in the channel between lanes 0 and 1. The reset registers of lanes 0 and 1 are placed west of the
-cluster and those of lanes 2 and 3 east of it, each near its lane.
+================================= ====== ================== ================= ==================
+Registers                         Count  x                  y                 Place
+================================= ====== ================== ================= ==================
+query pin registers               257    265.8 to 662.3     0.3 to 21.9       south band
+environment request stations      628    311.1 to 486.4     1.1 to 22.9       south band
+match                             5      405.0 to 420.1     13.8 to 18.6      south band
+environment bank grant registers  136    387.3 to 430.1     8.6 to 14.3       south band
+environment bank read registers   1,704  378.4 to 553.8     18.4 to 178.7     pin channels AB
+                                                                              and DE
+result merge                      146    460.7 to 609.7     3.2 to 25.4       south band
+library request stations          200    369.0 to 459.4     110.2 to 120.7    middle band
+library bank grant registers      38     393.8 to 466.8     110.4 to 119.6    middle band
+load pin registers                256    344.6 to 577.8     217.9 to 227.1    north band
+register block                    324    251.262 to 267.840 84.240 to 146.880 fence
+================================= ====== ================== ================= ==================
+
+The environment stations, the match and the grant registers of all eight
+environment banks gather in the south band below columns A to C, and fetch
+cycle 2 (section 8.3) stays within that area. The address and control wires of
+the triangle banks therefore run north through the pin channels to the middle
+band in fetch cycle 3. The read registers of the triangle banks stand in the
+pin channels beside the south row, with those of the node banks.
+
+The register block is held in an inclusive fence at the west end of the
+central region, beside the middle band, at the height of the lanes'
+configuration and status pins. The fence is made after global placement and is
+sized for 25% density. It holds the block's flip-flops other than its port
+registers, and every gate whose loads all lie in the fence, back to the inputs
+of the cone. The port registers stay free, so that they can sit at the west
+pins. The legalizer's region check (DPL-0008) reports fenced cells that lie
+inside the fence by their outlines, so the flow judges that check by outline,
+which remains a workaround (run 16).
+
+The lane copies of the reset stand beside their lanes, near the height of the
+lane reset pins. The copy of lane 0 is in the channel between lanes 0 and 1 (x
+123.5 um), that of lane 1 at the west end of the central region (x 267.8 um),
+that of lane 2 at its east end (x 674.9 um) and that of lane 3 in the channel
+between lanes 2 and 3 (x 805.7 um). No region holds the two pin stages at the
+west pin, and in run 18 the placer puts ``pin_reset_n`` in pin channel AB (x
+383.4 um, y 103.1 um) and ``top_reset_n`` in the south band (x 425.1 um, y
+18.9 um). The settle registers that keep the ports closed after a reset stand
+in the channel between lanes 0 and 1.
+
+Each lane has one return bus. The read register of every environment bank
+joins each of the four buses through AND-OR gates, and the two library banks
+drive one bus each, broadcast to all four lanes. The return buses carry only
+bits 212:0 of an environment entry and bits 47:0 of a library entry (section
+8.2). Their repeaters are placed by the flow. One BUFx6f stands in the channel
+where a bus leaves the central region, at the height of the lane pins that it
+serves, so a wire to an outer lane crosses the inner lane straight on M6, and
+one more stands in a pin channel or band on runs of over 150 um inside the
+central region (1,455 repeaters in run 16). The query broadcast, the requests
+and the results are left to the resizer, because planned repeaters made them
+70 to 200 ps worse (run 16).
+
+The first plan gave the bands 12, 5 and 10 um. The outline of section 8.1
+keeps the 84 um macro rows and gives its added height to the bands (run 16).
+The first plan also put the stations and the match in channel C and the middle
+band. The placer, which has no region for them, keeps only the library
+stations there and puts the environment stations and the match in the south
+band (run 18). The register block, which the first plan left free, is fenced
+because its counter carry chains otherwise stayed in the channel between lanes
+0 and 1, 130 um from the counters (run 18). A fence inside the global placer
+made the placement diverge (runs 04 and 16).
 
 7.3 Lane
 --------
 
-Each lane is 75 um by 195 um. Its three macros stand along its outer edge (west
-in R0), mirrored so that their pins face inward. From south to north they are
-the posed link node macro, the posed link triangle macro and the pair stack
-spill macro, 135.6 um in all. The fetch, configuration, status, clock, reset
-and scan ports are on the edge that faces the banks. The query and result ports
-are on the south edge, nearest to dispatch and merge.
+Each lane is 110.808 um by 231.12 um, with core margins of 1.08 um, 2,012
+sites and 856 rows. Its starting utilization is 52.9% with the lane netlist of
+run 08 (run 15). The three macros stand in one column along the outer edge of
+the lane (west in R0), flush with the west and north core edges, and each is
+mirrored (MY) so that its pins face east into the lane. Below y = 89 um the
+west side of the lane stays free for the query and result logic near the south
+pins. Keep-outs of 2.16 um beside each macro and 1.08 um at its ends touch
+between neighbours, so no sliver of rows is left between them. The macros are
+listed below, in um from the south-west corner of the lane in R0.
+
+================================= ================ =========== ====== ====== ======= =======
+Macro                             Master           Orientation x from x to   y from  y to
+================================= ================ =========== ====== ====== ======= =======
+``u_walk/u_stack/u_spill_memory`` fakeram7_256x32  MY          1.080  9.440  188.016 230.016
+``u_triangle_memory``             fakeram7_64x256  MY          1.080  34.330 139.056 185.856
+``u_node_memory``                 fakeram7_64x256  MY          1.080  34.330 90.096  136.896
+================================= ================ =========== ====== ====== ======= =======
+
+The lane has 1,182 signal pins, 0.024 um wide and 0.192 um deep. The ports
+that face the banks are on the east edge on M4, with the clock at mid-height
+to keep the longest branch of the lane's tree short. The query and result
+ports are on the south edge on M5, nearest to dispatch and merge, and every
+south pin stands at least one track clear of the lane's M5 supply straps. The
+pins of each edge are listed below from the committed pin order, with their
+span in um from the south-west corner of the lane.
+
+====== ===== ===== ================== ==============================================
+Edge   Layer Pins  Span               Ports
+====== ===== ===== ================== ==============================================
+east   M4    320   2.268 to 114.444   ``env_req_*``, ``env_rsp_*``, ``cfg_*``,
+                                      ``stat_*``, ``scan_*``, ``rst_n``
+east   M4    1     115.596            ``clk``
+east   M4    537   116.700 to 228.924 ``lib_req_*``, ``lib_rsp_*``
+south  M5    324   2.652 to 108.540   ``query_*``, ``result_*``
+====== ===== ===== ================== ==============================================
+
+The port budgets leave only 251.4 ps inside the lane (section 8.4), so every
+register that a signal port drives, or that drives a port directly or through
+one inverter, is held in an exclusive fence along the edge of its pin. The
+clock, reset and scan ports are left out. Each fence is sized for its
+registers at half density and is at least 3 um deep, so that the repair
+buffers of the port nets fit beside it. The fences are listed below, with the
+register counts of run 15.
+
+============== ================== ================ ============== =========
+Fence          x                  y                Size           Registers
+============== ================== ================ ============== =========
+``port_east``  106.704 to 109.728 1.080 to 230.040 3.02 x 228.96  413
+``port_south`` 1.080 to 106.704   1.080 to 4.320   105.62 x 3.24  315
+============== ================== ================ ============== =========
+
+With the environment response registers left free in run 15, they gathered at
+the walk, the global route gained 11% of wire and stopped on an M4 overflow,
+so the fences stay.
 
 7.4 Top pins
 ------------
 
-Each interface has its pins on one edge, as listed below. The pins of a bus are
-placed in bit order over the unit that they feed, with each pin register next
-to its pin.
+The top has 702 signal pins, 0.024 um wide and 0.192 um deep, on M4 on the
+west edge and on M5 on the south and north edges. The east edge has none. The
+pins are listed below from the committed pin order, with their span in um from
+the south-west corner of the strip, in order along each edge.
 
-===================== ============================================ ======
-Interface             Pins                                         Edge
-===================== ============================================ ======
-query in              ``query_valid``, ``query_ready``,            south
-                      ``query_data``
-result out            ``result_valid``, ``result_ready``,          south
+===================== ================================================ ====== ===== ==================
+Interface             Pins                                             Edge   Count Span
+===================== ================================================ ====== ===== ==================
+scan                  ``scan_en``, ``scan_in``, ``scan_out``           west   41    3.372 to 112.188
+clock                 ``clk``                                          west   1     115.548
+reset, register port  ``rst_n``, ``reg_req``, ``reg_we``,              west   78    118.284 to 228.396
+                      ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+                      ``reg_rdata``
+query in, first half  ``query_valid``, ``query_ready``,                south  129   252.636 to 422.220
+                      ``query_data[126:0]``
+result out            ``result_valid``, ``result_ready``,              south  66    423.276 to 509.580
                       ``result_data``
-mesh load             ``load_valid``, ``load_ready``,              north
-                      ``load_data``
-register port         ``reg_*``                                    west
-clock, reset, scan    ``clk``, ``rst_n``, ``scan_en``,             west
-                      ``scan_in``, ``scan_out``
-===================== ============================================ ======
+query in, second half ``query_data[255:127]``                          south  129   511.548 to 681.132
+mesh load             ``load_valid``, ``load_ready``, ``load_data``    north  258   252.780 to 680.988
+===================== ================================================ ====== ===== ==================
+
+The west pins are spread evenly over their spans, with the clock at
+mid-height, the scan pins below it and the reset and register port above it.
+The south and north pins span the central region between its channels, over
+dispatch, merge and the load path. They stand on M5 tracks at least 0.276 um
+clear of the M5 supply straps, where run 10 had 55 pins within 0.2 um of a
+strap and the router left shorts between query pins and VDD straps.
+
+Each pin register is meant to sit next to its pin, but no region holds the
+register port's registers at the west edge. In run 18 its address, write and
+write-data registers are placed in the port column, apart from two address and
+five write-data registers. Its read-data and acknowledge registers are placed
+in the channel between lanes 0 and 1, about 120 um from their pins, and so are
+the ready and beat-count registers of the mesh load.
+
+The result pins stand in the middle of the south edge, between the two halves
+of the query data, so that the result merge can sit midway between the lanes.
+At the east end of the edge they drew the merge to x 610 um, and the result
+select of lane 1 ran 360 um out and back (-117 ps at global route, run 18).
 
 7.5 Layers and power grid
 -------------------------
 
 The lanes route on M1 to M5 and the top on M1 to M7, over the lanes as well.
-The top grid has M8 and M9 straps across the whole strip, joined by via stacks
-to the lane supply straps on M5 and to the macro supply pins on M4. The static
-IR-drop limit of 3% per rail is shared out between the levels, because their
-drops add. The layers and shares are listed below.
+M8 and M9 carry only the top's supply. The static IR-drop limit of 3% per rail
+is shared out between the levels, because their drops add. The layers and
+shares are listed below.
 
-====== ============== ================ ============
-Level  Signal layers  Supply pins      IR drop
-====== ============== ================ ============
-lane   M1 to M5       M5               1%
-top    M1 to M7       M8, M9 straps    2%
-====== ============== ================ ============
+====== ============== ============ ================ ============
+Level  Signal layers  Clock layers Supply pins      IR drop
+====== ============== ============ ================ ============
+lane   M2 to M5       M4, M5       M5 straps        1%
+top    M2 to M7       M6, M7       M8, M9 straps    2%
+====== ============== ============ ================ ============
+
+M1 carries only cell pins and rails. Clock nets keep to the upper two signal
+layers of each level. On M4 to M7 the routed top of run 10 ran nets of its
+tree up to three times their placed length. Over the lanes M6 is the only
+east-west layer of the top. At global route the worst tenth of the top's nets
+by slack get their layers by resistance, which took the worst slack from -117
+to -78 ps on the same database (run 18).
+
+The straps of both levels are listed below, in um. Offsets are from the
+south-west corner of the level's core, and the counts are per net.
+
+===== ========== =========== ===== ======= ===== ====== ================================
+Layer Level      Direction   Width Spacing Pitch Offset Straps
+===== ========== =========== ===== ======= ===== ====== ================================
+M1    both       east-west   0.018                      rails on every row
+M2    both       east-west   0.018                      over the M1 rails
+M5    both       north-south 0.12  0.072   4.32  1.08   25 in each lane, 112 in the top
+M8    top        east-west   1.6   1.6     10.8  3.24   21
+M9    top        north-south 1.6   1.6     10.8  5.4    85
+===== ========== =========== ===== ======= ===== ====== ================================
+
+The top's M5 straps cover the central region and the channels, and the lane's
+own M5 straps are its supply pins. The M5 pitch is 90 tracks, of which a strap
+pair blocks 8. Via stacks join M5 to M8 wherever they cross, in the lanes and
+the top alike, so every lane strap takes a stack every 10.8 um along its
+length. M8 joins M9 at every crossing. The stacks are drawn with a cut pitch
+of 0.114 um and at most two rows of cuts, because the default via arrays break
+the kit's cut spacing on V6 and V8. A stack then takes about 5 M6 tracks under
+its M8 strap, about 6% of M6. The supply bars of every SRAM on M4 are joined
+to the M5 straps that pass over the macro.
 
 For IR-drop analysis each macro draws its full-load power: 10 mW
 (fakeram7_256x256), 4 mW (fakeram7_64x256) and 1.5 mW (fakeram7_256x32).
+
+The first plan set the M8 and M9 straps at 21.6 um. At that pitch the drop lay
+in the M5 straps between the M8 straps and reached 8.03% (runs 11 and 14).
+With both at 10.8 um the trial of run 14 brought the top's cells to 0.91% and
+the SRAMs to 1.1%, but the drawn grid has not yet been analysed, and pdngen
+reports 218 PDN-0110 warnings for one VDD strap at the east edge of column D
+(run 16).
+
+7.6 Clock distribution
+----------------------
+
+The clock ``clk`` enters the west edge at mid-height (y 115.548 um), level
+with the lanes' own clock pins. A trunk of eight BUFx16f repeaters runs east
+from the pin at that height, with one repeater in the port column, one in each
+of the four channels and three across the central region (x 5.0, 125.6, 246.3,
+356.4, 466.5, 576.5, 686.6 and 807.3 um in run 18). No cell can stand over a
+lane, so a trunk segment there spans a lane and a channel.
+
+The sinks hang on taps of the trunk as listed below. The leaf trees of the
+register taps and of the 14 gated nets are built by the tree builder, which
+works on those nets alone, so the trunk and the taps keep their planned
+buffers.
+
+============================== ================================================== ========================
+Sinks                          Tap                                                Aim
+============================== ================================================== ========================
+``clk`` of each lane           BUFx12f in the channel at the lane's clock pin,    lane flip-flops at the
+                               fed from the nearest trunk repeater                mean of the top registers
+ungated top registers          central tap at the trunk repeater nearest the      reference
+                               middle of the central region
+registers in the port column   side taps at trunk repeaters 0, 1 and 7            mean of the top registers
+and the outer channels
+register block (324)           own tap beside trunk repeater 2                    mean of the top registers
+each clock gate (14)           own stub beside the central tap and a driver at    registers behind it at
+                               its clock pin                                      the mean
+each SRAM (10)                 own stub beside the central tap and a driver at    60 ps before the mean
+                               its clock pin
+============================== ================================================== ========================
+
+The delay of each tap is set by BUFx4 delay buffers in front of it. The flow
+first delays the central tap until the ungated registers meet the latest lane.
+It then adds or removes delay buffers at every tap until each group lies
+within a band of 0.6 of one buffer delay (about 26 ps a buffer) of the mean of
+the ungated registers. A gate or SRAM tap that is still late without delay
+buffers is fed from the nearest trunk repeater instead, and any other late tap
+delays the central tap again. The stubs of the gates and SRAMs are fed behind the central tap's delay
+buffers through a buffer of their own, which keeps their load off the core
+tree. A register left at the end of a long leaf wire, with more than 50 ps of
+clock slew, is moved to the nearest leaf buffer of its own tree.
+
+The arrival at a lane's flip-flops is its tap's arrival plus the lane's
+insertion delay, which the flow reads from the lane's SS Liberty view, midway
+between the clock-tree paths of its earliest and latest flip-flop. It was
+263.6 ps in run 16, from paths of 219.0 to 308.2 ps, and 272.7 ps in run 18.
+The lane's own flip-flops spread about 45 ps either side of that figure, so
+not all of them can lie within 30 ps of the top's mean (run 16). The SRAMs are
+aimed 60 ps early, because their inputs need 50 ps of hold at every corner,
+while their address and write paths have several hundred ps of setup slack to
+give. The clock at global route in run 18, at SS, is listed below.
+
+========================== ========================================= ============
+Group                      Result                                    Target
+========================== ========================================= ============
+top registers (4,587)      mean 732.5 ps, 5th to 95th percentile     spread of
+                           714.7 to 756.1 ps                         50 ps
+gated groups (14)          -22.7 to +16.9 ps from the mean
+lanes                      tap + 272.7 ps, -7.9 to +6.2 ps from the  within 30 ps
+                           mean
+port registers (724)       worst +48.6 ps from the mean              46.9 ps
+SRAM clock pins            -79.2 to -57.2 ps from the mean           -60 ps
+clock slew at the sinks    63.6 ps at ``u_reset.lane_reset_n[2]``    60 ps
+========================== ========================================= ============
+
+The first plan left the clock to the tree builder alone. With the lanes and
+the clock gates on one macro tree, it inserted 81 delay buffers and the
+registers' arrivals spread from 610 to 1,230 ps at sign-off (runs 11 and 13).
+Lanes fed from the clock port's net still came up to 78 ps late (run 13), so
+the trunk and the lane taps are planned (run 16). The gates and SRAMs have
+their own taps because, fed from nets of the core tree, they loaded the tree
+that they were measured against, and the gates came 45 to 58 ps late and the
+SRAMs 55 to 110 ps after their aim (run 18).
 
 8 Sizing and budgets
 ====================
@@ -1085,8 +1363,9 @@ cycle to about 1,100 ps. Cycle 3 holds only the hold buffers in front of the
 SRAM inputs. Cycle 5 carries the return select and the longest wire and still
 leaves 320 ps, so the round trip of 5 cycles holds with one pipeline station.
 
-These figures leave out clock skew. The clock tree balances the bank and lane
-registers, and flat timing with extracted parasitics replaces the estimates.
+These figures leave out clock skew. The clock distribution of section 7.6
+balances the bank and lane registers, and flat timing with extracted
+parasitics replaces the estimates.
 Cycles 3 and 4 rest on the typical-only SRAM model.
 
 8.4 Lane port budgets
