@@ -194,6 +194,7 @@ module fenugreek_cdu_tb;
   int           unmapped_probes = 12;
   int           flush_passes = 8;
   int           result_sweep = 8;
+  int           skid_hold = 200;
 
   // query stream
   int           send_list [$];
@@ -2027,6 +2028,58 @@ module fenugreek_cdu_tb;
     repeat (400) @(posedge clk);
   endtask
 
+  // A collide query of the loaded case whose every listed hit has the
+  // given bit of the result word set
+  function automatic int query_with_hit_bit(input int position);
+    logic [63:0] word;
+    bit          every;
+    for (int i = 0; i < query_count; i++) begin
+      if (answers[i][18:16] != 3'b001 || hit_total[i] == 0)
+        continue;
+      every = 1'b1;
+      for (int k = hit_first[i]; k < hit_first[i] + hit_total[i]; k++) begin
+        word = '0;
+        word[28:19] = hit_list[k][14:5];
+        word[33:29] = hit_list[k][4:0];
+        if (!word[position])
+          every = 1'b0;
+      end
+      if (every)
+        return i;
+    end
+    bench_fail($sformatf("case %s has no collide query with bit %0d set in every hit", case_name, position));
+    return -1;
+  endfunction
+
+  // Four copies of the query are answered while result_ready is held low,
+  // which fills the output and skid registers and keeps the other two
+  // results in their lanes. The copies walk side by side and end within a
+  // few dozen cycles of each other, well inside the hold. result_ready then
+  // alternates, so the second and later copies each wait in the skid
+  // register before they are shown. Any hit that a copy can report has the
+  // bit set, and the same pair with the bit clear is no hit of the model.
+  task automatic run_result_skid(input int position);
+    int query;
+    int sent;
+    int shown;
+    query = query_with_hit_bit(position);
+    wait_idle();
+    sent = accepted_count;
+    ready_mode = READY_NEVER;
+    for (int copy = 0; copy < lane_count; copy++)
+      send_list.push_back(query);
+    while (accepted_count - sent < lane_count || !result_valid)
+      @(posedge clk);
+    shown = cycle;
+
+    repeat (skid_hold) @(posedge clk);
+    ready_mode = READY_ALTERNATE;
+    wait_idle();
+    ready_mode = READY_ALWAYS;
+    $display("backpressure: %0d copies of %s query %0d with result bit %0d in every hit, first shown %0d cycles after the last was taken",
+             lane_count, case_name, query, position, shown - last_accept_cycle);
+  endtask
+
   task automatic run_backpressure();
     read_case("smoke");
     load_mesh();
@@ -2043,6 +2096,14 @@ module fenugreek_cdu_tb;
     send_range(0, query_count);
     wait_idle();
     ready_mode = READY_ALWAYS;
+
+    // hit fields through the skid register
+    disable_queries();
+    wait_idle();
+    read_case("reload_a");
+    load_mesh();
+    run_result_skid(21);
+    run_result_skid(22);
     check_counters();
   endtask
 
