@@ -74,7 +74,37 @@ SRAM clock pins            -79.2 to -57.2 ps from the mean          -60 ps aim  
 clock slew at the sinks    63.6 ps (u_reset.lane_reset_n[2])        60 ps        missed
 ========================== ======================================== ============ =======
 
-4 Open
+4 Second round
+==============
+
+Trials D and E restarted from trial C's clock tree. The pin registers' gated
+trees were balanced leaf by leaf (u_dispatch.u_pin_gate spread 66.8 to
+38.8 ps) and aimed 15 ps early, a register hung on a mid-level tree buffer
+gets a leaf buffer of its own beside it, and the weak buffers on the worst
+path through each lane pin over budget are upsized after setup repair. The
+results at global route, SS, are listed below.
+
+=== ===================================== ======== ======== ========= ============ =========== ============== =========
+Run Change                                WNS (ps) TNS (ns) Hold (ps) Hold buffers Groups over Port registers Slew (ps)
+=== ===================================== ======== ======== ========= ============ =========== ============== =========
+C   as above                              -29.0    -0.54    +3.0      4,640        24 of 120   +48.6          63.6
+D   pin trees balanced, port buffers      -27.3    -0.40    +2.3      4,732        21 of 120   -38.7          63.6
+    upsized
+E   D with every stray register on a      -25.5    -1.01    +2.8      4,769        23 of 120   -37.8          60.2
+    leaf of its own
+=== ===================================== ======== ======== ========= ============ =========== ============== =========
+
+The input delay counts from a register near the mean whose clock path
+leaves the pin registers' path at clk_trunk4, so the 5% derates on about
+480 ps of separate path ask for about 100 ps of hold on every pin register.
+Balancing the pin trees cut the hold buffers on u_dispatch.pin_data and
+u_load.beat_data from 3,566 to 3,235, but moved hold work to the next stage.
+Upsizing took cfg_* into lanes 2 and 3 from 771 to 797 ps down to 706 to
+729 ps, and lane 3's env_rsp_valid from 815.8 to 677.5 ps. Trial E added a
+-22.5 ps path from u_lane2 to u_station2.env_row[61] whose cause was not
+found. The committed scripts are those of trial E.
+
+5 Open
 ======
 
 The worst setup path, -29.0 ps, is u_station0.env_bank[17] to
@@ -89,4 +119,10 @@ corner and shift mode were not reported apart, and the hold figure is
 the worst over both corners loaded. Run C's global-route stage wrote its
 database and every report and then stopped on a script line that was
 being edited during the run, so the committed script has not yet had a
-clean run of that stage. Detailed routing was not run.
+clean run of that stage; trials D and E ran it cleanly and reproduced
+trial C's figures from its databases. Detailed routing was not run. The
+worst setup path in every trial is the logic depth of fetch cycle 2
+(u_station0.env_bank to u_station*.env_req_credit, 592 to 666 ps of
+logic), which the flow cannot reach. query_data into lanes 2 and 3 (744
+and 768 ps) and env_rsp_data into lanes 0, 1 and 3 (706 to 744 ps) stay
+over budget, and cfg_* into lanes 2 and 3 would need repeaters on M6.

@@ -217,7 +217,9 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
+set stray_distance 40.0
 set strays 0
+set own_leaves 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] ||
         [get_property [get_pins [$inst getName]/CLK] slew_max_rise] <= $slew_limit} {
@@ -240,17 +242,109 @@ foreach inst [$block getInsts] {
             set best_distance $distance
         }
     }
-    if {$best ne $driver} {
+
+    # With no leaf buffer within stray_distance (u_reset.lane_reset_n[2],
+    # 105 um from the nearest and 97 ps of slew), the register gets a
+    # leaf buffer of its own beside it, fed from the net of the nearest.
+    set input [[$best findITerm A] getNet]
+    if {$input ne "NULL" && $best_distance > [ord::microns_to_dbu $stray_distance]} {
+        pin_buffer clk_stray$own_leaves $delay_buffer $clock $input
+        incr own_leaves
+    } elseif {$best ne $driver} {
         $clock disconnect
         $clock connect [[$best findITerm Y] getNet]
         incr strays
     }
 }
-puts "fenugreek_cdu: $strays registers moved to a nearer leaf buffer of their tree"
+puts "fenugreek_cdu: $strays registers moved to a nearer leaf buffer of their tree, $own_leaves given their own"
 
 set core_pins [tree_registers [[$core_tap findITerm Y] getNet]]
 puts [format "fenugreek_cdu: %d ungated core registers, %d clock gates, %d SRAMs" \
     [llength $core_pins] [llength $gates] [llength $srams]]
+
+# ------------------------------------------------------------------
+# Input pin registers
+# ------------------------------------------------------------------
+
+# The input ports' minimum delay of 0 ps counts from a register near
+# the mean whose clock leaves the trunk at the same repeater as theirs,
+# so the 5% derates on some 480 ps of separate clock path ask about
+# 100 ps of hold at SS of a pin register at the mean (load_data[100],
+# -102.1 ps), and more of a late one. The trees behind the gates of
+# these registers are therefore balanced leaf by leaf, to take out
+# their late tail, and the gates are aimed input_lead ps early, which
+# the port-register limit of 46.9 ps leaves room for.
+set input_lead 15.0
+set leaf_step  22.0
+
+proc tree_leaves {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            if {[llength [lsearch -all -inline -glob [lmap load [$output getITerms] {[[$load getInst] getMaster] getName}] SDFH*]]} {
+                lappend found $inst
+            } else {
+                lappend nets $output
+            }
+        }
+    }
+    return $found
+}
+
+proc input_gate {gate} {
+    set block [ord::get_db_block]
+    set pins [tree_registers [[$gate findITerm GCLK] getNet]]
+    set fed 0
+    foreach pin $pins {
+        set net [[[$block findInst [string range $pin 0 end-4]] findITerm D] getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
+            incr fed
+        }
+    }
+    return [expr {2 * $fed > [llength $pins]}]
+}
+
+set input_gates {}
+foreach gate $gates {
+    if {![input_gate $gate]} {
+        continue
+    }
+    lappend input_gates [$gate getName]
+    set pins [tree_registers [[$gate findITerm GCLK] getNet]]
+    set before [lsort -real [lmap pin $pins {arrival $pin}]]
+    set leaves [tree_leaves [[$gate findITerm GCLK] getNet]]
+    set means [lmap leaf $leaves {group_mean [tree_registers [[$leaf findITerm Y] getNet]]}]
+
+    # Leaves are brought up to the 90th percentile of the leaf means, so
+    # that one stray leaf does not set the aim of all of them.
+    set target [percentile [lsort -real $means] 0.9]
+    set added 0
+    foreach leaf $leaves mean $means {
+        set count [expr {int(($target - $mean) / $leaf_step + 0.5)}]
+        for {set step 0} {$step < $count} {incr step} {
+            add_delay $leaf
+        }
+        incr added [expr {max(0, $count)}]
+    }
+    estimate_parasitics -placement
+    set after [lsort -real [lmap pin $pins {arrival $pin}]]
+    puts [format "fenugreek_cdu: %-32s %d leaves, %d delay buffers, registers %.1f to %.1f ps, then %.1f to %.1f ps" \
+        [$gate getName] [llength $leaves] $added [lindex $before 0] [lindex $before end] [lindex $after 0] [lindex $after end]]
+}
 
 proc item_arrival {name pins} {
     global insertion
@@ -342,7 +436,7 @@ foreach inst [concat $gates $srams] {
         set iterm [$inst findITerm CLK]
         set master $gate_buffer
         set pins [tree_registers [[$inst findITerm GCLK] getNet]]
-        set lead 0.0
+        set lead [expr {$name in $input_gates ? $input_lead : 0.0}]
     } else {
         set iterm [$inst findITerm clk]
         set master $sram_buffer

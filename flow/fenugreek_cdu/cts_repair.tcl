@@ -48,6 +48,64 @@ legalize_fenced
 estimate_parasitics -placement
 top_report "after setup repair"
 
+# ------------------------------------------------------------------
+# Lane port repeaters
+# ------------------------------------------------------------------
+
+# The lane views ask less of the top than the port budgets allow, so
+# a path to or from a lane can pass while its outside part is well over
+# its budget (cfg_env_root into lane 2 at global route: 52 ps of slack
+# and 771 ps outside). The resizer then leaves such paths on BUFx2 and
+# BUFx3 at 80 to 110 ps a stage. The weak buffers on the worst path
+# through each lane pin over its budget are upsized here instead. The
+# placement estimate is the more pessimistic one on these wires (912 ps
+# outside on lane 3's cfg_link_present, 797 ps at global route), so no
+# margin is added.
+set period      938.0
+set uncertainty 30.0
+
+for {set round 0} {$round < 3} {incr round} {
+    set reference [register_mean]
+    set over 0
+    set sized 0
+    foreach pin [get_pins u_lane*/*] {
+        if {[regexp {^(clk|VDD|VSS)$} [get_property $pin lib_pin_name]]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack > 1e6} {
+            continue
+        }
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        set outside [expr {$arrival - $reference}]
+        if {[get_property $pin direction] eq "output"} {
+            set outside [expr {$period - $uncertainty - $slack - $outside}]
+        }
+        if {$outside <= $lane_budget} {
+            continue
+        }
+        incr over
+        foreach point [get_property [find_timing_paths -through $pin -path_delay max] points] {
+            set driver [get_property $point pin]
+            if {[get_property $driver direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -of_objects $driver]
+            if {[regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> size vt]} {
+                replace_cell $cell BUFx12f_ASAP7_75t_$vt
+                incr sized
+            }
+        }
+    }
+    puts "fenugreek_cdu: $over lane pins over their budget, $sized buffers upsized"
+    if {!$sized} {
+        break
+    }
+    legalize_fenced
+    estimate_parasitics -placement
+}
+top_report "after lane port repeaters"
+
 # Hold at both corners, 10 ps over the limit: flat timing reads hold
 # inside a block a few ps worse than the views do.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose

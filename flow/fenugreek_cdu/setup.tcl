@@ -12,6 +12,9 @@ set sdc     constraints/fenugreek_cdu_func.sdc
 
 set_thread_count $::env(THREADS)
 
+# Outside part of every lane port budget (specification, section 8.4)
+set lane_budget 656.6
+
 # M5 supply straps of the core grid, which the south and north pins
 # keep clear of
 set m5_strap_pitch   4.32
@@ -332,6 +335,7 @@ proc path_breakdown {title args} {
 # outside use counts from the mean register latency, so that inside
 # and outside add up to the period less the setup uncertainty.
 proc lane_port_report {reference period uncertainty} {
+    global lane_budget
     set rows [dict create]
     foreach index {0 1 2 3} {
         foreach pin [get_pins u_lane$index/*] {
@@ -353,6 +357,7 @@ proc lane_port_report {reference period uncertainty} {
         }
     }
     puts [format "  %-8s %-22s %-6s %9s %9s %9s" lane port dir slack inside outside]
+    set over 0
     foreach key [lsort [dict keys $rows]] {
         lassign $key lane group direction
         lassign [dict get $rows $key] slack arrival
@@ -365,8 +370,15 @@ proc lane_port_report {reference period uncertainty} {
             set inside $from_mean
             set outside $rest
         }
-        puts [format "  %-8s %-22s %-6s %9.1f %9.1f %9.1f" $lane $group $direction $slack $inside $outside]
+        set mark ""
+        if {$outside > $lane_budget} {
+            set mark over
+            incr over
+        }
+        puts [format "  %-8s %-22s %-6s %9.1f %9.1f %9.1f %s" $lane $group $direction $slack $inside $outside $mark]
     }
+    puts [format "fenugreek_cdu: %d of %d lane port groups over the outside budget of %.1f ps" \
+        $over [dict size $rows] $lane_budget]
 }
 
 proc register_mean {} {
