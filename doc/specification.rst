@@ -1250,10 +1250,10 @@ same floorplan rule as in the flow (a site count of 4 modulo 8).
    die area       923.24 x 231.12                        =  213,379 um²
 
 The extra 36.7 um of height goes to the bands of the central region and to
-the lanes' logic rows. This outline replaces the one of section 7.1 for the
-next floorplan of both levels. The layouts of this revision are still drawn
-at 194.4 um, with lanes of 131.5 um and a strip of 1,006.1 um, which is
-listed as an open item.
+the lanes' logic rows. Both levels are drawn in this outline (section 7.1,
+runs 18 and 19). The admitted changes of section 10 grew the lane after the
+outline was fixed, so the lane now starts at 66.7% (run 19), which is listed
+as an open item.
 
 8.2 Track budget
 ----------------
@@ -1518,8 +1518,9 @@ The strip then holds 4 x 26,200 + 23,850 = 128,650 placed cells and 22 macros.
 8.7 Estimates
 -------------
 
-Every size and delay in sections 7 and 8 is an estimate. Each is replaced by a
-measurement as listed below.
+The sizes and delays of section 8 began as estimates. Section 7 gives the
+floorplan as drawn, and each estimate is replaced by a measurement as listed
+below.
 
 ================================= ============================================
 Figure                            Replaced by

@@ -15,15 +15,6 @@ lane_layers
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
 write_spef $build/5_3_routed.spef
-
-# The resizer needs a global route of this session. Nets that it changes
-# are then timed on global-route estimates and the others on the
-# extracted parasitics.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4-M5 0.15
-global_route -congestion_iterations 50
-estimate_parasitics -global_routing
 foreach corner {ss ff} {
     read_spef -corner $corner $build/5_3_routed.spef
 }
@@ -33,31 +24,53 @@ report_worst_slack -min
 report_tns
 
 # ------------------------------------------------------------------
+# State before the repair
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+proc inst_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [inst_state $inst]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before_nets [$net getName] [net_pins $net]
+    }
+}
+
+# ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
-# Cells that the repair leaves as they were are locked while the
-# legalizer runs, so that only new and resized cells move.
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Rerouting every net moved the worst slack by 11 ps (run 06), so
-# setup is repaired with 20 ps of margin. Setup is repaired by sizing and
-# threshold voltage alone, because new buffers and clones on long nets
-# stopped the resizer's global-route update (RSZ-0074).
+# The routed repair mends slew, capacitance and hold. Setup is left as
+# routed, because a sizing pass at global route ran for over ten
+# minutes without a result at 2,219 failing endpoints, and the remaining
+# misses lie in the lane's decision cycle, beyond sizing.
 global_route -start_incremental
-repair_timing -setup -setup_margin 20 -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 12
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 8
 
+# Cells that the repair left as they were are locked while the
+# legalizer runs, so that only new and resized cells move.
 set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
+        && [dict get $before_insts $name] eq [inst_state $inst]} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
     }
@@ -66,28 +79,82 @@ detailed_placement
 foreach inst $unchanged {
     $inst setPlacementStatus PLACED
 }
-global_route -end_incremental
 
 # ------------------------------------------------------------------
-# New guides for every net
+# Nets to route again
 # ------------------------------------------------------------------
 
-# Guides from an incremental global route left pins of the changed
-# nets uncovered, and the router then stopped (pin not visited). The
-# signal wires are therefore removed and every net is routed again
-# from a fresh global route with the settings of that stage.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# A net is routed again when its pins changed, or when a cell on it was
+# added, resized or moved. The nets of cells beside a changed cell are
+# routed again as well, because a new or wider cell can take the access
+# points of its neighbours' pins, which stopped the router with DRT-1231
+# on nets that the repair had not touched.
+set changed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [inst_state $inst]} {
+        lappend changed_insts $inst
     }
 }
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $build/reports/5_3_congestion.rpt
+
+set bin 2000
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            dict lappend bins "$x,$y" $inst
+        }
+    }
+}
+
+set reroute [dict create]
+foreach inst $changed_insts {
+    set box [$inst getBBox]
+    set near [list $inst]
+    for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1} {incr x} {
+        for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
+            if {[dict exists $bins "$x,$y"]} {
+                lappend near {*}[dict get $bins "$x,$y"]
+            }
+        }
+    }
+    foreach other $near {
+        set obox [$other getBBox]
+        if {[$obox xMax] < [$box xMin] - 1000 || [$obox xMin] > [$box xMax] + 1000 ||
+            [$obox yMax] < [$box yMin] - 300 || [$obox yMin] > [$box yMax] + 300} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set reroute [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+        dict set reroute $name $net
+    }
+}
+
+set destroyed 0
+dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts [format "cdu_lane eco: %d cells changed, %d nets to route again of %d" \
+    [llength $changed_insts] [dict size $reroute] [dict size $before_nets]]
+
+global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 estimate_parasitics -global_routing
-puts "cdu_lane eco: after repair, with global-route parasitics"
+puts "cdu_lane eco: after repair, changed nets on global-route parasitics"
 report_worst_slack -max
 report_worst_slack -min
 
 check_placement -verbose
-
 lane_save 5_3_eco
