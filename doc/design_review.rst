@@ -221,10 +221,10 @@ C14 Timing round of the lane, in two parts. The  The first global placement of t
     four box results are registered and the walk cache, 440 ps over on the tag state, 275 ps  cached_top_stale,
     decides its pushes, pop, lookups and fetch a over from u_walk.stage_source into the       present_stale
     cycle later, so a child fetch leaves 7       transform. Review finding N3 had estimated
-    cycles after its parent's request in place   125 ps. After the first part the lane misses
-    of 6. The stack keeps its top entry in a     by 319.8 ps and after the second by 246.1 ps
-    register with the entry below read ahead,    at global placement, for a workload figure
-    and a tester fetch takes a slot of its own   of 2.432 against 2.458. Severity serious.
+    cycles after its parent's request in place   125 ps. After both parts the lane misses by
+    of 6. The stack keeps its top entry in a     241.2 ps at global placement (run 19), for a
+    register with the entry below read ahead,    workload figure of 2.432 against 2.458.
+    and a tester fetch takes a slot of its own   Severity serious.
     (DS 4.2 to 4.4). Stack bound 129 entries
     with returns in order.
 === ============================================ ============================================ ==========================

@@ -181,8 +181,9 @@ top port registers, worst from    +48.6 ps              144.9 ps (run 11) open
 the mean
 ================================= ===================== ================= =============
 
-In run 18 the top's registers lie within 41.4 ps of each other from the 5th to
-the 95th percentile. Every latency of the frozen outline is to be filled again
+In run 18 (trial C) the top's registers lie within 41.4 ps of each other from
+the 5th to the 95th percentile, and trial E brought the port registers to
+37.8 ps from the mean. Every latency of the frozen outline is to be filled again
 from its routed layout, and the TT and FF figures of the top's registers have
 no run yet.
 

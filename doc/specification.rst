@@ -1147,7 +1147,7 @@ The lane's own flip-flops spread about 45 ps either side of that figure, so
 not all of them can lie within 30 ps of the top's mean (run 16). The SRAMs are
 aimed 60 ps early, because their inputs need 50 ps of hold at every corner,
 while their address and write paths have several hundred ps of setup slack to
-give. The clock at global route in run 18, at SS, is listed below.
+give. The clock at global route in run 18 (trial C), at SS, is listed below.
 
 ========================== ========================================= ============
 Group                      Result                                    Target
@@ -1161,6 +1161,10 @@ port registers (724)       worst +48.6 ps from the mean              46.9 ps
 SRAM clock pins            -79.2 to -57.2 ps from the mean           -60 ps
 clock slew at the sinks    63.6 ps at ``u_reset.lane_reset_n[2]``    60 ps
 ========================== ========================================= ============
+
+Trial E of run 18 then balanced the pin registers' gated trees and gave each
+register hung on a mid-level tree buffer a leaf of its own, which brought the
+port registers to 37.8 ps from the mean and the clock slew to 60.2 ps.
 
 The first plan left the clock to the tree builder alone. With the lanes and
 the clock gates on one macro tree, it inserted 81 delay buffers and the

@@ -120,7 +120,9 @@ the worst over both corners loaded. Run C's global-route stage wrote its
 database and every report and then stopped on a script line that was
 being edited during the run, so the committed script has not yet had a
 clean run of that stage; trials D and E ran it cleanly and reproduced
-trial C's figures from its databases. Detailed routing was not run. The
+trial C's figures from its databases. A detailed route of trial E's
+database was started and stopped at 40% of its first pass (9,336 markers
+there) to free memory for the lane, so the top was not routed. The
 worst setup path in every trial is the logic depth of fetch cycle 2
 (u_station0.env_bank to u_station*.env_req_credit, 592 to 666 ps of
 logic), which the flow cannot reach. query_data into lanes 2 and 3 (744

@@ -69,10 +69,20 @@ against 3 ps with the placement estimate. The hold repair placed 4 buffers
 and left -136.4 ps, and two of them could not be legalized (DPL-0036), so
 hold is repaired on the routed lane instead.
 
+A second run of the stage, with the hold repair left out, sized the same
+2,195 cells to the same -32.0 ps. Its legalization moved cells by up to
+49.8 um, and the incremental global route of the moved and resized cells'
+nets that follows had not finished after 50 minutes on one thread, so the
+run was stopped and the stage wrote no database.
+
 4 Not done
 ==========
 
 Detailed routing, the routed repair, the final database and the whole
-sign-off of this netlist were not finished in this revision. The cause of
-the 179 ps leaf clock wire at global route was not found. The lane's clock
-tree balance between gated and free branches is open.
+sign-off of this netlist were not run. The routed repair stage now reroutes
+only the nets of changed cells and of their neighbours, and retries once a
+pin has lost its access points (DRT-1231), but it has not yet run. The
+cause of the 179 ps leaf clock wire at global route was not found, and the
+incremental global route after sizing needs a bound, for example sizing
+only within a cell's footprint so that no cell moves. The lane's clock tree
+balance between gated and free branches is open.
