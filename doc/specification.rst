@@ -1314,6 +1314,14 @@ bits of an environment entry and 48 bits of a library entry can be non-zero
 cluster (run 03), so the return buses now carry only those bits, which frees
 4 x 43 + 2 x 208 = 588 tracks at each column boundary.
 
+The table above is the budget of the first plan, at 195 um, kept because it
+set the least height. The strip is drawn at 231.12 um with 63.12 um of bands
+(section 7.1). With the same shares, a column boundary there offers 2,708 M6
+tracks (3,611 at 75%), 657 M4 tracks (1,315 at 50%) and 280 M2 tracks (233
+rows at 20%), 3,645 in all. The full-width buses then take 67% of them, and
+the buses that carry only the non-zero bits (1,842 tracks) take 51%. The
+top's global route had no overflow in the drawn outline (run 18).
+
 8.3 Environment fetch timing
 ----------------------------
 

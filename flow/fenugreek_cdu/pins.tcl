@@ -129,8 +129,8 @@ place_span north $north $region_x0 $region_x1
 # ------------------------------------------------------------------
 
 # The clock enters at mid-height. Scan sits below it, because every
-# lane has its scan pins at the east end of its south edge, and the
-# reset and register port above it.
+# lane has its scan pins in the lower half of the edge that faces the
+# centre, below its clock pin, and the reset and register port above it.
 set middle [on_track [expr {$die_height / 2}]]
 place_pin -pin_name clk -layer M4 -pin_size [list $depth $width] \
     -location [list [expr {$depth / 2}] $middle]
