@@ -56,12 +56,15 @@ foreach net [$block getNets] {
 # Repair
 # ------------------------------------------------------------------
 
-# The routed repair mends slew, capacitance and hold. Setup is left as
-# routed, because a sizing pass at global route ran for over ten
-# minutes without a result at 2,219 failing endpoints, and the remaining
-# misses lie in the lane's decision cycle, beyond sizing.
+# The routed repair mends slew and capacitance, then setup by threshold
+# voltage alone, which keeps every cell's place and pins and so needs no
+# new wiring, and then hold.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -sequence "vt_swap" -setup_margin 5 -repair_tns 100
+puts "cdu_lane eco: after threshold-voltage repair"
+report_worst_slack -max
+report_tns
 repair_timing -hold -hold_margin 8
 
 # Cells that the repair left as they were are locked while the

@@ -30,20 +30,41 @@ report_worst_slack -min
 # Repair
 # ------------------------------------------------------------------
 
-# The repair works on the routed parasitics. Setup is repaired by
-# sizing alone here, because a pass with new buffers at 2,219 failing
-# endpoints ran for over ten minutes. Hold is repaired on the routed
-# lane, because global-route parasitics gave some leaf clock wires up to
-# 179 ps, where the placement estimate gave 3 ps, and the hold buffers
-# for them could not be legalized (DPL-0036). Only the nets that the
-# legalizer then moves are routed again.
+# The repair works on the routed parasitics. Slew and capacitance are
+# repaired first, and the nets of the new buffers and of the cells that
+# the legalizer moves for them are routed again.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 15 -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
+puts "cdu_lane global route: after repair_design"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Setup is then repaired by threshold voltage alone. The cells keep
+# their places and pins, so the routes that the repair was judged on
+# stand. Sizing moved cells up to 49.8 um in the legalizer, and its
+# incremental route ran for over 50 minutes (run 19). A whole new route
+# of a sized placement either overflowed (6,655) or routed other nets
+# the long way, so that a repair to -60.1 ps read -471.5 ps on the new
+# route (run 20). Hold is repaired on the routed lane.
+repair_timing -setup -sequence "vt_swap" -setup_margin 15 -repair_tns 100 \
+    -skip_last_gasp -skip_pin_swap -skip_size_down -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
+
+# Should the repair have changed a cell's size all the same, the
+# legalizer and an incremental route mend it; with every cell in place
+# both leave the database as it is.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "cdu_lane global route: after threshold-voltage repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # ------------------------------------------------------------------
 # Antennas
