@@ -65,6 +65,16 @@ repair_timing -setup -sequence "vt_swap" -setup_margin 5 -repair_tns 100
 puts "cdu_lane eco: after threshold-voltage repair"
 report_worst_slack -max
 report_tns
+
+# What threshold voltage cannot mend is sized. Sized cells move in the
+# legalizer below, and their nets are routed again.
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+    puts "cdu_lane eco: after sizing"
+    report_worst_slack -max
+    report_tns
+}
 repair_timing -hold -hold_margin 8
 
 # Cells that the repair left as they were are locked while the
