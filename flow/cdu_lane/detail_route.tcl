@@ -7,9 +7,13 @@ set ::clock_tree_built 1
 lane_open 5_1_grt ss
 lane_layers
 
+# The passes are bounded at 30. In run 20 the lane came down to one
+# marker by pass 29, and passes 41 to 48 then took up to 21 minutes each
+# on that one marker without removing it. What the bound leaves is
+# routed again by the ECO route, with the nets that the ECO changes.
 set route_arguments [list \
     -output_drc $build/reports/5_2_route_drc.rpt \
-    -droute_end_iter 64 -verbose 1]
+    -droute_end_iter 30 -verbose 1]
 
 detailed_route {*}$route_arguments
 
