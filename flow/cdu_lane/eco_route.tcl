@@ -9,9 +9,10 @@ lane_layers
 
 # A session of its own, because the router with the timing graph and
 # two corners of parasitics passed 28 GB.
+# The passes are bounded at 30, as in the detailed route.
 set block [ord::get_db_block]
 set route_arguments [list \
-    -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+    -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter 30 -verbose 1]
 
 # A pin that has lost its access points stops the router (DRT-1231).
 # Its net is then unrouted as well, and the route is run again, twice at
