@@ -77,6 +77,10 @@ if {[sta::worst_slack_cmd max] < 0} {
 }
 repair_timing -hold -hold_margin 8
 
+# New hold buffers on a port net go into the strip beside its pin.
+source flow/cdu_lane/port_buffers.tcl
+join_port_buffers
+
 # Cells that the repair left as they were are locked while the
 # legalizer runs, so that only new and resized cells move.
 set unchanged {}

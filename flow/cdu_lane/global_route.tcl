@@ -17,6 +17,28 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M5 0.10
 
 # ------------------------------------------------------------------
+# Port-net buffers
+# ------------------------------------------------------------------
+
+# Only the joined buffers move, into the strips beside their pins.
+source flow/cdu_lane/port_buffers.tcl
+set joined [dict create]
+foreach inst [join_port_buffers] {
+    dict set joined [$inst getName] 1
+}
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $joined [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------
 
@@ -34,6 +56,7 @@ report_worst_slack -min
 # repaired first, and the nets of the new buffers and of the cells that
 # the legalizer moves for them are routed again.
 repair_design -slew_margin 20 -cap_margin 20
+join_port_buffers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
