@@ -21,7 +21,8 @@ proc port_net_buffers {bterm} {
                 if {$input != [$iterm isInputSignal]} continue
                 lappend found $inst
                 foreach other [$inst getITerms] {
-                    if {[$other isSignal] && $input == [$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    set onward [expr {$input ? [$other isOutputSignal] : [$other isInputSignal]}]
+                    if {$onward && [$other getNet] ne "NULL"} {
                         lappend next [$other getNet]
                     }
                 }
