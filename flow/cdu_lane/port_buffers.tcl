@@ -18,7 +18,8 @@ proc port_net_buffers {bterm} {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 if {![string match BUF* [[$inst getMaster] getName]]} continue
-                if {$input != [$iterm isInputSignal]} continue
+                set toward [expr {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+                if {!$toward} continue
                 lappend found $inst
                 foreach other [$inst getITerms] {
                     set onward [expr {$input ? [$other isOutputSignal] : [$other isInputSignal]}]
