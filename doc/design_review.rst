@@ -310,3 +310,52 @@ N8  Interface section 1 said every input is  minor    Interface section 1 correc
     counted in the 64-entry register cache.
 === ======================================== ======== ======================================== ==========================
 
+
+4 Surviving top-level mutants
+=============================
+
+The mutants that the top-level testbench does not catch are listed below,
+with the sign-off's number of each, from its draw on the RTL of commit
+7dc2ef8. Each was applied by hand to a copy of the RTL, limited to the
+instance that the sign-off names, and run through every bench run.
+
+=== ======================================== ============================================ ====================
+No. Mutant                                   Reason no port shows it, or its test         Covered by
+=== ======================================== ============================================ ====================
+4   ``u_lane2.u_transform.return_valid[0]``  The draw mutates only the compare with tag   no port shows it
+    stuck at 1 in the vertex-ready compare   11, the ready flag of vertex 11. Offset 11
+    (cdu_transform.sv, line 185)             is odd and so lies in library bank 1, while
+                                             bank 0 returns only the even tags that the
+                                             station asks of it (cdu_station.sv, lines
+                                             203 and 227). Bank 0 could return tag 11
+                                             only from its power-up read tag, before its
+                                             first read, and the fetch runs ahead of the
+                                             posing. Monitors saw tag 11 in no cycle of
+                                             any run.
+8   ``u_lane0.reset_n`` stuck at 1 for       The transform's own request is cleared by    no port shows it
+    ``lib_req_valid`` (cdu_lane.sv, line     the reset, so the request differs only in
+    297)                                     cycle R + 5 of a reset at the pin. Its only
+                                             reader, ``u_station0``, is in reset from R +
+                                             2 until after the reset ends, which is at
+                                             least R + 16 (IS 6), and ``lib_pending`` is
+                                             cleared in the same cycle.
+9   ``u_merge.skid_data[21]`` stuck at 0     Caught by the skid-buffer check of the       backpressure run
+    (cdu_result_merge.sv, line 83)           backpressure run, which reports a hit on
+                                             environment triangle 18 where the model
+                                             gives 22. The draw was made before that
+                                             check was written.
+15  ``u_dispatch.chosen_lane[0]`` inverted   The mutant moves only the lane where the     the choice is free
+    (cdu_dispatch.sv, line 98)               next rotation starts. Every offer still goes
+                                             to a lane that can take it, and
+                                             ``query_ready`` depends on how many lanes
+                                             can, not which. What changes is which lane
+                                             serves a query, and with it the order of
+                                             results and, under bank contention, the
+                                             node-pair count and the reported hit, which
+                                             IS 2 and 3 leave free.
+90  ``u_lane1.u_transform.u_round.rst_n``    The only reader of ``sum_ready`` is          no port shows it
+    stuck at 1 for ``sum_ready``             ``sum_valid``, which the reset clears in
+    (cdu_transform.sv, line 334, control     every cycle, and the idle state machine
+    logic)                                   clears ``sum_ready`` from the second reset
+                                             cycle on.
+=== ======================================== ============================================ ====================
