@@ -66,12 +66,20 @@ puts "cdu_lane eco: after threshold-voltage repair"
 report_worst_slack -max
 report_tns
 
-# What threshold voltage cannot mend is sized. Sized cells move in the
+# What threshold voltage cannot mend is sized, and what sizing cannot
+# mend is buffered. On the run 21 global route, sizing took -99.4 ps to
+# -37.4 ps and buffering then to -25.6 ps. Changed cells move in the
 # legalizer below, and their nets are routed again.
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 5 -repair_tns 100 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
     puts "cdu_lane eco: after sizing"
+    report_worst_slack -max
+    report_tns
+}
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_last_gasp
+    puts "cdu_lane eco: after buffering"
     report_worst_slack -max
     report_tns
 }
