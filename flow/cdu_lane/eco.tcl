@@ -29,8 +29,12 @@ report_tns
 
 set block [ord::get_db_block]
 
+# The three threshold-voltage flavours of a cell share its outline and
+# pins (every cell of the kit's LEF), so a swap of flavour changes no
+# wiring and counts as no change.
 proc inst_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set footprint [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
+    return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
 }
 
 proc net_pins {net} {
