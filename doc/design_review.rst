@@ -314,9 +314,11 @@ N8  Interface section 1 said every input is  minor    Interface section 1 correc
 4 Surviving top-level mutants
 =============================
 
-The mutants that the top-level testbench does not catch are listed below,
-with the sign-off's number of each, from its draw on the RTL of commit
-7dc2ef8. Each was applied by hand to a copy of the RTL, limited to the
+The sign-off's mutation check on the top level (RTL of commit 7dc2ef8)
+catches 27 of 30 mutants drawn over all modules and 18 of 20 in control
+logic, against bars of 26 and 14. The mutants that survived it, in that
+draw or in the one before, are listed below with the sign-off's number of
+each. Each was applied by hand to a copy of the RTL, limited to the
 instance that the sign-off names, and run through every bench run.
 
 === ======================================== ============================================ ====================
@@ -342,8 +344,9 @@ No. Mutant                                   Reason no port shows it, or its tes
 9   ``u_merge.skid_data[21]`` stuck at 0     Caught by the skid-buffer check of the       backpressure run
     (cdu_result_merge.sv, line 83)           backpressure run, which reports a hit on
                                              environment triangle 18 where the model
-                                             gives 22. The draw was made before that
-                                             check was written.
+                                             gives 22. The first draw was made before
+                                             that check was written, and the second draw
+                                             counts it caught.
 15  ``u_dispatch.chosen_lane[0]`` inverted   The mutant moves only the lane where the     the choice is free
     (cdu_dispatch.sv, line 98)               next rotation starts. Every offer still goes
                                              to a lane that can take it, and
@@ -358,4 +361,12 @@ No. Mutant                                   Reason no port shows it, or its tes
     (cdu_transform.sv, line 334, control     every cycle, and the idle state machine
     logic)                                   clears ``sum_ready`` from the second reset
                                              cycle on.
+107 ``fetch_offset == 6'd23`` stuck at 0 in  The transform then also fetches library      no port shows it
+    ``u_lane2.u_transform``                  words 24 to 31 of the link, which DS 3.4
+    (cdu_transform.sv, line 94, control      leaves unused. Their tags have bit 5 clear
+    logic)                                   and lie above the last vertex, so no store
+                                             takes them, and the only effect is eight
+                                             more library requests a query, which the
+                                             double buffer hides behind the walk. The
+                                             interface fixes no transform latency.
 === ======================================== ============================================ ====================
