@@ -31,8 +31,8 @@ report_tns
 # cell share its outline and pins (every cell of the kit's LEF), so the
 # routes stand as they are. Sizing, buffers and hold buffers would need
 # their nets routed again, and the router could not do that on the
-# routed lane (run 21: a fresh global route of every guide, then over
-# 3.6 million markers and 42 GB in the first pass).
+# routed lane (run 21: it took the guides of every net, and its first
+# pass reached 3.6 million markers and 42 GB).
 repair_timing -setup -sequence "vt_swap" -setup_margin 5 -repair_tns 100 \
     -skip_last_gasp -skip_pin_swap -skip_size_down -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
