@@ -33,6 +33,11 @@ report_tns
 # their nets routed again, and the router could not do that on the
 # routed lane (run 21: it took the guides of every net, and its first
 # pass reached 3.6 million markers and 42 GB).
+#
+# A change of master calls the global router, which stops with a
+# segmentation fault unless its incremental mode is open. It is opened
+# and never closed, so nothing is routed again.
+global_route -start_incremental
 repair_timing -setup -sequence "vt_swap" -setup_margin 5 -repair_tns 100 \
     -skip_last_gasp -skip_pin_swap -skip_size_down -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
