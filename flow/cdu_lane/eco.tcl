@@ -5,7 +5,6 @@
 source flow/cdu_lane/setup.tcl
 set ::clock_tree_built 1
 lane_open 5_2_route {ss ff}
-lane_layers
 
 # ------------------------------------------------------------------
 # Parasitics of the routed wires
@@ -34,10 +33,10 @@ report_tns
 # routed lane (run 21: it took the guides of every net, and its first
 # pass reached 3.6 million markers and 42 GB).
 #
-# A change of master calls the global router, which stops with a
-# segmentation fault unless its incremental mode is open. It is opened
-# and never closed, so nothing is routed again.
-global_route -start_incremental
+# The routing layers are not set in this session. With them set, a
+# change of master calls the global router, which either stops with a
+# segmentation fault or, in its incremental mode, removes the wires of
+# every net on the cell (2,873 nets in run 21).
 repair_timing -setup -sequence "vt_swap" -setup_margin 5 -repair_tns 100 \
     -skip_last_gasp -skip_pin_swap -skip_size_down -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
