@@ -111,14 +111,16 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb $(LANE_BUILD)/signature/d
 
 lane-final: $(LANE_BUILD)/6_final.gds
 
-# The last misses after routing are repaired on the routed database.
-$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/signature/eco
+# The last misses after routing are repaired on the routed database, by
+# threshold voltage. The repair's session writes its swaps, and a
+# session without the global router applies them.
+$(LANE_BUILD)/5_3_swaps.txt: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/signature/eco
 	$(call lane_stage,eco)
 
-$(LANE_BUILD)/5_4_eco_route.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/signature/eco_route
-	$(call lane_stage,eco_route)
+$(LANE_BUILD)/5_4_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_3_swaps.txt $(LANE_BUILD)/signature/eco_apply
+	$(call lane_stage,eco_apply)
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco_route.odb $(LANE_BUILD)/signature/finish
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco.odb $(LANE_BUILD)/signature/finish
 	$(call lane_stage,finish)
 
 # The platform ships no layout for the fakeram models, so their cells

@@ -5,6 +5,7 @@
 source flow/cdu_lane/setup.tcl
 set ::clock_tree_built 1
 lane_open 5_2_route {ss ff}
+lane_layers
 
 # ------------------------------------------------------------------
 # Parasitics of the routed wires
@@ -33,10 +34,18 @@ report_tns
 # routed lane (run 21: it took the guides of every net, and its first
 # pass reached 3.6 million markers and 42 GB).
 #
-# The routing layers are not set in this session. With them set, a
-# change of master calls the global router, which either stops with a
-# segmentation fault or, in its incremental mode, removes the wires of
-# every net on the cell (2,873 nets in run 21).
+# A change of master calls the global router, which stops with a
+# segmentation fault unless its incremental mode is open, and which then
+# removes the wires of every net on the cell. This session therefore
+# only writes its swaps, and eco_apply.tcl makes them on the routed
+# database.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
 repair_timing -setup -sequence "vt_swap" -setup_margin 5 -repair_tns 100 \
     -skip_last_gasp -skip_pin_swap -skip_size_down -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
@@ -45,5 +54,21 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-check_placement -verbose
-lane_save 5_3_eco
+set swaps [open $build/5_3_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        error "cdu_lane eco: the repair added $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $before $name]} {
+        if {[regsub {_ASAP7_75t_(L|R|SL)$} $master ""] ne [regsub {_ASAP7_75t_(L|R|SL)$} [dict get $before $name] ""]} {
+            error "cdu_lane eco: the repair resized $name"
+        }
+        puts $swaps "$name $master"
+        incr count
+    }
+}
+close $swaps
+puts "cdu_lane eco: $count threshold-voltage swaps"

@@ -4,7 +4,7 @@
 
 source flow/cdu_lane/setup.tcl
 set ::clock_tree_built 1
-lane_open 5_4_eco_route ss
+lane_open 5_4_eco ss
 
 # ------------------------------------------------------------------
 # Fill
