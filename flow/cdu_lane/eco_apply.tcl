@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 set swaps [open $build/5_3_swaps.txt]
 set count 0
 while {[gets $swaps line] >= 0} {
-    lassign $line name master
+    # Split, not read as a list, to keep the backslashes of escaped names.
+    lassign [split $line " "] name master
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$db findMaster $master] eq "NULL"} {
         error "cdu_lane eco apply: cannot swap $name to $master"
