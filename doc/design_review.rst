@@ -267,13 +267,14 @@ N2  DS 4.2 lets a transform node write take  serious  Open. Trials in the RTL at
                                                       area. Not built, because the lane misses
                                                       timing on that path (C14) and fills its
                                                       outline.
-N3  The data cycle runs from the posed node  moderate Confirmed and larger: 650.6 ps over at   lane setup at SS (runs 17
-    macro through the box compares, the               the first placement (run 17). The        and 19)
+N3  The data cycle runs from the posed node  moderate Confirmed and larger: 650.6 ps over at   lane setup at SS (runs 17,
+    macro through the box compares, the               the first placement (run 17). The        19 and 21)
     choice of the last overlapping child,             decision was moved a cycle later (C14),
     the fetch or queue decision and the               and after sizing the lane misses by 32.0
-    request register, about 1,033 ps at SS            ps at global route (run 19). Open until
-    with RVT cells against 908 ps by the              the lane is routed.
-    figures of DS 8.3.
+    request register, about 1,033 ps at SS            ps at global route (run 19). Routed, the
+    with RVT cells against 908 ps by the              lane misses by 141.9 ps on the stack's
+    figures of DS 8.3.                                top select behind two detoured nets (run
+                                                      21). Open.
 N4  rst_n falls at the pin in cycle R while  moderate Fixed. query_ready, load_ready and       directed reset probe at
     load_valid or query_valid is high.                reg_ack are cleared from the pin and are every offset of a load,
     load_ready and query_ready were still             low from R + 1 (IS 6, DS 8.5).           query and register stream;

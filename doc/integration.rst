@@ -181,6 +181,11 @@ top port registers, worst from    +48.6 ps              144.9 ps (run 11) open
 the mean
 ================================= ===================== ================= =============
 
+The routed lane of the frozen outline (run 21) gives 303.0 ps at SS,
+222.5 ps at TT and 177.6 ps at FF from its clock pin to the mean of its
+registers, with 73.8 ps of skew between them and 26.2 ps among its port
+registers. The top has not yet been built with that lane's views.
+
 In run 18 (trial C) the top's registers lie within 41.4 ps of each other from
 the 5th to the 95th percentile, and trial E brought the port registers to
 37.8 ps from the mean. Every latency of the frozen outline is to be filled again
