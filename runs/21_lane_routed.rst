@@ -152,7 +152,11 @@ utilization, with 793.8 mm of wire. ``signoff run signoff/cdu_lane.toml``
 ran whole on it in both modes (from a clone of the repository, so that
 its lock check had no lock to compare and reads N/A). It failed rtl,
 clocks, electrical, levels and record, and left slack and goals open.
-The main figures are listed below.
+The record check compares with ``runs/signoff.csv``, which still held
+run 08's figures, so the run was repeated with ``--record``. That run
+gave the same figures and verdict without the record check, and wrote
+the file that is committed with this record. The main figures are
+listed below.
 
 =============================== ============================ ===========================
 Figure                          Value                        Limit or note
