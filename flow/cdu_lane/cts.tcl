@@ -98,6 +98,51 @@ foreach {pin old_net} $sram_clocks {
 }
 
 # ------------------------------------------------------------------
+# Stray register sinks
+# ------------------------------------------------------------------
+
+# Sink clustering can leave a register far from its leaf buffer. In run
+# 21, u_transform/corner[0][124] hung 25.3 um from its leaf, and its
+# clock pin saw 82 ps of slew at global route and 84.1 ps at TT in the
+# sign-off, against 60 ps. A register more than 12 um from the driver of
+# its leaf net moves to the nearest leaf net, which carries the same
+# ungated clock.
+set stray_limit [ord::microns_to_dbu 12]
+set strays {}
+foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    foreach iterm [$net getITerms] {
+        if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [center [$iterm getBBox]] x y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance > $stray_limit} {
+            lappend strays [list $iterm $net $distance $x $y]
+        }
+    }
+}
+foreach stray $strays {
+    lassign $stray iterm net distance x y
+    set best $net
+    set best_distance $distance
+    foreach leaf $leaves {
+        lassign $leaf other leaf_x leaf_y
+        set other_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$other_distance < $best_distance} {
+            set best $other
+            set best_distance $other_distance
+        }
+    }
+    if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+    }
+    puts [format "cdu_lane: %s clock %.1f um from %s, now %.1f um from %s" \
+        [[$iterm getInst] getName] [ord::dbu_to_microns $distance] [$net getName] \
+        [ord::dbu_to_microns $best_distance] [$best getName]]
+}
+puts "cdu_lane: [llength $strays] registers more than 12 um from their leaf buffer"
+
+# ------------------------------------------------------------------
 # Port budgets after the tree
 # ------------------------------------------------------------------
 

@@ -42,7 +42,12 @@ foreach inst $locked {
 # Route
 # ------------------------------------------------------------------
 
+# The worst tenth of the nets by slack are routed first and get their
+# layers by resistance. In run 21 the worst routed path ran over two nets
+# that the router had sent 2.8 and 5.6 times their half perimeter, and
+# at the top the same options gained 39 ps on the long buses (run 18).
 global_route -congestion_iterations 50 -verbose \
+    -critical_nets_percentage 10 -resistance_aware \
     -congestion_report_file $build/reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -66,25 +71,36 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Setup is then repaired by threshold voltage alone. The cells keep
-# their places and pins, so the routes that the repair was judged on
-# stand. Sizing moved cells up to 49.8 um in the legalizer, and its
-# incremental route ran for over 50 minutes (run 19). A whole new route
-# of a sized placement either overflowed (6,655) or routed other nets
-# the long way, so that a repair to -60.1 ps read -471.5 ps on the new
-# route (run 20). Hold is repaired on the routed lane.
+# Setup is then repaired by threshold voltage, and what is left by
+# sizing, without new buffers. On run 21's global route the threshold
+# voltage reached -99.4 ps and sizing -37.4 ps with 196 cells resized.
+# Run 19 had resized many more cells, which the legalizer moved up to
+# 49.8 um, and its incremental route ran for over 50 minutes; a whole
+# new route of a sized placement either overflowed (6,655) or routed
+# other nets the long way (run 20). Hold is then repaired on the
+# global-route parasitics at SS and FF: in run 21 it was left to the
+# routed lane, where only threshold-voltage swaps can be routed, and a
+# scan path in u_transform missed by 19.8 ps at FF.
 repair_timing -setup -sequence "vt_swap" -setup_margin 15 -repair_tns 100 \
     -skip_last_gasp -skip_pin_swap -skip_size_down -skip_buffering \
     -skip_gate_cloning -skip_buffer_removal
+puts "cdu_lane global route: after threshold-voltage repair"
+report_worst_slack -max
+report_tns
+repair_timing -setup -setup_margin 10 -repair_tns 100 \
+    -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_buffer_removal
+puts "cdu_lane global route: after sizing"
+report_worst_slack -max
+report_tns
+repair_timing -hold -hold_margin 10
 
-# Should the repair have changed a cell's size all the same, the
-# legalizer and an incremental route mend it; with every cell in place
-# both leave the database as it is.
+# The legalizer places the resized cells and the hold buffers, and an
+# incremental route mends their nets.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_sized.rpt
 estimate_parasitics -global_routing
-puts "cdu_lane global route: after threshold-voltage repair"
+puts "cdu_lane global route: after sizing and hold repair, routed again"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
