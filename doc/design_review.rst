@@ -119,7 +119,7 @@ S4  Reloading the mesh while a query runs    serious  A write to LOAD_CMD is ref
 =============================
 
 Later changes alter the reviewed design. They are listed below with the reason for each and
-the test or run that covers it. C4 and C8 to C14 are the changes that the RTL freeze of the
+the test or run that covers it. C4 and C8 to C15 are the changes that the RTL freeze of the
 specification, section 10, admits, each with the report, run or failing test that is its reason.
 
 === ============================================ ============================================ ==========================
@@ -227,6 +227,15 @@ C14 Timing round of the lane, in two parts. The  The first global placement of t
     and a tester fetch takes a slot of its own   Severity serious.
     (DS 4.2 to 4.4). Stack bound 129 entries
     with returns in order.
+C15 The tester's drop_axis register is kept in   The sign-off rtl check of run 21: the next   sign-off rtl check of the
+    binary encoding (an fsm_encoding attribute), states of 137 lane registers differ from     next lane netlist (not yet
+    so that synthesis does not recode it. No     the RTL (u_tester.drop_axis[0], pool_t_a,    run)
+    logic changes.                               pool_t_b). Synthesis had recoded drop_axis
+                                                 one-hot and kept the RTL's names on two of
+                                                 its three bits, so drop_axis[0] held
+                                                 'value is 0' where the RTL holds 'value is
+                                                 1', and the 136 pool operand registers that
+                                                 read it followed. Severity moderate.
 === ============================================ ============================================ ==========================
 
 3 Review of the changes

@@ -1763,7 +1763,9 @@ tests per cycle against 2.5), the tester rate of section 4.5 (31 cycles for a
 general pair) and the top's timing at global route (run 13). The freeze
 admitted changes C4 and C8 to C13 of the review table, each with its reason,
 and the lane's assertions gained the reset history of C7 (row C11), so the
-top's bench simulates the lane RTL. The RTL is frozen again at the commit
-that the README names. The changed RTL misses two goals, which stay open:
+top's bench simulates the lane RTL. Change C14 is the lane's timing round,
+and C15 completes C10 for the tester's drop_axis register, whose encoding
+synthesis had changed (no logic change). The RTL is frozen again at the
+commit that the README names. The changed RTL misses two goals, which stay open:
 2.458 node-pair tests per cycle at 4 multipliers (workload run), and a tester rate of 36
 products a pair against the goal of 32.

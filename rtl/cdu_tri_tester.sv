@@ -404,6 +404,9 @@ module cdu_tri_tester #(
     logic [47:0] vertex [FINAL_STAGE+1][6];
     logic [50:0] env_normal;
     logic [50:0] link_normal;
+    // Kept in binary, because synthesis otherwise recodes it one-hot under
+    // the same register names, which then hold other values than the RTL's.
+    (* fsm_encoding = "none" *)
     logic [1:0]  drop_axis;
     logic [1:0]  stage_exact [EXACT_STAGE+1];
     logic        stage_live [SIDES_STAGE:FINAL_STAGE];
