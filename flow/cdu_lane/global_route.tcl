@@ -94,13 +94,24 @@ report_worst_slack -max
 report_tns
 repair_timing -hold -hold_margin 10
 
-# The legalizer places the resized cells and the hold buffers, and an
-# incremental route mends their nets.
-global_route -start_incremental
+# The resized cells and the hold buffers are legalized and the lane is
+# routed anew, critical nets first, since an incremental route sent a
+# net of an upsized buffer 50.9 fF long (-79.9 ps on the netlist of the
+# encoding change) and a whole new route of the same placement gave
+# -19.8 ps. Threshold voltage then repairs what the new route changed.
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_sized.rpt
+global_route -congestion_iterations 50 -verbose \
+    -critical_nets_percentage 10 -resistance_aware \
+    -congestion_report_file $build/reports/5_1_congestion_sized.rpt
 estimate_parasitics -global_routing
-puts "cdu_lane global route: after sizing and hold repair, routed again"
+puts "cdu_lane global route: after sizing and hold repair, routed anew"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+repair_timing -setup -sequence "vt_swap" -setup_margin 15 -repair_tns 100 \
+    -skip_last_gasp -skip_pin_swap -skip_size_down -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
+puts "cdu_lane global route: after the last threshold-voltage repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
