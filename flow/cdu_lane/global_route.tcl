@@ -94,33 +94,13 @@ report_worst_slack -max
 report_tns
 repair_timing -hold -hold_margin 10
 
-# The resized cells and the hold buffers are legalized and their nets
-# routed again. An incremental route can send a net of an upsized
-# buffer the long way (50.9 fF and -79.9 ps on the netlist of the
-# encoding change), so the lane is then routed anew, critical nets
-# first, on the slack of that route. Routed anew straight after the
-# sizing, whose slack still read the old routes, it reached -455.0 ps
-# (run 24), and from the incremental route -19.8 ps.
+# The legalizer places the resized cells and the hold buffers, and an
+# incremental route mends their nets.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_sized.rpt
 estimate_parasitics -global_routing
 puts "cdu_lane global route: after sizing and hold repair, routed again"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-global_route -congestion_iterations 50 -verbose \
-    -critical_nets_percentage 10 -resistance_aware \
-    -congestion_report_file $build/reports/5_1_congestion_sized.rpt
-estimate_parasitics -global_routing
-puts "cdu_lane global route: routed anew"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-repair_timing -setup -sequence "vt_swap" -setup_margin 15 -repair_tns 100 \
-    -skip_last_gasp -skip_pin_swap -skip_size_down -skip_buffering \
-    -skip_gate_cloning -skip_buffer_removal
-puts "cdu_lane global route: after the last threshold-voltage repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
