@@ -181,10 +181,14 @@ top port registers, worst from    +48.6 ps              144.9 ps (run 11) open
 the mean
 ================================= ===================== ================= =============
 
-The routed lane of the frozen outline (run 21) gives 303.0 ps at SS,
-222.5 ps at TT and 177.6 ps at FF from its clock pin to the mean of its
-registers, with 73.8 ps of skew between them and 26.2 ps among its port
-registers. The top has not yet been built with that lane's views.
+The routed lane of the frozen outline (run 22) gives 305.4 ps at SS,
+223.9 ps at TT and 178.4 ps at FF from its clock pin to the mean of its
+registers, with 68.3 ps of skew between them and 25.3 ps among its port
+registers. The top was taken to global route with the views of the
+routed lane of run 21, whose figures differ from these by at most 2.4 ps
+(run 23), where the lane taps stand -13.4 to +9.3 ps from the mean of the
+top's registers, the top's registers lie within 30.8 ps from the 5th to
+the 95th percentile and the port registers within 18.1 ps of the mean.
 
 In run 18 (trial C) the top's registers lie within 41.4 ps of each other from
 the 5th to the 95th percentile, and trial E brought the port registers to
