@@ -106,7 +106,11 @@ lane-route: $(LANE_BUILD)/5_2_route.odb
 $(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb $(LANE_BUILD)/signature/global_route
 	$(call lane_stage,global_route)
 
-$(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb $(LANE_BUILD)/signature/detail_route
+# A session of its own routes the repaired lane anew (see the script).
+$(LANE_BUILD)/5_1_reroute.odb: $(LANE_BUILD)/5_1_grt.odb $(LANE_BUILD)/signature/global_reroute
+	$(call lane_stage,global_reroute)
+
+$(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_reroute.odb $(LANE_BUILD)/signature/detail_route
 	$(call lane_stage,detail_route)
 
 lane-final: $(LANE_BUILD)/6_final.gds

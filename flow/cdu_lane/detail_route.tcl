@@ -4,7 +4,7 @@
 
 source flow/cdu_lane/setup.tcl
 set ::clock_tree_built 1
-lane_open 5_1_grt ss
+lane_open 5_1_reroute ss
 lane_layers
 
 # The passes are bounded at 30. In run 20 the lane came down to one
