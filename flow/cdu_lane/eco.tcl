@@ -51,6 +51,11 @@ eco_unlock $locked
 check_placement -verbose
 
 set touched [eco_touched_nets $snapshot "cdu_lane eco"]
+
+# The nets of the detailed route's last markers are routed again too.
+set marked [eco_marker_nets $build/reports/5_2_route_drc.rpt]
+puts "cdu_lane eco: [dict size $marked] nets named by the route's markers"
+set touched [dict merge $touched $marked]
 puts "cdu_lane eco: [eco_destroy_wires $touched] wires removed"
 global_route -end_incremental -congestion_report_file $build/reports/5_4_eco_congestion.rpt
 puts "cdu_lane eco: [llength [eco_open_nets]] nets to route"

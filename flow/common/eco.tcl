@@ -164,3 +164,30 @@ proc eco_open_nets {} {
     }
     return $open
 }
+
+# The signal nets that the detailed route's marker report names. Their
+# wires are removed too, so that the ECO route routes them again inside
+# their saved guides.
+proc eco_marker_nets {report} {
+    if {![file exists $report]} {
+        error "eco: no marker report $report"
+    }
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources] " "] {
+            if {![regexp {^net:(.+)$} $source -> name]} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: $report names net $name, which the database does not hold"
+            }
+            if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets $name $net
+            }
+        }
+    }
+    close $file
+    return $nets
+}

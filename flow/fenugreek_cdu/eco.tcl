@@ -38,6 +38,11 @@ eco_unlock $locked
 top_check_placement
 
 set touched [eco_touched_nets $snapshot "fenugreek_cdu eco"]
+
+# The nets of the detailed route's last markers are routed again too.
+set marked [eco_marker_nets $build/reports/route_drc.rpt]
+puts "fenugreek_cdu eco: [dict size $marked] nets named by the route's markers"
+set touched [dict merge $touched $marked]
 puts "fenugreek_cdu eco: [eco_destroy_wires $touched] wires removed"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 puts "fenugreek_cdu eco: [llength [eco_open_nets]] nets to route"
