@@ -17,8 +17,9 @@
 # has one extraction corner.
 proc eco_extract {file corners} {
     global asap7_dir
-    if {[sta::find_corner X] eq "NULL"} {
+    if {![info exists ::eco_process_corner]} {
         define_process_corner -ext_model_index 0 X
+        set ::eco_process_corner X
     }
     extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
     write_spef $file
