@@ -40,13 +40,22 @@ puts "cdu_lane eco: after setup repair"
 report_worst_slack -max
 report_tns
 repair_timing -hold -hold_margin 5
+join_port_buffers
 puts "cdu_lane eco: after hold repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# Only the new and resized cells move.
+# Only the new and resized cells move. A new cell that the legalizer
+# leaves inside a port fence joins it: on run 22's database four hold
+# buffers stayed in a fence without joining it, and the placement check
+# failed.
 set locked [eco_lock_unchanged $snapshot]
 detailed_placement
+set joined [eco_join_regions $snapshot]
+if {$joined} {
+    puts "cdu_lane eco: $joined new cells joined the fence they stand in"
+    detailed_placement
+}
 eco_unlock $locked
 check_placement -verbose
 

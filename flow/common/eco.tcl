@@ -192,3 +192,29 @@ proc eco_marker_nets {report} {
     close $file
     return $nets
 }
+
+# New cells that the legalizer left inside a fence join the fence's
+# group, as the flow's own port-net buffers do. Returns their number.
+proc eco_join_regions {snapshot} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $snapshot [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        foreach group [$block getGroups] {
+            set region [$group getRegion]
+            if {$region eq "NULL"} continue
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+            if {[$inst getGroup] ne "NULL"} break
+        }
+    }
+    return $joined
+}
