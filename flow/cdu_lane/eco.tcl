@@ -45,17 +45,13 @@ puts "cdu_lane eco: after hold repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# Only the new and resized cells move. A new cell that the legalizer
-# leaves inside a port fence joins it: on run 22's database four hold
-# buffers stayed in a fence without joining it, and the placement check
-# failed.
+# Only the new and resized cells move. A new cell that the repair put
+# inside a port fence joins it first: on run 22's database four hold
+# buffers stood in a fence without joining it, and the legalizer's own
+# check failed (DPL-0008).
 set locked [eco_lock_unchanged $snapshot]
+puts "cdu_lane eco: [eco_join_regions $snapshot] new cells joined the fence they stand in"
 detailed_placement
-set joined [eco_join_regions $snapshot]
-if {$joined} {
-    puts "cdu_lane eco: $joined new cells joined the fence they stand in"
-    detailed_placement
-}
 eco_unlock $locked
 check_placement -verbose
 

@@ -193,8 +193,9 @@ proc eco_marker_nets {report} {
     return $nets
 }
 
-# New cells that the legalizer left inside a fence join the fence's
-# group, as the flow's own port-net buffers do. Returns their number.
+# New cells that the repair put inside a fence join the fence's group,
+# as the flow's own port-net buffers do, before the legalizer runs.
+# Returns their number.
 proc eco_join_regions {snapshot} {
     set block [ord::get_db_block]
     set joined 0

@@ -33,12 +33,8 @@ top_report "routed, after hold repair"
 
 # Only the new and resized cells move.
 set locked [eco_lock_unchanged $snapshot]
+puts "fenugreek_cdu eco: [eco_join_regions $snapshot] new cells joined the fence they stand in"
 legalize_fenced
-set joined [eco_join_regions $snapshot]
-if {$joined} {
-    puts "fenugreek_cdu eco: $joined new cells joined the fence they stand in"
-    legalize_fenced
-}
 eco_unlock $locked
 top_check_placement
 
