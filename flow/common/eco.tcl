@@ -50,12 +50,16 @@ proc eco_cell_type {master} {
 }
 
 # Cells whose master is unchanged are locked while the legalizer places
-# the new and resized ones. Returns the locked cells.
+# the new and resized ones. Cells in a fence stay free, since a fence is
+# full: with its cells locked, the legalizer could not place an upsized
+# port register of the lane (DPL-0017, run 22's database). A cell that
+# moves has its nets routed again. Returns the locked cells.
 proc eco_lock_unchanged {snapshot} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $snapshot $name]
+            && [$inst getGroup] eq "NULL"
             && [eco_cell_type [lindex [dict get $snapshot $name] 0]]
                eq [eco_cell_type [[$inst getMaster] getName]]} {
             $inst setPlacementStatus LOCKED
