@@ -30,19 +30,7 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/5_3_el
 # 38.5 ps after threshold-voltage swaps alone; on its database this
 # repair reached +6.0 ps with 23 slew buffers, 56 cells sized up,
 # 33 pin swaps and 24 hold buffers, before routing (trial of run 25).
-#
-# The port fences are 3.02 um wide on the east edge, so an upsized port
-# register no longer fits in them (DPL-0017 on run 22's database). The
-# fence members keep their masters; their nets are still repaired.
-set fenced {}
-foreach group [[ord::get_db_block] getGroups] {
-    foreach inst [$group getInsts] {
-        if {![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend fenced $inst
-        }
-    }
-}
+
 set snapshot [eco_snapshot]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -54,9 +42,25 @@ report_worst_slack -max
 report_tns
 repair_timing -hold -hold_margin 5
 join_port_buffers
-foreach inst $fenced {
-    $inst setDoNotTouch 0
+
+# The port fences are 3.02 um wide on the east edge, so an upsized port
+# register no longer fits in them (DPL-0017 on run 22's database). A
+# fence member that the repair resized gets its master back; marked
+# do-not-touch instead, it stopped the repair where a buffer was wanted
+# before it (RSZ-3006).
+set restored 0
+foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+        set name [$inst getName]
+        if {![dict exists $snapshot $name]} continue
+        set master [lindex [dict get $snapshot $name] 0]
+        if {[eco_cell_type $master] ne [eco_cell_type [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr restored
+        }
+    }
 }
+puts "cdu_lane eco: $restored resized fence members restored"
 puts "cdu_lane eco: after hold repair"
 report_worst_slack -max
 report_worst_slack -min
