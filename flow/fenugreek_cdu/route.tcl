@@ -12,9 +12,14 @@ set_dont_use $dont_use
 top_layers
 
 # The router stops after 20 passes so that a database is written in
-# any case. Most markers go in the first ten.
+# any case. Most markers go in the first ten. The markers are written
+# every fourth pass too, so that a route that does not converge can be
+# judged where its markers lie before it ends: the route of run 25 still
+# held 3,618 after eight passes, 35% of them on M6, and was stopped
+# without a database.
 detailed_route \
     -output_drc $build/reports/route_drc.rpt \
+    -drc_report_iter_step 4 \
     -droute_end_iter 20 \
     -verbose 1
 
