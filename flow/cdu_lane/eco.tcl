@@ -27,9 +27,11 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/5_3_el
 # pin swaps and buffers, then hold. No buffer is removed, so every
 # routed net that the repair leaves alone keeps its wires. The routed
 # lane of run 22 had 65 pins over the slew limit and missed setup by
-# 38.5 ps after threshold-voltage swaps alone; on its database this
-# repair reached +6.0 ps with 23 slew buffers, 56 cells sized up,
-# 33 pin swaps and 24 hold buffers, before routing (trial of run 25).
+# 38.5 ps after threshold-voltage swaps alone; on its routed database
+# before those swaps (-101.5 ps), this repair reached +10.0 ps with
+# 27 slew buffers, 19 load-splitting buffers, 344 cells sized up,
+# 583 threshold-voltage swaps, 104 pin swaps and 24 hold buffers,
+# before routing (trial of run 25).
 
 set snapshot [eco_snapshot]
 global_route -start_incremental
@@ -42,35 +44,18 @@ report_worst_slack -max
 report_tns
 repair_timing -hold -hold_margin 5
 join_port_buffers
-
-# The port fences are 3.02 um wide on the east edge, so an upsized port
-# register no longer fits in them (DPL-0017 on run 22's database). A
-# fence member that the repair resized gets its master back; marked
-# do-not-touch instead, it stopped the repair where a buffer was wanted
-# before it (RSZ-3006).
-set restored 0
-foreach group [[ord::get_db_block] getGroups] {
-    foreach inst [$group getInsts] {
-        set name [$inst getName]
-        if {![dict exists $snapshot $name]} continue
-        set master [lindex [dict get $snapshot $name] 0]
-        if {[eco_cell_type $master] ne [eco_cell_type [[$inst getMaster] getName]]} {
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            incr restored
-        }
-    }
-}
-puts "cdu_lane eco: $restored resized fence members restored"
 puts "cdu_lane eco: after hold repair"
 report_worst_slack -max
 report_worst_slack -min
 
 # Only the new and resized cells move. A new cell that the repair put
-# inside a port fence joins it first: on run 22's database four hold
-# buffers stood in a fence without joining it, and the legalizer's own
-# check failed (DPL-0008).
+# inside a port fence is first moved out across the fence's inner edge:
+# on run 22's database four hold buffers stood in a fence that they did
+# not belong to, and the placement check failed (DPL-0008), while
+# joining them to the fence left a port register that the legalizer
+# could not place (DPL-0017).
 set locked [eco_lock_unchanged $snapshot]
-puts "cdu_lane eco: [eco_join_regions $snapshot] new cells joined the fence they stand in"
+puts "cdu_lane eco: [eco_evict_regions $snapshot] new cells moved out of the fences"
 detailed_placement
 eco_unlock $locked
 check_placement -verbose

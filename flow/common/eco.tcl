@@ -197,12 +197,13 @@ proc eco_marker_nets {report} {
     return $nets
 }
 
-# New cells that the repair put inside a fence join the fence's group,
-# as the flow's own port-net buffers do, before the legalizer runs.
-# Returns their number.
-proc eco_join_regions {snapshot} {
+# New cells that the repair put inside a fence are moved out across the
+# fence's nearest inner edge, so that the legalizer places them beside
+# it. A fence holds only its own members. Returns their number.
+proc eco_evict_regions {snapshot} {
     set block [ord::get_db_block]
-    set joined 0
+    set core [$block getCoreArea]
+    set moved 0
     foreach inst [$block getInsts] {
         if {[dict exists $snapshot [$inst getName]] || [$inst getGroup] ne "NULL"} continue
         set cell [$inst getBBox]
@@ -212,14 +213,31 @@ proc eco_join_regions {snapshot} {
             set region [$group getRegion]
             if {$region eq "NULL"} continue
             foreach box [$region getBoundaries] {
-                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                    $group addInst $inst
-                    incr joined
-                    break
+                if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+                set best {}
+                if {[$box xMin] > [$core xMin]} {
+                    lappend best [list [expr {[$cell xMax] - [$box xMin]}] \
+                        [expr {[$box xMin] - [$cell getDX]}] [$cell yMin]]
                 }
+                if {[$box xMax] < [$core xMax]} {
+                    lappend best [list [expr {[$box xMax] - [$cell xMin]}] [$box xMax] [$cell yMin]]
+                }
+                if {[$box yMin] > [$core yMin]} {
+                    lappend best [list [expr {[$cell yMax] - [$box yMin]}] \
+                        [$cell xMin] [expr {[$box yMin] - [$cell getDY]}]]
+                }
+                if {[$box yMax] < [$core yMax]} {
+                    lappend best [list [expr {[$box yMax] - [$cell yMin]}] [$cell xMin] [$box yMax]]
+                }
+                if {![llength $best]} {
+                    error "eco: fence [$group getName] has no inner edge"
+                }
+                lassign [lindex [lsort -real -index 0 $best] 0] distance new_x new_y
+                $inst setLocation $new_x $new_y
+                incr moved
+                break
             }
-            if {[$inst getGroup] ne "NULL"} break
         }
     }
-    return $joined
+    return $moved
 }

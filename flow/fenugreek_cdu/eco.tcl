@@ -33,7 +33,7 @@ top_report "routed, after hold repair"
 
 # Only the new and resized cells move.
 set locked [eco_lock_unchanged $snapshot]
-puts "fenugreek_cdu eco: [eco_join_regions $snapshot] new cells joined the fence they stand in"
+puts "fenugreek_cdu eco: [eco_evict_regions $snapshot] new cells moved out of the fences"
 legalize_fenced
 eco_unlock $locked
 top_check_placement
