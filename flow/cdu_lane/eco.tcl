@@ -69,13 +69,14 @@ set touched [dict merge $touched $marked]
 puts "cdu_lane eco: [eco_destroy_wires $touched] wires removed"
 global_route -end_incremental -congestion_report_file $build/reports/5_4_eco_congestion.rpt
 puts "cdu_lane eco: [llength [eco_open_nets]] nets to route"
+puts "cdu_lane eco: guides of [eco_clear_routed_guides] routed nets cleared"
 
 # ------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------
 
-# The detailed router keeps every wire that stands and routes the nets
-# without one.
+# The detailed router routes the nets that have guides, which are the
+# nets without wires.
 detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1
 set open [eco_open_nets]
 if {[llength $open]} {

@@ -241,3 +241,19 @@ proc eco_evict_regions {snapshot} {
     }
     return $moved
 }
+
+# The database keeps the global route's guides of every net, and the
+# detailed router routes each net that has guides, over the wires that
+# stand: on run 22's database it reached 2 million markers and 44 GB in
+# its first pass. Only the nets without wires keep their guides.
+# Returns the number of nets whose guides were cleared.
+proc eco_clear_routed_guides {} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+            $net clearGuides
+            incr cleared
+        }
+    }
+    return $cleared
+}
