@@ -76,7 +76,10 @@ puts "cdu_lane eco: guides of [eco_clear_routed_guides] routed nets cleared"
 # ------------------------------------------------------------------
 
 # The detailed router routes the nets that have guides, which are the
-# nets without wires.
+# nets without wires. Its first pass still visits the whole die, and on
+# the lane it held 43.5 GB at 11 threads after a fifth of the die, so it
+# runs on 6 threads at most.
+set_thread_count [expr {min($::env(THREADS), 6)}]
 detailed_route -output_drc $build/reports/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1
 set open [eco_open_nets]
 if {[llength $open]} {
