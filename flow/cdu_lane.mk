@@ -38,7 +38,6 @@ LANE_COMMON          := flow/common/asap7.tcl $(LANE_FLOW)/setup.tcl $(LANE_SDC)
 LANE_INPUTS_synth    := $(LANE_RTL) $(LANE_FLOW)/config.mk $(LANE_BUILD)/settings
 LANE_INPUTS_global   := $(LANE_FLOW)/global_place.tcl $(LANE_FLOW)/port_fences.tcl $(LANE_FLOW)/scan_chains.tcl $(LANE_COMMON)
 LANE_INPUTS_global_route := $(LANE_FLOW)/global_route.tcl $(LANE_FLOW)/port_buffers.tcl $(LANE_COMMON)
-LANE_INPUTS_eco      := $(LANE_FLOW)/eco.tcl $(LANE_FLOW)/port_buffers.tcl flow/common/eco.tcl $(LANE_COMMON)
 
 $(LANE_BUILD)/signature/%: $(LANE_BUILD)/settings FORCE
 	@$(SIGNATURE) $@ $(or $(LANE_INPUTS_$*),$(LANE_FLOW)/$*.tcl $(LANE_COMMON))
@@ -116,10 +115,14 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_reroute.odb $(LANE_BUILD)/signatu
 
 lane-final: $(LANE_BUILD)/6_final.gds
 
-# The last misses after routing are repaired on the routed database,
-# and only the nets that the repair changed are routed again.
-$(LANE_BUILD)/5_4_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/signature/eco
+# The last misses after routing are repaired on the routed database, by
+# threshold voltage. The repair's session writes its swaps, and a
+# session without the global router applies them.
+$(LANE_BUILD)/5_3_swaps.txt: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/signature/eco
 	$(call lane_stage,eco)
+
+$(LANE_BUILD)/5_4_eco.odb: $(LANE_BUILD)/5_2_route.odb $(LANE_BUILD)/5_3_swaps.txt $(LANE_BUILD)/signature/eco_apply
+	$(call lane_stage,eco_apply)
 
 $(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco.odb $(LANE_BUILD)/signature/finish
 	$(call lane_stage,finish)

@@ -40,7 +40,6 @@ TOP_COMMON        = flow/common/asap7.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP
 TOP_INPUTS_synth  = $(TOP_RTL) $(TOP_LANE_RTL) $(TOP_FLOW)/config.mk $(TOP_BUILD)/settings
 TOP_INPUTS_place  = $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_COMMON)
 TOP_INPUTS_repair = $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/buses.tcl $(TOP_COMMON)
-TOP_INPUTS_eco    = $(TOP_FLOW)/eco.tcl flow/common/eco.tcl $(TOP_COMMON)
 
 $(TOP_BUILD)/signature/%: $(TOP_BUILD)/settings FORCE
 	@$(SIGNATURE) $@ $(or $(TOP_INPUTS_$*),$(TOP_FLOW)/$*.tcl $(TOP_COMMON))
@@ -123,12 +122,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/signature/rout
 
 top-final: $(TOP_BUILD)/6_final.gds
 
-# The misses after routing are repaired on the routed database, and
-# only the nets that the repair changed are routed again.
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/signature/eco
-	$(call top_stage,eco)
-
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/signature/finish
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/signature/finish
 	$(call top_stage,finish)
 
 # TOP_LANE_GDS= on the command line streams the top with the lane cell

@@ -4,7 +4,7 @@
 
 source flow/fenugreek_cdu/setup.tcl
 top_read_libs {ss ff}
-read_db $build/5_3_eco.odb
+read_db $build/5_2_route.odb
 set ::clock_tree_built 1
 top_read_sdc $sdc
 set_dont_use $dont_use
