@@ -102,11 +102,17 @@ puts "fenugreek_cdu: [llength $lane_blocks] lanes routed with M5 blocked by the 
 # Global route
 # ------------------------------------------------------------------
 
-# M6 and M7 keep every track. Over the lanes M6 carries all the
-# east-west wiring, and the only other users there are the supply via
-# stacks, which the router already counts.
+# M6 and M7 keep all but 8% of their tracks. The router counts no
+# blockage on them (0.00% of reduction at an adjustment of 0.0), but the
+# supply via stacks from the M5 straps to M8 stand at every crossing of
+# a lane strap with an M8 strap, about 6% of M6 (see pdn.tcl). At 0.0
+# the detailed route of run 25 still held 3,618 markers after eight
+# passes, 1,320 of them on M6. At 0.08 the global route ends without
+# overflow (1,655.4 mm, -38.1 ps against -33.1 ps at 0.0); at 0.15 it
+# had not ended after 23 overflow iterations (run 25 trials). Over the
+# lanes M6 carries all the east-west wiring.
 set_global_routing_layer_adjustment M2-M5 0.20
-set_global_routing_layer_adjustment M6-M7 0.0
+set_global_routing_layer_adjustment M6-M7 0.08
 
 # The worst tenth of the nets by slack get their layers by resistance.
 # Left to the congestion cost alone, the long lane and register buses
