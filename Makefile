@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
 .PHONY: all test ci model cases cases-check lane top signoff clean FORCE \
-        check-floorplan-lane check-floorplan-top reset-sim flat-timing budget-report check-targets boundary-tracks
+        check-floorplan-lane check-floorplan-top reset-sim reset-sim-netlist flat-timing budget-report check-targets boundary-tracks
 
 all: lane top
 
@@ -85,6 +85,9 @@ check-floorplan-top: top-place
 reset-sim:
 	scripts/reset_sim.sh
 
+reset-sim-netlist: top-final lane-final
+	RESET_TOP_NETLIST=$(TOP_BUILD)/6_final.v RESET_LANE_NETLIST=$(LANE_BUILD)/6_final.v scripts/reset_sim.sh
+
 scan-shift-%:
 	tclsh scripts/scan_shift.tcl $*
 
@@ -108,7 +111,7 @@ boundary-tracks: top-final
 
 # Each part is its own target, so make -k signoff runs them all and
 # reports every failure.
-signoff: signoff-cdu_lane signoff-fenugreek_cdu reset-sim scan-shift-cdu_lane \
+signoff: signoff-cdu_lane signoff-fenugreek_cdu reset-sim reset-sim-netlist scan-shift-cdu_lane \
          scan-shift-fenugreek_cdu flat-timing budget-report check-targets boundary-tracks
 
 signoff-cdu_lane: lane-final lane-views

@@ -64,7 +64,6 @@ foreach {name netlist module lef} $exports {
         }
     }
 }
-set platform $::env(FLOW_HOME)/platforms/asap7
 set models [glob -nocomplain sim/*.sv]
 if {![llength $models]} {
     fail "no macro or clock-gate models under sim/"
@@ -134,52 +133,19 @@ if {$level eq "fenugreek_cdu" && [llength [lsort -unique $segments]] != 4 * [lle
 }
 
 # ------------------------------------------------------------------
-# Cell models from Liberty
-# ------------------------------------------------------------------
-
-# The kit's Verilog covers RVT alone, so every Vt is modelled from its
-# typical Liberty. Yosys leaves out the clock gate, whose model is in
-# sim/ with the SRAMs.
-set script {}
-foreach vt {R L SL} {
-    foreach library [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}VT_TT_nldm_*] {
-        set plain $work/[file rootname [file tail $library]]
-        if {[file extension $library] eq ".gz"} {
-            exec zcat $library > $plain
-        } else {
-            set plain $library
-        }
-        append script "read_liberty -ignore_miss_func $plain; "
-    }
-}
-append script "write_verilog -noattr $work/cells.v"
-run $work/cells.log yosys -q -p $script
-
-# ------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------
 
-# Fill, decap and tap cells have no function and no Liberty model, so
-# they get empty modules.
 set netlists {}
-set physical {}
+set copies {}
 foreach {name netlist module lef} $exports {
     lappend netlists $netlist
-    set file [open $netlist]
-    set text [read $file]
-    close $file
-    foreach {match cell} [regexp -all -inline -line {^\s*((?:TAPCELL|FILLER|DECAP)\w*)\s} $text] {
-        lappend physical $cell
-    }
+    lappend copies $work/$module.v
 }
-set file [open $work/physical.v w]
-foreach cell [lsort -unique $physical] {
-    puts $file "module $cell;\nendmodule"
-}
-close $file
+run $work/models.log tclsh scripts/cell_models.tcl $work {*}$netlists
 
 run $work/compile.log iverilog -g2012 -DSCAN_DUT=$level -Pscan_harness.CHAINS=$chain_count \
-    -s scan_harness -o $work/scan.vvp {*}$netlists $work/cells.v $work/physical.v {*}$models scripts/sim/scan_harness.sv
+    -s scan_harness -o $work/scan.vvp {*}$copies $work/cells.v {*}$models scripts/sim/scan_harness.sv
 if {[catch {exec timeout 7200 vvp -n $work/scan.vvp {*}$plusargs +seed=1 2>@1} output]} {
     puts stderr $output
     fail "the simulation did not finish"

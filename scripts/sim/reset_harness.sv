@@ -10,6 +10,7 @@
     check_bit({label, ".env_req_valid"},       lane.env_req_valid); \
     check_bit({label, ".env_req_credit"},      lane.env_req_credit); \
     check_bit({label, ".env_rsp_valid"},       lane.env_rsp_valid); \
+    check_bit({label, ".env_rsp_next_valid"},  lane.env_rsp_next_valid); \
     check_bit({label, ".lib_req_valid"},       lane.lib_req_valid); \
     check_bit({label, ".lib_req_credit"},      lane.lib_req_credit); \
     check_bit({label, ".lib_rsp_valid[0]"},    lane.lib_rsp_valid[0]); \
