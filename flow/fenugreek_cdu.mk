@@ -122,7 +122,14 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/signature/rout
 
 top-final: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/signature/finish
+# Threshold-voltage repair on the extracted routed top
+$(TOP_BUILD)/5_3_swaps.txt: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/signature/eco
+	$(call top_stage,eco)
+
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_swaps.txt $(TOP_BUILD)/signature/eco_apply
+	$(call top_stage,eco_apply)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/signature/finish
 	$(call top_stage,finish)
 
 # TOP_LANE_GDS= on the command line streams the top with the lane cell

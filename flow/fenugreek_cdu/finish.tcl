@@ -4,7 +4,7 @@
 
 source flow/fenugreek_cdu/setup.tcl
 top_read_libs {ss ff}
-read_db $build/5_2_route.odb
+read_db $build/5_4_eco.odb
 set ::clock_tree_built 1
 top_read_sdc $sdc
 set_dont_use $dont_use
