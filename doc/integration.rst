@@ -18,9 +18,10 @@ times in the top ``fenugreek_cdu``, which holds the ten shared banks, the
 crossbar, dispatch, result merge, the mesh load path and the register port.
 Every top pin has its register next to it.
 
-The block is not signed off. The views of this revision are written from the
-routed lane of runs 06 and 08 and the routed top of runs 10 and 11, which are
-drawn at 1,006.128 by 194.4 um and not yet in the frozen outline (section 3).
+The block is not signed off. Both levels are routed in the frozen outline
+(section 3), the lane in run 26 and the top in run 27, and both are still open
+on timing and routing (section 11). The views are written from these two
+routed databases.
 
 2 Deliverables
 ==============
@@ -67,8 +68,8 @@ nearest the mean clock arrival (``-reference_pin``), as in sign-off.
 The outline frozen at RTL freeze is 923.24 by 231.12 um, a die area of
 213,379 um² (design specification, section 8.1). It keeps the 4:1 ratio of the
 slot and holds four lanes of 110.808 by 231.12 um. The committed flow draws
-both levels in it up to global route (runs 15, 16 and 18), with the
-partitions listed below, x in um from the west edge.
+both levels in it through detailed routing (lane in run 26, top in run 27),
+with the partitions listed below, x in um from the west edge.
 
 ============== ======= ======= =========== ======================================
 Partition      x from  x to    Orientation Contents
@@ -87,9 +88,8 @@ channel        802.440 812.160             repeaters and clock taps
 ``u_lane3``    812.160 922.968 MY          lane
 ============== ======= ======= =========== ======================================
 
-The views handed over with this revision are still those of the earlier
-layout, 1,006.128 by 194.4 um with lanes of 131.544 um (runs 06 to 11). They
-are replaced when the frozen outline is routed.
+The earlier layout of 1,006.128 by 194.4 um, with lanes of 131.544 um
+(runs 06 to 12), is no longer handed over.
 
 Every lane spans the full height. Lanes 2 and 3 are mirrored about their
 vertical axis, so the fetch edge of every lane faces the banks. Lane origins
@@ -135,9 +135,7 @@ earliest databases that hold the final pins) and fails on any difference from
 the committed files. ``make handoff`` makes the same
 comparison on the final databases. After a deliberate change of pins,
 ``make pin-orders`` rewrites the committed files (``make pin-orders-cdu_lane``
-the lane's alone). The views of this revision were written in the earlier
-layout, so their pins differ from the committed files until the frozen outline
-is routed.
+the lane's alone).
 
 5 Clock
 =======
@@ -161,40 +159,52 @@ top's registers, every clock gate and every SRAM hang on taps of their own,
 and the SRAMs are clocked 60 ps before that mean (design specification,
 section 7.6).
 
-The latencies measured so far are listed below. The frozen outline has been
-timed only at global route (run 18), and the routed figures are those of the
-earlier layout of the views handed over.
+The latencies of the routed top of run 27 at SS are listed below, from the
+flow's clock report on the routed and extracted top, beside the estimate of
+its global route in run 26 and the figures of the sign-off of run 27. A dash
+marks a figure that the run does not give.
 
-================================= ===================== ================= =============
-Latency                           Frozen outline, SS,   Earlier layout,   Earlier
-                                  global route (run 18) routed, SS        layout,
-                                                                          routed, FF
-================================= ===================== ================= =============
-``clk`` pin to the top's          732.5 ps              871.8 ps          open
-registers, mean                                         (run 11)
-``clk`` pin to each lane's        -7.9 to +6.2 ps from  727.6 to 777.5 ps 481.5 to
-flip-flops, mean                  the top's mean        (run 12)          525.7 ps
-                                                                          (run 12)
-lane clock pin to its own         272.7 ps, trial lane  215.5 ps (run 10) open
-flip-flops (lane view)            view
-top port registers, worst from    +48.6 ps              144.9 ps (run 11) open
-the mean
-================================= ===================== ================= =============
+================================= ================ ================ ====================
+Figure at SS                      Run 27, routed   Run 26, global   Run 27, sign-off
+                                                   route
+================================= ================ ================ ====================
+``clk`` pin to the top's 4,587    690.5 ps         732.6 ps         645.8 ps
+registers, mean
+top registers, 5th to 95th        60.2 ps          44.3 ps          -
+percentile
+top port registers, worst from    -55.7 ps         +33.7 ps         52.6 ps, 89 of 724
+the mean                                                            over 46.9 ps
+clock skew                        -                -                124.5 ps
+clock slew at the sinks           47.7 ps          56.6 ps          37.6 ps
+SRAM clock pins from the mean     -69.5 to         -                -
+                                  -53.6 ps
+================================= ================ ================ ====================
 
-The routed lane of the frozen outline (run 22) gives 305.4 ps at SS,
-223.9 ps at TT and 178.4 ps at FF from its clock pin to the mean of its
-registers, with 68.3 ps of skew between them and 25.3 ps among its port
-registers. The top was taken to global route with the views of the
-routed lane of run 21, whose figures differ from these by at most 2.4 ps
-(run 23), where the lane taps stand -13.4 to +9.3 ps from the mean of the
-top's registers, the top's registers lie within 30.8 ps from the 5th to
-the 95th percentile and the port registers within 18.1 ps of the mean.
+The sign-off of run 27 gives the mean clock arrival at the top's registers as
+489.7 ps at TT and 399.3 ps at FF. The routed clock reached every group
+earlier than the global route had estimated, but by different amounts, so the
+groups moved apart. The worst port register went from 33.7 ps late to 55.7 ps
+early.
 
-In run 18 (trial C) the top's registers lie within 41.4 ps of each other from
-the 5th to the 95th percentile, and trial E brought the port registers to
-37.8 ps from the mean. Every latency of the frozen outline is to be filled again
-from its routed layout, and the TT and FF figures of the top's registers have
-no run yet.
+A lane's flip-flops are clocked at the arrival of its tap plus the lane's
+insertion delay of 277.2 ps, which the flow reads from the SS view of the
+routed lane of run 26, midway between its clock paths of 238.2 and 316.3 ps.
+The offset of each lane from the mean of the top's registers is listed below.
+
+======== =============== =====================
+Lane     Run 27, routed  Run 26, global route
+======== =============== =====================
+u_lane0  +14.6 ps        +2.4 ps
+u_lane1  +6.4 ps         +2.8 ps
+u_lane2  -18.9 ps        -1.2 ps
+u_lane3  -16.1 ps        -15.6 ps
+======== =============== =====================
+
+The sign-off of the routed lane of run 26 measures 336.4 ps at SS, 244.4 ps at
+TT and 193.0 ps at FF from the lane's clock pin to the mean of its registers,
+with 61.9 ps of skew between them. In the flat timing of run 27 the lanes'
+flip-flops are clocked on average at 645.1 to 679.0 ps at SS (``u_lane2`` to
+``u_lane0``) and at 407.6 to 424.6 ps at FF (``u_lane0`` to ``u_lane3``).
 
 6 Reset
 =======
@@ -227,12 +237,19 @@ fetch is drained (design specification, section 8.5). Because the load path is r
 mesh that was being loaded at the reset must be loaded again before ENV_VALID
 is set.
 
+The four-state reset simulation (``make reset-sim-netlist``) passes on the
+routed netlist of run 27 with the routed lane of run 26 in its four places.
+In 4 runs of 3,072 samples no control output is unknown after reset. The
+simulation carries no delays, so reset timing rests on the sign-off's timing
+checks.
+
 7 Power
 =======
 
 The block has one supply pair, VDD and VSS, which enters on the top's M8 and
 M9 straps. The straps that the committed flow draws (runs 16 and 18) are
-listed below.
+listed below. The routed top of run 27 carries them, with 85 M9 pin shapes
+of each net.
 
 ===== =========== ========== ========== =========== =========================
 Layer Direction   Width (um) Pitch (um) Offset (um) Straps of each net
@@ -241,41 +258,44 @@ M9    north-south 1.6        10.8       5.4         85, over the whole height
 M8    east-west   1.6        10.8       3.24        21, across the whole width
 ===== =========== ========== ========== =========== =========================
 
-The views of this revision carry the earlier grid, with both layers at a pitch
-of 21.6 um and 47 M9 straps of each net (run 11).
-
 The chip grid must join the M9 straps of both nets. The abstract also lists
 the top's M1 and M2 rails under the supply pins, which must not be used for
 the connection. Each lane's supply pins are its own M5 straps, joined to the
-M8 straps by via stacks inside the strip, one every 10.8 um along each strap.
+top's grid by via stacks inside the strip.
 
-The current per strap of the committed grid follows from the whole strip's
-power at 938 ps in the top's sign-off (run 11), 321.7 mW, of which 309.0 mW
-is in the lanes and SRAMs, at the nominal 0.7 V on which the drop figures are
-based::
+The current per strap follows from the whole strip's power at 938 ps in the
+top's sign-off (run 27), 382.9 mW, of which 369.1 mW is in the lanes and
+SRAMs, at the nominal 0.7 V on which the drop figures are based::
 
-   current per net     321.7 mW / 0.7 V        = 459.6 mA
-   current per strap   459.6 mA / 85 M9 straps =   5.4 mA
+   current per net     382.9 mW / 0.7 V        = 547.0 mA
+   current per strap   547.0 mA / 85 M9 straps =   6.4 mA
 
-This assumes that every M9 strap is fed. For IR analysis each SRAM draws its
-full-load power of 10 mW (256x256), 4 mW (64x256) or 1.5 mW (256x32). The
-static IR-drop limit of 3% per rail is shared as 1% inside the lane and 2% at
-the top, and the chip's own drop up to the M9 straps comes on top of it. The
-figures measured so far are listed below.
+This assumes that every M9 strap is fed. Each lane draws 59.7 mW at 938 ps in
+its own sign-off (run 26), the figure that the top's sign-off counts for it.
+For IR analysis each SRAM draws its full-load power of 10 mW (256x256), 4 mW
+(64x256) or 1.5 mW (256x32). The static IR-drop limit of 3% per rail is
+shared as 1% inside the lane and 2% at the top, and the chip's own drop up to
+the M9 straps comes on top of it. The top's drop is analysed with ideal
+supplies on the 85 M9 pin shapes of each net. The figures of the routed
+layouts are listed below.
 
-=================================== ============================= ======
-Level or trial                      Static drop                   Run
-=================================== ============================= ======
-lane alone                          0.33% (2.3 mV)                08
-top, sign-off                       8.03% on VSS, 6.76% on VDD    11
-top, worst standard cell            2.12% on VSS, 2.05% on VDD    11
-top, M8 and M9 at 10.8 um (trial)   4.59% in all, top cells 0.91% 14
-=================================== ============================= ======
+=============================== ======================================== ======
+Level or part                   Static drop                              Run
+=============================== ======================================== ======
+lane alone                      0.29% (2.06 mV)                          26
+top, at the lanes               7.77% on VSS (54.4 mV at lane 3), 5.82%  27
+                                on VDD (40.8 mV at lane 0)
+top, the top's own cells        1.60% on VSS, 1.35% on VDD               27
+top, SRAMs                      1.08% on VSS, 1.09% on VDD               27
+=============================== ======================================== ======
 
-The top misses its 2% share. The worst points of run 11 are the lanes, whose
-44.7 mW each the solver takes in at one point. The committed flow draws the
-denser grid of the run 14 trial from run 16 on, and its drop has not yet been
-analysed.
+The top's own cells and the SRAMs meet the top's 2% share, and the lanes miss
+it. In the sign-off's current files each lane's current enters the top's grid
+through 528 via stacks from M5 to M6 on the lane's 24 M5 straps (82.0 mA of
+the 85.3 mA of lane 3), one stack every 10.4 um along straps 0.12 um wide.
+The drop at the lanes is therefore a real miss of the grid and not an
+artefact of the analysis. A denser row of stacks along each lane strap is the
+fix to be tried.
 
 8 Timing views
 ==============
@@ -329,101 +349,146 @@ In func mode ``scan_in`` and ``scan_out`` carry no function, because
 mode. The register port's four-phase handshake spans several cycles, and its
 515 ps apply to each cycle of it.
 
-The lane is built to one set of port budgets, which holds in all four
+The lane is built to one set of port budgets, which must hold in all four
 placements. Of the 908 ps left after the setup uncertainty, every lane port
 path gets 656.6 ps outside the lane and 251.4 ps inside it in func mode, and
 2.5 ns outside it in shift mode, with a minimum delay of 0 (design
 specification, section 8.4). The budgets are handed over as
-``cdu_lane_budgets_func.sdc`` and ``cdu_lane_budgets_shift.sdc``. The worst
-use of each func budget outside the lane over the four placements, from the
-flat timing of run 12 at SS, is listed below in ps. The scan ports and
-``scan_en`` carry the same budgets and are judged in shift mode.
+``cdu_lane_budgets_func.sdc`` and ``cdu_lane_budgets_shift.sdc``. The scan
+ports and ``scan_en`` carry the same budgets and are judged in shift mode.
 
-========================= ==== ======= ======== ======== ========== ==========
-Port group                Dir  Budget  Worst    Lane     Worst flat Bits over
-                                       outside           slack      budget
-========================= ==== ======= ======== ======== ========== ==========
-``query_valid``           in   656.6   906.0    u_lane3  -229.4     2 of 4
-``query_data``            in   656.6   1,180.8  u_lane3  -497.1     585 of 844
-``query_ready``           out  656.6   892.9    u_lane3  -273.4     2 of 4
-``result_valid``          out  656.6   695.9    u_lane0  -37.7      1 of 4
-``result_data``           out  656.6   717.5    u_lane0  -3.8       8 of 200
-``result_ready``          in   656.6   912.1    u_lane0  -254.6     3 of 4
-``env_req_valid``         out  656.6   801.6    u_lane3  -84.6      2 of 4
-``env_req_addr``          out  656.6   538.9    u_lane3  140.4      0 of 44
-``env_req_tag``           out  656.6   503.4    u_lane3  214.1      0 of 16
-``env_req_credit``        in   656.6   683.7    u_lane3  2.3        1 of 4
-``env_rsp_valid``         in   656.6   1,231.4  u_lane3  -516.5     4 of 4
-``env_rsp_tag``           in   656.6   1,095.8  u_lane0  -406.2     16 of 16
-``env_rsp_data``          in   656.6   1,461.9  u_lane3  -751.4     852 of 852
-``lib_req_valid``         out  656.6   484.7    u_lane0  195.4      0 of 4
-``lib_req_addr``          out  656.6   370.5    u_lane0  353.4      0 of 36
-``lib_req_credit``        in   656.6   1,038.9  u_lane3  -347.6     3 of 4
-``lib_rsp_valid``         in   656.6   826.6    u_lane3  -115.9     2 of 8
-``lib_rsp_tag0``          in   656.6   769.8    u_lane3  -52.0      10 of 24
-``lib_rsp_tag1``          in   656.6   742.3    u_lane3  -16.1      6 of 24
-``lib_rsp_data0``         in   656.6   814.5    u_lane3  -66.0      47 of 192
-``lib_rsp_data1``         in   656.6   657.4    u_lane3  80.8       1 of 192
-``cfg_env_root``          in   656.6   835.8    u_lane3  -110.7     13 of 40
-``cfg_link_present``      in   656.6   737.9    u_lane3  -17.3      7 of 32
-``stat_node_test``        out  656.6   697.7    u_lane3  -59.0      1 of 4
-``stat_tri_test``         out  656.6   492.7    u_lane2  219.2      0 of 4
-``stat_fetch_rt``         out  656.6   586.2    u_lane3  84.0       0 of 24
-``stat_fetch_rt_valid``   out  656.6   671.1    u_lane3  -33.2      1 of 4
-``rst_n``                 in   656.6   508.1    u_lane3  216.4      0 of 4
-========================= ==== ======= ======== ======== ========== ==========
+The flat timing of run 27 (``make flat-timing``) times the routed top and the
+routed lane of run 26 in its four places in one session, with the parasitics
+of both levels. Its worst slack in each mode and corner is listed below, with
+the lane port bits that it finds over their budget (of 2,616 timed bits in
+func mode and 488 in shift mode).
 
-A bit is over its budget when its flat slack is below the slack that the
-lane's own timing gave it against the budget. The bits counted are those that
-carry a timed path. The table is also kept with its run in ``runs/``, as the
-flat timing excerpt of run 12, which ``make handoff`` writes again for the
-views that it hands over.
+===== ====== ===== =========== =========== ========== =========== =============
+Mode  Corner Check Worst       Total       Violations Across a    Lane port
+                   slack (ps)  (ps)                   lane edge   bits over
+                                                                  (violating)
+===== ====== ===== =========== =========== ========== =========== =============
+func  SS     setup -96.0       -6,588.3    318        166         465 (136)
+func  SS     hold  -45.7       -503.1      22         0           0
+func  FF     hold  -26.4       -512.8      79         0           1 (0)
+shift SS     setup +6,271.4    0           0          0           16 (0)
+shift SS     hold  -130.4      -2,604.2    39         0           3 (0)
+shift FF     hold  -7.5        -13.7       4          0           2 (0)
+===== ====== ===== =========== =========== ========== =========== =============
+
+The budget report of run 27 (``make budget-report``) gives, from the same flat
+timing at SS, the worst use of each func budget inside and outside the lane
+for every port group in each placement. A group fails in a placement when
+either use exceeds its budget. Of the 104 pairs of group and placement, 39
+fail, 15 of them on the outside budget. The worst outside use of each group
+over the four placements is listed below in ps, with its lane, the number of
+placements over the outside budget, the worst inside use and the number of
+placements in which the group fails.
+
+========================= ==== ======== ======= ======= ======== ========
+Port group                Dir  Worst    Lane    Lanes   Worst    Lanes
+                               outside          over    inside   failing
+========================= ==== ======== ======= ======= ======== ========
+``cfg_env_root``          in   635.9    u_lane3 0 of 4  252.2    1 of 4
+``cfg_link_present``      in   651.6    u_lane3 0 of 4  226.5    0 of 4
+``env_req_addr``          out  454.0    u_lane3 0 of 4  300.8    4 of 4
+``env_req_credit``        in   489.5    u_lane3 0 of 4  240.9    0 of 4
+``env_req_tag``           out  454.9    u_lane3 0 of 4  298.8    4 of 4
+``env_req_valid``         out  647.0    u_lane2 0 of 4  296.1    2 of 4
+``env_rsp_data``          in   758.7    u_lane2 4 of 4  259.8    4 of 4
+``env_rsp_next_tag``      in   644.4    u_lane3 0 of 4  220.7    0 of 4
+``env_rsp_next_valid``    in   538.2    u_lane3 0 of 4  212.1    0 of 4
+``env_rsp_tag``           in   711.8    u_lane3 3 of 4  240.4    3 of 4
+``env_rsp_valid``         in   757.9    u_lane2 3 of 4  215.9    3 of 4
+``lib_req_addr``          out  374.2    u_lane3 0 of 4  258.9    1 of 4
+``lib_req_credit``        in   450.1    u_lane3 0 of 4  245.8    0 of 4
+``lib_req_valid``         out  540.2    u_lane0 0 of 4  253.4    1 of 4
+``lib_rsp_data0``         in   440.6    u_lane3 0 of 4  212.8    0 of 4
+``lib_rsp_data1``         in   470.4    u_lane3 0 of 4  212.4    0 of 4
+``lib_rsp_tag0``          in   483.8    u_lane3 0 of 4  214.5    0 of 4
+``lib_rsp_tag1``          in   433.5    u_lane3 0 of 4  215.5    0 of 4
+``lib_rsp_valid``         in   443.3    u_lane3 0 of 4  205.2    0 of 4
+``query_data``            in   755.7    u_lane3 3 of 4  325.1    4 of 4
+``query_ready``           out  557.3    u_lane3 0 of 4  267.3    1 of 4
+``query_valid``           in   697.2    u_lane3 1 of 4  204.5    1 of 4
+``result_data``           out  718.0    u_lane0 1 of 4  256.6    2 of 4
+``result_ready``          in   560.5    u_lane3 0 of 4  175.4    0 of 4
+``result_valid``          out  360.1    u_lane3 0 of 4  293.7    2 of 4
+``rst_n``                 in   224.6    u_lane2 0 of 4  204.4    0 of 4
+``stat_fetch_rt``         out  578.1    u_lane3 0 of 4  254.8    1 of 4
+``stat_fetch_rt_valid``   out  605.8    u_lane3 0 of 4  300.4    4 of 4
+``stat_node_test``        out  609.9    u_lane3 0 of 4  245.8    0 of 4
+``stat_tri_test``         out  621.0    u_lane3 0 of 4  253.5    1 of 4
+========================= ==== ======== ======= ======= ======== ========
+
+Bits that carry no timed path are left out, among them 208 bits of each of
+``lib_rsp_data0`` and ``lib_rsp_data1`` in every lane.
 
 10 Scan
 =======
 
 Every flip-flop is scanned, and the top has 20 chains. Chains 0 to 15 are the
 lanes' own, four a lane (``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for
-lane k), and chains 16 to 19 are the top's. The chains are listed below.
+lane k), and chains 16 to 19 are the top's. The lane has 4 chains with 12,499
+scan flip-flops in all. The chains of the routed top of run 27 are listed
+below, with the polarity between the top's pins.
 
-============ ========== ====================== ================================
-Chains       Level      Flip-flops             Run
-============ ========== ====================== ================================
-0 to 15      each lane  2,234 or 2,235 a chain 09, 11
-16 to 19     top        4,572 in the four      11
-============ ========== ====================== ================================
+============ ============ ============== ====================================
+Chains       Level        Flip-flops     Polarity
+============ ============ ============== ====================================
+0 to 15      through a    3,124 to 3,125 0, 4, 8 and 12 true, the other 12
+             lane         a chain        inverting
+16 to 19     top only     1,146 to 1,147 16 true, 17 to 19 inverting
+                          a chain
+============ ============ ============== ====================================
 
 To shift, ``scan_en`` is held high and ``clk`` runs at 10 ns or slower. Every
 clock gate is then open. The chains are shifted together for as many cycles
 as the longest chain has flip-flops, and capture is made with ``scan_en`` low
 at the func clock. The platform's scan flip-flop has only an inverted output,
-so a chain can invert its data. Inside the lane, chain 3 inverts (run 09).
-``make scan-shift-cdu_lane`` and ``make scan-shift-fenugreek_cdu`` shift a
-pattern through every chain and print each chain's length and whether it
-inverts between the pins of its level.
+so a chain can invert its data. ``make scan-shift-cdu_lane`` and
+``make scan-shift-fenugreek_cdu`` shift a pattern through every chain and
+print each chain's length and whether it inverts between the pins of its
+level. Every chain of the routed top of run 27 shifts, with the routed lane
+of run 26 in place.
 
-Note that the routed top of run 11 has no buffer tree on ``scan_en``, whose
-slew reaches 276.6 ns there. The flow now builds one (run 13), and it is not
-yet routed.
+The flow builds a buffer tree on ``scan_en``. The sign-off of run 27 still
+finds a slew over 320 ps at 635 pins of the top at SS, the worst 584.0 ps,
+with the scan inputs of the bank read registers among the worst
+(section 11).
 
 11 Open items
 =============
 
-The items below are open in the views of this revision.
+The items below are open in the routed lane of run 26 and the routed top of
+run 27. The first whole sign-off run of the top (run 27) gave SIGNOFF FAIL on
+routing, DRC, LVS, slack, clocks, electrical and IR, and each of these checks
+has since been listed as an open row. The lane's sign-off (run 26) is open on
+slack and electrical.
 
-* The views are drawn at 1,006.128 by 194.4 um. The frozen outline of
-  923.24 by 231.12 um is drawn by the committed flow only up to global route
-  (runs 15, 16 and 18), so the abstract and the GDS will change with it. The
-  committed pin orders are already those of the frozen outline.
-* Flat timing across both levels fails in func mode by 751.4 ps of setup at SS
-  and 315.6 ps of hold, and in shift mode by 176.0 ps of hold at SS and
-  181.1 ps at FF (run 12). The budgets of 21 of the 28 lane port groups are
-  exceeded outside the lanes in at least one placement (section 9).
-* The top's sign-off fails setup by 690.4 ps and hold by 315.6 ps, with the
-  port registers 144.9 ps from the mean clock arrival against 46.9 ps (run 11).
-  The lane's sign-off fails setup by 15.2 ps (run 08).
-* The clock latency at the top's registers at TT and FF, and every latency of
-  the clock distribution of run 18, are to be filled from the closed layout.
-* The top drops 8.03% against its 2% share of the IR-drop limit (run 11).
+* The top's detailed route stopped at its bound of 20 passes with 36 router
+  markers, 4 of them shorts, most of them in the south band under the node
+  bank. DRC finds 6 markers, and LVS fails on the shorts (run 27).
+* The top misses setup at SS in func mode by 50.9 ps on 47 of 14,111
+  endpoints (TNS -0.56 ns), the worst inside the register block's 32-bit
+  cycle counter. Setup is met at TT (+125.5 ps) and FF (+196.2 ps). Hold
+  fails in func mode by 46.3 ps at SS, 28.3 ps at TT and 26.4 ps at FF, and
+  in shift mode by 73.6 ps at SS from ``scan_in[16]`` (run 27).
+* The top's port registers lie up to 52.6 ps from the mean clock arrival
+  against 46.9 ps (89 of 724 over), and the top's registers spread 60.2 ps
+  against 50 ps (run 27, section 5).
+* Slew exceeds 320 ps at 635 pins of the top at SS (run 27). The lane misses
+  setup at SS by 28.0 ps, and its slew reaches 933.2 ps at SS (run 26).
+* The lanes drop 7.77% on VSS and 5.82% on VDD in the top's analysis against
+  its 2% share (run 27, section 7).
+* Flat timing across both levels (run 27) fails in func mode by 96.0 ps of
+  setup at SS, with 166 of its 318 violations across a lane edge, and by
+  45.7 ps of hold at SS and 26.4 ps at FF. In shift mode it fails hold by
+  130.4 ps at SS and 7.5 ps at FF. At SS in func mode 465 lane port bits are
+  over their budget, and 136 of them violate, so the budgets hide violations
+  there (section 9).
+* The lane port budgets fail in 39 of the 104 pairs of port group and
+  placement, 15 of them outside the lane, the worst ``env_rsp_data`` into
+  ``u_lane2`` at 758.7 ps against 656.6 ps (run 27, section 9).
 * The SRAM models have no layout, and every figure that involves an SRAM
   rests on a typical-only model and is an estimate.
