@@ -227,6 +227,14 @@ the reset of ``u_query_result/result_valid`` was cut (401 unknown
 samples). It carries no delays, so reset timing is left to the
 sign-off's timing checks.
 
+The project's own targets (``make check-targets``) give an SLVT share of
+13.9% in the lane and 10.8% in the top (limit 32%), channels of 2.16 to
+9.72 um between the partitions, and the IR drop of 0.29% in the lane
+and 7.77% at the top, 8.06% for the two together against 3% a rail.
+The routed nets across the bank cluster's four column boundaries
+(``make boundary-tracks``) take 1,141 to 1,610 of 2,686 tracks, with
+M6 at 15% to 33% of its 2,285.
+
 6 What failed or went unchecked
 ===============================
 
