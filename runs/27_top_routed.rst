@@ -264,3 +264,9 @@ passes in CI.
     SIGNOFF OPEN fenugreek_cdu (not signed off): 19 passed; open: routing,
     ir, drc, lvs, slack, clocks, electrical, levels, goals; not applicable:
     lock, frozen, antenna, rebuilt, faults, record
+
+``signoff run --release`` was then run at both levels, each into a
+folder of its own, and gave SIGNOFF FAIL, since nothing may be open at
+release. The top failed routing, IR, DRC, LVS, slack, clocks,
+electrical, levels and goals (20 passed), and the lane of run 26 failed
+slack, electrical and goals (25 passed).
