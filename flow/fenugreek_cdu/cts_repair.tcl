@@ -25,9 +25,12 @@ top_report "after clock tree"
 # The scan enable is held at 0 by case analysis in func mode, which
 # hides its net from the repair, so it is freed for this one repair and
 # gets its buffer tree (run 11 found 276.6 ns of slew at its 7,169
-# pins). A bound on wire length here made setup worse (run 10).
+# pins). A bound on wire length here made setup worse (run 10). The
+# slew margin is 40%: at 20% the routed top of run 27 still had 635
+# pins over the 320 ps limit at SS, worst 584.0 ps, since the routed
+# wires are longer than the placement estimate.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 legalize_fenced
 estimate_parasitics -placement
@@ -41,8 +44,11 @@ top_report "after repair_design"
 # and the clock-gate enables leave misses that repair cannot mend
 # (run 07), and a full TNS pass does not end in the time of a stage.
 # Buffer removal is off: it took the buffers off the configuration
-# wires to lane 3 and made the worst slack 87 ps worse (run 10).
-repair_timing -setup -setup_margin 5 -repair_tns 20 -max_iterations 400 \
+# wires to lane 3 and made the worst slack 87 ps worse (run 10). The
+# margin is 30 ps, because run 27's detailed route lost 56 ps against
+# the global route (-30.3 to -86.5 ps), of which the routed repair by
+# threshold voltage wins back only part.
+repair_timing -setup -setup_margin 30 -repair_tns 20 -max_iterations 400 \
     -skip_buffer_removal -verbose
 legalize_fenced
 estimate_parasitics -placement
@@ -106,10 +112,84 @@ for {set round 0} {$round < 3} {incr round} {
 }
 top_report "after lane port repeaters"
 
-# Hold at both corners, 10 ps over the limit: flat timing reads hold
-# inside a block a few ps worse than the views do.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+# ------------------------------------------------------------------
+# Input port buffers
+# ------------------------------------------------------------------
+
+# Every input port meets a buffer first. Run 27 left three input ports
+# whose net went straight to logic (load_valid to an AND3, result_ready
+# to an OR2 beside a buffer, scan_in[16] to a scan input), which the
+# electrical sign-off fails. Each such port gets a BUFx4f at its pin,
+# which then drives all of the port's old loads.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    set bare 0
+    foreach iterm $loads {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set name port_buffer_[incr port_buffers]
+    set inst [odb::dbInst_create $block $port_buffer $name]
+    set driven [odb::dbNet_create $block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driven
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $driven
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts "fenugreek_cdu: [$bterm getName] buffered by $name"
+}
 legalize_fenced
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Hold in both modes
+# ------------------------------------------------------------------
+
+# Hold at both corners, 25 ps over the limit. Flat timing reads hold
+# inside a block a few ps worse than the views do, and the routed
+# clock of run 27 reached the groups up to 37 ps away from where the
+# placement estimate had them: with a margin of 10 ps it missed hold by
+# 46.3 ps at SS (register-port inputs) and 26.4 ps at FF (232
+# endpoints).
+repair_timing -hold -hold_margin 25 -max_buffer_percent 40 -verbose
+legalize_fenced
+estimate_parasitics -placement
+
+# Then hold in shift mode, which the func constraints leave out (scan
+# enable held at 0, the scan ports false paths): run 27 missed it by
+# 73.6 ps at SS from scan_in[16], and flat timing across both levels
+# by 130.4 ps. The func mode's scan-port exceptions are reset, the shift
+# constraints read over the func ones (same clock name, the other
+# period, case and port delays), and the func constraints read again
+# after the repair.
+reset_path -from [get_ports {scan_in[*]}]
+reset_path -to   [get_ports {scan_out[*]}]
+top_read_sdc constraints/fenugreek_cdu_shift.sdc
+estimate_parasitics -placement
+top_report "shift mode before its hold repair"
+repair_timing -hold -hold_margin 25 -max_buffer_percent 10 -verbose
+legalize_fenced
+estimate_parasitics -placement
+top_report "shift mode after its hold repair"
+top_read_sdc $sdc
 top_check_placement
 estimate_parasitics -placement
 top_report "after hold repair"

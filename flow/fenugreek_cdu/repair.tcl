@@ -22,7 +22,7 @@ top_report "after the planned bus repeaters"
 
 # What the planned repeaters leave of the long wires is buffered by
 # the resizer before the timing repair.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 
 # Buffers that land over a lane are moved to the nearest rows, so the
 # design is legalized before the setup repair sees it. They can
