@@ -116,11 +116,13 @@ top_report "after lane port repeaters"
 # Input port buffers
 # ------------------------------------------------------------------
 
-# Every input port meets a buffer first. Run 27 left three input ports
-# whose net went straight to logic (load_valid to an AND3, result_ready
-# to an OR2 beside a buffer, scan_in[16] to a scan input), which the
-# electrical sign-off fails. Each such port gets a BUFx4f at its pin,
-# which then drives all of the port's old loads.
+# Every input port meets a buffer first. At this point most input
+# ports still drive their port registers directly, and in run 27 only
+# the hold buffers put a buffer behind them. Three ports got none
+# (load_valid to an AND3, result_ready to an OR2, scan_in[16] to a scan
+# input), which the electrical sign-off fails. Each input port whose
+# loads are not all buffers gets a BUFx4f at its pin, which then drives
+# all of the port's old loads.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set port_buffers 0
@@ -180,8 +182,8 @@ estimate_parasitics -placement
 # constraints read over the func ones (same clock name, the other
 # period, case and port delays), and the func constraints read again
 # after the repair.
-reset_path -from [get_ports {scan_in[*]}]
-reset_path -to   [get_ports {scan_out[*]}]
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -to   [get_ports {scan_out[*]}]
 top_read_sdc constraints/fenugreek_cdu_shift.sdc
 estimate_parasitics -placement
 top_report "shift mode before its hold repair"
