@@ -17,26 +17,7 @@ top_layers
 # 231 um strip it never reached its target, and the placement diverged
 # after it (GPL-0305) or reverted at an overflow of 0.25, against 0.19
 # without it and 410 ps against 595 ps of worst slack after repair.
-# The south band under the first two node banks (x 343 to 460 um,
-# under 21.6 um) gathers the dispatch's query registers, the stations'
-# row registers and the query broadcast's buffers at about 46% of its
-# area after placement. Run 27's detailed route left 32 of its 36
-# markers there, where these cells' pins, the south query pins and the
-# supply via stacks share M2 to M4. A partial blockage holds the band
-# to 35% in the global placer, which spreads the rest into the columns
-# between the banks.
-set before [[ord::get_db_block] getBlockages]
-create_blockage -region {343.0 0.0 460.0 21.6} -max_density 35
-set band_blockages [lmap blockage [[ord::get_db_block] getBlockages] {
-    expr {$blockage in $before ? [continue] : $blockage}
-}]
-if {[llength $band_blockages] != 1} {
-    error "fenugreek_cdu: [llength $band_blockages] south-band blockages made"
-}
 global_placement -timing_driven -density 0.60
-# The blockage goes again before any legalization, so the legalizer
-# and the later repairs see the band as free rows.
-odb::dbBlockage_destroy [lindex $band_blockages 0]
 
 # ------------------------------------------------------------------
 # Register block
