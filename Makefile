@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
 .PHONY: all test ci model cases cases-check lane top signoff clean FORCE \
-        check-floorplan-lane check-floorplan-top reset-sim reset-sim-netlist flat-timing budget-report check-targets boundary-tracks
+        check-floorplan-lane check-floorplan-top reset-sim reset-sim-netlist flat-timing budget-report check-targets boundary-tracks ir-lane-pins
 
 all: lane top
 
@@ -100,6 +100,11 @@ budget-report:
 check-targets:
 	$(PYTHON) scripts/check_targets.py
 
+# Static IR drop at the lanes' supply pins with each lane's current
+# spread along its straps, in place of the sign-off's lane figure
+ir-lane-pins:
+	THREADS=2 scripts/ir_lane_pins.sh
+
 # Routed nets across the bank cluster's column boundaries against the
 # specification's track budget
 boundary-tracks: top-final
@@ -112,7 +117,7 @@ boundary-tracks: top-final
 # Each part is its own target, so make -k signoff runs them all and
 # reports every failure.
 signoff: signoff-cdu_lane signoff-fenugreek_cdu reset-sim reset-sim-netlist scan-shift-cdu_lane \
-         scan-shift-fenugreek_cdu flat-timing budget-report check-targets boundary-tracks
+         scan-shift-fenugreek_cdu flat-timing budget-report check-targets boundary-tracks ir-lane-pins
 
 signoff-cdu_lane: lane-final lane-views
 	signoff run signoff/cdu_lane.toml -j $(THREADS)
@@ -123,6 +128,7 @@ signoff-fenugreek_cdu: signoff-cdu_lane top-final
 scan-shift-cdu_lane: lane-final
 scan-shift-fenugreek_cdu: top-final lane-views
 flat-timing budget-report check-targets: signoff-fenugreek_cdu
+ir-lane-pins: signoff-cdu_lane top-final
 
 clean:
 	rm -rf $(BUILD)/*

@@ -131,14 +131,45 @@ port registers, worst           +33.7 ps     -55.7 ps
 The IR check fails at the lanes only. The top's own cells drop 1.60%
 on VSS and 1.35% on VDD, and the SRAMs 1.08% and 1.09%, within the
 top's 2% share. The sign-off's files show where each lane's current
-enters the grid: in ``ir/VSS.current.csv`` the 528 M5 to M6 via stacks
-over lane 3 carry 82.0 mA of its 85.3 mA, spread over its 24 M5 straps
-with one stack every 10.4 um, and no segment carries more than 2.9 mA.
-The check therefore spreads the lane's current over its supply straps,
-and the drop lies in the grid, not in the tool: the lane's straps are
-0.12 um wide, and the top's via stacks into them are sparse. A denser
-row of stacks along each strap is the fix to try, and no ``tool:`` row
-was written.
+enters the grid. In ``ir/VSS.current.csv`` the 528 M5 to M6 via stacks
+over lane 3 carry 82.0 mA of its 85.3 mA, and no segment carries more
+than 2.9 mA. This was first read as the lane's current spread over its
+straps, and no ``tool:`` row was written.
+
+The same file read by position shows otherwise. Current flows in the
+lane's M5 straps only between y 90 and 125 um, about 1.95 mA in each
+strap segment next to y 115.56 um, the middle of each supply rectangle
+of the lane's abstract (y 1.057 to 230.063 um), and the worst node is
+reported at u_lane3 (868.968, 115.559). The check sets the lane's
+59.69 mW on the macro instance and takes it into the grid at one node
+of each supply rectangle, at its centre, where the lane's cells draw
+it from rails along the whole strap. The lane's figure is therefore
+the tool's and stands in a ``tool:`` row, with the project's own check
+of the drop at the lane's supply pins in its place.
+
+``make ir-lane-pins`` cuts each supply rectangle of the lane's abstract
+into pieces of 1.08 um, each a pin of its own, so that the solver takes
+the lane's current in along the whole strap. It gives each lane its
+59.69 mW, each SRAM its 10 mW at full load and the top's cells their
+power from an activity of 0.1 on every input (65.6 mW, where the
+sign-off's bench activity gave 13.8 mW). Left uncut it gives 54.39 mV
+on VSS, the sign-off's figure. On run 27 it reads as follows.
+
+=================== ================ ================
+Worst point         VDD              VSS
+=================== ================ ================
+lane 0              4.43 mV, 0.63%   3.27 mV, 0.47%
+lane 1              4.42 mV, 0.63%   3.28 mV, 0.47%
+lane 2              4.42 mV, 0.63%   3.27 mV, 0.47%
+lane 3              4.48 mV, 0.64%   3.56 mV, 0.51%
+top cells           12.49 mV, 1.78%  13.11 mV, 1.87%
+SRAMs               7.70 mV, 1.10%   7.74 mV, 1.11%
+=================== ================ ================
+
+The lanes are within the top's 2% share, and with the lane's own 0.29%
+within 3% a rail. With the lanes' power multiplied by 8 the check
+fails (5.12%). The check does not model the grid inside the lane, whose
+drop is the lane's own share.
 
 4 Flat timing and lane port budgets
 ===================================
