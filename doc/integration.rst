@@ -289,13 +289,21 @@ top, the top's own cells        1.60% on VSS, 1.35% on VDD               27
 top, SRAMs                      1.08% on VSS, 1.09% on VDD               27
 =============================== ======================================== ======
 
-The top's own cells and the SRAMs meet the top's 2% share, and the lanes miss
-it. In the sign-off's current files each lane's current enters the top's grid
-through 528 via stacks from M5 to M6 on the lane's 24 M5 straps (82.0 mA of
-the 85.3 mA of lane 3), one stack every 10.4 um along straps 0.12 um wide.
-The drop at the lanes is therefore a real miss of the grid and not an
-artefact of the analysis. A denser row of stacks along each lane strap is the
-fix to be tried.
+The top's own cells and the SRAMs meet the top's 2% share. The figure at the
+lanes is the sign-off's, which takes each lane's current into the grid at the
+centre of each supply rectangle of the lane's abstract, so that all of it
+enters every M5 strap at one node at y 115.56 um. In silicon the lane's rails
+feed its straps along their whole length. The project's own check
+(``make ir-lane-pins``) cuts each strap into pins of 1.08 um and spreads the
+lane's current over them, and gives the drop at the lanes' supply pins below.
+
+=============================== ======================================== ======
+Part                            Static drop at the lanes' supply pins    Run
+=============================== ======================================== ======
+lanes, worst (lane 3)           0.64% on VDD (4.48 mV), 0.51% on VSS     27
+                                (3.56 mV)
+lane plus the lane's own drop   0.94%, against 3% a rail                 26, 27
+=============================== ======================================== ======
 
 8 Timing views
 ==============
@@ -479,8 +487,10 @@ slack and electrical.
   against 50 ps (run 27, section 5).
 * Slew exceeds 320 ps at 635 pins of the top at SS (run 27). The lane misses
   setup at SS by 28.0 ps, and its slew reaches 933.2 ps at SS (run 26).
-* The lanes drop 7.77% on VSS and 5.82% on VDD in the top's analysis against
-  its 2% share (run 27, section 7).
+* The sign-off's IR check reads 7.77% on VSS and 5.82% on VDD at the lanes,
+  because it takes each lane's current in at one node of each strap. It stays
+  open as a row of the tool, and the project's own check at the lanes' supply
+  pins gives 0.64% (run 27, section 7).
 * Flat timing across both levels (run 27) fails in func mode by 96.0 ps of
   setup at SS, with 166 of its 318 violations across a lane edge, and by
   45.7 ps of hold at SS and 26.4 ps at FF. In shift mode it fails hold by
