@@ -16,6 +16,12 @@ set_dont_use $dont_use
 top_layers
 
 estimate_parasitics -placement
+
+# The port delays count from the mean register latency, which the
+# constraints find when they are read, so they are read again on the
+# parasitics (13.5 ps of hold at the register port in run 27's routed
+# repair).
+top_read_sdc $sdc
 top_report "after clock tree"
 
 # ------------------------------------------------------------------

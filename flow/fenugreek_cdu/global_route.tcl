@@ -130,6 +130,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose \
 # No repair follows, because repair_timing stalls on this database
 # after the tree.
 estimate_parasitics -global_routing
+top_read_sdc $sdc
 top_report "after global route"
 puts "fenugreek_cdu: [llength [insts_named hold]] hold buffers"
 report_clock_skew

@@ -141,16 +141,27 @@ odb::dbBox_create $region [ord::microns_to_dbu $fence_x0] [ord::microns_to_dbu $
     [ord::microns_to_dbu $fence_x1] [ord::microns_to_dbu $fence_y1]
 set group [odb::dbGroup_create $region register_block]
 
-# Members keep their height, clamped into the fence, and are spread
-# over its width in the order of their placed x.
-set order [lsort -real -index 0 [lmap inst $members {list [lindex [$inst getLocation] 0] $inst}]]
+# Members are spread over the fence in the order of their placed x and,
+# separately, of their placed y. Clamped into the fence instead, every
+# member placed above it landed in its top row, and the top 17 um of the
+# fence held 65% of its area in cells against 13% below: run 28's route
+# still had 85 markers there after 12 passes.
+set count  [llength $members]
+set span_x [expr {[ord::microns_to_dbu $fence_x1] - [ord::microns_to_dbu $fence_x0]}]
+set span_y [expr {[ord::microns_to_dbu $fence_y1] - [ord::microns_to_dbu $fence_y0]}]
+set rank_y [dict create]
 set index 0
-foreach entry $order {
-    set inst [lindex $entry 1]
+foreach entry [lsort -real -index 0 [lmap inst $members {list [lindex [$inst getLocation] 1] $inst}]] {
+    dict set rank_y [lindex $entry 1] $index
+    incr index
+}
+set index 0
+foreach entry [lsort -real -index 0 [lmap inst $members {list [lindex [$inst getLocation] 0] $inst}]] {
+    set inst   [lindex $entry 1]
+    set master [$inst getMaster]
     $group addInst $inst
-    lassign [$inst getLocation] x y
-    set y [expr {min(max($y, [ord::microns_to_dbu $fence_y0]), [ord::microns_to_dbu [expr {$fence_y1 - 0.27}]])}]
-    set x [expr {[ord::microns_to_dbu $fence_x0] + $index * ([ord::microns_to_dbu $fence_x1] - [ord::microns_to_dbu $fence_x0] - [[$inst getMaster] getWidth]) / max(1, [llength $order] - 1)}]
+    set x [expr {[ord::microns_to_dbu $fence_x0] + $index * ($span_x - [$master getWidth]) / max(1, $count - 1)}]
+    set y [expr {[ord::microns_to_dbu $fence_y0] + [dict get $rank_y $inst] * ($span_y - [$master getHeight]) / max(1, $count - 1)}]
     $inst setLocation $x $y
     incr index
 }
