@@ -17,7 +17,7 @@ top_layers
 # 231 um strip it never reached its target, and the placement diverged
 # after it (GPL-0305) or reverted at an overflow of 0.25, against 0.19
 # without it and 410 ps against 595 ps of worst slack after repair.
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density 0.45
 
 # ------------------------------------------------------------------
 # Register block
