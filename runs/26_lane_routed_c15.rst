@@ -168,9 +168,9 @@ compare points rest on 20,000 random cycles rather than a proof
 route. The worst setup path runs from ``u_walk/env_req_tag[2]`` to
 ``u_walk/u_stack/pushed_top[10]``. The slew misses have grown: the worst
 are the scan enables of ``u_transform/corner[1][47]`` and ``[31]``, on a
-net of 16 loads driven by a BUFx16f that the detailed route laid in
-334.4 um over a box of 34.0 by 79.4 um, which the repair before routing
-had judged by the global route. The scan shift
+net of 16 loads driven by a BUFx16f that is laid in 334.4 um over a
+box of 34.0 by 79.4 um, because its global-route guides already run
+351.1 um round the node SRAM's corner (section 7). The scan shift
 (``make scan-shift-cdu_lane``) passes through all four chains of the
 routed netlist, 129 to 130 bits through each.
 6 Top at global route on the lane views of section 2
@@ -217,3 +217,52 @@ centre to lane    -6.0   723.4  76.5      160.0 467.6     18.3  385.9   ``u_bank
 inside the centre -30.3  723.8  96.1      640.0 152.3     0.1   626.3   ``u_station2.env_valid[1]`` to
                                                                         ``u_bank_node0.grant_row[2]``
 ================= ====== ====== ========= ===== ========= ===== ======= ===================================================
+
+7 Detours in the routed lane
+============================
+
+The routed lane was measured after the run with
+``scripts/net_detours.py``, which compares each net's routed wire with
+the rectilinear spanning tree of its pins and with the gcell edges of
+its guides in the reroute stage's database. The pins include the repair
+buffers, which the DEF marks with a source attribute that a simple
+reader of its placement skips. The table below gives the counts over
+the 24,067 nets whose pins lie at least 5 um apart.
+
+======================================== ========
+Nets                                     Count
+======================================== ========
+routed over 2 x half perimeter           1,186
+routed over 3 x half perimeter           119
+routed over 1.5 x spanning tree          197
+routed over 2 x spanning tree            70
+routed over 3 x spanning tree            22
+guides over 1.5 x spanning tree          238
+routed over their guides by 20 um        4
+======================================== ========
+
+The detailed route follows its guides. These nets hold 698.1 mm of wire
+against 666.9 mm of guides, and the total wire stays at 811 mm from the
+first pass to the last. The detours are made in the global route's
+overflow passes. Of the 197 nets, 170 lie within 15 um of an SRAM's pin
+face and 116 cross the node SRAM's south edge (y 90.1 um) west of
+x 49.3 um. Of the node SRAM's 457 pin nets, 360 lead only to logic south
+of it, mostly the ``u_transform`` gates of its write data, and 79 are
+detoured. The triangle SRAM, whose logic lies beside it, has 12 of 461.
+The global router gives the SRAMs no capacity on M2 to M5, and along
+the node SRAM's pin face the vertical layers are 85 to 97% full and the
+horizontal ones 44 to 56%. The detours do not follow cell or pin
+density, since the densest 10 um bins (81 to 95% of their area in
+cells) hold none of them.
+
+None of the 197 nets drives a cell on the 20 worst setup paths, so the
+detours do not explain the setup miss. They explain about half of the
+slew misses: 65 of the 140 pins over 320 ps are on them. The worst, the
+scan-enable leaf net of 16 loads, has 351.1 um of guides, and a new
+global route of the reroute stage's database reads 728 ps at its loads
+before detailed routing. The reroute stage checks slack but not slew.
+The next lane round can keep the node SRAM's logic out from under it,
+build the scan enable as a placed tree with short leaves, and check
+slew and guide length at the end of the reroute stage. None of these
+was tried.
+
