@@ -19,8 +19,8 @@ crossbar, dispatch, result merge, the mesh load path and the register port.
 Every top pin has its register next to it.
 
 The block is not signed off. Both levels are routed in the frozen outline
-(section 3), the lane in run 26 and the top in run 27, and both are still open
-on timing and routing (section 11). The views are written from these two
+(section 3), the lane in run 26 and the top in run 30, and both are still open
+on timing (section 11). The views are written from these two
 routed databases.
 
 2 Deliverables
@@ -68,7 +68,7 @@ nearest the mean clock arrival (``-reference_pin``), as in sign-off.
 The outline frozen at RTL freeze is 923.24 by 231.12 um, a die area of
 213,379 um² (design specification, section 8.1). It keeps the 4:1 ratio of the
 slot and holds four lanes of 110.808 by 231.12 um. The committed flow draws
-both levels in it through detailed routing (lane in run 26, top in run 27),
+both levels in it through detailed routing (lane in run 26, top in run 30),
 with the partitions listed below, x in um from the west edge.
 
 ============== ======= ======= =========== ======================================
@@ -159,32 +159,33 @@ top's registers, every clock gate and every SRAM hang on taps of their own,
 and the SRAMs are clocked 60 ps before that mean (design specification,
 section 7.6).
 
-The latencies of the routed top of run 27 at SS are listed below, from the
+The latencies of the routed top of run 30 at SS are listed below, from the
 flow's clock report on the routed and extracted top, beside the estimate of
-its global route in run 26 and the figures of the sign-off of run 27. A dash
-marks a figure that the run does not give.
+its global route and the figures of its sign-off. A dash marks a figure that
+the run does not give.
 
 ================================= ================ ================ ====================
-Figure at SS                      Run 27, routed   Run 26, global   Run 27, sign-off
+Figure at SS                      Run 30, routed   Run 30, global   Run 30, sign-off
                                                    route
 ================================= ================ ================ ====================
-``clk`` pin to the top's 4,587    690.5 ps         732.6 ps         645.8 ps
+``clk`` pin to the top's 4,587    749.3 ps         732.4 ps         702.1 ps
 registers, mean
-top registers, 5th to 95th        60.2 ps          44.3 ps          -
+top registers, 5th to 95th        68.1 ps          47.6 ps          -
 percentile
-top port registers, worst from    -55.7 ps         +33.7 ps         52.6 ps, 89 of 724
+top port registers, worst from    -51.3 ps         +44.7 ps         45.3 ps, none of 724
 the mean                                                            over 46.9 ps
-clock skew                        -                -                124.5 ps
-clock slew at the sinks           47.7 ps          56.6 ps          37.6 ps
-SRAM clock pins from the mean     -69.5 to         -                -
-                                  -53.6 ps
+clock skew                        -                -                124.9 ps
+clock slew at the sinks           73.9 ps          70.6 ps          67.2 ps at TT
+SRAM clock pins from the mean     -68.7 to         -69.8 to         -
+                                  -37.9 ps         -53.1 ps
 ================================= ================ ================ ====================
 
-The sign-off of run 27 gives the mean clock arrival at the top's registers as
-489.7 ps at TT and 399.3 ps at FF. The routed clock reached every group
-earlier than the global route had estimated, but by different amounts, so the
-groups moved apart. The worst port register went from 33.7 ps late to 55.7 ps
-early.
+The sign-off of run 30 gives the mean clock arrival at the top's registers as
+539.2 ps at TT and 444.2 ps at FF. At TT and FF the port registers lie up to
+54.9 and 61.8 ps before the mean, 58 of 724 over 46.9 ps, and the clock slew
+reaches 67.2 ps at TT on 4 pins (section 11). The routed clock moved the
+groups apart against the global route's estimate, as in run 27, and the
+worst port register went from 44.7 ps late to 51.3 ps early.
 
 A lane's flip-flops are clocked at the arrival of its tap plus the lane's
 insertion delay of 277.2 ps, which the flow reads from the SS view of the
@@ -192,19 +193,19 @@ routed lane of run 26, midway between its clock paths of 238.2 and 316.3 ps.
 The offset of each lane from the mean of the top's registers is listed below.
 
 ======== =============== =====================
-Lane     Run 27, routed  Run 26, global route
+Lane     Run 30, routed  Run 30, global route
 ======== =============== =====================
-u_lane0  +14.6 ps        +2.4 ps
-u_lane1  +6.4 ps         +2.8 ps
-u_lane2  -18.9 ps        -1.2 ps
-u_lane3  -16.1 ps        -15.6 ps
+u_lane0  -21.7 ps        +1.7 ps
+u_lane1  -3.1 ps         +2.2 ps
+u_lane2  -15.9 ps        -1.2 ps
+u_lane3  -7.4 ps         +12.8 ps
 ======== =============== =====================
 
 The sign-off of the routed lane of run 26 measures 336.4 ps at SS, 244.4 ps at
 TT and 193.0 ps at FF from the lane's clock pin to the mean of its registers,
-with 61.9 ps of skew between them. In the flat timing of run 27 the lanes'
-flip-flops are clocked on average at 645.1 to 679.0 ps at SS (``u_lane2`` to
-``u_lane0``) and at 407.6 to 424.6 ps at FF (``u_lane0`` to ``u_lane3``).
+with 61.9 ps of skew between them. In the budget report of run 30 the
+lanes' flip-flops are clocked on average at 700.5 to 717.7 ps at SS
+(``u_lane0`` to ``u_lane1``).
 
 6 Reset
 =======
@@ -238,7 +239,7 @@ mesh that was being loaded at the reset must be loaded again before ENV_VALID
 is set.
 
 The four-state reset simulation (``make reset-sim-netlist``) passes on the
-routed netlist of run 27 with the routed lane of run 26 in its four places.
+routed netlist of run 30 with the routed lane of run 26 in its four places.
 In 4 runs of 3,072 samples no control output is unknown after reset. The
 simulation carries no delays, so reset timing rests on the sign-off's timing
 checks.
@@ -248,7 +249,7 @@ checks.
 
 The block has one supply pair, VDD and VSS, which enters on the top's M8 and
 M9 straps. The straps that the committed flow draws (runs 16 and 18) are
-listed below. The routed top of run 27 carries them, with 85 M9 pin shapes
+listed below. The routed top of run 30 carries them, with 85 M9 pin shapes
 of each net.
 
 ===== =========== ========== ========== =========== =========================
@@ -264,11 +265,11 @@ the connection. Each lane's supply pins are its own M5 straps, joined to the
 top's grid by via stacks inside the strip.
 
 The current per strap follows from the whole strip's power at 938 ps in the
-top's sign-off (run 27), 382.9 mW, of which 369.1 mW is in the lanes and
+top's sign-off (run 30), 383.9 mW, of which 369.3 mW is in the lanes and
 SRAMs, at the nominal 0.7 V on which the drop figures are based::
 
-   current per net     382.9 mW / 0.7 V        = 547.0 mA
-   current per strap   547.0 mA / 85 M9 straps =   6.4 mA
+   current per net     383.9 mW / 0.7 V        = 548.4 mA
+   current per strap   548.4 mA / 85 M9 straps =   6.5 mA
 
 This assumes that every M9 strap is fed. Each lane draws 59.7 mW at 938 ps in
 its own sign-off (run 26), the figure that the top's sign-off counts for it.
@@ -283,7 +284,7 @@ layouts are listed below.
 Level or part                   Static drop                              Run
 =============================== ======================================== ======
 lane alone                      0.29% (2.06 mV)                          26
-top, at the lanes               7.77% on VSS (54.4 mV at lane 3), 5.82%  27
+top, at the lanes               7.77% on VSS (54.4 mV at lane 3), 5.82%  27, 30
                                 on VDD (40.8 mV at lane 0)
 top, the top's own cells        1.60% on VSS, 1.35% on VDD               27
 top, SRAMs                      1.08% on VSS, 1.09% on VDD               27
@@ -295,14 +296,18 @@ centre of each supply rectangle of the lane's abstract, so that all of it
 enters every M5 strap at one node at y 115.56 um. In silicon the lane's rails
 feed its straps along their whole length. The project's own check
 (``make ir-lane-pins``) cuts each strap into pins of 1.08 um and spreads the
-lane's current over them, and gives the drop at the lanes' supply pins below.
+lane's current over them. It gives the drop at the lanes' supply pins below,
+with the top's own cells and SRAMs in the same analysis, whose activity of
+0.1 on every input is higher than the sign-off's.
 
 =============================== ======================================== ======
-Part                            Static drop at the lanes' supply pins    Run
+Part                            Static drop, own check                   Run
 =============================== ======================================== ======
-lanes, worst (lane 3)           0.64% on VDD (4.48 mV), 0.51% on VSS     27
+lanes, worst (lane 3)           0.64% on VDD (4.48 mV), 0.51% on VSS     27, 30
                                 (3.56 mV)
-lane plus the lane's own drop   0.94%, against 3% a rail                 26, 27
+lane plus the lane's own drop   0.94%, against 3% a rail                 26, 30
+top, the top's own cells        1.63% on VDD, 1.65% on VSS               30
+top, SRAMs                      1.10% on VDD, 1.11% on VSS               30
 =============================== ======================================== ======
 
 8 Timing views
@@ -365,7 +370,7 @@ specification, section 8.4). The budgets are handed over as
 ``cdu_lane_budgets_func.sdc`` and ``cdu_lane_budgets_shift.sdc``. The scan
 ports and ``scan_en`` carry the same budgets and are judged in shift mode.
 
-The flat timing of run 27 (``make flat-timing``) times the routed top and the
+The flat timing of run 30 (``make flat-timing``) times the routed top and the
 routed lane of run 26 in its four places in one session, with the parasitics
 of both levels. Its worst slack in each mode and corner is listed below, with
 the lane port bits that it finds over their budget (of 2,616 timed bits in
@@ -376,19 +381,19 @@ Mode  Corner Check Worst       Total       Violations Across a    Lane port
                    slack (ps)  (ps)                   lane edge   bits over
                                                                   (violating)
 ===== ====== ===== =========== =========== ========== =========== =============
-func  SS     setup -96.0       -6,588.3    318        166         465 (136)
-func  SS     hold  -45.7       -503.1      22         0           0
-func  FF     hold  -26.4       -512.8      79         0           1 (0)
-shift SS     setup +6,271.4    0           0          0           16 (0)
-shift SS     hold  -130.4      -2,604.2    39         0           3 (0)
-shift FF     hold  -7.5        -13.7       4          0           2 (0)
+func  SS     setup -68.1       -8,619.5    427        242         626 (179)
+func  SS     hold  -2.8        -2.8        1          0           0
+func  FF     hold  -15.5       -20.8       5          0           1 (0)
+shift SS     setup +6,196.1    0           0          0           16 (0)
+shift SS     hold  +22.6       0           0          0           0
+shift FF     hold  -6.2        -131.4      31         0           1 (0)
 ===== ====== ===== =========== =========== ========== =========== =============
 
-The budget report of run 27 (``make budget-report``) gives, from the same flat
+The budget report of run 30 (``make budget-report``) gives, from the same flat
 timing at SS, the worst use of each func budget inside and outside the lane
 for every port group in each placement. A group fails in a placement when
-either use exceeds its budget. Of the 104 pairs of group and placement, 39
-fail, 15 of them on the outside budget. The worst outside use of each group
+either use exceeds its budget. Of the 120 pairs of group and placement, 39
+fail, 16 of them on the outside budget. The worst outside use of each group
 over the four placements is listed below in ps, with its lane, the number of
 placements over the outside budget, the worst inside use and the number of
 placements in which the group fails.
@@ -397,36 +402,36 @@ placements in which the group fails.
 Port group                Dir  Worst    Lane    Lanes   Worst    Lanes
                                outside          over    inside   failing
 ========================= ==== ======== ======= ======= ======== ========
-``cfg_env_root``          in   635.9    u_lane3 0 of 4  252.2    1 of 4
-``cfg_link_present``      in   651.6    u_lane3 0 of 4  226.5    0 of 4
-``env_req_addr``          out  454.0    u_lane3 0 of 4  300.8    4 of 4
-``env_req_credit``        in   489.5    u_lane3 0 of 4  240.9    0 of 4
-``env_req_tag``           out  454.9    u_lane3 0 of 4  298.8    4 of 4
-``env_req_valid``         out  647.0    u_lane2 0 of 4  296.1    2 of 4
-``env_rsp_data``          in   758.7    u_lane2 4 of 4  259.8    4 of 4
-``env_rsp_next_tag``      in   644.4    u_lane3 0 of 4  220.7    0 of 4
-``env_rsp_next_valid``    in   538.2    u_lane3 0 of 4  212.1    0 of 4
-``env_rsp_tag``           in   711.8    u_lane3 3 of 4  240.4    3 of 4
-``env_rsp_valid``         in   757.9    u_lane2 3 of 4  215.9    3 of 4
-``lib_req_addr``          out  374.2    u_lane3 0 of 4  258.9    1 of 4
-``lib_req_credit``        in   450.1    u_lane3 0 of 4  245.8    0 of 4
-``lib_req_valid``         out  540.2    u_lane0 0 of 4  253.4    1 of 4
-``lib_rsp_data0``         in   440.6    u_lane3 0 of 4  212.8    0 of 4
-``lib_rsp_data1``         in   470.4    u_lane3 0 of 4  212.4    0 of 4
-``lib_rsp_tag0``          in   483.8    u_lane3 0 of 4  214.5    0 of 4
-``lib_rsp_tag1``          in   433.5    u_lane3 0 of 4  215.5    0 of 4
-``lib_rsp_valid``         in   443.3    u_lane3 0 of 4  205.2    0 of 4
-``query_data``            in   755.7    u_lane3 3 of 4  325.1    4 of 4
-``query_ready``           out  557.3    u_lane3 0 of 4  267.3    1 of 4
-``query_valid``           in   697.2    u_lane3 1 of 4  204.5    1 of 4
-``result_data``           out  718.0    u_lane0 1 of 4  256.6    2 of 4
-``result_ready``          in   560.5    u_lane3 0 of 4  175.4    0 of 4
-``result_valid``          out  360.1    u_lane3 0 of 4  293.7    2 of 4
-``rst_n``                 in   224.6    u_lane2 0 of 4  204.4    0 of 4
-``stat_fetch_rt``         out  578.1    u_lane3 0 of 4  254.8    1 of 4
-``stat_fetch_rt_valid``   out  605.8    u_lane3 0 of 4  300.4    4 of 4
-``stat_node_test``        out  609.9    u_lane3 0 of 4  245.8    0 of 4
-``stat_tri_test``         out  621.0    u_lane3 0 of 4  253.5    1 of 4
+``cfg_env_root``          in   644.2    u_lane3 0 of 4  218.7    0 of 4
+``cfg_link_present``      in   641.7    u_lane3 0 of 4  211.1    0 of 4
+``env_req_addr``          out  463.6    u_lane3 0 of 4  283.4    4 of 4
+``env_req_credit``        in   490.1    u_lane2 0 of 4  281.9    1 of 4
+``env_req_tag``           out  391.0    u_lane3 0 of 4  306.0    4 of 4
+``env_req_valid``         out  644.6    u_lane2 0 of 4  302.7    3 of 4
+``env_rsp_data``          in   759.2    u_lane2 4 of 4  262.2    4 of 4
+``env_rsp_next_tag``      in   715.2    u_lane3 2 of 4  217.3    2 of 4
+``env_rsp_next_valid``    in   630.1    u_lane2 0 of 4  209.3    0 of 4
+``env_rsp_tag``           in   719.6    u_lane3 2 of 4  232.0    2 of 4
+``env_rsp_valid``         in   731.6    u_lane0 3 of 4  213.7    3 of 4
+``lib_req_addr``          out  387.5    u_lane3 0 of 4  262.4    3 of 4
+``lib_req_credit``        in   383.5    u_lane3 0 of 4  240.9    0 of 4
+``lib_req_valid``         out  518.9    u_lane0 0 of 4  263.7    2 of 4
+``lib_rsp_data0``         in   473.4    u_lane0 0 of 4  208.8    0 of 4
+``lib_rsp_data1``         in   479.1    u_lane0 0 of 4  207.1    0 of 4
+``lib_rsp_tag0``          in   445.7    u_lane3 0 of 4  218.1    0 of 4
+``lib_rsp_tag1``          in   448.1    u_lane3 0 of 4  224.9    0 of 4
+``lib_rsp_valid``         in   385.4    u_lane3 0 of 4  218.1    0 of 4
+``query_data``            in   753.9    u_lane3 4 of 4  309.3    4 of 4
+``query_ready``           out  567.6    u_lane2 0 of 4  293.9    2 of 4
+``query_valid``           in   638.7    u_lane3 0 of 4  212.5    0 of 4
+``result_data``           out  659.3    u_lane0 1 of 4  244.1    1 of 4
+``result_ready``          in   577.0    u_lane0 0 of 4  174.1    0 of 4
+``result_valid``          out  547.0    u_lane0 0 of 4  250.8    0 of 4
+``rst_n``                 in   252.2    u_lane2 0 of 4  208.5    0 of 4
+``stat_fetch_rt``         out  543.3    u_lane3 0 of 4  239.5    0 of 4
+``stat_fetch_rt_valid``   out  584.6    u_lane3 0 of 4  267.8    4 of 4
+``stat_node_test``        out  602.2    u_lane3 0 of 4  236.2    0 of 4
+``stat_tri_test``         out  591.3    u_lane3 0 of 4  233.6    0 of 4
 ========================= ==== ======== ======= ======= ======== ========
 
 Bits that carry no timed path are left out, among them 208 bits of each of
@@ -438,7 +443,7 @@ Bits that carry no timed path are left out, among them 208 bits of each of
 Every flip-flop is scanned, and the top has 20 chains. Chains 0 to 15 are the
 lanes' own, four a lane (``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for
 lane k), and chains 16 to 19 are the top's. The lane has 4 chains with 12,499
-scan flip-flops in all. The chains of the routed top of run 27 are listed
+scan flip-flops in all. The chains of the routed top of run 30 are listed
 below, with the polarity between the top's pins.
 
 ============ ============ ============== ====================================
@@ -457,48 +462,46 @@ at the func clock. The platform's scan flip-flop has only an inverted output,
 so a chain can invert its data. ``make scan-shift-cdu_lane`` and
 ``make scan-shift-fenugreek_cdu`` shift a pattern through every chain and
 print each chain's length and whether it inverts between the pins of its
-level. Every chain of the routed top of run 27 shifts, with the routed lane
+level. Every chain of the routed top of run 30 shifts, with the routed lane
 of run 26 in place.
 
-The flow builds a buffer tree on ``scan_en``. The sign-off of run 27 still
-finds a slew over 320 ps at 635 pins of the top at SS, the worst 584.0 ps,
-with the scan inputs of the bank read registers among the worst
+The flow builds a buffer tree on ``scan_en``. The sign-off of run 30 still
+finds a slew over 320 ps at 57 pins of the top at SS, the worst 440.4 ps,
+with the scan inputs and outputs of the bank read registers among them
 (section 11).
 
 11 Open items
 =============
 
 The items below are open in the routed lane of run 26 and the routed top of
-run 27. The first whole sign-off run of the top (run 27) gave SIGNOFF FAIL on
-routing, DRC, LVS, slack, clocks, electrical and IR, and each of these checks
-has since been listed as an open row. The lane's sign-off (run 26) is open on
-slack and electrical.
+run 30. The whole sign-off of the top (run 30) is OPEN on slack, clocks,
+electrical and IR, and routing, DRC and LVS pass. The lane's sign-off
+(run 26) is open on slack and electrical.
 
-* The top's detailed route stopped at its bound of 20 passes with 36 router
-  markers, 4 of them shorts, most of them in the south band under the node
-  bank. DRC finds 6 markers, and LVS fails on the shorts (run 27).
-* The top misses setup at SS in func mode by 50.9 ps on 47 of 14,111
-  endpoints (TNS -0.56 ns), the worst inside the register block's 32-bit
-  cycle counter. Setup is met at TT (+125.5 ps) and FF (+196.2 ps). Hold
-  fails in func mode by 46.3 ps at SS, 28.3 ps at TT and 26.4 ps at FF, and
-  in shift mode by 73.6 ps at SS from ``scan_in[16]`` (run 27).
-* The top's port registers lie up to 52.6 ps from the mean clock arrival
-  against 46.9 ps (89 of 724 over), and the top's registers spread 60.2 ps
-  against 50 ps (run 27, section 5).
-* Slew exceeds 320 ps at 635 pins of the top at SS (run 27). The lane misses
+* The top misses setup at SS in func mode by 41.9 ps on 85 of 14,111
+  endpoints (TNS -1.58 ns), the worst between two stations. Setup is met at
+  TT (+147.0 ps) and FF (+189.5 ps). Hold is met at SS and TT in both modes
+  and fails at FF by 0.9 ps on one register input, ``load_data[3]``
+  (run 30).
+* The top's port registers lie up to 54.9 ps (TT) and 61.8 ps (FF) from the
+  mean clock arrival against 46.9 ps (58 of 724 over), and within it at SS.
+  The clock slew reaches 67.2 ps at TT against 60 ps, and the top's
+  registers spread 68.1 ps against 50 ps (run 30, section 3).
+* Slew exceeds 320 ps at 57 pins of the top at SS (run 30). The lane misses
   setup at SS by 28.0 ps, and its slew reaches 933.2 ps at SS (run 26).
 * The sign-off's IR check reads 7.77% on VSS and 5.82% on VDD at the lanes,
   because it takes each lane's current in at one node of each strap. It stays
   open as a row of the tool, and the project's own check at the lanes' supply
-  pins gives 0.64% (run 27, section 7).
-* Flat timing across both levels (run 27) fails in func mode by 96.0 ps of
-  setup at SS, with 166 of its 318 violations across a lane edge, and by
-  45.7 ps of hold at SS and 26.4 ps at FF. In shift mode it fails hold by
-  130.4 ps at SS and 7.5 ps at FF. At SS in func mode 465 lane port bits are
-  over their budget, and 136 of them violate, so the budgets hide violations
-  there (section 9).
-* The lane port budgets fail in 39 of the 104 pairs of port group and
-  placement, 15 of them outside the lane, the worst ``env_rsp_data`` into
-  ``u_lane2`` at 758.7 ps against 656.6 ps (run 27, section 9).
+  pins gives 0.64% (runs 27 and 30).
+* Flat timing across both levels (run 30) fails in func mode by 68.1 ps of
+  setup at SS, with 242 of its 427 violations across a lane edge, and by
+  2.8 ps of hold at SS and 15.5 ps at FF. In shift mode it fails hold by
+  6.2 ps at FF. At SS in func mode 626 lane port bits are over their budget,
+  and 179 of them violate, so the budgets hide violations there (section 9).
+* The lane port budgets fail in 39 of the 120 pairs of port group and
+  placement, 16 of them outside the lane, the worst ``env_rsp_data`` into
+  ``u_lane2`` at 759.2 ps against 656.6 ps (run 30, section 4).
+* The plain channel from the central region's logic to ``u_lane2`` is
+  33.48 um against 10 um (run 30, section 5).
 * The SRAM models have no layout, and every figure that involves an SRAM
   rests on a typical-only model and is an estimate.

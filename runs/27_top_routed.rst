@@ -201,13 +201,13 @@ writes the same listings from the hand-off views, and its excerpt is
 ``runs/27_flat_timing_excerpt.txt``.
 
 ``make budget-report`` judged every lane port group in its four
-placements. 39 of the 104 groups are over, 28 of them inside the lane
-and 15 outside it (some are over on both sides). The routed lane of
-run 26 takes more than its 251.4 ps inside at 28 groups (worst
-``query_data`` of lane 0 at 325.1 ps), where the global route of run 25
-had kept every group within 182.2 to 242.5 ps. Outside, the worst are
-``env_rsp_data`` into lane 2 at 758.7 ps and ``query_data`` into lane 3
-at 755.7 ps against 656.6 ps.
+placements. 39 of the 120 pairs of group and placement are over, 28 of
+them inside the lane and 15 outside it (some are over on both sides).
+The routed lane of run 26 takes more than its 251.4 ps inside at 28
+groups (worst ``query_data`` of lane 0 at 325.1 ps), where the global
+route of run 25 had kept every group within 182.2 to 242.5 ps. Outside,
+the worst are ``env_rsp_data`` into lane 2 at 758.7 ps and
+``query_data`` into lane 3 at 755.7 ps against 656.6 ps.
 
 The worst setup path of each class on the routed top, from the flow's
 report on the extracted top after the repair, splits as below (ps). A
