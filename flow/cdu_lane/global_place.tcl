@@ -26,10 +26,13 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+source flow/cdu_lane/sram_fence.tcl
+
 # ------------------------------------------------------------------
-# Scan chains
+# Scan chains and scan enable
 # ------------------------------------------------------------------
 
 source flow/cdu_lane/scan_chains.tcl
+source flow/cdu_lane/scan_enable.tcl
 
 lane_save 3_1_global
