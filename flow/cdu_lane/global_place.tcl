@@ -26,13 +26,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
-source flow/cdu_lane/sram_fence.tcl
-
 # ------------------------------------------------------------------
-# Scan chains and scan enable
+# Scan chains
 # ------------------------------------------------------------------
 
 source flow/cdu_lane/scan_chains.tcl
-source flow/cdu_lane/scan_enable.tcl
 
 lane_save 3_1_global

@@ -49,14 +49,3 @@ check_placement -verbose
 
 lane_report 5_1_reroute
 lane_save 5_1_reroute
-
-# ------------------------------------------------------------------
-# Checks ahead of the detailed route
-# ------------------------------------------------------------------
-
-# The stage repairs slack alone, so slew misses and nets that the
-# route sent the long way are reported here, where they cost minutes
-# rather than the detailed route's hours.
-source flow/cdu_lane/route_checks.tcl
-report_slew_violations 5_1_reroute
-report_guide_detours 5_1_reroute

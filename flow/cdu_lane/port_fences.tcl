@@ -115,7 +115,7 @@ proc fence {name insts x0 y0 x1 y1} {
     foreach inst $insts {
         $group addInst $inst
     }
-    puts [format "cdu_lane: fence %s holds %d cells in %.2f x %.2f um" $name [llength $insts] \
+    puts [format "cdu_lane: fence %s holds %d registers in %.2f x %.2f um" $name [llength $insts] \
         [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
 
