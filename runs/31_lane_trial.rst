@@ -10,8 +10,9 @@ Run 31 tried three changes of the lane flow against the detours and slew
 misses that run 26's record traces to the node SRAM's pin face
 (section 7 of that record). The trial stage (commit dda240b) was run by
 hand in a separate build from run 26's scan database, and was taken out
-of the flow again with this record. The lane's netlist, outline, pins,
-macros and constraints are those of run 26.
+of the flow again with this record. Run 32 repeated it without the
+first change (section 3). The lane's netlist, outline, pins, macros and
+constraints are those of run 26.
 
 1 Changes
 =========
@@ -83,7 +84,36 @@ scan-enable flops of run 26's worst slew before any detailed route::
     cdu_lane 5_1_reroute: 43 pins over their slew limit, worst 882.5 ps against 320.0 ps
     cdu_lane 5_1_reroute: 238 of 24067 nets with guides over 1.5 x their spanning tree, 106 of them by more than 20 um
 
-3 What failed or went unchecked
+3 Scan-enable tree alone (run 32)
+=================================
+
+Run 32 repeated the trial without the column, from run 26's scan
+database on 4 threads: the flow of commit dda240b without the two lines
+that call the column's script. Through the clock tree it kept run 26's
+timing, and its first global route needed fewer than half of run 26's
+congestion iterations and 6.6% less wire, since the 916 placer buffers
+of the scan enable and their wires were gone:
+
+================================== ============================ ============================
+Figure                             Run 26                       Run 32
+================================== ============================ ============================
+after the clock tree, setup and    -24.7 ps (TNS -0.54 ns),     -25.2 ps (TNS -0.15 ns),
+hold at SS                         +8.1 ps                      +8.3 ps
+cells after the clock tree         117,719                      117,490
+first route, congestion            41, 0                        19, 0
+iterations and overflow
+first route, wire                  1,012.6 mm                   945.6 mm
+first route, setup and hold        -56.1 ps, +4.9 ps            -56.0 ps, +6.9 ps
+================================== ============================ ============================
+
+The stage then stopped in ``repair_design``, in its first iteration, on
+GRT-0183 (heap underflow during 3D maze routing) at ``net16367``, the
+net of a placer buffer that drives the node SRAM's ``wd_in[162]`` and a
+``u_transform`` gate under the SRAM. It has no non-default rule. The
+reroute stage, its checks and the slew after repair were therefore not
+reached.
+
+4 What failed or went unchecked
 ===============================
 
 * The trial never reached the reroute stage, so its slack, hold and
