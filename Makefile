@@ -5,13 +5,17 @@
 SHELL      := /bin/bash
 BUILD      ?= build
 THREADS    ?= 4
+# The detailed routes and the sign-off runs have counts of their own,
+# pinned so that a run repeats: runs 26 and 30 routed on 12 threads.
+ROUTE_THREADS ?= 12
+SIGNOFF_JOBS  ?= 8
 SIGNATURE  := scripts/signature.sh
 PYTHON     ?= python3
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all test ci model cases cases-check lane top signoff clean FORCE \
+.PHONY: all test ci model cases cases-check lane top signoff release release-cdu_lane release-fenugreek_cdu clean FORCE \
         check-floorplan-lane check-floorplan-top reset-sim reset-sim-netlist flat-timing budget-report check-targets boundary-tracks ir-lane-pins
 
 all: lane top
@@ -120,10 +124,20 @@ signoff: signoff-cdu_lane signoff-fenugreek_cdu reset-sim reset-sim-netlist scan
          scan-shift-fenugreek_cdu flat-timing budget-report check-targets boundary-tracks ir-lane-pins
 
 signoff-cdu_lane: lane-final lane-views
-	signoff run signoff/cdu_lane.toml -j $(THREADS)
+	signoff run signoff/cdu_lane.toml -j $(SIGNOFF_JOBS)
 
 signoff-fenugreek_cdu: signoff-cdu_lane top-final
-	signoff run signoff/fenugreek_cdu.toml -j $(THREADS)
+	signoff run signoff/fenugreek_cdu.toml -j $(SIGNOFF_JOBS)
+
+# The release bars on both levels, each in a folder of its own, after
+# the whole sign-off of each level
+release: signoff release-cdu_lane release-fenugreek_cdu
+
+release-cdu_lane: signoff-cdu_lane
+	signoff run signoff/cdu_lane.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/cdu_lane
+
+release-fenugreek_cdu: signoff-fenugreek_cdu
+	signoff run signoff/fenugreek_cdu.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/release/fenugreek_cdu
 
 scan-shift-cdu_lane: lane-final
 scan-shift-fenugreek_cdu: top-final lane-views

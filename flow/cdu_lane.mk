@@ -63,11 +63,12 @@ $(LANE_BUILD)/1_synth.v: $(LANE_BUILD)/signature/synth
 # Stages in openroad
 # ------------------------------------------------------------------
 
-# Each stage reads the database of the one before and writes its own.
+# Each stage reads the database of the one before and writes its own,
+# on THREADS threads or on the count given as the fourth argument.
 define lane_stage
 	@mkdir -p $(LANE_BUILD)/logs
 	set -o pipefail; LANE_BUILD=$(LANE_BUILD) LANE_VT="$(LANE_VT)" LANE_WIDTH="$(LANE_WIDTH)" \
-	    THREADS=$(THREADS) $(2) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    THREADS=$(or $(4),$(THREADS)) $(2) openroad -exit -no_init -no_splash -threads $(or $(4),$(THREADS)) \
 	    $(LANE_FLOW)/$(1).tcl 2>&1 | tee $(LANE_BUILD)/logs/$(1)$(3).log
 endef
 
@@ -111,7 +112,7 @@ $(LANE_BUILD)/5_1_reroute.odb: $(LANE_BUILD)/5_1_grt.odb $(LANE_BUILD)/signature
 	$(call lane_stage,global_reroute)
 
 $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_reroute.odb $(LANE_BUILD)/signature/detail_route
-	$(call lane_stage,detail_route)
+	$(call lane_stage,detail_route,,,$(ROUTE_THREADS))
 
 lane-final: $(LANE_BUILD)/6_final.gds
 

@@ -68,11 +68,12 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/signature/synth
 
 # Each stage reads the database of the one before and writes its own.
 # The lane views are prerequisites, so a clean checkout builds the
-# lane first.
+# lane first. A stage runs on THREADS threads or on the count given as
+# the second argument.
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	set -o pipefail; TOP_BUILD=$(TOP_BUILD) TOP_VT="$(TOP_VT)" TOP_VIEWS=$(TOP_VIEWS) \
-	    THREADS=$(THREADS) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    THREADS=$(or $(2),$(THREADS)) openroad -exit -no_init -no_splash -threads $(or $(2),$(THREADS)) \
 	    $(TOP_FLOW)/$(1).tcl 2>&1 | tee $(TOP_BUILD)/logs/$(1).log
 endef
 
@@ -118,7 +119,7 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb $(TOP_BUILD)/signature/glo
 	$(call top_stage,global_route)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/signature/route
-	$(call top_stage,route)
+	$(call top_stage,route,$(ROUTE_THREADS))
 
 top-final: $(TOP_BUILD)/6_final.gds
 
