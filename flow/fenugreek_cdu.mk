@@ -44,6 +44,12 @@ TOP_INPUTS_repair = $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/buses.tcl $(TOP_COMMON)
 $(TOP_BUILD)/signature/%: $(TOP_BUILD)/settings FORCE
 	@$(SIGNATURE) $@ $(or $(TOP_INPUTS_$*),$(TOP_FLOW)/$*.tcl $(TOP_COMMON))
 
+# The stages after synthesis read the lane views, so their signatures
+# wait for the views, and a clean checkout builds the lane before them.
+TOP_STAGES := floorplan macros pins pdn scan place repair cts clock_pins cts_repair global_route \
+              route eco eco_apply finish
+$(addprefix $(TOP_BUILD)/signature/,$(TOP_STAGES)): $(TOP_VIEW_FILES)
+
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
