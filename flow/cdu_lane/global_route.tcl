@@ -57,9 +57,16 @@ report_worst_slack -min
 # Repair
 # ------------------------------------------------------------------
 
-# The repair works on the routed parasitics. Slew and capacitance are
-# repaired first, and the nets of the new buffers and of the cells that
-# the legalizer moves for them are routed again.
+# Slew and capacitance are repaired first, on the placement's
+# parasitics, and the nets of the new buffers and of the cells that the
+# legalizer moves for them are then routed again. On the routed
+# parasitics the repair routes each changed net at once, before the
+# legalizer: from a clean checkout it put a wire buffer on a scan link
+# beside the SRAM column at x 9.40, y 138.24 um, in the 2.16 um keep-out
+# between the node and triangle SRAMs where no row runs, and the router
+# stopped there (GRT-0183, heap underflow in its maze); run 32 stopped in
+# the same way on a net at the node SRAM's pins.
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 join_port_buffers
 global_route -start_incremental
