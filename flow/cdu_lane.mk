@@ -36,7 +36,8 @@ $(LANE_BUILD)/settings: FORCE
 
 LANE_COMMON          := flow/common/asap7.tcl $(LANE_FLOW)/setup.tcl $(LANE_SDC) $(LANE_BUILD)/settings
 LANE_INPUTS_synth    := $(LANE_RTL) $(LANE_FLOW)/config.mk $(LANE_BUILD)/settings
-LANE_INPUTS_global   := $(LANE_FLOW)/global_place.tcl $(LANE_FLOW)/port_fences.tcl $(LANE_FLOW)/scan_chains.tcl $(LANE_COMMON)
+LANE_INPUTS_global   := $(LANE_FLOW)/global_place.tcl $(LANE_FLOW)/port_fences.tcl $(LANE_FLOW)/scan_chains.tcl \
+                        $(LANE_FLOW)/scan_enable.tcl $(LANE_COMMON)
 LANE_INPUTS_global_route := $(LANE_FLOW)/global_route.tcl $(LANE_FLOW)/port_buffers.tcl $(LANE_COMMON)
 
 $(LANE_BUILD)/signature/%: $(LANE_BUILD)/settings FORCE

@@ -27,9 +27,10 @@ report_worst_slack -max
 report_tns
 
 # ------------------------------------------------------------------
-# Scan chains
+# Scan chains and scan enable
 # ------------------------------------------------------------------
 
 source flow/cdu_lane/scan_chains.tcl
+source flow/cdu_lane/scan_enable.tcl
 
 lane_save 3_1_global
