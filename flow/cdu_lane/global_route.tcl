@@ -65,11 +65,15 @@ report_worst_slack -min
 # beside the SRAM column at x 9.40, y 138.24 um, in the 2.16 um keep-out
 # between the node and triangle SRAMs where no row runs, and the router
 # stopped there (GRT-0183, heap underflow in its maze); run 32 stopped in
-# the same way on a net at the node SRAM's pins.
+# the same way on a net at the node SRAM's pins. The router's
+# incremental mode opens before the repair, so that it knows the nets
+# that the repair creates: opened after it, the legalizer's moves named
+# a net that it did not know, and it crashed (signal 11 in
+# addDirtyNet).
 estimate_parasitics -placement
+global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 join_port_buffers
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
