@@ -168,6 +168,7 @@ module cdu_walk (
     logic [9:0]  tag_entry [16];
     logic [4:0]  tag_link [16];
     logic [6:0]  tag_time [16];
+    logic [15:0] tag_aged;
     logic [6:0]  cycle_stamp;
     logic [3:0]  credits;
     logic        credit_return;
@@ -256,6 +257,27 @@ module cdu_walk (
         end
     end
 
+    // A tag's age (cycle stamp less its row's stamp) counts 1, 2, 3 ...
+    // from the cycle after its row is written, so its low six bits are
+    // zero again first at an age of 64. The flag holds from then until
+    // the tag's next row write, however long the tag stays out, which
+    // the wrapping seven-bit stamp alone cannot tell.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tag_aged <= 16'd0;
+        end
+        else begin
+            for (int t = 0; t < 16; t++) begin
+                if (issued_valid && (issued_tag == 4'(t))) begin
+                    tag_aged[t] <= 1'b0;
+                end
+                else if (cycle_stamp[5:0] == tag_time[t][5:0]) begin
+                    tag_aged[t] <= 1'b1;
+                end
+            end
+        end
+    end
+
     assign credits_free = credits;
 
     always_ff @(posedge clk) begin
@@ -304,6 +326,7 @@ module cdu_walk (
     logic [9:0]   response_entry;
     logic [4:0]   response_link;
     logic [6:0]   response_time;
+    logic         response_aged;
     logic         early_live;
     logic         stage_valid;
     logic [3:0]   stage_tag;
@@ -323,6 +346,7 @@ module cdu_walk (
         response_entry   <= tag_entry[early_tag];
         response_link    <= tag_link[early_tag];
         response_time    <= tag_time[early_tag];
+        response_aged    <= tag_aged[early_tag];
         response_tester  <= (early_tag == TESTER_TAG);
         response_discard <= discard[early_tag] || (restart && (early_tag != TESTER_TAG) && outstanding[early_tag]);
         for (int t = 0; t < 15; t++) begin
@@ -344,6 +368,9 @@ module cdu_walk (
     // Round trip statistics
     // ------------------------------------------------------------------
 
+    // The seven-bit difference is right up to 127 cycles. A tag aged
+    // in the cycle before its return is at least 66 cycles old, so the
+    // two together tell every round trip of 64 cycles or more.
     logic [6:0] round_trip;
 
     assign round_trip = cycle_stamp - response_time;
@@ -358,7 +385,7 @@ module cdu_walk (
     end
 
     always_ff @(posedge clk) begin
-        if (round_trip[6]) begin
+        if (round_trip[6] || response_aged) begin
             stat_fetch_rt <= 6'd63;
         end
         else begin
