@@ -14,10 +14,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Scan shift on
-# scan_en is 1 for the whole shift, so every flop takes SI and every
-# clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift
+# scan_en is not held here: it is timed like every other input, from
+# its 2.5 ns input delay to the flops' scan selects and the clock
+# gates' test enables, and the functional paths are timed at this
+# period as well (integration notes, section 9).
 
 source constraints/cdu_lane_common.sdc
 

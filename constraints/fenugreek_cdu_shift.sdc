@@ -8,9 +8,10 @@
 
 create_clock -name clk -period 10000 [get_ports clk]
 
-# Shift holds scan_en high, so every scan flop takes its chain input and
-# every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here: it is timed like every other input, from
+# its 2.5 ns input delay to the flops' scan selects and the clock
+# gates' test enables in both levels, and the functional paths are
+# timed at this period as well (integration notes, section 9).
 
 # ------------------------------------------------------------------
 # Interfaces

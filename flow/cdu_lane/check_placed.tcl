@@ -32,18 +32,9 @@ set die  [$block getDieArea]
 # ------------------------------------------------------------------
 
 # Every endpoint constrained, no clock missing, no loop
-# With scan_en at 1 a clock gate passes no edge in OpenSTA, although
-# sign-off times the registers behind it. In shift mode the gates' own
-# test enables are therefore held at 0 here, which clocks them again.
-if {$mode eq "shift"} {
-    set_case_analysis 0 [get_pins -hierarchical */u_cell/SE]
-}
-
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_log [string trim [utl::redirectStringEnd]]
-set setup_log [join [lsearch -all -inline -not -regexp [split $setup_log "\n"] \
-    {STA-1521\] .* on pin \S+/u_cell/SE\.$}] "\n"]
 
 if {$setup_log ne ""} {
     fail "check_setup in $mode mode:\n$setup_log"
