@@ -69,7 +69,7 @@ its pipeline are over. At most one query accepted at the port waits in the
 block for a lane, and ``query_ready`` is low while it waits. A query offered
 while every lane is busy therefore stays at the port, with ``query_valid``
 high, until a lane frees. With no query waiting and no lane known to be free,
-``query_ready`` is high in every other cycle. Which lane takes a query, and
+``query_ready`` is high in alternate cycles. Which lane takes a query, and
 the order in which queries enter the lanes, is free.
 
 2.1 Dispatch
@@ -120,8 +120,8 @@ Bits       Field
 
 A query with a missing link is answered free with status bit 18, the hit
 fields 0 and 0 node-pair tests, and is not walked. An out-of-range query is
-answered collide with bit 17, the hit fields 0 and 0 node-pair tests. A query
-that collides reports the first hit that its lane found. Any pair that the
+answered collide with bit 17, the hit fields 0 and 0 node-pair tests. A
+missing link is answered as missing, whatever its pose. A query that collides reports the first hit that its lane found. Any pair that the
 reference model counts as a hit may be reported. For a free answer the
 node-pair count is exact. For a collide answer it depends on the order of the
 returns.
@@ -151,10 +151,13 @@ starting at the base entry.
 
 ``load_ready`` is high only while a load is active, beats remain, the reset
 and its pipeline are over, ENV_VALID is clear and no accepted query is still
-unanswered. A write to LOAD_CMD while ENV_VALID is set, a query is unanswered
+unanswered. While the last beat is owed, ``load_ready`` is high in alternate
+cycles. A write to LOAD_CMD while ENV_VALID is set, a query is unanswered
 or a load is active (STATUS bit 0) is refused: the new load does not start,
-a load under way goes on unchanged, and STATUS bit 3 is set.
-Software therefore clears ENV_VALID, waits for the answers, loads, and sets
+a load under way goes on unchanged, and STATUS bit 3 is set. A refused write
+leaves LOAD_CMD unchanged. STATUS bits 0 and 1 and the refusal of LOAD_CMD see
+a query, a result or a load beat transferred at its port in cycle N from an
+access in cycle N + 3, as the counters do. Software therefore clears ENV_VALID, waits for the answers, loads, and sets
 ENV_VALID again. A query never sees a mesh that changes under it.
 
 5 Register port
@@ -195,10 +198,11 @@ Address Name           Type Fields
 0x012   COLLISIONS     RO   results with the collide bit
 0x013   NODE_TESTS     RO   node-pair tests, all lanes
 0x014   TRI_TESTS      RO   triangle-pair tests, all lanes
-0x015   CYCLES         RO   cycles since reset
+0x015   CYCLES         RO   cycles since reset, 0 in cycle E + 2 (section 6), so a
+                            read whose access is in cycle A returns A - E - 2
 0x016   FETCH_RT_MAX   RO   5:0 longest environment fetch round trip reported by any
                             lane since reset or since the last write to this address,
-                            in cycles; a write clears it
+                            in cycles, saturating at 63; a write clears it
 0x0FF   ID             RO   0x46430001
 ======= ============== ==== ===========================================================
 
@@ -354,14 +358,16 @@ lib_rsp_tag0           in    6      entry offset on bank 0's bus
 lib_rsp_tag1           in    6      entry offset on bank 1's bus
 lib_rsp_data0          in    256    bank 0's bus
 lib_rsp_data1          in    256    bank 1's bus
-cfg_env_root           in    10     ENV_ROOT
-cfg_link_present       in    8      LINK_PRESENT
+cfg_env_root           in    10     ENV_ROOT, as held in the cycle before a query's
+                                    transfer
+cfg_link_present       in    8      LINK_PRESENT, as held in the cycle before a query's
+                                    transfer
 stat_node_test         out   1      one node-pair test this cycle
 stat_tri_test          out   1      one triangle-pair test ended this cycle
 stat_fetch_rt_valid    out   1      an environment fetch returned
 stat_fetch_rt          out   6      its round trip, from the cycle of its request at the
                                     lane port to the cycle of its data in the lane's
-                                    input register
+                                    input register, saturating at 63
 ====================== ===== ====== ===================================================
 
 A lane issues no request without a credit. It has 8 environment and 4 library

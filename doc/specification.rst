@@ -50,7 +50,8 @@ translation    16     integer
 difference     17     exact difference of two coordinates
 product        34     exact product of two 17-bit operands
 normal         17     rounded plane normal, plus one exact flag
-box            6x16   min x, min y, min z, max x, max y, max z
+box            6x16   min x in bits 15:0, then min y, min z, max x, max y, and
+                      max z in bits 95:80
 ============== ====== ==========================================================
 
 A vector of three coordinates is packed x in bits 15:0, y in 31:16 and z in
@@ -1610,6 +1611,12 @@ a corrupted expected result.
 9.3 Workload prediction
 -----------------------
 
+The sustained workload is the committed workload case (its mesh, library and
+query list in ``tests/cases/workload``), with every query offered back to back.
+Its figure is the node-pair tests counted from the cycle in which the first
+query is taken to the cycle in which the last result is delivered, divided by
+those cycles.
+
 ``python3 -m model.predict`` runs a cycle-approximate model of four lanes and
 the crossbar on the workload case. The workload is the forearm of a
 yaw-pitch-pitch arm checked every 3 degrees along a planner route through nine
@@ -1767,5 +1774,5 @@ top's bench simulates the lane RTL. Change C14 is the lane's timing round,
 and C15 completes C10 for the tester's drop_axis register, whose encoding
 synthesis had changed (no logic change). The RTL is frozen again at the
 commit that the README names. The changed RTL misses two goals, which stay open:
-2.458 node-pair tests per cycle at 4 multipliers (workload run), and a tester rate of 36
+2.432 node-pair tests per cycle at 4 multipliers (workload run), and a tester rate of 36
 products a pair against the goal of 32.
