@@ -16,7 +16,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
 .PHONY: all test ci model cases cases-check lane top signoff release release-cdu_lane release-fenugreek_cdu clean FORCE \
-        check-floorplan-lane check-floorplan-top reset-sim reset-sim-netlist flat-timing budget-report check-targets boundary-tracks ir-lane-pins
+        check-floorplan-lane check-floorplan-top scan-enable-lane-placed scan-enable-timing \
+        scan-enable-cdu_lane scan-enable-fenugreek_cdu reset-sim reset-sim-netlist flat-timing budget-report check-targets boundary-tracks ir-lane-pins
 
 all: lane top
 
@@ -46,15 +47,16 @@ include flow/handoff.mk
 # The checks that every landing runs: the committed cases match their
 # generator, the model checks itself, both levels pass lock, design,
 # bench and coverage, the lane passes mutants and is placed with its
-# floorplan and scan targets held, every level passes the early
-# sign-off, and the lane's pins match the committed pin order.
+# floorplan and scan targets held and scan_en timed in shift mode, every
+# level passes the early sign-off, and the lane's pins match the
+# committed pin order.
 SIGNOFF_CI_cdu_lane      := lock,design,bench,coverage,mutants
 SIGNOFF_CI_fenugreek_cdu := lock,design,bench,coverage
 
 test: ci
 
 ci: cases-check model ci-function-cdu_lane ci-function-fenugreek_cdu lane-ci check-floorplan-lane \
-    ci-early-cdu_lane top-synth ci-early-fenugreek_cdu pin-orders-check-cdu_lane
+    scan-enable-lane-placed ci-early-cdu_lane top-synth ci-early-fenugreek_cdu pin-orders-check-cdu_lane
 
 cases-check:
 	rm -rf $(BUILD)/cases
@@ -89,6 +91,26 @@ check-floorplan-top: top-place
 reset-sim:
 	scripts/reset_sim.sh
 
+# scan_en timed in shift mode up to every scan select and test enable
+SCAN_ENABLE := $(OPENROAD_CHECK) scripts/scan_enable_timing.tcl
+
+scan-enable-lane-placed: lane-ci
+	SCAN_LEVEL=cdu_lane SCAN_DB=$(LANE_BUILD)/3_1_global.odb SCAN_SPEF=placement SCAN_CORNER=ss $(SCAN_ENABLE)
+
+scan-enable-timing: scan-enable-cdu_lane scan-enable-fenugreek_cdu
+
+scan-enable-cdu_lane: lane-final
+	for corner in ss ff; do \
+	    SCAN_LEVEL=cdu_lane SCAN_DB=$(LANE_BUILD)/6_final.odb SCAN_SPEF=$(LANE_BUILD)/6_final.spef \
+	        SCAN_CORNER=$$corner $(SCAN_ENABLE) || exit 1; \
+	done
+
+scan-enable-fenugreek_cdu: top-final lane-views
+	for corner in ss ff; do \
+	    SCAN_LEVEL=fenugreek_cdu SCAN_DB=$(TOP_BUILD)/6_final.odb SCAN_SPEF=$(TOP_BUILD)/6_final.spef \
+	        SCAN_VIEWS=$(TOP_VIEWS) SCAN_CORNER=$$corner $(SCAN_ENABLE) || exit 1; \
+	done
+
 reset-sim-netlist: top-final lane-final
 	RESET_TOP_NETLIST=$(TOP_BUILD)/6_final.v RESET_LANE_NETLIST=$(LANE_BUILD)/6_final.v scripts/reset_sim.sh
 
@@ -121,7 +143,7 @@ boundary-tracks: top-final
 # Each part is its own target, so make -k signoff runs them all and
 # reports every failure.
 signoff: signoff-cdu_lane signoff-fenugreek_cdu reset-sim reset-sim-netlist scan-shift-cdu_lane \
-         scan-shift-fenugreek_cdu flat-timing budget-report check-targets boundary-tracks ir-lane-pins
+         scan-shift-fenugreek_cdu scan-enable-timing flat-timing budget-report check-targets boundary-tracks ir-lane-pins
 
 signoff-cdu_lane: lane-final lane-views
 	signoff run signoff/cdu_lane.toml -j $(SIGNOFF_JOBS)

@@ -39,12 +39,20 @@ for run in $runs; do
     log="$FLAT_OUT/${mode}_$corner.log"
     kinds="hold"
     [ "$corner" = SS ] && kinds="setup hold"
-    grep -E '^(flat|Error|    over budget)' "$log"
+    grep -E '^(flat|scan_en|Error|    over budget)' "$log"
     for kind in $kinds; do
         if ! grep -q -E "^flat $mode +$corner +$kind +worst .*(PASS|FAIL)$" "$log"; then
             echo "flat_timing: $mode at $corner gave no $kind result, see $log" >&2
             status=1
         fi
     done
+    if [ "$mode" = shift ]; then
+        for kind in setup hold; do
+            if ! grep -q -E "^scan_en flat $corner $kind: .*(PASS|FAIL)$" "$log"; then
+                echo "flat_timing: shift at $corner gave no scan_en $kind result, see $log" >&2
+                status=1
+            fi
+        done
+    fi
 done
 exit $status

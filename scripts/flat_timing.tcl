@@ -7,6 +7,7 @@
 
 source [file join [file dirname [info script]] flat_link.tcl]
 source [file join [file dirname [info script]] flat_ports.tcl]
+source [file join [file dirname [info script]] scan_enable_paths.tcl]
 
 file mkdir $flat_out
 set label ${flat_mode}_$flat_corner
@@ -128,6 +129,11 @@ foreach check $checks {
         $flat_mode $flat_corner $kind $worst $total $violations $crossing [expr {$ok ? "PASS" : "FAIL"}]]
     puts [format "flat %-5s %-2s %-5s lane port bits: %d timed, %d untimed, %d over budget, %d of them violating" \
         $flat_mode $flat_corner $kind $timed $untimed $over $over_violating]
+}
+
+# scan_en across both levels
+if {$flat_mode eq "shift" && ![scan_enable_check "flat $flat_corner"]} {
+    incr failed
 }
 
 puts "flat: violations are listed in $flat_out/${label}_*.txt"
