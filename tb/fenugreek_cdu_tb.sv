@@ -120,6 +120,89 @@ module fenugreek_cdu_tb;
   );
 
   // ----------------------------------------------------------------
+  // Lane at its own ports
+  // ----------------------------------------------------------------
+
+  // The top's banks return every fetch within a few cycles, so a second
+  // lane stands beside the top and the bench serves its fetches as late
+  // as a test needs. Its clock runs only while a test uses it, to keep
+  // the other runs fast.
+  logic         solo_clock_on           = 1'b0;
+  logic         solo_reset_hold         = 1'b0;
+  logic         solo_clk;
+  logic         solo_rst_n;
+  logic [3:0]   solo_scan_out;
+  logic         solo_query_valid        = 1'b0;
+  logic         solo_query_ready;
+  logic [255:0] solo_query_data         = '0;
+  logic         solo_result_valid;
+  logic         solo_result_ready       = 1'b0;
+  logic [63:0]  solo_result_data;
+  logic         solo_env_req_valid;
+  logic [10:0]  solo_env_req_addr;
+  logic [3:0]   solo_env_req_tag;
+  logic         solo_env_req_credit     = 1'b0;
+  logic         solo_env_rsp_next_valid = 1'b0;
+  logic [3:0]   solo_env_rsp_next_tag   = '0;
+  logic         solo_env_rsp_valid      = 1'b0;
+  logic [3:0]   solo_env_rsp_tag        = '0;
+  logic [255:0] solo_env_rsp_data       = '0;
+  logic         solo_lib_req_valid;
+  logic [8:0]   solo_lib_req_addr;
+  logic         solo_lib_req_credit     = 1'b0;
+  logic [1:0]   solo_lib_rsp_valid      = '0;
+  logic [5:0]   solo_lib_rsp_tag0       = '0;
+  logic [5:0]   solo_lib_rsp_tag1       = '0;
+  logic [255:0] solo_lib_rsp_data0      = '0;
+  logic [255:0] solo_lib_rsp_data1      = '0;
+  logic [9:0]   solo_env_root           = '0;
+  logic [7:0]   solo_link_present       = '0;
+  logic         solo_node_test;
+  logic         solo_tri_test;
+  logic         solo_fetch_rt_valid;
+  logic [5:0]   solo_fetch_rt;
+
+  assign solo_clk   = clk & solo_clock_on;
+  assign solo_rst_n = rst_n & !solo_reset_hold;
+
+  cdu_lane u_solo_lane (
+    .clk                 (solo_clk),
+    .rst_n               (solo_rst_n),
+    .scan_en             (1'b0),
+    .scan_in             (4'b0),
+    .scan_out            (solo_scan_out),
+    .query_valid         (solo_query_valid),
+    .query_ready         (solo_query_ready),
+    .query_data          (solo_query_data),
+    .result_valid        (solo_result_valid),
+    .result_ready        (solo_result_ready),
+    .result_data         (solo_result_data),
+    .env_req_valid       (solo_env_req_valid),
+    .env_req_addr        (solo_env_req_addr),
+    .env_req_tag         (solo_env_req_tag),
+    .env_req_credit      (solo_env_req_credit),
+    .env_rsp_next_valid  (solo_env_rsp_next_valid),
+    .env_rsp_next_tag    (solo_env_rsp_next_tag),
+    .env_rsp_valid       (solo_env_rsp_valid),
+    .env_rsp_tag         (solo_env_rsp_tag),
+    .env_rsp_data        (solo_env_rsp_data),
+    .lib_req_valid       (solo_lib_req_valid),
+    .lib_req_addr        (solo_lib_req_addr),
+    .lib_req_credit      (solo_lib_req_credit),
+    .lib_rsp_valid       (solo_lib_rsp_valid),
+    .lib_rsp_tag0        (solo_lib_rsp_tag0),
+    .lib_rsp_tag1        (solo_lib_rsp_tag1),
+    .lib_rsp_data0       (solo_lib_rsp_data0),
+    .lib_rsp_data1       (solo_lib_rsp_data1),
+    .cfg_env_root        (solo_env_root),
+    .cfg_link_present    (solo_link_present),
+    .stat_node_test      (solo_node_test),
+    .stat_tri_test       (solo_tri_test),
+    .stat_fetch_rt_valid (solo_fetch_rt_valid),
+    .stat_fetch_rt       (solo_fetch_rt)
+  );
+
+  // ----------------------------------------------------------------
   // Clock
   // ----------------------------------------------------------------
 
@@ -899,6 +982,151 @@ module fenugreek_cdu_tb;
     if (data == 0 || data > 32'(elapsed))
       bench_fail($sformatf("CYCLES read %0d, %0d cycles after reset", data, elapsed));
   endtask
+
+  // ----------------------------------------------------------------
+  // Fetches of the lane beside the top
+  // ----------------------------------------------------------------
+
+  int           solo_cycle = 0;
+  int           solo_index = -1;
+  logic [15:0]  solo_id = '0;
+  bit           solo_query_taken = 1'b0;
+  bit           solo_answered = 1'b0;
+
+  // return calendars, by the cycle of the data or credit at the lane port
+  int           planned_trips [$];
+  int           fetches_planned = 0;
+  int           env_return_entry [int];
+  int           env_return_tag [int];
+  int           env_return_trip [int];
+  bit           env_credit_due [int];
+  int           lib_return_entry [int];
+  bit           lib_credit_due [int];
+  int           trips_unreported [$];
+
+  int           short_reports = 0;
+  int           late_reports = 0;
+  int           wrapped_reports = 0;
+  int           longest_trip = 0;
+
+  // The round trip runs from the request at the lane port to the data in
+  // the lane's input register, so the data is at the port one cycle
+  // earlier and its tag one more cycle ahead. The credit comes back two
+  // cycles before the data, as from a station that grants three cycles
+  // ahead of the data.
+  always @(posedge solo_clk) begin : serve_solo_lane
+    int    slot;
+    int    trip;
+    int    expected;
+    string reason;
+
+    solo_cycle++;
+
+    // environment request
+    if (solo_env_req_valid) begin
+      if (planned_trips.size() == 0)
+        bench_fail("environment fetch of the lane beside the top with no round trip planned");
+      trip = planned_trips[fetches_planned % planned_trips.size()];
+      fetches_planned++;
+      slot = solo_cycle + trip - 1;
+      while (env_return_entry.exists(slot))
+        slot++;
+      env_return_entry[slot]   = int'(solo_env_req_addr);
+      env_return_tag[slot]     = int'(solo_env_req_tag);
+      env_return_trip[slot]    = slot + 1 - solo_cycle;
+      env_credit_due[slot - 2] = 1'b1;
+    end
+
+    // library request, served as by an idle library bank
+    if (solo_lib_req_valid) begin
+      lib_return_entry[solo_cycle + 4] = int'(solo_lib_req_addr);
+      lib_credit_due[solo_cycle + 2]   = 1'b1;
+    end
+
+    // environment data at the port
+    if (env_return_entry.exists(solo_cycle)) begin
+      trips_unreported.push_back(env_return_trip[solo_cycle]);
+      env_return_entry.delete(solo_cycle);
+      env_return_tag.delete(solo_cycle);
+      env_return_trip.delete(solo_cycle);
+    end
+    env_credit_due.delete(solo_cycle);
+    lib_return_entry.delete(solo_cycle);
+    lib_credit_due.delete(solo_cycle);
+
+    // round trip reports, one for each return in the order of return
+    if (solo_fetch_rt_valid) begin
+      if (trips_unreported.size() == 0)
+        bench_fail("fetch round trip reported with no environment return");
+      trip     = trips_unreported.pop_front();
+      expected = trip > 63 ? 63 : trip;
+      if (verbose)
+        $display("fetch of the lane beside the top returned after %0d cycles, reported as %0d", trip, solo_fetch_rt);
+      if (int'(solo_fetch_rt) != expected)
+        bench_fail($sformatf("fetch returned %0d cycles after its request reported as %0d, expected %0d",
+                             trip, solo_fetch_rt, expected));
+      if (trip < 64)
+        short_reports++;
+      else
+        late_reports++;
+      if (trip >= 128 && trip % 128 < 64)
+        wrapped_reports++;
+      if (trip > longest_trip)
+        longest_trip = trip;
+    end
+
+    // query and result
+    if (solo_query_valid && solo_query_ready)
+      solo_query_taken = 1'b1;
+    if (solo_result_valid && solo_result_ready) begin
+      if (solo_index < 0 || solo_answered || solo_result_data[15:0] != solo_id)
+        bench_fail($sformatf("lane beside the top gave result %016h for no query in flight", solo_result_data));
+      reason = check_answer(solo_index, solo_id, solo_result_data);
+      if (reason != "")
+        bench_fail($sformatf("case %s query %0d on the lane beside the top: %s, expected %016h got %016h",
+                             case_name, solo_index, reason, {answers[solo_index][63:16], solo_id},
+                             solo_result_data));
+      solo_answered = 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin : drive_solo_lane
+    int next;
+    int entry;
+    if (solo_clock_on) begin
+      next = solo_cycle + 1;
+      if (solo_query_taken) begin
+        solo_query_valid = 1'b0;
+        solo_query_taken = 1'b0;
+      end
+
+      // environment return, with tags of no meaning while nothing is valid
+      solo_env_rsp_next_valid = env_return_entry.exists(next + 1);
+      solo_env_rsp_next_tag   = solo_env_rsp_next_valid ? 4'(env_return_tag[next + 1]) : 4'($urandom);
+      solo_env_rsp_valid      = env_return_entry.exists(next);
+      solo_env_rsp_tag        = solo_env_rsp_valid ? 4'(env_return_tag[next]) : 4'($urandom);
+      if (solo_env_rsp_valid) begin
+        entry = env_return_entry[next];
+        solo_env_rsp_data = entry[10] ? env_tris[entry % 1024] : env_nodes[entry % 1024];
+      end
+      solo_env_req_credit = env_credit_due.exists(next);
+
+      // library return on the bus of the entry's bank
+      solo_lib_rsp_valid = '0;
+      if (lib_return_entry.exists(next)) begin
+        entry = lib_return_entry[next];
+        solo_lib_rsp_valid[entry % 2] = 1'b1;
+        if (entry % 2 == 0) begin
+          solo_lib_rsp_tag0  = 6'(entry);
+          solo_lib_rsp_data0 = link_library[entry];
+        end else begin
+          solo_lib_rsp_tag1  = 6'(entry);
+          solo_lib_rsp_data1 = link_library[entry];
+        end
+      end
+      solo_lib_req_credit = lib_credit_due.exists(next);
+    end
+  end
 
   // ----------------------------------------------------------------
   // Reset
@@ -1754,6 +1982,86 @@ module fenugreek_cdu_tb;
     check_counters();
   endtask
 
+  // The longest free walk of the smoke case and a walked collide query
+  // on the lane beside the top, with its environment fetches returned
+  // after the round trips below in turn. A wrapping cycle stamp of 7 to
+  // 10 bits would read each trip of 128 or more in the list below 64. The
+  // short trips must read exactly, also on a tag that last returned late.
+  task automatic run_late_fetch();
+    int queries [$];
+    int waited;
+    read_case("smoke");
+    queries.push_back(longest_walker());
+    for (int i = 0; i < query_count; i++)
+      if (answers[i][18:16] == 3'b001 && case_links[query_words[i][194:192]]) begin
+        queries.push_back(i);
+        break;
+      end
+    if (queries.size() != 2)
+      bench_fail("smoke case has no walked collide query");
+
+    planned_trips = '{136, 5, 155, 100, 165, 9, 272, 128, 520, 63, 1030, 64};
+    fetches_planned = 0;
+    env_return_entry.delete();
+    env_return_tag.delete();
+    env_return_trip.delete();
+    env_credit_due.delete();
+    lib_return_entry.delete();
+    lib_credit_due.delete();
+    trips_unreported.delete();
+    short_reports   = 0;
+    late_reports    = 0;
+    wrapped_reports = 0;
+    longest_trip    = 0;
+
+    // lane reset
+    solo_env_root     = case_root;
+    solo_link_present = case_links;
+    @(negedge clk);
+    solo_reset_hold = 1'b1;
+    solo_clock_on   = 1'b1;
+    repeat (RESET_CYCLES) @(negedge clk);
+    solo_reset_hold   = 1'b0;
+    solo_result_ready = 1'b1;
+
+    foreach (queries[q]) begin
+      @(negedge clk);
+      solo_index    = queries[q];
+      solo_id       = query_words[solo_index][215:200];
+      solo_answered = 1'b0;
+      solo_query_data  = query_words[solo_index];
+      solo_query_valid = 1'b1;
+      waited = 0;
+      while (!solo_answered) begin
+        @(posedge solo_clk);
+        if (++waited > hang_cycles)
+          bench_fail($sformatf("query %0d unanswered on the lane beside the top after %0d cycles",
+                               solo_index, waited));
+      end
+    end
+
+    // returns of fetches discarded at the hit
+    waited = 0;
+    while (env_return_entry.size() > 0 || trips_unreported.size() > 0) begin
+      @(posedge solo_clk);
+      if (++waited > 4096)
+        bench_fail("fetches of the lane beside the top not returned or not reported");
+    end
+    repeat (8) @(posedge solo_clk);
+    @(negedge clk);
+    solo_clock_on     = 1'b0;
+    solo_result_ready = 1'b0;
+    solo_index        = -1;
+
+    $display("late_fetch: %0d fetches, %0d returned 64 to %0d cycles late and read 63, %0d of them at a wrap of a 7-bit stamp, %0d short ones read exactly",
+             fetches_planned, late_reports, longest_trip, wrapped_reports, short_reports);
+    if (fetches_planned < planned_trips.size())
+      bench_fail($sformatf("%0d fetches leave planned round trips untried", fetches_planned));
+    if (short_reports + late_reports != fetches_planned)
+      bench_fail($sformatf("%0d of %0d fetches reported a round trip", short_reports + late_reports,
+                           fetches_planned));
+  endtask
+
   task automatic run_reset();
     logic [31:0] data;
     bit          completed;
@@ -2467,7 +2775,11 @@ module fenugreek_cdu_tb;
         check_counters();
       end
       "workload":     run_workload();
-      "round_trip":   run_round_trip();
+      "round_trip": begin
+        run_round_trip();
+        run_late_fetch();
+      end
+      "late_fetch":   run_late_fetch();
       "reset":        run_reset();
       "backpressure": run_backpressure();
       "registers":    run_registers();
