@@ -55,8 +55,27 @@ reason = "no writable register field lies above bit 22 (LOAD_CMD beat count, int
 # Lane outputs tied inside the lane
 [[crossing]]
 scheme = "static"
-from   = ["u_lane*.result_data"]
-to     = ["u_merge.result_data", "u_merge.skid_data"]
+from   = ["u_lane0.result_data[50]", "u_lane0.result_data[51]", "u_lane0.result_data[52]", "u_lane0.result_data[53]",
+          "u_lane0.result_data[54]", "u_lane0.result_data[55]", "u_lane0.result_data[56]", "u_lane0.result_data[57]",
+          "u_lane0.result_data[58]", "u_lane0.result_data[59]", "u_lane0.result_data[60]", "u_lane0.result_data[61]",
+          "u_lane0.result_data[62]", "u_lane0.result_data[63]", "u_lane1.result_data[50]", "u_lane1.result_data[51]",
+          "u_lane1.result_data[52]", "u_lane1.result_data[53]", "u_lane1.result_data[54]", "u_lane1.result_data[55]",
+          "u_lane1.result_data[56]", "u_lane1.result_data[57]", "u_lane1.result_data[58]", "u_lane1.result_data[59]",
+          "u_lane1.result_data[60]", "u_lane1.result_data[61]", "u_lane1.result_data[62]", "u_lane1.result_data[63]",
+          "u_lane2.result_data[50]", "u_lane2.result_data[51]", "u_lane2.result_data[52]", "u_lane2.result_data[53]",
+          "u_lane2.result_data[54]", "u_lane2.result_data[55]", "u_lane2.result_data[56]", "u_lane2.result_data[57]",
+          "u_lane2.result_data[58]", "u_lane2.result_data[59]", "u_lane2.result_data[60]", "u_lane2.result_data[61]",
+          "u_lane2.result_data[62]", "u_lane2.result_data[63]", "u_lane3.result_data[50]", "u_lane3.result_data[51]",
+          "u_lane3.result_data[52]", "u_lane3.result_data[53]", "u_lane3.result_data[54]", "u_lane3.result_data[55]",
+          "u_lane3.result_data[56]", "u_lane3.result_data[57]", "u_lane3.result_data[58]", "u_lane3.result_data[59]",
+          "u_lane3.result_data[60]", "u_lane3.result_data[61]", "u_lane3.result_data[62]", "u_lane3.result_data[63]"]
+to     = ["u_merge.result_data[50]", "u_merge.result_data[51]", "u_merge.result_data[52]", "u_merge.result_data[53]",
+          "u_merge.result_data[54]", "u_merge.result_data[55]", "u_merge.result_data[56]", "u_merge.result_data[57]",
+          "u_merge.result_data[58]", "u_merge.result_data[59]", "u_merge.result_data[60]", "u_merge.result_data[61]",
+          "u_merge.result_data[62]", "u_merge.result_data[63]", "u_merge.skid_data[50]", "u_merge.skid_data[51]",
+          "u_merge.skid_data[52]", "u_merge.skid_data[53]", "u_merge.skid_data[54]", "u_merge.skid_data[55]",
+          "u_merge.skid_data[56]", "u_merge.skid_data[57]", "u_merge.skid_data[58]", "u_merge.skid_data[59]",
+          "u_merge.skid_data[60]", "u_merge.skid_data[61]", "u_merge.skid_data[62]", "u_merge.skid_data[63]"]
 reason = "bits 63:50 of a lane's result word are tied to zero inside the lane, so its timing view has no arc for them"
 
 # Lane chains start at the top's scan pins
