@@ -5,9 +5,11 @@
 SHELL      := /bin/bash
 BUILD      ?= build
 THREADS    ?= 4
-# The detailed routes and the sign-off runs have counts of their own,
-# pinned so that a run repeats: runs 26 and 30 routed on 12 threads.
+# The detailed routes, the top's other stages and the sign-off runs have
+# counts of their own, pinned so that a run repeats: runs 26 and 30
+# routed on 12 threads.
 ROUTE_THREADS ?= 12
+TOP_THREADS   ?= 8
 SIGNOFF_JOBS  ?= 8
 SIGNATURE  := scripts/signature.sh
 PYTHON     ?= python3

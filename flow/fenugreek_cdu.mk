@@ -74,12 +74,12 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/signature/synth
 
 # Each stage reads the database of the one before and writes its own.
 # The lane views are prerequisites, so a clean checkout builds the
-# lane first. A stage runs on THREADS threads or on the count given as
-# the second argument.
+# lane first. A stage runs on TOP_THREADS threads or on the count given
+# as the second argument.
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	set -o pipefail; TOP_BUILD=$(TOP_BUILD) TOP_VT="$(TOP_VT)" TOP_VIEWS=$(TOP_VIEWS) \
-	    THREADS=$(or $(2),$(THREADS)) openroad -exit -no_init -no_splash -threads $(or $(2),$(THREADS)) \
+	    THREADS=$(or $(2),$(TOP_THREADS)) openroad -exit -no_init -no_splash -threads $(or $(2),$(TOP_THREADS)) \
 	    $(TOP_FLOW)/$(1).tcl 2>&1 | tee $(TOP_BUILD)/logs/$(1).log
 endef
 
