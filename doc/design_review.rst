@@ -119,7 +119,7 @@ S4  Reloading the mesh while a query runs    serious  A write to LOAD_CMD is ref
 =============================
 
 Later changes alter the reviewed design. They are listed below with the reason for each and
-the test or run that covers it. C4 and C8 to C15 are the changes that the RTL freeze of the
+the test or run that covers it. C4 and C8 to C16 are the changes that the RTL freeze of the
 specification, section 10, admits, each with the report, run or failing test that is its reason.
 
 === ============================================ ============================================ ==========================
@@ -236,6 +236,12 @@ C15 The tester's drop_axis register is kept in   The sign-off rtl check of run 2
                                                  'value is 0' where the RTL holds 'value is
                                                  1', and the 136 pool operand registers that
                                                  read it followed. Severity moderate.
+C16 The walk keeps a flag for each tag, set when A round trip of 128 cycles or more, which    late_fetch, inside the
+    the tag's age reaches 64 cycles and cleared  DS 8.5 allows at the lane's ports, was        round_trip run
+    at its next issue, so that stat_fetch_rt     reported modulo 128 by the seven-bit cycle
+    reads 63 for a return of any age (IS 5, 8).  stamp (136 cycles as 8, 272 as 16), so
+                                                 FETCH_RT_MAX could show a busy crossbar as
+                                                 nearly idle. Severity moderate.
 === ============================================ ============================================ ==========================
 
 3 Review of the changes

@@ -1772,7 +1772,8 @@ admitted changes C4 and C8 to C13 of the review table, each with its reason,
 and the lane's assertions gained the reset history of C7 (row C11), so the
 top's bench simulates the lane RTL. Change C14 is the lane's timing round,
 and C15 completes C10 for the tester's drop_axis register, whose encoding
-synthesis had changed (no logic change). The RTL is frozen again at the
+synthesis had changed (no logic change). C16 makes the lane's fetch
+round-trip report saturate for a return of any age. The RTL is frozen again at the
 commit that the README names. The changed RTL misses two goals, which stay open:
 2.432 node-pair tests per cycle at 4 multipliers (workload run), and a tester rate of 36
 products a pair against the goal of 32.
