@@ -27,6 +27,20 @@ check_placement -verbose
 # Final database
 # ------------------------------------------------------------------
 
+# The scan-enable tree names each net after the buffer that drives it,
+# which a Verilog netlist cannot hold, so the sign-off found no
+# parasitics on those 690 nets (run 34). They are renamed here, on the
+# routed database, since a rename keeps every wire.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "cdu_lane: $renamed nets renamed apart from their drivers"
+
 # Extraction drops the router's patch wires, so the database and the DEF
 # are written before it.
 lane_save 6_final
