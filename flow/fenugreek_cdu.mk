@@ -85,7 +85,7 @@ endef
 
 top-floorplan: $(TOP_BUILD)/2_4_pdn.odb
 
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEW_FILES) $(TOP_BUILD)/signature/floorplan
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/signature/floorplan
 	$(call top_stage,floorplan)
 
 $(TOP_BUILD)/2_2_macros.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/signature/macros
