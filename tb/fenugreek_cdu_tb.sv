@@ -45,10 +45,12 @@ module fenugreek_cdu_tb;
   localparam int          RESET_CYCLES     = 16;
   // Cycle R is the first with rst_n low at the pin and E the first with
   // it high again. The ports are closed from R + 2, the reset clears the
-  // lanes from R + 4, and the first access takes place in E + 5.
+  // lanes from R + 4, and the first access takes place in E + 5. The
+  // outputs of a lane are defined from E + 2 of the reset at its own pin.
   localparam int          RESET_QUIET      = 2;
   localparam int          RESET_REACH      = 4;
   localparam int          RESET_OPEN       = 5;
+  localparam int          LANE_SETTLE      = 2;
   localparam int          ROUND_TRIP_LIMIT = 5;
 
   localparam int          MAX_QUERIES      = 16384;
@@ -988,6 +990,8 @@ module fenugreek_cdu_tb;
   // ----------------------------------------------------------------
 
   int           solo_cycle = 0;
+  int           solo_high_run = 0;
+  bit           solo_settled = 1'b0;
   int           solo_index = -1;
   logic [15:0]  solo_id = '0;
   bit           solo_query_taken = 1'b0;
@@ -1022,8 +1026,16 @@ module fenugreek_cdu_tb;
 
     solo_cycle++;
 
+    // A netlist starts its flip-flops from random values and the lane
+    // registers its reset, so no output is read before E + 2.
+    if (!solo_rst_n)
+      solo_high_run = 0;
+    else if (!solo_settled)
+      solo_high_run++;
+    solo_settled = solo_high_run > LANE_SETTLE;
+
     // environment request
-    if (solo_env_req_valid) begin
+    if (solo_settled && solo_env_req_valid) begin
       if (planned_trips.size() == 0)
         bench_fail("environment fetch of the lane beside the top with no round trip planned");
       trip = planned_trips[fetches_planned % planned_trips.size()];
@@ -1038,7 +1050,7 @@ module fenugreek_cdu_tb;
     end
 
     // library request, served as by an idle library bank
-    if (solo_lib_req_valid) begin
+    if (solo_settled && solo_lib_req_valid) begin
       lib_return_entry[solo_cycle + 4] = int'(solo_lib_req_addr);
       lib_credit_due[solo_cycle + 2]   = 1'b1;
     end
@@ -1055,7 +1067,7 @@ module fenugreek_cdu_tb;
     lib_credit_due.delete(solo_cycle);
 
     // round trip reports, one for each return in the order of return
-    if (solo_fetch_rt_valid) begin
+    if (solo_settled && solo_fetch_rt_valid) begin
       if (trips_unreported.size() == 0)
         bench_fail("fetch round trip reported with no environment return");
       trip     = trips_unreported.pop_front();
@@ -1076,9 +1088,9 @@ module fenugreek_cdu_tb;
     end
 
     // query and result
-    if (solo_query_valid && solo_query_ready)
+    if (solo_settled && solo_query_valid && solo_query_ready)
       solo_query_taken = 1'b1;
-    if (solo_result_valid && solo_result_ready) begin
+    if (solo_settled && solo_result_valid && solo_result_ready) begin
       if (solo_index < 0 || solo_answered || solo_result_data[15:0] != solo_id)
         bench_fail($sformatf("lane beside the top gave result %016h for no query in flight", solo_result_data));
       reason = check_answer(solo_index, solo_id, solo_result_data);
