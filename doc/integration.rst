@@ -368,7 +368,17 @@ path gets 656.6 ps outside the lane and 251.4 ps inside it in func mode, and
 2.5 ns outside it in shift mode, with a minimum delay of 0 (design
 specification, section 8.4). The budgets are handed over as
 ``cdu_lane_budgets_func.sdc`` and ``cdu_lane_budgets_shift.sdc``. The scan
-ports and ``scan_en`` carry the same budgets and are judged in shift mode.
+ports carry the same budgets and are judged in shift mode.
+
+``scan_en`` is timed in shift mode from its pin to every scan select and
+clock-gate test enable (``make scan-enable-timing``, and across both
+levels in ``make flat-timing``). In the routed lane of run 34 it reaches
+the last of them 475.0 ps after the lane's pin at SS and 287.3 ps at FF,
+so it must be stable at the lane's pin 433.1 ps before the next clock
+edge there, and it must not change earlier than 79.7 ps after an edge.
+The figure at the top's ``scan_en`` pin, through the top's own tree and
+into the lanes, has not been measured on a routed top yet, so the time
+that the tester must leave at the top's pin is not yet given.
 
 The flat timing of run 30 (``make flat-timing``) times the routed top and the
 routed lane of run 26 in its four places in one session, with the parasitics
@@ -442,8 +452,8 @@ Bits that carry no timed path are left out, among them 208 bits of each of
 
 Every flip-flop is scanned, and the top has 20 chains. Chains 0 to 15 are the
 lanes' own, four a lane (``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for
-lane k), and chains 16 to 19 are the top's. The lane has 4 chains with 12,499
-scan flip-flops in all. The chains of the routed top of run 30 are listed
+lane k), and chains 16 to 19 are the top's. The lane of run 34 has 4 chains
+of 3,129 scan flip-flops each, 12,516 in all. The chains of the routed top of run 30 are listed
 below, with the polarity between the top's pins.
 
 ============ ============ ============== ====================================
