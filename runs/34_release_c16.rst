@@ -206,7 +206,8 @@ route and the top's sign-off could not end within the session.
   repair has no hold step.
 * ``make release`` did not run to its end. The lane's release bars ran
   by hand after the recorded sign-off, as ``make release`` would have run
-  them (@@LANEREL@@).
+  them, with 12 jobs, and gave SIGNOFF FAIL on slack, electrical and
+  goals, the open rows, with every other check passed.
 * ``make handoff`` was not run on the lane of run 34.
 * The bench does not see FETCH_RT_MAX at 63, because the top's banks
   cannot return a fetch that late. The lane's report that it takes the
