@@ -19,9 +19,9 @@ crossbar, dispatch, result merge, the mesh load path and the register port.
 Every top pin has its register next to it.
 
 The block is not signed off. Both levels are routed in the frozen outline
-(section 3), the lane in run 26 and the top in run 30, and both are still open
-on timing (section 11). The views are written from these two
-routed databases.
+(section 3), both in run 34, and both are still open on timing
+(section 11). The views are written from the routed databases; those of
+the top handed over so far come from run 30 (section 11).
 
 2 Deliverables
 ==============
@@ -68,7 +68,7 @@ nearest the mean clock arrival (``-reference_pin``), as in sign-off.
 The outline frozen at RTL freeze is 923.24 by 231.12 um, a die area of
 213,379 um² (design specification, section 8.1). It keeps the 4:1 ratio of the
 slot and holds four lanes of 110.808 by 231.12 um. The committed flow draws
-both levels in it through detailed routing (lane in run 26, top in run 30),
+both levels in it through detailed routing (both in run 34),
 with the partitions listed below, x in um from the west edge.
 
 ============== ======= ======= =========== ======================================
@@ -376,35 +376,50 @@ levels in ``make flat-timing``). In the routed lane of run 34 it reaches
 the last of them 475.0 ps after the lane's pin at SS and 287.3 ps at FF,
 so it must be stable at the lane's pin 433.1 ps before the next clock
 edge there, and it must not change earlier than 79.7 ps after an edge.
-The figure at the top's ``scan_en`` pin, through the top's own tree and
-into the lanes, has not been measured on a routed top yet, so the time
-that the tester must leave at the top's pin is not yet given.
+Across both levels (flat timing of run 34, the sign-off's netlists and
+parasitics of the routed top and lane), ``scan_en`` reaches the last of
+54,709 scan selects and test enables 3,524.6 ps after the top's pin at
+SS and 2,008.4 ps at FF, through a chain of 128 cells at the top. The
+tester must therefore change ``scan_en`` at the top's pin only between
+599.4 ps after a rising edge of ``clk`` at its pin and 3,018.4 ps before
+the next one (SS; at FF, 352.3 ps after and 1,704.9 ps before): with the
+10 ns shift clock, between 0.60 and 6.98 ns after the edge. With a
+change at the edge itself, the hold checks at the scan selects of the
+register port's own registers beside the pin miss by 5.4 ps flat at SS
+(11.8 ps in the top's own sign-off, section 11).
 
-The flat timing of run 30 (``make flat-timing``) times the routed top and the
-routed lane of run 26 in its four places in one session, with the parasitics
-of both levels. Its worst slack in each mode and corner is listed below, with
-the lane port bits that it finds over their budget (of 2,616 timed bits in
-func mode and 488 in shift mode).
+The flat timing of run 34 (``make flat-timing``) times the routed top and
+the routed lane in its four places in one session, with the sign-off's
+netlists and parasitics of both levels. Its worst slack in each mode and
+corner is listed below, with the lane port bits that it finds over their
+budget (of 2,616 timed bits in func mode and 2,648 in shift mode).
 
 ===== ====== ===== =========== =========== ========== =========== =============
 Mode  Corner Check Worst       Total       Violations Across a    Lane port
                    slack (ps)  (ps)                   lane edge   bits over
                                                                   (violating)
 ===== ====== ===== =========== =========== ========== =========== =============
-func  SS     setup -68.1       -8,619.5    427        242         626 (179)
-func  SS     hold  -2.8        -2.8        1          0           0
-func  FF     hold  -15.5       -20.8       5          0           1 (0)
-shift SS     setup +6,196.1    0           0          0           16 (0)
-shift SS     hold  +22.6       0           0          0           0
-shift FF     hold  -6.2        -131.4      31         0           1 (0)
+func  SS     setup -95.5       -4,175.0    194        138         370 (107)
+func  SS     hold  +17.2       0           0          0           6 (0)
+func  FF     hold  -25.4       -128.3      24         0           1 (0)
+shift SS     setup +3,795.0    0           0          0           32 (0)
+shift SS     hold  -5.4        -19.5       4          0           6 (0)
+shift FF     hold  -25.4       -128.3      24         0           1 (0)
 ===== ====== ===== =========== =========== ========== =========== =============
 
-The budget report of run 30 (``make budget-report``) gives, from the same flat
-timing at SS, the worst use of each func budget inside and outside the lane
-for every port group in each placement. A group fails in a placement when
-either use exceeds its budget. Of the 120 pairs of group and placement, 39
-fail, 16 of them on the outside budget. The worst outside use of each group
-over the four placements is listed below in ps, with its lane, the number of
+The worst setup paths run from the query broadcast registers in
+``u_dispatch`` into ``u_query_result`` of lane 3. The worst hold path at
+FF is ``rst_n`` into ``u_reset.pin_reset_n``, followed by the paths from
+``u_load.beat_data`` into ``u_load.write_data`` that the top's own
+sign-off also finds.
+
+The budget report of run 34 (``make budget-report``) gives, from the
+sign-off netlists and parasitics of both levels at SS, the worst use of
+each func budget inside and outside the lane for every port group in each
+placement. A group fails in a placement when either use exceeds its
+budget. Of the 120 pairs of group and placement, 30 fail, 20 of them on
+the inside budget and 15 on the outside budget. The worst outside use of
+each group over the four placements is listed below in ps, with its lane, the number of
 placements over the outside budget, the worst inside use and the number of
 placements in which the group fails.
 
@@ -412,36 +427,36 @@ placements in which the group fails.
 Port group                Dir  Worst    Lane    Lanes   Worst    Lanes
                                outside          over    inside   failing
 ========================= ==== ======== ======= ======= ======== ========
-``cfg_env_root``          in   644.2    u_lane3 0 of 4  218.7    0 of 4
-``cfg_link_present``      in   641.7    u_lane3 0 of 4  211.1    0 of 4
-``env_req_addr``          out  463.6    u_lane3 0 of 4  283.4    4 of 4
-``env_req_credit``        in   490.1    u_lane2 0 of 4  281.9    1 of 4
-``env_req_tag``           out  391.0    u_lane3 0 of 4  306.0    4 of 4
-``env_req_valid``         out  644.6    u_lane2 0 of 4  302.7    3 of 4
-``env_rsp_data``          in   759.2    u_lane2 4 of 4  262.2    4 of 4
-``env_rsp_next_tag``      in   715.2    u_lane3 2 of 4  217.3    2 of 4
-``env_rsp_next_valid``    in   630.1    u_lane2 0 of 4  209.3    0 of 4
-``env_rsp_tag``           in   719.6    u_lane3 2 of 4  232.0    2 of 4
-``env_rsp_valid``         in   731.6    u_lane0 3 of 4  213.7    3 of 4
-``lib_req_addr``          out  387.5    u_lane3 0 of 4  262.4    3 of 4
-``lib_req_credit``        in   383.5    u_lane3 0 of 4  240.9    0 of 4
-``lib_req_valid``         out  518.9    u_lane0 0 of 4  263.7    2 of 4
-``lib_rsp_data0``         in   473.4    u_lane0 0 of 4  208.8    0 of 4
-``lib_rsp_data1``         in   479.1    u_lane0 0 of 4  207.1    0 of 4
-``lib_rsp_tag0``          in   445.7    u_lane3 0 of 4  218.1    0 of 4
-``lib_rsp_tag1``          in   448.1    u_lane3 0 of 4  224.9    0 of 4
-``lib_rsp_valid``         in   385.4    u_lane3 0 of 4  218.1    0 of 4
-``query_data``            in   753.9    u_lane3 4 of 4  309.3    4 of 4
-``query_ready``           out  567.6    u_lane2 0 of 4  293.9    2 of 4
-``query_valid``           in   638.7    u_lane3 0 of 4  212.5    0 of 4
-``result_data``           out  659.3    u_lane0 1 of 4  244.1    1 of 4
-``result_ready``          in   577.0    u_lane0 0 of 4  174.1    0 of 4
-``result_valid``          out  547.0    u_lane0 0 of 4  250.8    0 of 4
-``rst_n``                 in   252.2    u_lane2 0 of 4  208.5    0 of 4
-``stat_fetch_rt``         out  543.3    u_lane3 0 of 4  239.5    0 of 4
-``stat_fetch_rt_valid``   out  584.6    u_lane3 0 of 4  267.8    4 of 4
-``stat_node_test``        out  602.2    u_lane3 0 of 4  236.2    0 of 4
-``stat_tri_test``         out  591.3    u_lane3 0 of 4  233.6    0 of 4
+``cfg_env_root``          in   666.6    u_lane3 1 of 4  210.1    1 of 4
+``cfg_link_present``      in   659.8    u_lane3 1 of 4  205.9    1 of 4
+``env_req_addr``          out  463.6    u_lane3 0 of 4  277.8    2 of 4
+``env_req_credit``        in   428.0    u_lane3 0 of 4  277.3    1 of 4
+``env_req_tag``           out  433.5    u_lane3 0 of 4  296.1    4 of 4
+``env_req_valid``         out  627.1    u_lane3 0 of 4  266.2    4 of 4
+``env_rsp_data``          in   738.5    u_lane0 4 of 4  253.9    4 of 4
+``env_rsp_next_tag``      in   649.7    u_lane3 0 of 4  251.3    0 of 4
+``env_rsp_next_valid``    in   570.1    u_lane2 0 of 4  241.1    0 of 4
+``env_rsp_tag``           in   659.3    u_lane3 1 of 4  220.9    1 of 4
+``env_rsp_valid``         in   758.7    u_lane3 3 of 4  210.7    3 of 4
+``lib_req_addr``          out  419.9    u_lane3 0 of 4  230.5    0 of 4
+``lib_req_credit``        in   393.1    u_lane3 0 of 4  231.0    0 of 4
+``lib_req_valid``         out  600.9    u_lane3 0 of 4  251.3    0 of 4
+``lib_rsp_data0``         in   486.2    u_lane0 0 of 4  207.8    0 of 4
+``lib_rsp_data1``         in   468.5    u_lane3 0 of 4  192.6    0 of 4
+``lib_rsp_tag0``          in   435.9    u_lane3 0 of 4  209.2    0 of 4
+``lib_rsp_tag1``          in   412.9    u_lane3 0 of 4  220.6    0 of 4
+``lib_rsp_valid``         in   314.9    u_lane3 0 of 4  190.5    0 of 4
+``query_data``            in   747.2    u_lane3 4 of 4  342.2    4 of 4
+``query_ready``           out  582.3    u_lane2 0 of 4  300.4    2 of 4
+``query_valid``           in   653.7    u_lane3 0 of 4  227.7    0 of 4
+``result_data``           out  698.9    u_lane0 1 of 4  217.9    1 of 4
+``result_ready``          in   555.4    u_lane0 0 of 4  243.3    0 of 4
+``result_valid``          out  519.1    u_lane0 0 of 4  252.7    2 of 4
+``rst_n``                 in   229.6    u_lane1 0 of 4  199.2    0 of 4
+``stat_fetch_rt``         out  572.0    u_lane3 0 of 4  229.7    0 of 4
+``stat_fetch_rt_valid``   out  571.4    u_lane3 0 of 4  219.0    0 of 4
+``stat_node_test``        out  597.5    u_lane3 0 of 4  226.7    0 of 4
+``stat_tri_test``         out  591.4    u_lane3 0 of 4  222.9    0 of 4
 ========================= ==== ======== ======= ======= ======== ========
 
 Bits that carry no timed path are left out, among them 208 bits of each of
@@ -453,14 +468,14 @@ Bits that carry no timed path are left out, among them 208 bits of each of
 Every flip-flop is scanned, and the top has 20 chains. Chains 0 to 15 are the
 lanes' own, four a lane (``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for
 lane k), and chains 16 to 19 are the top's. The lane of run 34 has 4 chains
-of 3,129 scan flip-flops each, 12,516 in all. The chains of the routed top of run 30 are listed
+of 3,129 scan flip-flops each, 12,516 in all. The chains of the routed top of run 34 are listed
 below, with the polarity between the top's pins.
 
 ============ ============ ============== ====================================
 Chains       Level        Flip-flops     Polarity
 ============ ============ ============== ====================================
-0 to 15      through a    3,124 to 3,125 0, 4, 8 and 12 true, the other 12
-             lane         a chain        inverting
+0 to 15      through a    3,129 a chain  all inverting
+             lane
 16 to 19     top only     1,146 to 1,147 16 true, 17 to 19 inverting
                           a chain
 ============ ============ ============== ====================================
@@ -472,46 +487,48 @@ at the func clock. The platform's scan flip-flop has only an inverted output,
 so a chain can invert its data. ``make scan-shift-cdu_lane`` and
 ``make scan-shift-fenugreek_cdu`` shift a pattern through every chain and
 print each chain's length and whether it inverts between the pins of its
-level. Every chain of the routed top of run 30 shifts, with the routed lane
-of run 26 in place.
+level. Every chain of the routed top of run 34 shifts, with the routed lane
+of run 34 in place.
 
-The flow builds a buffer tree on ``scan_en``. The sign-off of run 30 still
-finds a slew over 320 ps at 57 pins of the top at SS, the worst 440.4 ps,
-with the scan inputs and outputs of the bank read registers among them
-(section 11).
+The lane's flow builds a buffer tree on ``scan_en``. The top's flow builds
+none, and its repair after placement strings the top's loads on one chain
+of 128 cells, which sets the tester's window in section 9.
 
 11 Open items
 =============
 
-The items below are open in the routed lane of run 26 and the routed top of
-run 30. The whole sign-off of the top (run 30) is OPEN on slack, clocks,
-electrical and IR, and routing, DRC and LVS pass. The lane's sign-off
-(run 26) is open on slack and electrical.
+The items below are open in the routed lane and the routed top of run 34.
+The whole sign-off of the top is OPEN on slack, clocks, electrical and IR,
+and routing, DRC and LVS pass. The lane's sign-off is OPEN on slack and
+electrical.
 
-* The top misses setup at SS in func mode by 41.9 ps on 85 of 14,111
-  endpoints (TNS -1.58 ns), the worst between two stations. Setup is met at
-  TT (+147.0 ps) and FF (+189.5 ps). Hold is met at SS and TT in both modes
-  and fails at FF by 0.9 ps on one register input, ``load_data[3]``
-  (run 30).
-* The top's port registers lie up to 54.9 ps (TT) and 61.8 ps (FF) from the
-  mean clock arrival against 46.9 ps (58 of 724 over), and within it at SS.
-  The clock slew reaches 67.2 ps at TT against 60 ps, and the top's
-  registers spread 68.1 ps against 50 ps (run 30, section 3).
-* Slew exceeds 320 ps at 57 pins of the top at SS (run 30). The lane misses
-  setup at SS by 28.0 ps, and its slew reaches 933.2 ps at SS (run 26).
-* The sign-off's IR check reads 7.77% on VSS and 5.82% on VDD at the lanes,
-  because it takes each lane's current in at one node of each strap. It stays
-  open as a row of the tool, and the project's own check at the lanes' supply
-  pins gives 0.64% (runs 27 and 30).
-* Flat timing across both levels (run 30) fails in func mode by 68.1 ps of
-  setup at SS, with 242 of its 427 violations across a lane edge, and by
-  2.8 ps of hold at SS and 15.5 ps at FF. In shift mode it fails hold by
-  6.2 ps at FF. At SS in func mode 626 lane port bits are over their budget,
-  and 179 of them violate, so the budgets hide violations there (section 9).
-* The lane port budgets fail in 39 of the 120 pairs of port group and
-  placement, 16 of them outside the lane, the worst ``env_rsp_data`` into
-  ``u_lane2`` at 759.2 ps against 656.6 ps (run 30, section 4).
-* The plain channel from the central region's logic to ``u_lane2`` is
-  33.48 um against 10 um (run 30, section 5).
+* The top meets setup at every corner (+5.1 ps at SS). It misses hold at
+  FF by 22.3 ps on 16 endpoints, from ``u_load``'s beat-gate registers
+  into its write-gate registers, and by 4.1 ps at TT and 15.1 ps at FF
+  from ``rst_n`` into ``u_reset.pin_reset_n``, in both modes. In shift
+  mode ``scan_en`` misses hold at SS by 11.8 ps into four scan selects
+  of the register port (section 9).
+* The top's port registers lie up to 60.3 ps from the mean clock arrival
+  at SS against 46.9 ps (134 of 724 over, ``u_load``'s beat gate), and
+  within it at TT and FF. The top's registers spread 71.1 ps against
+  50 ps in the flow's clock report at SS.
+* Slew exceeds 320 ps at 65 pins of the top at SS, the worst 411.1 ps.
+  The lane misses setup at SS by 15.2 ps and hold at FF by 4.8 ps, and
+  its slew reaches 664.8 ps at SS.
+* The sign-off's IR check reads 7.74% on VSS and 5.80% on VDD at the
+  lanes, because it takes each lane's current in at one node of each
+  strap. It stays open as a row of the tool, and the project's own check
+  at the lanes' supply pins gives 0.64%. The same check gives the top's
+  own cells 2.22% on VDD, over their 2% share.
+* Flat timing across both levels fails in func mode by 95.5 ps of setup
+  at SS, with 138 of its 194 violations across a lane edge, by 25.4 ps of
+  hold at FF in both modes, and by 5.4 ps of hold at SS in shift mode. At
+  SS in func mode 370 lane port bits are over their budget, and 107 of
+  them violate, so the budgets hide violations there (section 9).
+* The lane port budgets fail in 30 of the 120 pairs of port group and
+  placement, 15 of them outside the lane, the worst ``env_rsp_valid``
+  into ``u_lane3`` at 758.7 ps against 656.6 ps (section 9).
+* The hand-off views of the top in the build folder are those of run 30
+  until ``make handoff`` runs on run 34's top.
 * The SRAM models have no layout, and every figure that involves an SRAM
   rests on a typical-only model and is an estimate.

@@ -23,8 +23,10 @@ proc scan_enable_check {label} {
             dict set expected [get_full_name $pin] 1
         }
     }
+    # In a flat netlist the lanes' scan_en pins are hierarchical and end
+    # no path, and their scan selects are counted above.
     foreach pin [get_pins -quiet -hierarchical */scan_en] {
-        if {[get_property $pin lib_pin_name] eq "scan_en"} {
+        if {![get_property $pin is_hierarchical] && [get_property $pin lib_pin_name] eq "scan_en"} {
             dict set expected [get_full_name $pin] 1
         }
     }
