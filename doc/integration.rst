@@ -20,8 +20,7 @@ Every top pin has its register next to it.
 
 The block is not signed off. Both levels are routed in the frozen outline
 (section 3), both in run 34, and both are still open on timing
-(section 11). The views are written from the routed databases; those of
-the top handed over so far come from run 30 (section 11).
+(section 11). The views are written from these two routed databases.
 
 2 Deliverables
 ==============
@@ -528,7 +527,5 @@ electrical.
 * The lane port budgets fail in 30 of the 120 pairs of port group and
   placement, 15 of them outside the lane, the worst ``env_rsp_valid``
   into ``u_lane3`` at 758.7 ps against 656.6 ps (section 9).
-* The hand-off views of the top in the build folder are those of run 30
-  until ``make handoff`` runs on run 34's top.
 * The SRAM models have no layout, and every figure that involves an SRAM
   rests on a typical-only model and is an estimate.

@@ -204,7 +204,13 @@ registers of ``u_load``'s beat gate arrive 52.3 ps before the mean.
   give the tester's window that meets it.
 * The top's own cells miss their 2% IR share on VDD (2.22%).
 * The lane's release bars were ended by the out-of-memory handler in
-  this part and started again after the top's sign-off. The top's
-  release bars and ``make handoff`` on the top of run 34 have not run.
+  this part and ran again after the top's sign-off, with 4 jobs: SIGNOFF
+  FAIL on slack, electrical and goals, the open rows, with every other
+  check passed (74 min). The top's release bars have not run on run 34's
+  top.
+* ``make handoff`` built the views of both levels from run 34 and its
+  flat listings from them (``runs/34_flat_timing_excerpt.txt``), with
+  the same flat figures as section 3 and 4; both pin orders match the
+  committed ones.
 * ``make scan-enable-fenugreek_cdu`` stops at its SS hold miss, so its FF
   figures come from the same command run by hand.
