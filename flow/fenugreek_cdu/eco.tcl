@@ -4,7 +4,7 @@
 
 source flow/fenugreek_cdu/setup.tcl
 set ::clock_tree_built 1
-top_open 5_2_route {ss ff}
+top_open 5_2_route {ss tt ff}
 top_layers
 
 # ------------------------------------------------------------------
@@ -14,7 +14,7 @@ top_layers
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
 write_spef $build/5_3_routed.spef
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
     read_spef -corner $corner $build/5_3_routed.spef
 }
 
@@ -55,7 +55,24 @@ top_report "routed, after threshold-voltage repair"
 # flavour of cells on the failing paths instead (SLVT to LVT, LVT to
 # RVT). A cell is swapped only if its output keeps 40 ps of setup
 # slack. The scan pass swaps only cells whose loads are all scan
-# inputs, which the func mode does not time.
+# inputs, or the buffers that carry scan_en, which the func mode holds
+# at 0 and so does not time.
+set scan_en_tree [dict create]
+set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] &&
+            ![dict exists $scan_en_tree [$inst getName]]} {
+            dict set scan_en_tree [$inst getName] 1
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "fenugreek_cdu eco: [dict size $scan_en_tree] buffers carry scan_en"
+
 proc hold_swaps {mode margin} {
     set total 0
     for {set round 0} {$round < 8} {incr round} {
@@ -87,7 +104,9 @@ proc hold_swaps {mode margin} {
                 [string match SDF* $stem] || [string match ICG* $stem]} {
                 continue
             }
-            if {$mode eq "shift"} {
+            if {$mode eq "shift" && [dict exists $::scan_en_tree $name]} {
+                # a scan_en buffer
+            } elseif {$mode eq "shift"} {
                 set scan_only 1
                 foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
                     if {[get_property $load lib_pin_name] ne "SI"} {
@@ -120,16 +139,161 @@ proc hold_swaps {mode margin} {
 set hold_func [hold_swaps func 40.0]
 top_report "routed, after the hold swaps in func mode"
 
+# ------------------------------------------------------------------
+# Hold by threshold voltage on the clock paths
+# ------------------------------------------------------------------
+
+# Where the data path has no faster cell left to slow, the clock paths
+# are changed instead: a buffer that only the launch register's clock
+# passes is made slower, and one that only the capture register's
+# passes is made faster. Each swap moves a whole branch, so it is
+# kept only if the total negative hold slack falls in both modes, no
+# endpoint's hold gets worse than the worst before it, and setup keeps
+# clock_setup_floor ps at SS in func mode. Swaps of flavour change no
+# wire, so each is timed on the extracted parasitics.
+set clock_setup_floor 2.0
+
+# Cells from the clk port to a clock pin, nearest the pin first
+proc clock_chain {iterm} {
+    set chain {}
+    while {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        lappend chain $inst
+        if {[regexp {^(BUF|INV)} $master]} {
+            set iterm [$inst findITerm A]
+        } elseif {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            break
+        }
+    }
+    return $chain
+}
+
+proc clock_pin {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+        return NULL
+    }
+    foreach other [[$iterm getInst] getITerms] {
+        if {[[$other getMTerm] getSigType] eq "CLOCK" || [[$other getMTerm] getName] in {CLK clk}} {
+            return $other
+        }
+    }
+    return NULL
+}
+
+proc hold_state {} {
+    return [list [sta::total_negative_slack -min] [sta::worst_slack -min] [sta::worst_slack -max]]
+}
+
+proc shift_state {} {
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to   [get_ports {scan_out[*]}]
+    unset_case_analysis [get_ports scan_en]
+    top_read_sdc constraints/fenugreek_cdu_shift.sdc
+    set state [list [sta::total_negative_slack -min] [sta::worst_slack -min]]
+    top_read_sdc $::sdc
+    return $state
+}
+
+proc clock_hold_swaps {} {
+    global clock_setup_floor
+    set total 0
+    set tried [dict create]
+    lassign [shift_state] shift_tns shift_worst
+    while {1} {
+        lassign [hold_state] tns worst setup
+        set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0]
+        set ends {}
+        foreach path $paths {
+            lappend ends [get_property $path startpoint] [get_property $path endpoint]
+        }
+        unset paths
+
+        # Candidates for the failing endpoints, worst first
+        set candidates {}
+        foreach {start end} $ends {
+            set launch {}
+            if {[set clock [clock_pin $start]] ne "NULL"} {
+                set launch [clock_chain $clock]
+            }
+            set capture {}
+            if {[set clock [clock_pin $end]] ne "NULL"} {
+                set capture [clock_chain $clock]
+            }
+            foreach inst $launch {
+                if {$inst ni $capture} {
+                    lappend candidates $inst slower
+                }
+            }
+            foreach inst $capture {
+                if {$inst ni $launch} {
+                    lappend candidates $inst faster
+                }
+            }
+        }
+
+        set accepted 0
+        foreach {inst direction} $candidates {
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $tried $name,$direction,$master] ||
+                ![regexp {^((BUF|INV).*_ASAP7_75t_)(SL|L|R)$} $master -> stem kind flavour]} {
+                continue
+            }
+            dict set tried $name,$direction,$master 1
+            set next [dict get [dict create slower {SL L L R R {}} faster {R L L SL SL {}}] $direction $flavour]
+            if {$next eq ""} {
+                continue
+            }
+            set cell [get_cells $name]
+            replace_cell $cell $stem$next
+            lassign [hold_state] new_tns new_worst new_setup
+            if {$new_tns > $tns && $new_worst >= $worst &&
+                $new_setup >= min($setup, $clock_setup_floor)} {
+                lassign [shift_state] new_shift_tns new_shift_worst
+                if {$new_shift_tns >= $shift_tns && $new_shift_worst >= $shift_worst} {
+                    puts "fenugreek_cdu eco: clock cell $name to $stem$next ($direction), hold TNS [format %.1f $tns] to [format %.1f $new_tns] ps"
+                    set shift_tns $new_shift_tns
+                    set shift_worst $new_shift_worst
+                    incr total
+                    set accepted 1
+                    break
+                }
+            }
+            replace_cell $cell $master
+        }
+        if {!$accepted} {
+            break
+        }
+    }
+    return $total
+}
+
+set hold_clock [clock_hold_swaps]
+top_report "routed, after the clock-path swaps"
+
 # Shift mode, over the func constraints as in the repair after the
 # clock tree
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 unset_path_exceptions -to   [get_ports {scan_out[*]}]
+unset_case_analysis [get_ports scan_en]
 top_read_sdc constraints/fenugreek_cdu_shift.sdc
 set hold_shift [hold_swaps shift 40.0]
 top_report "routed, shift mode after its hold swaps"
 top_read_sdc $sdc
 top_report "routed, after every swap"
-puts "fenugreek_cdu eco: $hold_func func and $hold_shift scan cells made slower for hold"
+puts "fenugreek_cdu eco: $hold_func func and $hold_shift scan cells made slower and $hold_clock clock cells swapped for hold"
 
 set swaps [open $build/5_3_swaps.txt w]
 set count 0
