@@ -19,8 +19,10 @@ crossbar, dispatch, result merge, the mesh load path and the register port.
 Every top pin has its register next to it.
 
 The block is not signed off. Both levels are routed in the frozen outline
-(section 3), both in run 34, and both are still open on timing
-(section 11). The views are written from these two routed databases.
+(section 3), both in run 34, and the top's routed repair was run again in
+run 35 on the same wires. Both are still open on timing (section 11). The
+views are written from the routed lane of run 34 and the routed top of
+run 35.
 
 2 Deliverables
 ==============
@@ -375,19 +377,20 @@ levels in ``make flat-timing``). In the routed lane of run 34 it reaches
 the last of them 475.0 ps after the lane's pin at SS and 287.3 ps at FF,
 so it must be stable at the lane's pin 433.1 ps before the next clock
 edge there, and it must not change earlier than 79.7 ps after an edge.
-Across both levels (flat timing of run 34, the sign-off's netlists and
+Across both levels (flat timing of run 35, the sign-off's netlists and
 parasitics of the routed top and lane), ``scan_en`` reaches the last of
-54,709 scan selects and test enables 3,524.6 ps after the top's pin at
-SS and 2,008.4 ps at FF, through a chain of 128 cells at the top. The
+54,709 scan selects and test enables 3,552.9 ps after the top's pin at
+SS and 2,018.1 ps at FF, through a chain of 128 cells at the top. The
 tester must therefore change ``scan_en`` at the top's pin only between
-599.4 ps after a rising edge of ``clk`` at its pin and 3,018.4 ps before
-the next one (SS; at FF, 352.3 ps after and 1,704.9 ps before): with the
-10 ns shift clock, between 0.60 and 6.98 ns after the edge. With a
-change at the edge itself, the hold checks at the scan selects of the
-register port's own registers beside the pin miss by 5.4 ps flat at SS
-(11.8 ps in the top's own sign-off, section 11).
+575.1 ps after a rising edge of ``clk`` at its pin and 3,046.7 ps before
+the next one (SS; at FF, 344.0 ps after and 1,714.6 ps before): with the
+10 ns shift clock, between 0.58 and 6.95 ns after the edge. The first
+bound is where the hold checks at the scan selects of the register
+port's registers beside the pin reach zero; with the shift constraints'
+minimum input delay, ``scan_en`` meets them by 18.8 ps flat at SS
+(13.9 ps in the top's own sign-off).
 
-The flat timing of run 34 (``make flat-timing``) times the routed top and
+The flat timing of run 35 (``make flat-timing``) times the routed top and
 the routed lane in its four places in one session, with the sign-off's
 netlists and parasitics of both levels. Its worst slack in each mode and
 corner is listed below, with the lane port bits that it finds over their
@@ -400,19 +403,20 @@ Mode  Corner Check Worst       Total       Violations Across a    Lane port
 ===== ====== ===== =========== =========== ========== =========== =============
 func  SS     setup -95.5       -4,175.0    194        138         370 (107)
 func  SS     hold  +17.2       0           0          0           6 (0)
-func  FF     hold  -25.4       -128.3      24         0           1 (0)
-shift SS     setup +3,795.0    0           0          0           32 (0)
-shift SS     hold  -5.4        -19.5       4          0           6 (0)
-shift FF     hold  -25.4       -128.3      24         0           1 (0)
+func  FF     hold  -18.6       -49.4       16         0           1 (0)
+shift SS     setup +3,766.7    0           0          0           32 (0)
+shift SS     hold  +17.2       0           0          0           6 (0)
+shift FF     hold  -18.6       -49.4       16         0           1 (0)
 ===== ====== ===== =========== =========== ========== =========== =============
 
 The worst setup paths run from the query broadcast registers in
 ``u_dispatch`` into ``u_query_result`` of lane 3. The worst hold path at
 FF is ``rst_n`` into ``u_reset.pin_reset_n``, followed by the paths from
-``u_load.beat_data`` into ``u_load.write_data`` that the top's own
-sign-off also finds.
+``u_load.beat_data`` into ``u_load.write_data`` and from
+``u_load.write_data`` into two SRAMs' write data that the top's own
+sign-off also finds, and by a scan link inside each lane (-2.2 ps).
 
-The budget report of run 34 (``make budget-report``) gives, from the
+The budget report of run 35 (``make budget-report``) gives, from the
 sign-off netlists and parasitics of both levels at SS, the worst use of
 each func budget inside and outside the lane for every port group in each
 placement. A group fails in a placement when either use exceeds its
@@ -446,12 +450,12 @@ Port group                Dir  Worst    Lane    Lanes   Worst    Lanes
 ``lib_rsp_tag1``          in   412.9    u_lane3 0 of 4  220.6    0 of 4
 ``lib_rsp_valid``         in   314.9    u_lane3 0 of 4  190.5    0 of 4
 ``query_data``            in   747.2    u_lane3 4 of 4  342.2    4 of 4
-``query_ready``           out  582.3    u_lane2 0 of 4  300.4    2 of 4
-``query_valid``           in   653.7    u_lane3 0 of 4  227.7    0 of 4
+``query_ready``           out  582.2    u_lane2 0 of 4  300.4    2 of 4
+``query_valid``           in   653.8    u_lane3 0 of 4  227.7    0 of 4
 ``result_data``           out  698.9    u_lane0 1 of 4  217.9    1 of 4
 ``result_ready``          in   555.4    u_lane0 0 of 4  243.3    0 of 4
 ``result_valid``          out  519.1    u_lane0 0 of 4  252.7    2 of 4
-``rst_n``                 in   229.6    u_lane1 0 of 4  199.2    0 of 4
+``rst_n``                 in   222.6    u_lane1 0 of 4  199.2    0 of 4
 ``stat_fetch_rt``         out  572.0    u_lane3 0 of 4  229.7    0 of 4
 ``stat_fetch_rt_valid``   out  571.4    u_lane3 0 of 4  219.0    0 of 4
 ``stat_node_test``        out  597.5    u_lane3 0 of 4  226.7    0 of 4
@@ -467,7 +471,7 @@ Bits that carry no timed path are left out, among them 208 bits of each of
 Every flip-flop is scanned, and the top has 20 chains. Chains 0 to 15 are the
 lanes' own, four a lane (``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for
 lane k), and chains 16 to 19 are the top's. The lane of run 34 has 4 chains
-of 3,129 scan flip-flops each, 12,516 in all. The chains of the routed top of run 34 are listed
+of 3,129 scan flip-flops each, 12,516 in all. The chains of the routed top of run 35 are listed
 below, with the polarity between the top's pins.
 
 ============ ============ ============== ====================================
@@ -486,7 +490,7 @@ at the func clock. The platform's scan flip-flop has only an inverted output,
 so a chain can invert its data. ``make scan-shift-cdu_lane`` and
 ``make scan-shift-fenugreek_cdu`` shift a pattern through every chain and
 print each chain's length and whether it inverts between the pins of its
-level. Every chain of the routed top of run 34 shifts, with the routed lane
+level. Every chain of the routed top of run 35 shifts, with the routed lane
 of run 34 in place.
 
 The lane's flow builds a buffer tree on ``scan_en``. The top's flow builds
@@ -496,20 +500,19 @@ of 128 cells, which sets the tester's window in section 9.
 11 Open items
 =============
 
-The items below are open in the routed lane and the routed top of run 34.
-The whole sign-off of the top is OPEN on slack, clocks, electrical and IR,
-and routing, DRC and LVS pass. The lane's sign-off is OPEN on slack and
-electrical.
+The items below are open in the routed lane of run 34 and the routed top
+of run 35. The whole sign-off of the top is OPEN on slack, electrical and
+IR, and routing, DRC, LVS and clocks pass. The lane's sign-off is OPEN on
+slack and electrical.
 
-* The top meets setup at every corner (+5.1 ps at SS). It misses hold at
-  FF by 22.3 ps on 16 endpoints, from ``u_load``'s beat-gate registers
-  into its write-gate registers, and by 4.1 ps at TT and 15.1 ps at FF
-  from ``rst_n`` into ``u_reset.pin_reset_n``, in both modes. In shift
-  mode ``scan_en`` misses hold at SS by 11.8 ps into four scan selects
-  of the register port (section 9).
-* The top's port registers lie up to 60.3 ps from the mean clock arrival
-  at SS against 46.9 ps (134 of 724 over, ``u_load``'s beat gate), and
-  within it at TT and FF. The top's registers spread 71.1 ps against
+* The top meets setup at every corner (+5.1 ps at SS) and hold at SS and
+  TT in both modes. It misses hold at FF by 8.0 ps on 8 endpoints in
+  both modes: from ``rst_n`` into ``u_reset.pin_reset_n``, from
+  ``u_load``'s beat-gate registers into its write-gate registers, and
+  from those into the write data of the SRAMs of ``u_bank_lib1`` and
+  ``u_bank_tri2``.
+* The top's port registers lie within 39.5 ps of the mean clock arrival
+  at SS (46.9 ps allowed). The top's registers spread 56.3 ps against
   50 ps in the flow's clock report at SS.
 * Slew exceeds 320 ps at 65 pins of the top at SS, the worst 411.1 ps.
   The lane misses setup at SS by 15.2 ps and hold at FF by 4.8 ps, and
@@ -520,8 +523,8 @@ electrical.
   at the lanes' supply pins gives 0.64%. The same check gives the top's
   own cells 2.22% on VDD, over their 2% share.
 * Flat timing across both levels fails in func mode by 95.5 ps of setup
-  at SS, with 138 of its 194 violations across a lane edge, by 25.4 ps of
-  hold at FF in both modes, and by 5.4 ps of hold at SS in shift mode. At
+  at SS, with 138 of its 194 violations across a lane edge, and by 18.6 ps
+  of hold at FF in both modes. At
   SS in func mode 370 lane port bits are over their budget, and 107 of
   them violate, so the budgets hide violations there (section 9).
 * The lane port budgets fail in 30 of the 120 pairs of port group and
