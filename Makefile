@@ -19,7 +19,8 @@ export PDK_ROOT  ?= /opt/pdk
 
 .PHONY: all test ci model cases cases-check lane top signoff release release-cdu_lane release-fenugreek_cdu clean FORCE \
         check-floorplan-lane check-floorplan-top scan-enable-lane-placed scan-enable-timing \
-        scan-enable-cdu_lane scan-enable-fenugreek_cdu reset-sim reset-sim-netlist flat-timing budget-report check-targets boundary-tracks ir-lane-pins
+        scan-enable-cdu_lane scan-enable-fenugreek_cdu reset-sim reset-sim-netlist flat-timing budget-report check-targets boundary-tracks ir-lane-pins \
+        workload-sweep
 
 all: lane top
 
@@ -126,7 +127,13 @@ budget-report:
 	sta -no_init -no_splash -threads 1 -exit scripts/budget_report.tcl
 
 check-targets:
-	$(PYTHON) scripts/check_targets.py
+	$(PYTHON) scripts/check_targets.py --workload-sweep $(BUILD)/workload_sweep/summary.json
+
+# The sustained workload of specification section 9.3 from every start
+# phase: the workload run's queries offered from 576 successive start
+# cycles, the least figure kept
+workload-sweep:
+	$(PYTHON) scripts/workload_sweep.py --jobs $(THREADS) --out $(BUILD)/workload_sweep
 
 # Static IR drop at the lanes' supply pins with each lane's current
 # spread along its straps, in place of the sign-off's lane figure
@@ -145,7 +152,8 @@ boundary-tracks: top-final
 # Each part is its own target, so make -k signoff runs them all and
 # reports every failure.
 signoff: signoff-cdu_lane signoff-fenugreek_cdu reset-sim reset-sim-netlist scan-shift-cdu_lane \
-         scan-shift-fenugreek_cdu scan-enable-timing flat-timing budget-report check-targets boundary-tracks ir-lane-pins
+         scan-shift-fenugreek_cdu scan-enable-timing flat-timing budget-report check-targets boundary-tracks ir-lane-pins \
+         workload-sweep
 
 signoff-cdu_lane: lane-final lane-views
 	signoff run signoff/cdu_lane.toml -j $(SIGNOFF_JOBS)
@@ -166,6 +174,7 @@ release-fenugreek_cdu: signoff-fenugreek_cdu
 scan-shift-cdu_lane: lane-final
 scan-shift-fenugreek_cdu: top-final lane-views
 flat-timing budget-report check-targets: signoff-fenugreek_cdu
+check-targets: workload-sweep
 ir-lane-pins: signoff-cdu_lane top-final
 
 clean:

@@ -223,10 +223,11 @@ C14 Timing round of the lane, in two parts. The  The first global placement of t
     cycle later, so a child fetch leaves 7       transform. Review finding N3 had estimated
     cycles after its parent's request in place   125 ps. After both parts the lane misses by
     of 6. The stack keeps its top entry in a     241.2 ps at global placement (run 19), for a
-    register with the entry below read ahead,    workload figure of 2.432 against 2.458.
-    and a tester fetch takes a slot of its own   Severity serious.
-    (DS 4.2 to 4.4). Stack bound 129 entries
-    with returns in order.
+    register with the entry below read ahead,    workload run figure of 2.432 against 2.458,
+    and a tester fetch takes a slot of its own   at that run's one start cycle (DS 9.3 takes
+    (DS 4.2 to 4.4). Stack bound 129 entries     the least over start cycles, which the
+    with returns in order.                       README's targets table gives). Severity
+                                                 serious.
 C15 The tester's drop_axis register is kept in   The sign-off rtl check of run 21: the next   sign-off rtl check of the
     binary encoding (an fsm_encoding attribute), states of 137 lane registers differ from     next lane netlist (not yet
     so that synthesis does not recode it. No     the RTL (u_tester.drop_axis[0], pool_t_a,    run)

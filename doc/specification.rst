@@ -1617,6 +1617,21 @@ Its figure is the node-pair tests counted from the cycle in which the first
 query is taken to the cycle in which the last result is delivered, divided by
 those cycles.
 
+The figure depends on the cycle in which the first query is taken. Once the
+mesh is loaded, two orders keep moving while the unit waits: the crossbar's
+arbitration turn, which repeats every 32 cycles, and each tester's window of
+``ceil(36 / MULTIPLIERS)`` cycles (9 at 4). The queries meet another phase of
+these orders from each start cycle, and the
+colliding walks end on other hits, so the node-pair tests and the cycles
+change while every answer stays the same. The design meets the workload only
+if it meets it from every start cycle, so the figure of the workload is the
+least over start cycles. At 4 multipliers both orders repeat every 288
+cycles, the least common multiple of 32 and 9. ``make workload-sweep``
+(``scripts/workload_sweep.py``) offers the case's queries from 576 successive
+start cycles, checks that the second 288 repeat the first, and reports the
+least. The testbench's workload run measures one of these start cycles. The
+README's targets table gives the figure.
+
 ``python3 -m model.predict`` runs a cycle-approximate model of four lanes and
 the crossbar on the workload case. The workload is the forearm of a
 yaw-pitch-pitch arm checked every 3 degrees along a planner route through nine
@@ -1626,10 +1641,10 @@ lane RTL of section 10 as it stands at commit 91386fa, whose lane RTL is that
 of 108a4dd. The figure is the node-pair tests of the run divided by its
 cycles, as in the testbench's workload run.
 
-The RTL figures below come from the testbench's workload run on the RTL of
-commit 91386fa, simulated with Verilator with monitors on lane signals. The
-lane RTL was also built with ``MULTIPLIERS`` set to 5, 6 and 8. The model
-reproduces the RTL within 1.3% at every value, as listed below.
+The RTL figures below come from the testbench's workload run, at its one start
+cycle, on the RTL of commit 91386fa, simulated with Verilator with monitors on
+lane signals. The lane RTL was also built with ``MULTIPLIERS`` set to 5, 6 and
+8. The model reproduces the RTL within 1.3% at every value, as listed below.
 
 ============= ============ ================= ==========
 MULTIPLIERS   RTL 91386fa  Model, frozen     Difference
@@ -1774,6 +1789,7 @@ top's bench simulates the lane RTL. Change C14 is the lane's timing round,
 and C15 completes C10 for the tester's drop_axis register, whose encoding
 synthesis had changed (no logic change). C16 makes the lane's fetch
 round-trip report saturate for a return of any age. The RTL is frozen again at the
-commit that the README names. The changed RTL misses two goals, which stay open:
-2.432 node-pair tests per cycle at 4 multipliers (workload run), and a tester rate of 36
-products a pair against the goal of 32.
+commit that the README names. The changed RTL misses two goals, which stay
+open: the workload figure of section 9.3 at 4 multipliers, which the README's
+targets table gives, and a tester rate of 36 products a pair against the goal
+of 32.

@@ -106,6 +106,7 @@ def main():
     parser.add_argument("--top-db", default="build/fenugreek_cdu/6_final.odb")
     parser.add_argument("--lane-report", default="build/signoff/cdu_lane/report.json")
     parser.add_argument("--top-report", default="build/signoff/fenugreek_cdu/report.json")
+    parser.add_argument("--workload-sweep", default="build/workload_sweep/summary.json")
     parser.add_argument("--bench-report", default=None,
                         help="sign-off report with the bench figures (default: the top's)")
     arguments = parser.parse_args()
@@ -117,6 +118,7 @@ def main():
 
     reports = {"cdu_lane": path(arguments.lane_report), "fenugreek_cdu": path(arguments.top_report)}
     bench = path(arguments.bench_report) if arguments.bench_report else reports["fenugreek_cdu"]
+    sweep = path(arguments.workload_sweep)
     misses = []
 
     def attempt(name, step):
@@ -186,10 +188,20 @@ def main():
     else:
         figure("ir drop lane and top", "not measured", "", "FAIL")
 
-    # Bench figures
+    # Bench figures. The sustained workload is judged on the least figure
+    # over start cycles (scripts/workload_sweep.py); the sign-off's
+    # workload run gives the figure of one start cycle, shown beside it.
     def workload():
+        try:
+            summary = json.loads(sweep.read_text())
+            least, start, phases = float(summary["least"]), int(summary["least_start_cycle_after_E"]), \
+                int(summary["period"])
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            raise Miss(f"cannot read the workload sweep {sweep}: {error}")
         rate = report_figure(bench, "bench_node_tests_per_cycle")
-        figure("node tests per cycle", f"{rate:.3f}", f">= {NODE_TESTS_MIN}", verdict(rate >= NODE_TESTS_MIN))
+        figure("node tests per cycle", f"{least:.3f}, least of {phases} phases, E + {start}",
+               f">= {NODE_TESTS_MIN}", verdict(least >= NODE_TESTS_MIN))
+        figure("node tests, sign-off workload run", f"{rate:.3f} at its start cycle", "recorded", "INFO")
 
     def round_trip():
         trip = report_figure(bench, "bench_fetch_round_trip_cycles")

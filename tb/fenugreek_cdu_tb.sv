@@ -1932,14 +1932,24 @@ module fenugreek_cdu_tb;
     check_counters();
   endtask
 
+  // The figure depends on the cycle in which the first query is taken,
+  // through the free-running arbitration turn and tester window, so
+  // +start_gap=N holds the queries back N cycles after the NODE_TESTS
+  // read (0 if not given) and the start cycle is printed relative to E.
   task automatic run_workload();
     logic [31:0] tests_start;
     logic [31:0] tests_end;
     int          window;
+    int          start_gap;
     real         rate;
     read_case("workload");
     load_mesh();
     reg_read(REG_NODE_TESTS, tests_start);
+    start_gap = 0;
+    void'($value$plusargs("start_gap=%d", start_gap));
+    if (start_gap < 0)
+      bench_fail($sformatf("negative start gap %0d", start_gap));
+    repeat (start_gap) @(posedge clk);
     first_accept_cycle = -1;
     send_range(0, query_count);
     wait_idle();
@@ -1948,7 +1958,10 @@ module fenugreek_cdu_tb;
     if (window <= 0)
       bench_fail("empty measurement window");
     rate = real'(tests_end - tests_start) / real'(window);
-    $display("workload: %0d node-pair tests in %0d cycles", tests_end - tests_start, window);
+    $display("workload: first query taken in cycle E + %0d, after a start gap of %0d cycles",
+             first_accept_cycle - release_cycle, start_gap);
+    $display("workload: %0d node-pair tests in %0d cycles, %0d results of which %0d collide",
+             tests_end - tests_start, window, delivered_count, collide_count);
     $display("FIGURE node_tests_per_cycle %.3f", rate);
     check_counters();
   endtask
