@@ -292,8 +292,103 @@ top_read_sdc constraints/fenugreek_cdu_shift.sdc
 set hold_shift [hold_swaps shift 40.0]
 top_report "routed, shift mode after its hold swaps"
 top_read_sdc $sdc
+top_report "routed, after the hold swaps"
+
+# ------------------------------------------------------------------
+# Slew by threshold voltage
+# ------------------------------------------------------------------
+
+# The pins over the library's slew limit lie on long routed nets, most
+# of them driven by the x1 scan flops of the banks' read registers
+# (run 35: 65 pins at SS). A stronger cell would need another outline,
+# so the driver of each such net is given its fastest flavour instead.
+# On run 34's routed top after the hold swaps, this made 28 drivers
+# fastest at once and took the pins from 65 to 24, with hold and setup
+# unchanged. The swaps are kept only if hold at every corner gets no
+# worse in either mode (total and worst) and setup keeps its slack;
+# else each driver is tried alone.
+proc slew_violators {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set log [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $log "\n"] {
+        if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+proc slew_swaps {} {
+    global clock_setup_floor
+    set total 0
+    set violators [slew_violators]
+    puts "fenugreek_cdu eco: [llength $violators] pins over the slew limit"
+    set drivers {}
+    foreach name $violators {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_full_name [get_cells -of_objects $driver]]
+            if {$cell ni $drivers} {
+                lappend drivers $cell
+            }
+        }
+    }
+    set candidates {}
+    foreach name $drivers {
+        set master [get_property [get_cells $name] ref_name]
+        if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour] && ![string match ICG* $stem]} {
+            lappend candidates $name $stem $master
+        }
+    }
+
+    # All at once first, which is kept if it passes; else one by one
+    lassign [shift_state] shift_tns shift_worst
+    lassign [hold_state] tns worst setup
+    foreach {name stem master} $candidates {
+        replace_cell [get_cells $name] ${stem}SL
+    }
+    lassign [hold_state] new_tns new_worst new_setup
+    lassign [shift_state] new_shift_tns new_shift_worst
+    if {$new_tns >= $tns && $new_worst >= $worst && $new_setup >= min($setup, $clock_setup_floor) &&
+        $new_shift_tns >= $shift_tns && $new_shift_worst >= $shift_worst} {
+        set total [expr {[llength $candidates] / 3}]
+        puts "fenugreek_cdu eco: $total of [llength $drivers] slew drivers made fastest at once, [llength [slew_violators]] pins over the slew limit left"
+        return $total
+    }
+    foreach {name stem master} $candidates {
+        replace_cell [get_cells $name] $master
+    }
+    foreach {name stem master} $candidates {
+        set cell [get_cells $name]
+        lassign [hold_state] tns worst setup
+        replace_cell $cell ${stem}SL
+        lassign [hold_state] new_tns new_worst new_setup
+        if {$new_tns >= $tns && $new_worst >= $worst && $new_setup >= min($setup, $clock_setup_floor)} {
+            lassign [shift_state] new_shift_tns new_shift_worst
+            if {$new_shift_tns >= $shift_tns && $new_shift_worst >= $shift_worst} {
+                set shift_tns $new_shift_tns
+                set shift_worst $new_shift_worst
+                incr total
+                continue
+            }
+        }
+        replace_cell $cell $master
+        puts "fenugreek_cdu eco: slew driver $name kept as $master for hold"
+    }
+    puts "fenugreek_cdu eco: $total of [llength $drivers] slew drivers made fastest, [llength [slew_violators]] pins over the slew limit left"
+    return $total
+}
+
+set slew_fast [slew_swaps]
 top_report "routed, after every swap"
-puts "fenugreek_cdu eco: $hold_func func and $hold_shift scan cells made slower and $hold_clock clock cells swapped for hold"
+puts "fenugreek_cdu eco: $hold_func func and $hold_shift scan cells made slower and $hold_clock clock cells swapped for hold, $slew_fast drivers made faster for slew"
 
 set swaps [open $build/5_3_swaps.txt w]
 set count 0
