@@ -20,9 +20,9 @@ Every top pin has its register next to it.
 
 The block is not signed off. Both levels are routed in the frozen outline
 (section 3), both in run 34, and the top's routed repair was run again in
-run 35 on the same wires. Both are still open on timing (section 11). The
-views are written from the routed lane of run 34 and the routed top of
-run 35.
+runs 35 and 37 on the same wires. Both are still open on timing (section
+11). The views are written from the routed lane of run 34 and the routed
+top of run 37.
 
 2 Deliverables
 ==============
@@ -377,20 +377,20 @@ levels in ``make flat-timing``). In the routed lane of run 34 it reaches
 the last of them 475.0 ps after the lane's pin at SS and 287.3 ps at FF,
 so it must be stable at the lane's pin 433.1 ps before the next clock
 edge there, and it must not change earlier than 79.7 ps after an edge.
-Across both levels (flat timing of run 35, the sign-off's netlists and
+Across both levels (flat timing of run 37, the sign-off's netlists and
 parasitics of the routed top and lane), ``scan_en`` reaches the last of
-54,709 scan selects and test enables 3,552.9 ps after the top's pin at
-SS and 2,018.1 ps at FF, through a chain of 128 cells at the top. The
+54,709 scan selects and test enables 3,553.0 ps after the top's pin at
+SS and 2,018.2 ps at FF, through a chain of 128 cells at the top. The
 tester must therefore change ``scan_en`` at the top's pin only between
-575.1 ps after a rising edge of ``clk`` at its pin and 3,046.7 ps before
-the next one (SS; at FF, 344.0 ps after and 1,714.6 ps before): with the
+575.1 ps after a rising edge of ``clk`` at its pin and 3,046.8 ps before
+the next one (SS; at FF, 344.0 ps after and 1,714.7 ps before): with the
 10 ns shift clock, between 0.58 and 6.95 ns after the edge. The first
 bound is where the hold checks at the scan selects of the register
 port's registers beside the pin reach zero; with the shift constraints'
-minimum input delay, ``scan_en`` meets them by 18.8 ps flat at SS
+minimum input delay, ``scan_en`` meets them by 19.8 ps flat at SS
 (13.9 ps in the top's own sign-off).
 
-The flat timing of run 35 (``make flat-timing``) times the routed top and
+The flat timing of run 37 (``make flat-timing``) times the routed top and
 the routed lane in its four places in one session, with the sign-off's
 netlists and parasitics of both levels. Its worst slack in each mode and
 corner is listed below, with the lane port bits that it finds over their
@@ -401,10 +401,10 @@ Mode  Corner Check Worst       Total       Violations Across a    Lane port
                    slack (ps)  (ps)                   lane edge   bits over
                                                                   (violating)
 ===== ====== ===== =========== =========== ========== =========== =============
-func  SS     setup -95.5       -4,175.0    194        138         370 (107)
+func  SS     setup -95.5       -4,139.4    192        136         366 (105)
 func  SS     hold  +17.2       0           0          0           6 (0)
 func  FF     hold  -18.6       -49.4       16         0           1 (0)
-shift SS     setup +3,766.7    0           0          0           32 (0)
+shift SS     setup +3,765.6    0           0          0           32 (0)
 shift SS     hold  +17.2       0           0          0           6 (0)
 shift FF     hold  -18.6       -49.4       16         0           1 (0)
 ===== ====== ===== =========== =========== ========== =========== =============
@@ -416,7 +416,7 @@ FF is ``rst_n`` into ``u_reset.pin_reset_n``, followed by the paths from
 ``u_load.write_data`` into two SRAMs' write data that the top's own
 sign-off also finds, and by a scan link inside each lane (-2.2 ps).
 
-The budget report of run 35 (``make budget-report``) gives, from the
+The budget report of run 37 (``make budget-report``) gives, from the
 sign-off netlists and parasitics of both levels at SS, the worst use of
 each func budget inside and outside the lane for every port group in each
 placement. A group fails in a placement when either use exceeds its
@@ -471,7 +471,7 @@ Bits that carry no timed path are left out, among them 208 bits of each of
 Every flip-flop is scanned, and the top has 20 chains. Chains 0 to 15 are the
 lanes' own, four a lane (``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for
 lane k), and chains 16 to 19 are the top's. The lane of run 34 has 4 chains
-of 3,129 scan flip-flops each, 12,516 in all. The chains of the routed top of run 35 are listed
+of 3,129 scan flip-flops each, 12,516 in all. The chains of the routed top of run 37 are listed
 below, with the polarity between the top's pins.
 
 ============ ============ ============== ====================================
@@ -490,7 +490,7 @@ at the func clock. The platform's scan flip-flop has only an inverted output,
 so a chain can invert its data. ``make scan-shift-cdu_lane`` and
 ``make scan-shift-fenugreek_cdu`` shift a pattern through every chain and
 print each chain's length and whether it inverts between the pins of its
-level. Every chain of the routed top of run 35 shifts, with the routed lane
+level. Every chain of the routed top of run 37 shifts, with the routed lane
 of run 34 in place.
 
 The lane's flow builds a buffer tree on ``scan_en``. The top's flow builds
@@ -501,7 +501,7 @@ of 128 cells, which sets the tester's window in section 9.
 =============
 
 The items below are open in the routed lane of run 34 and the routed top
-of run 35. The whole sign-off of the top is OPEN on slack, electrical and
+of run 37. The whole sign-off of the top is OPEN on slack, electrical and
 IR, and routing, DRC, LVS and clocks pass. The lane's sign-off is OPEN on
 slack and electrical.
 
@@ -514,7 +514,8 @@ slack and electrical.
 * The top's port registers lie within 39.5 ps of the mean clock arrival
   at SS (46.9 ps allowed). The top's registers spread 56.3 ps against
   50 ps in the flow's clock report at SS.
-* Slew exceeds 320 ps at 65 pins of the top at SS, the worst 411.1 ps.
+* Slew exceeds 320 ps at 24 pins of the top at SS, the worst 379.5 ps,
+  whose drivers are at their fastest threshold voltage.
   The lane misses setup at SS by 15.2 ps and hold at FF by 4.8 ps, and
   its slew reaches 664.8 ps at SS.
 * The sign-off's IR check reads 7.74% on VSS and 5.80% on VDD at the
@@ -523,9 +524,9 @@ slack and electrical.
   at the lanes' supply pins gives 0.64%. The same check gives the top's
   own cells 2.22% on VDD, over their 2% share.
 * Flat timing across both levels fails in func mode by 95.5 ps of setup
-  at SS, with 138 of its 194 violations across a lane edge, and by 18.6 ps
+  at SS, with 136 of its 192 violations across a lane edge, and by 18.6 ps
   of hold at FF in both modes. At
-  SS in func mode 370 lane port bits are over their budget, and 107 of
+  SS in func mode 366 lane port bits are over their budget, and 105 of
   them violate, so the budgets hide violations there (section 9).
 * The lane port budgets fail in 30 of the 120 pairs of port group and
   placement, 15 of them outside the lane, the worst ``env_rsp_valid``

@@ -27,7 +27,7 @@ fenugreek_cdu,excepted_endpoints,40
 fenugreek_cdu,exceptions,3
 fenugreek_cdu,hold_slack_ns,-0.007962
 fenugreek_cdu,period_ns,0.938
-fenugreek_cdu,power_mw,382.478
+fenugreek_cdu,power_mw,382.479
 fenugreek_cdu,setup_slack_ns,0.005093
 fenugreek_cdu,synth_cells,22878
 fenugreek_cdu,timed_endpoints,33067
