@@ -40,6 +40,7 @@ TOP_COMMON        = flow/common/asap7.tcl $(TOP_FLOW)/setup.tcl $(TOP_SDC) $(TOP
 TOP_INPUTS_synth  = $(TOP_RTL) $(TOP_LANE_RTL) $(TOP_FLOW)/config.mk $(TOP_BUILD)/settings
 TOP_INPUTS_place  = $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_COMMON)
 TOP_INPUTS_repair = $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/buses.tcl $(TOP_COMMON)
+TOP_INPUTS_eco    = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_COMMON)
 
 $(TOP_BUILD)/signature/%: $(TOP_BUILD)/settings FORCE
 	@$(SIGNATURE) $@ $(or $(TOP_INPUTS_$*),$(TOP_FLOW)/$*.tcl $(TOP_COMMON))

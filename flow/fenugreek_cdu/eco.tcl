@@ -24,6 +24,7 @@ foreach corner {ss tt ff} {
 # (-59.8 against -46.3 ps on run 27).
 top_read_sdc $sdc
 top_report "routed, before repair"
+clock_report "routed, before repair"
 
 # ------------------------------------------------------------------
 # Repair
@@ -387,8 +388,21 @@ proc slew_swaps {} {
 }
 
 set slew_fast [slew_swaps]
+top_report "routed, after the slew swaps"
+
+# ------------------------------------------------------------------
+# Port registers and setup by threshold voltage on the clock paths
+# ------------------------------------------------------------------
+
+source flow/fenugreek_cdu/eco_clock.tcl
+clock_report "routed, before the clock steps"
+set port_clock [port_balance_swaps]
+top_report "routed, after the port register step"
+set setup_clock [setup_clock_swaps]
+top_read_sdc $sdc
 top_report "routed, after every swap"
-puts "fenugreek_cdu eco: $hold_func func and $hold_shift scan cells made slower and $hold_clock clock cells swapped for hold, $slew_fast drivers made faster for slew"
+clock_report "routed, after every swap"
+puts "fenugreek_cdu eco: $hold_func func and $hold_shift scan cells made slower and $hold_clock clock cells swapped for hold, $slew_fast drivers made faster for slew, $port_clock clock cells swapped for the port registers and $setup_clock for setup"
 
 set swaps [open $build/5_3_swaps.txt w]
 set count 0
