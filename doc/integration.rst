@@ -19,10 +19,10 @@ crossbar, dispatch, result merge, the mesh load path and the register port.
 Every top pin has its register next to it.
 
 The block is not signed off. Both levels are routed in the frozen outline
-(section 3), both in run 34, and the top's routed repair was run again in
-runs 35 and 37 on the same wires. Both are still open on timing (section
-11). The views are written from the routed lane of run 34 and the routed
-top of run 37.
+(section 3), both from a clean checkout in run 38, and both are still
+open on timing, and the lane on one short (section 11). The views were
+last written from the routed lane of run 34 and the routed top of run
+37, and have not been written from run 38.
 
 2 Deliverables
 ==============
@@ -69,7 +69,7 @@ nearest the mean clock arrival (``-reference_pin``), as in sign-off.
 The outline frozen at RTL freeze is 923.24 by 231.12 um, a die area of
 213,379 um² (design specification, section 8.1). It keeps the 4:1 ratio of the
 slot and holds four lanes of 110.808 by 231.12 um. The committed flow draws
-both levels in it through detailed routing (both in run 34),
+both levels in it through detailed routing (both in run 38),
 with the partitions listed below, x in um from the west edge.
 
 ============== ======= ======= =========== ======================================
@@ -373,24 +373,23 @@ ports carry the same budgets and are judged in shift mode.
 
 ``scan_en`` is timed in shift mode from its pin to every scan select and
 clock-gate test enable (``make scan-enable-timing``, and across both
-levels in ``make flat-timing``). In the routed lane of run 34 it reaches
-the last of them 475.0 ps after the lane's pin at SS and 287.3 ps at FF,
-so it must be stable at the lane's pin 433.1 ps before the next clock
-edge there, and it must not change earlier than 79.7 ps after an edge.
-Across both levels (flat timing of run 37, the sign-off's netlists and
+levels in ``make flat-timing``). In the routed lane of run 38 it reaches
+the last of them 469.8 ps after the lane's pin at SS and 284.0 ps at FF,
+so it must be stable at the lane's pin 444.8 ps before the next clock
+edge there, and it must not change earlier than 92.5 ps after an edge.
+Across both levels (flat timing of run 38, the sign-off's netlists and
 parasitics of the routed top and lane), ``scan_en`` reaches the last of
-54,709 scan selects and test enables 3,553.0 ps after the top's pin at
-SS and 2,018.2 ps at FF, through a chain of 128 cells at the top. The
+54,709 scan selects and test enables 3,306.4 ps after the top's pin at
+SS and 1,889.0 ps at FF, through a chain of cells at the top. The
 tester must therefore change ``scan_en`` at the top's pin only between
-575.1 ps after a rising edge of ``clk`` at its pin and 3,046.8 ps before
-the next one (SS; at FF, 344.0 ps after and 1,714.7 ps before): with the
-10 ns shift clock, between 0.58 and 6.95 ns after the edge. The first
-bound is where the hold checks at the scan selects of the register
-port's registers beside the pin reach zero; with the shift constraints'
-minimum input delay, ``scan_en`` meets them by 19.8 ps flat at SS
-(13.9 ps in the top's own sign-off).
+612.0 ps after a rising edge of ``clk`` at its pin and 2,763.2 ps before
+the next one (SS; at FF, 363.3 ps after and 1,554.0 ps before): with the
+10 ns shift clock, between 0.62 and 7.23 ns after the edge. The first
+bound is where the hold checks at the scan selects beside the pin reach
+zero; with the shift constraints' minimum input delay, ``scan_en`` meets
+them by 10.7 ps flat at SS (1.2 ps in the top's own sign-off).
 
-The flat timing of run 37 (``make flat-timing``) times the routed top and
+The flat timing of run 38 (``make flat-timing``) times the routed top and
 the routed lane in its four places in one session, with the sign-off's
 netlists and parasitics of both levels. Its worst slack in each mode and
 corner is listed below, with the lane port bits that it finds over their
@@ -401,27 +400,26 @@ Mode  Corner Check Worst       Total       Violations Across a    Lane port
                    slack (ps)  (ps)                   lane edge   bits over
                                                                   (violating)
 ===== ====== ===== =========== =========== ========== =========== =============
-func  SS     setup -95.5       -4,139.4    192        136         366 (105)
-func  SS     hold  +17.2       0           0          0           6 (0)
-func  FF     hold  -18.6       -49.4       16         0           1 (0)
-shift SS     setup +3,765.6    0           0          0           32 (0)
-shift SS     hold  +17.2       0           0          0           6 (0)
-shift FF     hold  -18.6       -49.4       16         0           1 (0)
+func  SS     setup -97.7       -3,149.3    141        128         332 (98)
+func  SS     hold  +18.2       0           0          0           0 (0)
+func  FF     hold  -0.3        -0.3        1          0           3 (0)
+shift SS     setup +4,018.4    0           0          0           32 (0)
+shift SS     hold  +10.7       0           0          0           0 (0)
+shift FF     hold  -0.3        -0.3        1          0           3 (0)
 ===== ====== ===== =========== =========== ========== =========== =============
 
 The worst setup paths run from the query broadcast registers in
-``u_dispatch`` into ``u_query_result`` of lane 3. The worst hold path at
-FF is ``rst_n`` into ``u_reset.pin_reset_n``, followed by the paths from
-``u_load.beat_data`` into ``u_load.write_data`` and from
-``u_load.write_data`` into two SRAMs' write data that the top's own
-sign-off also finds, and by a scan link inside each lane (-2.2 ps).
+``u_dispatch`` into ``u_query_result`` of lanes 3 and 2. The one hold
+miss at FF is the scan link inside lane 0 from
+``u_walk/stat_fetch_rt_valid`` into ``u_query_result/query_root[4]``,
+which the lane's own sign-off also finds.
 
-The budget report of run 37 (``make budget-report``) gives, from the
+The budget report of run 38 (``make budget-report``) gives, from the
 sign-off netlists and parasitics of both levels at SS, the worst use of
 each func budget inside and outside the lane for every port group in each
 placement. A group fails in a placement when either use exceeds its
-budget. Of the 120 pairs of group and placement, 30 fail, 20 of them on
-the inside budget and 15 on the outside budget. The worst outside use of
+budget. Of the 120 pairs of group and placement, 25 fail, 16 of them on
+the inside budget and 13 on the outside budget. The worst outside use of
 each group over the four placements is listed below in ps, with its lane, the number of
 placements over the outside budget, the worst inside use and the number of
 placements in which the group fails.
@@ -430,36 +428,36 @@ placements in which the group fails.
 Port group                Dir  Worst    Lane    Lanes   Worst    Lanes
                                outside          over    inside   failing
 ========================= ==== ======== ======= ======= ======== ========
-``cfg_env_root``          in   666.6    u_lane3 1 of 4  210.1    1 of 4
-``cfg_link_present``      in   659.8    u_lane3 1 of 4  205.9    1 of 4
-``env_req_addr``          out  463.6    u_lane3 0 of 4  277.8    2 of 4
-``env_req_credit``        in   428.0    u_lane3 0 of 4  277.3    1 of 4
-``env_req_tag``           out  433.5    u_lane3 0 of 4  296.1    4 of 4
-``env_req_valid``         out  627.1    u_lane3 0 of 4  266.2    4 of 4
-``env_rsp_data``          in   738.5    u_lane0 4 of 4  253.9    4 of 4
-``env_rsp_next_tag``      in   649.7    u_lane3 0 of 4  251.3    0 of 4
-``env_rsp_next_valid``    in   570.1    u_lane2 0 of 4  241.1    0 of 4
-``env_rsp_tag``           in   659.3    u_lane3 1 of 4  220.9    1 of 4
-``env_rsp_valid``         in   758.7    u_lane3 3 of 4  210.7    3 of 4
-``lib_req_addr``          out  419.9    u_lane3 0 of 4  230.5    0 of 4
-``lib_req_credit``        in   393.1    u_lane3 0 of 4  231.0    0 of 4
-``lib_req_valid``         out  600.9    u_lane3 0 of 4  251.3    0 of 4
-``lib_rsp_data0``         in   486.2    u_lane0 0 of 4  207.8    0 of 4
-``lib_rsp_data1``         in   468.5    u_lane3 0 of 4  192.6    0 of 4
-``lib_rsp_tag0``          in   435.9    u_lane3 0 of 4  209.2    0 of 4
-``lib_rsp_tag1``          in   412.9    u_lane3 0 of 4  220.6    0 of 4
-``lib_rsp_valid``         in   314.9    u_lane3 0 of 4  190.5    0 of 4
-``query_data``            in   747.2    u_lane3 4 of 4  342.2    4 of 4
-``query_ready``           out  582.2    u_lane2 0 of 4  300.4    2 of 4
-``query_valid``           in   653.8    u_lane3 0 of 4  227.7    0 of 4
-``result_data``           out  698.9    u_lane0 1 of 4  217.9    1 of 4
-``result_ready``          in   555.4    u_lane0 0 of 4  243.3    0 of 4
-``result_valid``          out  519.1    u_lane0 0 of 4  252.7    2 of 4
-``rst_n``                 in   222.6    u_lane1 0 of 4  199.2    0 of 4
-``stat_fetch_rt``         out  572.0    u_lane3 0 of 4  229.7    0 of 4
-``stat_fetch_rt_valid``   out  571.4    u_lane3 0 of 4  219.0    0 of 4
-``stat_node_test``        out  597.5    u_lane3 0 of 4  226.7    0 of 4
-``stat_tri_test``         out  591.4    u_lane3 0 of 4  222.9    0 of 4
+``cfg_env_root``          in   599.8    u_lane3 0 of 4  204.9    0 of 4
+``cfg_link_present``      in   636.9    u_lane3 0 of 4  206.4    0 of 4
+``env_req_addr``          out  478.8    u_lane3 0 of 4  261.7    2 of 4
+``env_req_credit``        in   509.6    u_lane3 0 of 4  253.2    1 of 4
+``env_req_tag``           out  410.8    u_lane3 0 of 4  299.2    4 of 4
+``env_req_valid``         out  640.8    u_lane3 0 of 4  259.8    1 of 4
+``env_rsp_data``          in   737.4    u_lane0 4 of 4  261.7    4 of 4
+``env_rsp_next_tag``      in   664.6    u_lane3 1 of 4  239.4    1 of 4
+``env_rsp_next_valid``    in   597.0    u_lane3 0 of 4  246.1    0 of 4
+``env_rsp_tag``           in   651.8    u_lane0 0 of 4  228.4    0 of 4
+``env_rsp_valid``         in   732.8    u_lane1 4 of 4  210.7    4 of 4
+``lib_req_addr``          out  416.1    u_lane3 0 of 4  233.2    0 of 4
+``lib_req_credit``        in   340.0    u_lane3 0 of 4  233.4    0 of 4
+``lib_req_valid``         out  570.4    u_lane3 0 of 4  242.3    0 of 4
+``lib_rsp_data0``         in   451.4    u_lane0 0 of 4  208.4    0 of 4
+``lib_rsp_data1``         in   426.3    u_lane3 0 of 4  200.7    0 of 4
+``lib_rsp_tag0``          in   435.2    u_lane3 0 of 4  212.8    0 of 4
+``lib_rsp_tag1``          in   418.1    u_lane3 0 of 4  208.9    0 of 4
+``lib_rsp_valid``         in   349.4    u_lane3 0 of 4  194.7    0 of 4
+``query_data``            in   759.9    u_lane3 3 of 4  326.2    4 of 4
+``query_ready``           out  602.2    u_lane3 0 of 4  300.1    2 of 4
+``query_valid``           in   602.6    u_lane2 0 of 4  209.2    0 of 4
+``result_data``           out  685.7    u_lane0 1 of 4  220.2    1 of 4
+``result_ready``          in   497.4    u_lane3 0 of 4  229.8    0 of 4
+``result_valid``          out  544.6    u_lane0 0 of 4  261.1    1 of 4
+``rst_n``                 in   215.3    u_lane2 0 of 4  202.5    0 of 4
+``stat_fetch_rt``         out  533.5    u_lane3 0 of 4  226.4    0 of 4
+``stat_fetch_rt_valid``   out  568.3    u_lane3 0 of 4  215.5    0 of 4
+``stat_node_test``        out  571.2    u_lane3 0 of 4  224.6    0 of 4
+``stat_tri_test``         out  592.8    u_lane3 0 of 4  221.7    0 of 4
 ========================= ==== ======== ======= ======= ======== ========
 
 Bits that carry no timed path are left out, among them 208 bits of each of
@@ -470,8 +468,8 @@ Bits that carry no timed path are left out, among them 208 bits of each of
 
 Every flip-flop is scanned, and the top has 20 chains. Chains 0 to 15 are the
 lanes' own, four a lane (``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` for
-lane k), and chains 16 to 19 are the top's. The lane of run 34 has 4 chains
-of 3,129 scan flip-flops each, 12,516 in all. The chains of the routed top of run 37 are listed
+lane k), and chains 16 to 19 are the top's. The lane of run 38 has 4 chains
+of 3,129 scan flip-flops each, 12,516 in all. The chains of the routed top of run 38 are listed
 below, with the polarity between the top's pins.
 
 ============ ============ ============== ====================================
@@ -490,8 +488,8 @@ at the func clock. The platform's scan flip-flop has only an inverted output,
 so a chain can invert its data. ``make scan-shift-cdu_lane`` and
 ``make scan-shift-fenugreek_cdu`` shift a pattern through every chain and
 print each chain's length and whether it inverts between the pins of its
-level. Every chain of the routed top of run 37 shifts, with the routed lane
-of run 34 in place.
+level. Every chain of the routed top of run 38 shifts, with the routed lane
+of run 38 in place.
 
 The lane's flow builds a buffer tree on ``scan_en``. The top's flow builds
 none, and its repair after placement strings the top's loads on one chain
@@ -500,36 +498,41 @@ of 128 cells, which sets the tester's window in section 9.
 11 Open items
 =============
 
-The items below are open in the routed lane of run 34 and the routed top
-of run 37. The whole sign-off of the top is OPEN on slack, electrical and
-IR, and routing, DRC, LVS and clocks pass. The lane's sign-off is OPEN on
-slack and electrical.
+The items below are open in the routed lane and the routed top of run
+38, built from a clean checkout. The whole sign-off of the top is OPEN
+on slack, electrical and IR, and routing, DRC, LVS and clocks pass. The
+lane's sign-off is OPEN on slack, electrical, its product goal, and on
+routing and LVS for one short.
 
-* The top meets setup at every corner (+5.1 ps at SS) and hold at SS and
-  TT in both modes. It misses hold at FF by 8.0 ps on 8 endpoints in
-  both modes: from ``rst_n`` into ``u_reset.pin_reset_n``, from
-  ``u_load``'s beat-gate registers into its write-gate registers, and
-  from those into the write data of the SRAMs of ``u_bank_lib1`` and
-  ``u_bank_tri2``.
-* The top's port registers lie within 39.5 ps of the mean clock arrival
-  at SS (46.9 ps allowed). The top's registers spread 56.3 ps against
+* The lane's detailed route of run 38 ended at its bound of 30 passes
+  with one short on M4, between the node SRAM's write data bit 175
+  (``net15881``) and the tie net on its bit 195 (``net21``), at (34.43,
+  118.04) um in the lane. Run 34 routed the same flow clean.
+* The top meets setup at every corner (+4.3 ps at SS) and hold at SS and
+  TT in both modes. It misses hold at FF by 0.4 ps on one endpoint in
+  both modes, ``rst_n`` into ``u_reset.pin_reset_n``.
+* The top's port registers lie within 43.5 ps of the mean clock arrival
+  at SS (46.9 ps allowed). The top's registers spread 60.3 ps against
   50 ps in the flow's clock report at SS.
-* Slew exceeds 320 ps at 24 pins of the top at SS, the worst 379.5 ps,
-  whose drivers are at their fastest threshold voltage.
-  The lane misses setup at SS by 15.2 ps and hold at FF by 4.8 ps, and
-  its slew reaches 664.8 ps at SS.
-* The sign-off's IR check reads 7.74% on VSS and 5.80% on VDD at the
+* Slew exceeds 320 ps at 31 pins of the top at SS, the worst 377.9 ps,
+  whose drivers are at their fastest threshold voltage, and one driver
+  of the query broadcast (``place29815``, BUFx3) carries 92.74 fF
+  against its limit of 92.16 fF. The lane misses setup at SS by 18.8 ps
+  and hold at FF by 2.4 ps, and its slew reaches 579.3 ps at SS.
+* The sign-off's IR check reads 7.78% on VSS and 5.83% on VDD at the
   lanes, because it takes each lane's current in at one node of each
   strap. It stays open as a row of the tool, and the project's own check
-  at the lanes' supply pins gives 0.64%. The same check gives the top's
-  own cells 2.22% on VDD, over their 2% share.
-* Flat timing across both levels fails in func mode by 95.5 ps of setup
-  at SS, with 136 of its 192 violations across a lane edge, and by 18.6 ps
+  at the lanes' supply pins gives 0.64% on VDD and 0.51% on VSS (0.85%
+  with the lane's own 0.20%). The same check gives the top's own cells
+  1.89% on VDD and 1.56% on VSS, within their 2% share (run 37: 2.22% on
+  VDD).
+* Flat timing across both levels fails in func mode by 97.7 ps of setup
+  at SS, with 128 of its 141 violations across a lane edge, and by 0.3 ps
   of hold at FF in both modes. At
-  SS in func mode 366 lane port bits are over their budget, and 105 of
+  SS in func mode 332 lane port bits are over their budget, and 98 of
   them violate, so the budgets hide violations there (section 9).
-* The lane port budgets fail in 30 of the 120 pairs of port group and
-  placement, 15 of them outside the lane, the worst ``env_rsp_valid``
-  into ``u_lane3`` at 758.7 ps against 656.6 ps (section 9).
+* The lane port budgets fail in 25 of the 120 pairs of port group and
+  placement, 13 of them outside the lane, the worst ``query_data`` into
+  ``u_lane3`` at 759.9 ps against 656.6 ps (section 9).
 * The SRAM models have no layout, and every figure that involves an SRAM
   rests on a typical-only model and is an estimate.

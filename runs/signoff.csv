@@ -20,15 +20,15 @@ fenugreek_cdu,bench_fetch_round_trip_cycles,5
 fenugreek_cdu,bench_multipliers,4
 fenugreek_cdu,bench_node_tests_per_cycle,2.432
 fenugreek_cdu,bench_triangle_pair_cycles,9.005
-fenugreek_cdu,cell_area_um2,5961
+fenugreek_cdu,cell_area_um2,5898.43
 fenugreek_cdu,core_area_um2,213379
 fenugreek_cdu,die_area_um2,213379
 fenugreek_cdu,excepted_endpoints,40
 fenugreek_cdu,exceptions,3
-fenugreek_cdu,hold_slack_ns,-0.007962
+fenugreek_cdu,hold_slack_ns,-0.000375
 fenugreek_cdu,period_ns,0.938
-fenugreek_cdu,power_mw,382.479
-fenugreek_cdu,setup_slack_ns,0.005093
+fenugreek_cdu,power_mw,383.416
+fenugreek_cdu,setup_slack_ns,0.004257
 fenugreek_cdu,synth_cells,22878
 fenugreek_cdu,timed_endpoints,33067
-fenugreek_cdu,wire_length_um,1.59713e+06
+fenugreek_cdu,wire_length_um,1.56058e+06
