@@ -121,7 +121,10 @@ lane's short were written after this run). Setup passes at every corner,
 clocks pass with the port registers within 43.5 ps of the mean at SS,
 and routing, DRC, LVS, parasitics, gate simulation, power, the rtl and
 equivalence checks, structure, crossings, the SDC checks, bench,
-coverage and mutants pass.
+coverage and mutants pass. A second whole run (8 jobs, about 53 min,
+without ``--record``), after the lane's second run, ends SIGNOFF OPEN on
+IR, slack, electrical, levels and goals, every failing item under its
+row, and the record passes against the figures of the first.
 
 ============================ ====================================== ======================
 Item                         Run 38                                 Run 37
@@ -217,4 +220,7 @@ of both sign-offs and the summary lines of these checks.
   the lane's detailed route differs between runs of one flow, another
   build's layout may differ from this one; the new steps measure the
   layout that they repair.
+* The finish stage's own report (SS and FF loaded) reads -11.5 ps of
+  setup at SS, where the repair's timer and the sign-off read +4.3 ps;
+  the cause was not looked for.
 * The hand-off views and the release bars were not run on run 38.
