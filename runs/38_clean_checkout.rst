@@ -94,7 +94,7 @@ after the setup step           +4.3 ps       +0.2 ps       43.1 ps
 
 The port-register step slowed three leaf buffers of ``u_load``'s beat
 clock (BUFx8, L to R). The setup step gave six registers of the
-``u_station2`` to bank paths SLVT (``u_station2.env_valid[0]``,
+paths from ``u_station2`` into the banks SLVT (``u_station2.env_valid[0]``,
 ``[6]``, ``[7]``, ``env_bank[2]``, ``[12]`` and
 ``u_bank_tri0.grant_row[3]``) and slowed ``clkbuf_3_1_0`` of the
 register tree (BUFx12f, L to R). The repair swapped 223 cells in all
