@@ -94,12 +94,21 @@ proc member_area {insts} {
     return $area
 }
 
+# Each fence's registers in the order of their names. A Tcl list of
+# database objects sorts by their handles, which are memory addresses
+# and differ from session to session, so a plain lsort gave each build
+# another order of the fences' members.
+proc by_name {insts} {
+    set keyed [lmap inst $insts {list [$inst getName] $inst}]
+    return [lmap entry [lsort -unique -index 0 $keyed] {lindex $entry 1}]
+}
+
 # Strip depth at half density, rounded up to whole rows or sites, and
 # never under 3 um so that the repair buffers of the port nets fit
 # beside it.
 set density 0.5
-set east_members  [lsort -unique $members(east)]
-set south_members [lsort -unique $members(south)]
+set east_members  [by_name $members(east)]
+set south_members [by_name $members(south)]
 set east_depth  [expr {max(3.0, [member_area $east_members] / ($density * ($core_y1 - $core_y0)))}]
 set east_depth  [expr {ceil($east_depth / 0.054) * 0.054}]
 set south_depth [expr {max(3.0, [member_area $south_members] / ($density * ($core_x1 - $core_x0 - $east_depth)))}]
