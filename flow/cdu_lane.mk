@@ -39,6 +39,7 @@ LANE_INPUTS_synth    := $(LANE_RTL) $(LANE_FLOW)/config.mk $(LANE_BUILD)/setting
 LANE_INPUTS_global   := $(LANE_FLOW)/global_place.tcl $(LANE_FLOW)/port_fences.tcl $(LANE_FLOW)/scan_chains.tcl \
                         $(LANE_FLOW)/scan_enable.tcl $(LANE_COMMON)
 LANE_INPUTS_global_route := $(LANE_FLOW)/global_route.tcl $(LANE_FLOW)/port_buffers.tcl $(LANE_COMMON)
+LANE_INPUTS_detail_route := $(LANE_FLOW)/detail_route.tcl flow/common/route_markers.tcl $(LANE_COMMON)
 
 $(LANE_BUILD)/signature/%: $(LANE_BUILD)/settings FORCE
 	@$(SIGNATURE) $@ $(or $(LANE_INPUTS_$*),$(LANE_FLOW)/$*.tcl $(LANE_COMMON))
@@ -112,8 +113,13 @@ $(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb $(LANE_BUILD)/signature/globa
 $(LANE_BUILD)/5_1_reroute.odb: $(LANE_BUILD)/5_1_grt.odb $(LANE_BUILD)/signature/global_reroute
 	$(call lane_stage,global_reroute)
 
+# The detailed route, then three rounds that route again the nets of
+# any marker left, each in a session of its own (see the script).
 $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_reroute.odb $(LANE_BUILD)/signature/detail_route
-	$(call lane_stage,detail_route,,,$(ROUTE_THREADS))
+	$(call lane_stage,detail_route,ROUTE_ROUND=0,_0,$(ROUTE_THREADS))
+	$(call lane_stage,detail_route,ROUTE_ROUND=1,_1,$(ROUTE_THREADS))
+	$(call lane_stage,detail_route,ROUTE_ROUND=2,_2,$(ROUTE_THREADS))
+	$(call lane_stage,detail_route,ROUTE_ROUND=3,_3,$(ROUTE_THREADS))
 
 lane-final: $(LANE_BUILD)/6_final.gds
 

@@ -41,6 +41,7 @@ TOP_INPUTS_synth  = $(TOP_RTL) $(TOP_LANE_RTL) $(TOP_FLOW)/config.mk $(TOP_BUILD
 TOP_INPUTS_place  = $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_COMMON)
 TOP_INPUTS_repair = $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/buses.tcl $(TOP_COMMON)
 TOP_INPUTS_eco    = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_COMMON)
+TOP_INPUTS_route  = $(TOP_FLOW)/route.tcl flow/common/route_markers.tcl $(TOP_COMMON)
 
 $(TOP_BUILD)/signature/%: $(TOP_BUILD)/settings FORCE
 	@$(SIGNATURE) $@ $(or $(TOP_INPUTS_$*),$(TOP_FLOW)/$*.tcl $(TOP_COMMON))
@@ -76,12 +77,13 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/signature/synth
 # Each stage reads the database of the one before and writes its own.
 # The lane views are prerequisites, so a clean checkout builds the
 # lane first. A stage runs on TOP_THREADS threads or on the count given
-# as the second argument.
+# as the second argument, with the settings of the third, and logs with
+# the suffix of the fourth.
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	set -o pipefail; TOP_BUILD=$(TOP_BUILD) TOP_VT="$(TOP_VT)" TOP_VIEWS=$(TOP_VIEWS) \
-	    THREADS=$(or $(2),$(TOP_THREADS)) openroad -exit -no_init -no_splash -threads $(or $(2),$(TOP_THREADS)) \
-	    $(TOP_FLOW)/$(1).tcl 2>&1 | tee $(TOP_BUILD)/logs/$(1).log
+	    THREADS=$(or $(2),$(TOP_THREADS)) $(3) openroad -exit -no_init -no_splash -threads $(or $(2),$(TOP_THREADS)) \
+	    $(TOP_FLOW)/$(1).tcl 2>&1 | tee $(TOP_BUILD)/logs/$(1)$(4).log
 endef
 
 top-floorplan: $(TOP_BUILD)/2_4_pdn.odb
@@ -125,8 +127,13 @@ top-route: $(TOP_BUILD)/5_2_route.odb
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb $(TOP_BUILD)/signature/global_route
 	$(call top_stage,global_route)
 
+# The detailed route, then three rounds that route again the nets of
+# any marker left, each in a session of its own (see the script).
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/signature/route
-	$(call top_stage,route,$(ROUTE_THREADS))
+	$(call top_stage,route,$(ROUTE_THREADS),ROUTE_ROUND=0,_0)
+	$(call top_stage,route,$(ROUTE_THREADS),ROUTE_ROUND=1,_1)
+	$(call top_stage,route,$(ROUTE_THREADS),ROUTE_ROUND=2,_2)
+	$(call top_stage,route,$(ROUTE_THREADS),ROUTE_ROUND=3,_3)
 
 top-final: $(TOP_BUILD)/6_final.gds
 

@@ -1,0 +1,177 @@
+# ==================================================================
+# route_markers.tcl  Detailed route until no marker is left
+# ==================================================================
+
+# The detailed router stops at a bound of passes and may leave markers
+# (a short or a spacing fault) in the layout. No later stage routes, so
+# the stage that routes takes up what its bound leaves: in rounds, each
+# in a session of its own, the nets that the markers name lose their
+# wires, and the global and detailed routers route them again. A
+# marker left after the last round stops the stage, since a short in
+# the stream would be wrong data in silicon.
+
+# The router's report lists each marker as a block of three lines:
+#     violation type: Short
+#         srcs: net:net15881 net:net21
+#         bbox = (34.4300, 118.0400) - (34.4500, 118.0600) on Layer M4
+# Returns a list of {type sources box}. Any other line stops the run,
+# so that a report that cannot be read never counts as clean.
+proc route_markers {report} {
+    if {![file exists $report]} {
+        error "route markers: the router wrote no report $report"
+    }
+    set markers {}
+    set channel [open $report]
+    set type ""
+    set sources {}
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        if {[regexp {^violation type: (.+)$} $line -> found]} {
+            if {$type ne ""} {
+                close $channel
+                error "route markers: $report line $number: marker without a box"
+            }
+            set type $found
+            set sources {}
+        } elseif {$type ne "" && [regexp {^\s+srcs:(.*)$} $line -> list]} {
+            set sources [regexp -all -inline {\S+} $list]
+        } elseif {$type ne "" && [regexp {^\s+bbox = (.+)$} $line -> box]} {
+            lappend markers [list $type $sources $box]
+            set type ""
+        } elseif {[string trim $line] ne ""} {
+            close $channel
+            error "route markers: $report line $number not read: $line"
+        }
+    }
+    close $channel
+    if {$type ne ""} {
+        error "route markers: $report ends inside a marker"
+    }
+    return $markers
+}
+
+# The signal nets that a marker touches: those that it names, and the
+# signal nets of each cell that it names.
+proc route_marker_nets {markers} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach marker $markers {
+        foreach source [lindex $marker 1] {
+            if {![regexp {^(\w+):(.+)$} $source -> kind name]} {
+                error "route markers: source '$source' not read"
+            }
+            set found {}
+            switch -- $kind {
+                net {
+                    set net [$block findNet $name]
+                    if {$net eq "NULL"} {
+                        error "route markers: no net $name"
+                    }
+                    lappend found $net
+                }
+                inst {
+                    set inst [$block findInst $name]
+                    if {$inst eq "NULL"} {
+                        error "route markers: no cell $name"
+                    }
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm getNet] ne "NULL"} {
+                            lappend found [$iterm getNet]
+                        }
+                    }
+                }
+                default {
+                    error "route markers: source kind $kind of '$source' not known"
+                }
+            }
+            foreach net $found {
+                if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+# One round, in a session of its own with the routed database open:
+# the nets of the markers in the previous round's report lose their
+# wires, the global router gives them new guides and the detailed
+# router routes them with the given arguments. Returns the markers
+# left. With no marker in the previous report, that report stands for
+# this round's and nothing is routed. In one session after the first
+# route, a second detailed route of the same nets left more markers
+# than it found (a trial on the flow's small example block), while the
+# same round in a new session left none.
+proc route_round {previous report arguments} {
+    set markers [route_markers $previous]
+    if {![llength $markers]} {
+        puts "route markers: none in $previous"
+        file copy -force $previous $report
+        return {}
+    }
+    set nets [route_marker_nets $markers]
+    puts "route markers: [llength $markers] in $previous; [llength $nets] nets routed again:\
+        [lsort [lmap net $nets {$net getName}]]"
+    if {![llength $nets]} {
+        file copy -force $previous $report
+        return $markers
+    }
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report {*}$arguments
+    set markers [route_markers $report]
+    puts "route markers: [llength $markers] in $report"
+    return $markers
+}
+
+# The last round stops the stage on any marker left.
+proc route_markers_left {markers rounds} {
+    if {[llength $markers]} {
+        foreach marker $markers {
+            puts "route markers: left: [join $marker {, }]"
+        }
+        error "route markers: [llength $markers] markers left after the detailed route and\
+            $rounds rounds of rerouting"
+    }
+}
+
+# One step of a level's route stage. Round 0 opens the global-routed
+# stage and routes it; each later round opens the database of the round
+# before and reroutes what that round left. Returns the stage that the
+# caller writes (5_2_route_N, and 5_2_route for the last), or nothing
+# where the round had nothing to take up and passed the database of the
+# round before on. The router's reports are PREFIX.rpt for round 0 and
+# PREFIX_N.rpt after. OPEN is the level's command that reads a stage of
+# its build folder FOLDER.
+proc route_step {round rounds folder first prefix open arguments} {
+    set report [expr {$round ? "${prefix}_$round.rpt" : "$prefix.rpt"}]
+    set stage  [expr {$round == $rounds ? "5_2_route" : "5_2_route_$round"}]
+    if {$round == 0} {
+        {*}$open $first
+        detailed_route -output_drc $report {*}$arguments
+        puts "route markers: [llength [route_markers $report]] after the detailed route"
+    } else {
+        set previous_report [expr {$round > 1 ? "${prefix}_[expr {$round - 1}].rpt" : "$prefix.rpt"}]
+        set previous_stage  5_2_route_[expr {$round - 1}]
+        if {![llength [route_markers $previous_report]]} {
+            puts "route markers: none after round [expr {$round - 1}], database passed on"
+            file copy -force $previous_report $report
+            file copy -force $folder/$previous_stage.odb $folder/$stage.odb
+            return ""
+        }
+        {*}$open $previous_stage
+        set markers [route_round $previous_report $report $arguments]
+        if {$round == $rounds} {
+            route_markers_left $markers $rounds
+        }
+    }
+    return $stage
+}
