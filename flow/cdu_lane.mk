@@ -39,7 +39,8 @@ LANE_INPUTS_synth    := $(LANE_RTL) $(LANE_FLOW)/config.mk $(LANE_BUILD)/setting
 LANE_INPUTS_global   := $(LANE_FLOW)/global_place.tcl $(LANE_FLOW)/port_fences.tcl $(LANE_FLOW)/scan_chains.tcl \
                         $(LANE_FLOW)/scan_enable.tcl $(LANE_COMMON)
 LANE_INPUTS_global_route := $(LANE_FLOW)/global_route.tcl $(LANE_FLOW)/port_buffers.tcl $(LANE_COMMON)
-LANE_INPUTS_detail_route := $(LANE_FLOW)/detail_route.tcl flow/common/route_markers.tcl $(LANE_COMMON)
+LANE_INPUTS_detail_route := $(LANE_FLOW)/detail_route.tcl flow/common/route_markers.tcl flow/common/route_round.sh \
+                            $(LANE_COMMON)
 
 $(LANE_BUILD)/signature/%: $(LANE_BUILD)/settings FORCE
 	@$(SIGNATURE) $@ $(or $(LANE_INPUTS_$*),$(LANE_FLOW)/$*.tcl $(LANE_COMMON))
@@ -114,12 +115,21 @@ $(LANE_BUILD)/5_1_reroute.odb: $(LANE_BUILD)/5_1_grt.odb $(LANE_BUILD)/signature
 	$(call lane_stage,global_reroute)
 
 # The detailed route, then three rounds that route again the nets of
-# any marker left, each in a session of its own (see the script).
+# any marker left, each in a session of its own and each run again
+# while the router stops on pins without access (see the scripts).
+define lane_route_round
+	flow/common/route_round.sh $(LANE_BUILD)/logs/detail_route_$(1).log \
+	    $(LANE_BUILD)/reports/5_2_route_drc_blocked_$(1).txt 8 \
+	    env LANE_BUILD=$(LANE_BUILD) LANE_VT="$(LANE_VT)" LANE_WIDTH="$(LANE_WIDTH)" THREADS=$(ROUTE_THREADS) \
+	    ROUTE_ROUND=$(1) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) $(LANE_FLOW)/detail_route.tcl
+endef
+
 $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_reroute.odb $(LANE_BUILD)/signature/detail_route
+	rm -f $(LANE_BUILD)/reports/5_2_route_drc_blocked_*.txt
 	$(call lane_stage,detail_route,ROUTE_ROUND=0,_0,$(ROUTE_THREADS))
-	$(call lane_stage,detail_route,ROUTE_ROUND=1,_1,$(ROUTE_THREADS))
-	$(call lane_stage,detail_route,ROUTE_ROUND=2,_2,$(ROUTE_THREADS))
-	$(call lane_stage,detail_route,ROUTE_ROUND=3,_3,$(ROUTE_THREADS))
+	$(call lane_route_round,1)
+	$(call lane_route_round,2)
+	$(call lane_route_round,3)
 
 lane-final: $(LANE_BUILD)/6_final.gds
 

@@ -41,7 +41,7 @@ TOP_INPUTS_synth  = $(TOP_RTL) $(TOP_LANE_RTL) $(TOP_FLOW)/config.mk $(TOP_BUILD
 TOP_INPUTS_place  = $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_chains.tcl $(TOP_COMMON)
 TOP_INPUTS_repair = $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/buses.tcl $(TOP_COMMON)
 TOP_INPUTS_eco    = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_COMMON)
-TOP_INPUTS_route  = $(TOP_FLOW)/route.tcl flow/common/route_markers.tcl $(TOP_COMMON)
+TOP_INPUTS_route  = $(TOP_FLOW)/route.tcl flow/common/route_markers.tcl flow/common/route_round.sh $(TOP_COMMON)
 
 $(TOP_BUILD)/signature/%: $(TOP_BUILD)/settings FORCE
 	@$(SIGNATURE) $@ $(or $(TOP_INPUTS_$*),$(TOP_FLOW)/$*.tcl $(TOP_COMMON))
@@ -128,12 +128,20 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_2_repair.odb $(TOP_BUILD)/signature/glo
 	$(call top_stage,global_route)
 
 # The detailed route, then three rounds that route again the nets of
-# any marker left, each in a session of its own (see the script).
+# any marker left, each in a session of its own and each run again
+# while the router stops on pins without access (see the scripts).
+define top_route_round
+	flow/common/route_round.sh $(TOP_BUILD)/logs/route_$(1).log $(TOP_BUILD)/reports/route_drc_blocked_$(1).txt 8 \
+	    env TOP_BUILD=$(TOP_BUILD) TOP_VT="$(TOP_VT)" TOP_VIEWS=$(TOP_VIEWS) THREADS=$(ROUTE_THREADS) \
+	    ROUTE_ROUND=$(1) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) $(TOP_FLOW)/route.tcl
+endef
+
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/signature/route
+	rm -f $(TOP_BUILD)/reports/route_drc_blocked_*.txt
 	$(call top_stage,route,$(ROUTE_THREADS),ROUTE_ROUND=0,_0)
-	$(call top_stage,route,$(ROUTE_THREADS),ROUTE_ROUND=1,_1)
-	$(call top_stage,route,$(ROUTE_THREADS),ROUTE_ROUND=2,_2)
-	$(call top_stage,route,$(ROUTE_THREADS),ROUTE_ROUND=3,_3)
+	$(call top_route_round,1)
+	$(call top_route_round,2)
+	$(call top_route_round,3)
 
 top-final: $(TOP_BUILD)/6_final.gds
 

@@ -95,6 +95,35 @@ proc route_marker_nets {markers} {
     return [dict values $nets]
 }
 
+# In a new session on a routed block, the router can stop with DRT-1231
+# on a pin of an untouched net whose access point the wires around it
+# now block (the lane's first round stopped so on the scan-enable pins
+# of three flops in u_transform). The level's make recipe then runs the
+# round again and lists those pins in a file, one a line as the router
+# names them; their nets lose their wires too.
+proc route_blocked_nets {file} {
+    if {$file eq "" || ![file exists $file]} {
+        return {}
+    }
+    set block [ord::get_db_block]
+    set nets {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(.+)/([^/]+)$} [string trim $line] -> inst_name pin]} {
+            close $channel
+            error "route markers: $file: pin '$line' not read"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+            close $channel
+            error "route markers: $file: no net on pin '$line'"
+        }
+        lappend nets [$iterm getNet]
+    }
+    close $channel
+    return $nets
+}
+
 # One round, in a session of its own with the routed database open:
 # the nets of the markers in the previous round's report lose their
 # wires, the global router gives them new guides and the detailed
@@ -104,7 +133,7 @@ proc route_marker_nets {markers} {
 # route, a second detailed route of the same nets left more markers
 # than it found (a trial on the flow's small example block), while the
 # same round in a new session left none.
-proc route_round {previous report arguments} {
+proc route_round {previous report arguments {blocked {}}} {
     set markers [route_markers $previous]
     if {![llength $markers]} {
         puts "route markers: none in $previous"
@@ -112,8 +141,13 @@ proc route_round {previous report arguments} {
         return {}
     }
     set nets [route_marker_nets $markers]
+    set names [dict create]
+    foreach net [concat $nets [route_blocked_nets $blocked]] {
+        dict set names [$net getName] $net
+    }
+    set nets [dict values $names]
     puts "route markers: [llength $markers] in $previous; [llength $nets] nets routed again:\
-        [lsort [lmap net $nets {$net getName}]]"
+        [lsort [dict keys $names]]"
     if {![llength $nets]} {
         file copy -force $previous $report
         return $markers
@@ -149,9 +183,11 @@ proc route_markers_left {markers rounds} {
 # caller writes (5_2_route_N, and 5_2_route for the last), or nothing
 # where the round had nothing to take up and passed the database of the
 # round before on. The router's reports are PREFIX.rpt for round 0 and
-# PREFIX_N.rpt after. OPEN is the level's command that reads a stage of
-# its build folder FOLDER.
+# PREFIX_N.rpt after, and the pins that stopped round N are listed in
+# PREFIX_blocked_N.txt. OPEN is the level's command that reads a stage
+# of its build folder FOLDER.
 proc route_step {round rounds folder first prefix open arguments} {
+    set blocked ${prefix}_blocked_$round.txt
     set report [expr {$round ? "${prefix}_$round.rpt" : "$prefix.rpt"}]
     set stage  [expr {$round == $rounds ? "5_2_route" : "5_2_route_$round"}]
     if {$round == 0} {
@@ -168,7 +204,7 @@ proc route_step {round rounds folder first prefix open arguments} {
             return ""
         }
         {*}$open $previous_stage
-        set markers [route_round $previous_report $report $arguments]
+        set markers [route_round $previous_report $report $arguments $blocked]
         if {$round == $rounds} {
             route_markers_left $markers $rounds
         }
