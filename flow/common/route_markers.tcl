@@ -124,6 +124,71 @@ proc route_blocked_nets {file} {
     return $nets
 }
 
+# A marker that rerouting alone leaves lies where cells sit under the
+# supply's via stacks: in run 39 the lane's first session ended on three
+# markers beside the M3 and M4 pads of a VDD and a VSS stack, with a
+# NAND2 under one of them, and a round that routed the markers' nets
+# again still had the same three after 15 passes. In each round the
+# cells under each marker's box, widened by MARGIN um, move out of it: a
+# placement blockage covers the box, the legalizer moves the cells under
+# it and may shift those within 3 um of it, every other cell locked, and
+# the blockage goes. Returns the nets of the cells that moved.
+proc route_marker_moves {markers margin} {
+    set block [ord::get_db_block]
+    set widen [ord::microns_to_dbu $margin]
+    set boxes {}
+    foreach marker $markers {
+        if {![regexp {^\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer \S+$} \
+                [lindex $marker 2] -> x0 y0 x1 y1]} {
+            error "route markers: box '[lindex $marker 2]' not read"
+        }
+        lappend boxes [odb::dbBlockage_create $block \
+            [expr {[ord::microns_to_dbu $x0] - $widen}] [expr {[ord::microns_to_dbu $y0] - $widen}] \
+            [expr {[ord::microns_to_dbu $x1] + $widen}] [expr {[ord::microns_to_dbu $y1] + $widen}]]
+    }
+    set room [ord::microns_to_dbu 3.0]
+    set free {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set cell [$inst getBBox]
+        set near 0
+        foreach blockage $boxes {
+            set box [$blockage getBBox]
+            if {[$cell xMax] > [$box xMin] - $room && [$cell xMin] < [$box xMax] + $room &&
+                [$cell yMax] > [$box yMin] - $room && [$cell yMin] < [$box yMax] + $room} {
+                set near 1
+                break
+            }
+        }
+        if {$near} {
+            lappend free $inst [$inst getLocation]
+        } else {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach blockage $boxes {
+        odb::dbBlockage_destroy $blockage
+    }
+    set nets {}
+    foreach {inst location} $free {
+        if {[$inst getLocation] eq $location} continue
+        puts "route markers: [$inst getName] moved from [lmap v $location {ord::dbu_to_microns $v}]\
+            to [lmap v [$inst getLocation] {ord::dbu_to_microns $v}] um"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    return $nets
+}
+
 # One round, in a session of its own with the routed database open:
 # the nets of the markers in the previous round's report lose their
 # wires, the global router gives them new guides and the detailed
@@ -133,26 +198,27 @@ proc route_blocked_nets {file} {
 # route, a second detailed route of the same nets left more markers
 # than it found (a trial on the flow's small example block), while the
 # same round in a new session left none.
-proc route_round {previous report arguments {blocked {}}} {
+proc route_round {previous report arguments {blocked {}} {margin 0}} {
     set markers [route_markers $previous]
     if {![llength $markers]} {
         puts "route markers: none in $previous"
         file copy -force $previous $report
         return {}
     }
-    set nets [route_marker_nets $markers]
+    global_route -start_incremental
+    set nets [concat [route_marker_nets $markers] [route_blocked_nets $blocked]]
+    if {$margin > 0} {
+        set nets [concat $nets [route_marker_moves $markers $margin]]
+    }
     set names [dict create]
-    foreach net [concat $nets [route_blocked_nets $blocked]] {
-        dict set names [$net getName] $net
+    foreach net $nets {
+        if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+            dict set names [$net getName] $net
+        }
     }
     set nets [dict values $names]
     puts "route markers: [llength $markers] in $previous; [llength $nets] nets routed again:\
         [lsort [dict keys $names]]"
-    if {![llength $nets]} {
-        file copy -force $previous $report
-        return $markers
-    }
-    global_route -start_incremental
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -204,7 +270,8 @@ proc route_step {round rounds folder first prefix open arguments} {
             return ""
         }
         {*}$open $previous_stage
-        set markers [route_round $previous_report $report $arguments $blocked]
+        set markers [route_round $previous_report $report $arguments $blocked \
+            0.3]
         if {$round == $rounds} {
             route_markers_left $markers $rounds
         }
