@@ -18,11 +18,14 @@ times in the top ``fenugreek_cdu``, which holds the ten shared banks, the
 crossbar, dispatch, result merge, the mesh load path and the register port.
 Every top pin has its register next to it.
 
-The block is not signed off. Both levels are routed in the frozen outline
-(section 3), both from a clean checkout in run 38, and both are still
-open on timing, and the lane on one short (section 11). The views were
-last written from the routed lane of run 34 and the routed top of run
-37, and have not been written from run 38.
+The block is not signed off. Both levels were last routed in the frozen
+outline (section 3) in run 38, both still open on timing and the lane on
+one short (section 11). The committed flow no longer builds that layout:
+it builds the lane of run 39, whose placement differs and whose route
+stage takes up what the router leaves, and that lane has not yet been
+finished, nor a top laid out on it. The views were last written from the
+routed lane of run 34 and the routed top of run 37, and have not been
+written from run 38 or 39.
 
 2 Deliverables
 ==============
@@ -507,7 +510,10 @@ routing and LVS for one short.
 * The lane's detailed route of run 38 ended at its bound of 30 passes
   with one short on M4, between the node SRAM's write data bit 175
   (``net15881``) and the tie net on its bit 195 (``net21``), at (34.43,
-  118.04) um in the lane. Run 34 routed the same flow clean.
+  118.04) um in the lane, which the route stage of the time passed on.
+  The committed route stage routes again what the bound leaves and stops
+  on any marker left; the lane of run 39 that it builds is not yet
+  finished (``runs/39_repeatable_lane.rst``).
 * The top meets setup at every corner (+4.3 ps at SS) and hold at SS and
   TT in both modes. It misses hold at FF by 0.4 ps on one endpoint in
   both modes, ``rst_n`` into ``u_reset.pin_reset_n``.

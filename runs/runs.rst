@@ -70,13 +70,15 @@ Run Level         Stage reached      WNS (ps) TNS (ns) Hold (ps) Overflow DRC Ar
 38  cdu_lane      sign-off           -18.8    -0.02    +10.2     -        1   18,641     38
 38  fenugreek_cdu global route       -9.1     -0.15    +8.5      0        -   -          38
 38  fenugreek_cdu sign-off           +4.3     0.00     +24.6     -        0   136,776    38
+39  cdu_lane      global reroute     +0.38    0.00     +6.49     0        -   -          39
+39  cdu_lane      detailed route     -        -        -         -        3   -          39
 === ============= ================== ======== ======== ========= ======== === ========== ======
 
 Run 02 lists the lane's two placements, on the RTL of commits bc149f1 and
 108a4dd. Run 03 placed the top with abstracts of the planned 75 um lane, and
 its overflow is that of a trial global route. Run 04 placed the top with
 the placed lane's abstract, after three runs that did not converge, and its
-overflow is that of a trial global route of four passes. Runs 06, 07, 10 and 13 use propagated clocks, and their slack is the flow's own. Run 08 is the whole sign-off of the routed lane, whose DRC and routing results are given in its record. Run 10 takes the top to GDS; its DRC column gives the router's violations, and run 11 gives the sign-off's DRC markers and the TNS of the endpoints that miss. Run 12 times both levels flat on the sign-off's netlists and SPEF files of runs 08 and 11, with propagated clocks. Run 13 rebuilds the top's clock tree and stops at global route; its record also gives four trials from run 10's placement. Run 14 is a static IR trial of the top's supply grid on run 13's placement. Run 15 places the lane netlist of run 08 in the frozen outline, with the port registers fenced at their edges, and stops at global route. Run 16 places the frozen top netlist in the frozen strip outline with the run 15 lane abstract, a designed clock distribution, planned return-bus repeaters and the 10.8 um M8 and M9 grid, and stops at global route (its trial i). Run 17 places the lane netlist of the admitted changes and stops in the repair after placement; its area is that of synthesis. Run 18 takes the changed top netlist to global route with a trial abstract of the run 17 lane after a clock tree without repair (its trial E). Run 19 takes the lane netlist of the timing round to global route; its area is that of synthesis and its hold figure is before the hold repair. Run 20 places the same lane netlist without cell padding and takes it through detailed routing, which was stopped in its 49th pass with one marker and wrote no database; its slack, hold and area are those of the global-route stage (trial C), and its DRC column is the router's count. Run 21 takes that placement, with the port-net buffers joined to their fences, through detailed routing, a routed repair by threshold voltage alone and the whole sign-off of the lane; its figures are the sign-off's, with hold at SS (-19.8 ps at FF). Run 22 takes the same netlist through a new clock tree, a global route of its critical nets first with setup and hold repaired on its parasitics, and detailed routing, which stopped at its bound of 30 passes with 7 markers (its DRC column); its figures are the sign-off's. Run 23 takes the top to global route with the views of the run 21 lane. Run 24 takes the lane netlist of the encoding change (review row C15) to global route; it is recorded with run 22. Run 25 takes that netlist through the new reroute stage, and starts the detailed routes of that lane (3 passes) and of the top from run 23's global route (8 passes, 3,618 markers); both were stopped without a database. Its record also gives the top's global-route trials with M6 and M7 held back and the trial of a routed ECO with sizing and buffers on run 22's lane. Run 26 takes the reroute database of run 25 through detailed routing (17 passes, no marker), the routed repair by threshold voltage and the whole sign-off of the lane; its figures are the sign-off's, with hold at SS (+0.8 ps at FF). Its second-route row is a trial that repaired the routed lane with sizing and buffers and routed it again whole; its figures are the flow's extraction, and it was not adopted. Its top row takes the top to global route on the views of run 26's lane. Run 27 takes that global route of the top through detailed routing, which stopped at its bound of 20 passes with 36 markers, the routed repair by threshold voltage and the whole sign-off; its figures are the sign-off's, with hold at SS in func mode (-73.6 ps in shift mode), and its DRC column gives the sign-off's markers. Run 28 takes the top from run 27's scan stage through placement, the repairs with new margins, input port buffers and the shift-mode hold repair, and global route; its detailed route was stopped in its 18th pass without a database, and its DRC column gives the router's markers after 16 passes. Run 29 repeats it from placement with the register-block fence filled evenly, and stops at global route. Run 30 does so with a placement target density of 45% as well, and its sign-off row takes that global route through detailed routing (13 passes, no marker), the routed repair by threshold voltage and the whole sign-off; its figures are the sign-off's, with hold at SS (-0.9 ps at FF), and its DRC column gives the sign-off's markers. Run 31 is a lane trial from run 26's scan database that stopped in the global-route stage on its overflow; its figures are those of that first route before repair, and its area is that of the clock-tree stage. Run 32 repeats it without the SRAM input column and stopped in the same stage's repair on a router error; its figures are those of its first route. Run 33 is ``make release`` from a clean checkout: its first row is the lane's first attempt, which stopped in the global-route stage's repair on a router error (its figures are those of its first route), and its second row the lane rebuilt with the fixed stage and the scan-enable tree, at the end of its reroute stage. Run 34 is ``make release`` from a clean checkout with the lane RTL of review row C16 and ``scan_en`` timed in shift mode: its lane rows are the end of the global-route and reroute stages and the whole sign-off of the routed lane (13 passes, no marker), with hold at SS (-4.8 ps at FF), and its first top row the top's global route on the lane's first views, whose ``scan_en`` arcs were wrong, so that top was stopped there. Its second top row resumes the same build in a second session from the global route on the corrected views, through detailed routing (10 passes, no marker), the routed repair by threshold voltage and the whole sign-off of the top (record ``34_top_c16``); its figures are the sign-off's, with hold at SS in func mode (-22.3 ps at FF, -11.8 ps at SS in shift mode), and its DRC column gives the sign-off's markers. Run 35 takes run 34's routed top through the routed repair of commit fd1c51d, whose new step swaps the threshold voltage of clock buffers for hold, and the whole sign-off of the top on run 34's lane; its figures are the sign-off's, with hold at SS in func mode (-8.0 ps at FF), and its DRC column gives the sign-off's markers. Its record also gives the trial of a routed repair with hold buffers, stopped in its detailed route. Run 36 is not a layout run and has no row: it measures the sustained workload of the specification's section 9.3 from every start phase on the RTL of both levels (record ``36_workload_sweep``). Run 37 takes run 34's routed top through the routed repair of commit edf1a49, whose new step gives the drivers of the nets over the slew limit their fastest threshold voltage, and the whole sign-off of the top on run 34's lane; its figures are the sign-off's, with hold at SS in func mode (-8.0 ps at FF), and its DRC column gives the sign-off's markers. Run 38 builds both levels from a clean checkout of commit d97cde1, with the top's routed repair of commit 0acd95b (record ``38_clean_checkout``): its lane rows are the end of the reroute stage and the whole sign-off of the routed lane, whose detailed route reached its bound of 30 passes with one short (its DRC column), with hold at SS (-2.4 ps at FF); its top rows are the global route of the top laid out whole on that lane's views and the whole sign-off of the routed top (12 passes, no marker), with hold at SS in func mode (-0.4 ps at FF), and its DRC column gives the sign-off's markers. Runs 34 to 37 placed the top through its clock tree on the lane's first views, so run 38's top is the first that the committed files build.
+overflow is that of a trial global route of four passes. Runs 06, 07, 10 and 13 use propagated clocks, and their slack is the flow's own. Run 08 is the whole sign-off of the routed lane, whose DRC and routing results are given in its record. Run 10 takes the top to GDS; its DRC column gives the router's violations, and run 11 gives the sign-off's DRC markers and the TNS of the endpoints that miss. Run 12 times both levels flat on the sign-off's netlists and SPEF files of runs 08 and 11, with propagated clocks. Run 13 rebuilds the top's clock tree and stops at global route; its record also gives four trials from run 10's placement. Run 14 is a static IR trial of the top's supply grid on run 13's placement. Run 15 places the lane netlist of run 08 in the frozen outline, with the port registers fenced at their edges, and stops at global route. Run 16 places the frozen top netlist in the frozen strip outline with the run 15 lane abstract, a designed clock distribution, planned return-bus repeaters and the 10.8 um M8 and M9 grid, and stops at global route (its trial i). Run 17 places the lane netlist of the admitted changes and stops in the repair after placement; its area is that of synthesis. Run 18 takes the changed top netlist to global route with a trial abstract of the run 17 lane after a clock tree without repair (its trial E). Run 19 takes the lane netlist of the timing round to global route; its area is that of synthesis and its hold figure is before the hold repair. Run 20 places the same lane netlist without cell padding and takes it through detailed routing, which was stopped in its 49th pass with one marker and wrote no database; its slack, hold and area are those of the global-route stage (trial C), and its DRC column is the router's count. Run 21 takes that placement, with the port-net buffers joined to their fences, through detailed routing, a routed repair by threshold voltage alone and the whole sign-off of the lane; its figures are the sign-off's, with hold at SS (-19.8 ps at FF). Run 22 takes the same netlist through a new clock tree, a global route of its critical nets first with setup and hold repaired on its parasitics, and detailed routing, which stopped at its bound of 30 passes with 7 markers (its DRC column); its figures are the sign-off's. Run 23 takes the top to global route with the views of the run 21 lane. Run 24 takes the lane netlist of the encoding change (review row C15) to global route; it is recorded with run 22. Run 25 takes that netlist through the new reroute stage, and starts the detailed routes of that lane (3 passes) and of the top from run 23's global route (8 passes, 3,618 markers); both were stopped without a database. Its record also gives the top's global-route trials with M6 and M7 held back and the trial of a routed ECO with sizing and buffers on run 22's lane. Run 26 takes the reroute database of run 25 through detailed routing (17 passes, no marker), the routed repair by threshold voltage and the whole sign-off of the lane; its figures are the sign-off's, with hold at SS (+0.8 ps at FF). Its second-route row is a trial that repaired the routed lane with sizing and buffers and routed it again whole; its figures are the flow's extraction, and it was not adopted. Its top row takes the top to global route on the views of run 26's lane. Run 27 takes that global route of the top through detailed routing, which stopped at its bound of 20 passes with 36 markers, the routed repair by threshold voltage and the whole sign-off; its figures are the sign-off's, with hold at SS in func mode (-73.6 ps in shift mode), and its DRC column gives the sign-off's markers. Run 28 takes the top from run 27's scan stage through placement, the repairs with new margins, input port buffers and the shift-mode hold repair, and global route; its detailed route was stopped in its 18th pass without a database, and its DRC column gives the router's markers after 16 passes. Run 29 repeats it from placement with the register-block fence filled evenly, and stops at global route. Run 30 does so with a placement target density of 45% as well, and its sign-off row takes that global route through detailed routing (13 passes, no marker), the routed repair by threshold voltage and the whole sign-off; its figures are the sign-off's, with hold at SS (-0.9 ps at FF), and its DRC column gives the sign-off's markers. Run 31 is a lane trial from run 26's scan database that stopped in the global-route stage on its overflow; its figures are those of that first route before repair, and its area is that of the clock-tree stage. Run 32 repeats it without the SRAM input column and stopped in the same stage's repair on a router error; its figures are those of its first route. Run 33 is ``make release`` from a clean checkout: its first row is the lane's first attempt, which stopped in the global-route stage's repair on a router error (its figures are those of its first route), and its second row the lane rebuilt with the fixed stage and the scan-enable tree, at the end of its reroute stage. Run 34 is ``make release`` from a clean checkout with the lane RTL of review row C16 and ``scan_en`` timed in shift mode: its lane rows are the end of the global-route and reroute stages and the whole sign-off of the routed lane (13 passes, no marker), with hold at SS (-4.8 ps at FF), and its first top row the top's global route on the lane's first views, whose ``scan_en`` arcs were wrong, so that top was stopped there. Its second top row resumes the same build in a second session from the global route on the corrected views, through detailed routing (10 passes, no marker), the routed repair by threshold voltage and the whole sign-off of the top (record ``34_top_c16``); its figures are the sign-off's, with hold at SS in func mode (-22.3 ps at FF, -11.8 ps at SS in shift mode), and its DRC column gives the sign-off's markers. Run 35 takes run 34's routed top through the routed repair of commit fd1c51d, whose new step swaps the threshold voltage of clock buffers for hold, and the whole sign-off of the top on run 34's lane; its figures are the sign-off's, with hold at SS in func mode (-8.0 ps at FF), and its DRC column gives the sign-off's markers. Its record also gives the trial of a routed repair with hold buffers, stopped in its detailed route. Run 36 is not a layout run and has no row: it measures the sustained workload of the specification's section 9.3 from every start phase on the RTL of both levels (record ``36_workload_sweep``). Run 37 takes run 34's routed top through the routed repair of commit edf1a49, whose new step gives the drivers of the nets over the slew limit their fastest threshold voltage, and the whole sign-off of the top on run 34's lane; its figures are the sign-off's, with hold at SS in func mode (-8.0 ps at FF), and its DRC column gives the sign-off's markers. Run 38 builds both levels from a clean checkout of commit d97cde1, with the top's routed repair of commit 0acd95b (record ``38_clean_checkout``): its lane rows are the end of the reroute stage and the whole sign-off of the routed lane, whose detailed route reached its bound of 30 passes with one short (its DRC column), with hold at SS (-2.4 ps at FF); its top rows are the global route of the top laid out whole on that lane's views and the whole sign-off of the routed top (12 passes, no marker), with hold at SS in func mode (-0.4 ps at FF), and its DRC column gives the sign-off's markers. Runs 34 to 37 placed the top through its clock tree on the lane's first views, so run 38's top is the first that the committed files build. Run 39 builds the lane twice from empty build folders after the fences' members were put in the order of their names (commit 13b0f07), which is the first change of result between two builds of one commit that it found (record ``39_repeatable_lane``): its rows are the end of the reroute stage and the first session of the detailed route, byte-identical in both builds, whose DRC column gives the three markers left at its bound of 30 passes; the rounds that take them up are given in its record.
 
 The project's own checks of run 05 (floorplan and scan targets, reset
 simulation, scan shift, SLVT share, channels) and of run 09 (the routed
