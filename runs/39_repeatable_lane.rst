@@ -114,8 +114,8 @@ first session's path is unchanged by them.
 With commit f8a7c37, build B's first round moved 208 cells (1.7 um on
 average, 7.9 um at most, Manhattan) and routed 332 nets again. Its
 first pass ended with 18,931 violations, against 142 in the round
-without moves, and its second pass was at 30% with 15,388 when this
-record was written; the cause of that count was not looked for. The
+without moves, and its second with 5,877; the cause of that count was
+not looked for. The
 round was still running when the session ended, so the lane's route
 stage has not been seen to end with no marker, and the lane of run 39
 has no routed database, GDS, views or sign-off.
